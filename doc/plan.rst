@@ -1,0 +1,283 @@
+Ningaui-SFE plan
+================
+
+Ningaui-SFE finds the stitching seam in one 256 by 256 camera overlap per
+frame. It forms a per-pixel cost from the two warped luma images, builds a
+three-level cost pyramid, and runs a dynamic program from the coarsest level
+to the finest, each finer search held to a corridor around the seam of the
+level above. The seam leaves the block as one (row, column) word per image
+row. The block is hardened once, in ASAP7 at 800 MHz, and the chip places four
+copies in an abutted column, one per camera overlap.
+
+The ports, packets, request words and the register map are specified in the
+interface document. This document gives the function, the frame schedule,
+the resets, the units and the physical plan.
+
+Level, clock and modes
+----------------------
+
+The block is one level, ``ningaui_sfe``, hardened flat with nine SRAM macros.
+It has no partitions, so timing across a hierarchy does not apply: every path
+is timed flat in the block's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - value
+   * - clock
+     - ``clk``, 1.25 ns in mode ``func``, 10 ns in mode ``shift``
+   * - engine reset
+     - ``rst_n``, active low, synchronous, resets everything but the chain
+   * - chain reset
+     - ``cfg_rst_n``, active low, synchronous, resets the chain unit and its
+       registers
+   * - modes
+     - ``func`` holds ``scan_en`` at 0; ``shift`` leaves it free and times it
+   * - scan
+     - eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, enable ``scan_en``
+   * - sizing parameter
+     - ``LANES``, 64 by default, 48, 56 or 64
+
+Every register is clocked by the rising edge of ``clk``. There is only one
+clock and no asynchronous input, so the block has no clock-domain crossing and
+no synchronizer. Both resets are synchronous to ``clk``.
+
+Cost and pyramid
+----------------
+
+The cost of a level-0 pixel is ``C0 = min(255, |Ya - Yb|)``, or 255 where its
+mask bit is set. A pixel of a row that the block completes (see the interface
+document) has cost 255.
+
+Level 1 (128 by 128) is made from level 0, and level 2 (64 by 64) from level
+1, by the same two passes. Both use the kernel 1-4-6-4-1 and round as
+``(sum + 8) >> 4``. Indices outside the image are clamped to the nearest edge
+(replicated edges), and the even samples are kept:
+
+::
+
+    H[y][j] = (X[y][2j-2] + 4 X[y][2j-1] + 6 X[y][2j] + 4 X[y][2j+1] + X[y][2j+2] + 8) >> 4
+    P[i][j] = (H[2i-2][j] + 4 H[2i-1][j] + 6 H[2i][j] + 4 H[2i+1][j] + H[2i+2][j] + 8) >> 4
+
+The horizontal pass runs first. Every value stays within 0 to 255.
+
+Seam search
+-----------
+
+Each level ``l`` has ``R`` rows and ``W`` columns (64 at level 2, 128 at
+level 1, 256 at level 0), and ``N = LANES``. The search of a level is a
+dynamic program over its rows, with lane ``i`` of row ``r`` holding the
+accumulator of column ``c = start[r] + i``.
+
+Corridor starts. With ``clamp(x) = min(max(x, 0), W - N)``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - level
+     - ``start[r]``
+   * - 2
+     - ``clamp(p[r] - N/2)`` while a previous level-2 seam ``p`` is valid,
+       else ``clamp(32 - N/2)``. At ``N = 64`` this is 0 for every row, and
+       the corridor is the whole row.
+   * - 1
+     - ``clamp(s2[r >> 1] + s2[min((r + 1) >> 1, 63)] - N/2)``
+   * - 0
+     - ``clamp(s1[r >> 1] + s1[min((r + 1) >> 1, 127)] - N/2)``
+
+``s2`` and ``s1`` are the seams found at levels 2 and 1 of the same frame.
+Because a seam moves by at most one column per row, ``start`` also moves by
+``d = start[r] - start[r-1]``, which is -1, 0 or +1.
+
+Row cost. ``cost[r][i] = Cl[r][c]``, plus at level 2 the temporal penalty
+``weight * |c - p[r]|`` while ``p`` is valid. ``weight`` is the frame's copy
+of ``CONTROL.weight``. The penalty is zero while no valid ``p`` exists: after
+an engine reset, and for the first frame whose first beat consumed a pending
+``history_clear``. ``p`` becomes valid, and equal to the frame's ``s2``, when
+the level-2 trace of a frame is complete.
+
+Row update. Row 0 takes ``acc[0][i] = cost[0][i]``. Each later row takes
+
+::
+
+    acc[r][i] = min(65535, cost[r][i] + min(left, centre, right))
+
+where ``left``, ``centre`` and ``right`` are the accumulators of columns
+``c - 1``, ``c`` and ``c + 1`` in row ``r - 1``. A neighbour that lies outside
+the previous row's corridor, ``start[r-1]`` to ``start[r-1] + N - 1``, takes
+no part in the minimum. At least one of the three always lies inside. On equal
+values the centre wins, then the left, then the right. The lane writes the
+direction of the winner as a 2-bit backpointer: 0 left, 1 centre, 2 right.
+Row 0 writes none.
+
+Final minimum and trace. The trace starts at the lane of the lowest
+``acc[R-1][i]``, the lowest ``i`` on equal values, so ``s[R-1] = start[R-1]
++ i``. For ``r`` from ``R - 1`` down to 1, the backpointer of that lane gives
+``s[r-1] = s[r] + bp - 1``, and the lane of row ``r - 1`` is ``s[r-1] -
+start[r-1]``.
+
+The search runs level 2, then level 1, then level 0. The level-0 seam is the
+block's output, sent from row 255 to row 0.
+
+Frame schedule
+--------------
+
+The block paces its source. It sends a frame request when it can take a
+frame: once after each engine reset, with the restart flag, and once after the
+last seam word of each frame has been accepted. Until then the backpointers,
+the corridor starts and the seams of levels 1 and 2 are still in use. The
+search fields of the register file are copied when the first beat of a frame
+is accepted, so a write takes effect from the next frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - phase after the last ingest beat
+     - cycles at ``LANES = 64``
+   * - pyramid flush and last bank writes
+     - 64
+   * - level 2 rows, final minimum, trace
+     - 72 + 8 + 68
+   * - level 1 rows, final minimum, trace
+     - 136 + 8 + 132
+   * - level 0 returns (DMA first-beat latency ``D``)
+     - D + 2,048
+   * - last level-0 update, final minimum, trace with seam output
+     - 8 + 8 + 260
+   * - total
+     - 2,812 + D
+
+The specification bounds the time from the last ingest beat to the last seam
+word accepted at 4,000 cycles, with the DMA returning at full rate. That
+leaves about 1,100 cycles for ``D``. The testbench's DMA model answers with
+``D = 64``. A frame then takes about 8,192 + 2,876 cycles, 13.8 us.
+
+Level-2 and level-1 rows are read from the banks at one row per cycle. For
+level 0 the block sends one corridor request per row, rows 0 to 255 in order,
+as fast as ``req_tready`` allows, and updates each row once its
+``LANES / 8`` beats are in.
+
+Resets
+------
+
+Each reset port is sampled by a register at the port, and that register
+clears every register behind it synchronously at the next edge. A reset must
+stay low for at least 2 cycles. From the second edge at which a reset is
+sampled low until the second edge after it is sampled high, the ready and
+valid outputs of the interfaces behind it are low, so no port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears the ingress, cost, pyramid, bank write queue, lane array,
+       backtrack and sequencer, the status counters and the previous
+       level-2 seam's validity, and abandons the frame in progress. The
+       chain keeps forwarding, and the register file keeps its values. After
+       the reset the block sends a frame request with the restart flag and
+       drops every pixel beat until a beat with ``pix_tuser`` 3. SRAM
+       contents are not cleared and are never read before they are written.
+   * - ``cfg_rst_n`` alone
+     - Clears the chain unit and the register file (``weight`` 0, no pending
+       ``history_clear``). A packet in progress is lost, and the unit
+       discards words until one with ``sop`` set. The engine keeps running,
+       and its next frame copies the reset values.
+   * - both
+     - Both of the above. The order in which they end is free.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module (instance)
+     - function
+   * - ``sfe_pixel_in`` (``u_pixel_in``)
+     - skid buffer on the pixel stream, phase check, row framing and row
+       completion, dropped and framing counters
+   * - ``sfe_cost`` (``u_cost``)
+     - the eight costs of a beat, one register stage
+   * - ``sfe_pyramid`` (``u_pyramid``)
+     - horizontal and vertical passes for levels 1 and 2, line buffers
+       ``u_line0``, ``u_line1`` and ``u_line2``, bank words of 16 pixels
+   * - ``sfe_bank_store`` (``u_bank_store``)
+     - banks ``u_bank0`` to ``u_bank4``, write queue, row read of 640 bits,
+       rotation and byte shift to the lanes
+   * - ``sfe_lane_array``, ``sfe_lane`` (``u_lane_array``)
+     - ``LANES`` lanes of the row update, temporal penalty, corridor row
+       assembly at level 0, backpointer rows
+   * - ``sfe_backtrack`` (``u_backtrack``)
+     - backpointer memory ``u_backptr``, final minimum, trace, corridor
+       starts, corridor requests, seam output
+   * - ``sfe_chain`` (``u_chain``)
+     - chain decode and forwarding, register file
+   * - ``sfe_frame_ctrl`` (``u_frame_ctrl``)
+     - frame phases, level order, frame requests, per-frame copy,
+       clock-gate enables
+   * - ``sfe_sram_256x128``, ``sfe_sram_64x64_2p``, ``sfe_clock_gate``
+     - wrappers, the only modules that name kit cells or macros; the macro
+       inside each SRAM wrapper is ``u_ram``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - instances
+     - macro
+     - contents
+   * - ``u_bank0`` to ``u_bank4``
+     - ``fakeram_256x128``
+     - levels 1 and 2, 16 pixels a word, pixel ``k`` of a word in bits
+       ``8k+7:8k``. Word ``w`` of level-1 row ``r`` has linear index ``L = 8r
+       + w``, word ``w`` of level-2 row ``r`` has ``L = 1024 + 4r + w``. Bank
+       ``L mod 5``, address ``L div 5``.
+   * - ``u_backptr``
+     - ``fakeram_256x128``
+     - backpointers of the level being searched, row ``r`` at address ``r``,
+       lane ``i`` in bits ``2i+1:2i``
+   * - ``u_line0``, ``u_line1``
+     - ``fakeregfile_64x64``
+     - during ingest, level-1 horizontal rows for the vertical pass, 8 pixels
+       a word. From the level-1 trace to the frame's last seam word, the
+       level-1 seam, in both: row ``r`` in bits ``8(r mod 8)+7 : 8(r mod
+       8)`` of address ``r div 8``
+   * - ``u_line2``
+     - ``fakeregfile_64x64``
+     - during ingest, level-2 horizontal rows at addresses 0 to 31. The
+       level-2 seam at addresses 56 to 63, packed as above, kept from the
+       level-2 trace of one frame to the level-2 search of the next, where it
+       is the previous seam ``p``
+
+Any five consecutive words lie in five different banks, so a corridor of up to
+64 pixels at level 1 is one read of all five banks, 640 bits. The realignment
+is a rotation by ``L mod 5`` and a byte shift of ``start mod 16``, both in
+registered stages ahead of the lanes and outside the row-update loop. The
+banks are single-port, written only during ingest and read only after it.
+
+The two-port line buffers are used by the pyramid during ingest and by the
+search after it, and neither reads and writes one address in the same cycle.
+The kit's model of ``fakeregfile_64x64`` has the wrong ports, so the project
+has its own, written from the macro's LEF and Liberty.
+
+Verification plan
+-----------------
+
+The reference model (``model/``) implements this document bit for bit and
+writes the expected seams of the test cases in ``tests/cases/``. The
+self-checking testbench (``tb/``) drives the block through a DMA model, which
+answers a corridor request with its first beat 64 cycles later and then at
+full rate, and a blender model on ``seam_``, and compares every seam with the
+model.
