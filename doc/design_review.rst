@@ -1,0 +1,149 @@
+Ningaui-SFE design review
+=========================
+
+The plan was reviewed against the specification before design work began, in
+three themes: ordinary operation; limits, errors and mode changes; and the
+budgets. A second reading of the plan later added S1 and S2. Every fix below
+is in the plan (``doc/plan.rst``) and the interface document. The last column
+names the testbench run (``+test=NAME`` in ``design.json``), the test under
+``tests/`` or the layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The next frame was admitted once the last corridor row had returned.
+       Its vertical pass then took both read ports of the level-1 line
+       buffers, and its level-2 rows wrote the backpointers while a stalled
+       seam output still traced the current frame.
+     - serious
+     - The next frame request is sent only after the last seam word is
+       accepted.
+     - ``+test=backtoback``: moving seams against the model, and
+       ``seam_tready`` low for 10,000 cycles while the source offers the
+       next frame; the line-buffer assertion in ``sfe_pyramid``
+   * - R2
+     - A source that offered frame N+1 right after frame N held its first
+       beat valid, so the corridor returns queued behind it and the block
+       deadlocked or missed 4,000 cycles.
+     - serious
+     - The block sends a frame request on ``req_``, and the source presents
+       a frame only after it.
+     - ``+test=eager``: ten frames from a source that offers each frame as
+       early as it may
+   * - R3
+     - With ingest packing, a level-0 corridor start that was not a multiple
+       of 8 was misaligned (start 37 gave lane 0 column 32).
+     - moderate
+     - A corridor request carries the exact start, and the DMA returns
+       exactly ``LANES`` pairs packed from the first beat.
+     - ``+test=edges`` and the moving-seam cases: starts at every value
+       modulo 8
+   * - R4
+     - With one reset, a copy in reset held ``cfg_in_ready`` low and stopped
+       the configuration of the other three.
+     - serious
+     - A separate chain reset; the chain forwards while the engine is in
+       reset.
+     - ``tests/chain4``: each copy's engine and chain in reset in turn,
+       destinations 0, 2, 3 and 15
+   * - R5
+     - A reset between a header and its payload made the payload a header,
+       and the offset persisted.
+     - serious
+     - A start-of-packet flag on every word; a flagged word abandons a
+       partial packet; after a chain reset words are discarded until a
+       flagged one.
+     - ``+test=chain`` and ``tests/chain4``: a chain reset at each word of
+       two- and three-word packets, only whole packets change registers
+   * - R6
+     - Beats were framed by count only, so corridor returns that arrived
+       after an engine reset were taken as frame rows.
+     - serious
+     - ``pix_tuser`` marks frame starts and corridor beats, ``pix_tlast``
+       ends rows, unexpected beats are dropped and counted, and after reset
+       the ingress waits for a frame start.
+     - ``+test=reset_l0``: reset at level-0 row 100 with returns in flight,
+       then two frames; ``+test=framing``: corridor rows of 7 and 9 beats
+       and a frame of 8,191 beats
+   * - R7
+     - Registered ready inputs advanced an output register one cycle late,
+       so a word was sent twice or lost.
+     - serious
+     - Each ready input drives only its output register's load enable,
+       through one gate level.
+     - ``+test=random_ready``: random and alternating ready on every output,
+       scoreboards that count each word once
+   * - R8
+     - A weight change at level-2 row 31 split the rows of one search between
+       two weights.
+     - moderate
+     - The search reads a copy taken at each frame's first beat; a write
+       takes effect from the next frame.
+     - ``+test=config``: weight writes and history clears in every phase
+   * - R9
+     - Packets for absent copies and broadcasts left the north end of the
+       column, and a top that held that ready low stalled the chain.
+     - moderate
+     - The integration notes require the top to hold the north
+       ``cfg_out_ready`` high or return the words to the host.
+     - ``tests/chain4``: destinations 0, 3, 4 and 15 with the north end held
+       ready
+   * - R10
+     - ``scan_en`` was held constant in both modes, so neither mode timed it.
+     - serious
+     - ``func`` holds ``scan_en`` at 0; ``shift`` leaves it free with its
+       input delay.
+     - ``signoff run --early`` on the placed design in CI; hold in ``shift``
+       at the fast corner in the whole sign-off run
+   * - R11
+     - Hold at the SRAM inputs (50 ps, 55 ps with the typical-only derate,
+       against about 35 ps from a channel register at FF) would have needed
+       about 6,000 delay cells on 1,254 inputs.
+     - moderate
+     - The SRAM clock pins are tapped about 60 ps ahead of the register
+       tree, and the bank channels are 14 um wide.
+     - the clock-tree run's report of delay cells per SRAM input and the
+       density of each channel
+   * - R12
+     - Scan pins on the south edge faced the copy below and could not be
+       reached.
+     - moderate
+     - Every pin but the chain's is on the west or east edge.
+     - the placed-design check (pin sides, and the chain pins of four
+       abutted copies meet)
+   * - R13
+     - 5,000 um2 for 50,000 cells assumed 0.069 um2 a cell, close to the
+       smallest cells.
+     - moderate
+     - 0.09 um2 a cell on average, about 6,300 um2, and the outline fixed
+       from the scan-inserted netlist.
+     - the first synthesis's area report against the estimate
+   * - S1
+     - An engine reset after the source had accepted a frame request, and
+       before that frame's first beat, made the block send a second request.
+       The source then owed two frames, the second was dropped while the
+       block searched, and the first frame's corridor returns waited behind
+       its 8,192 beats (about 10,500 cycles to the seam).
+     - serious
+     - The first frame request after an engine reset carries a restart flag.
+       The source then discards every older request and marks the frame's
+       first beat with ``pix_tuser`` 3, and the ingress drops every beat
+       until that beat.
+     - ``+test=reset_l0``, with a source that is not reset with the block
+   * - S2
+     - The seam rule (no penalty until a level-2 seam exists since the
+       clear) and the copy rule (a write takes effect from the next frame)
+       put a history clear into different frames, and the plan did not say
+       whether the clear was a level or a command.
+     - moderate
+     - ``history_clear`` is a command that stays pending in the register
+       file until the next frame's first beat, which consumes it and
+       invalidates the stored level-2 seam before that frame's search.
+     - ``+test=config``: clears in every phase against the model
