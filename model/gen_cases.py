@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+# Writes every file under tests/cases/ from fixed seeds. Those files are
+# generated: change this script and run it again instead of editing them.
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import sfe_model as sfe
+
+SEED = 20260
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+SIZE = sfe.SIZE
+
+
+# frame images
+
+def luma_for_cost(rng, cost):
+    low = rng.integers(0, 256 - cost)
+    high = low + cost
+    swap = rng.random(cost.shape) < 0.5
+    return np.where(swap, high, low), np.where(swap, low, high)
+
+
+def wander(rng, start, low, high, drift):
+    path = [start]
+    for _ in range(SIZE - 1):
+        step = rng.choice((-1, 0, 1), p=(0.25 - drift, 0.5, 0.25 + drift))
+        path.append(min(max(path[-1] + step, low), high))
+    return np.array(path)
+
+
+def valley_frame(rng, path, mask_rate=0.01):
+    distance = np.abs(np.arange(SIZE)[None, :] - path[:, None])
+    shape = (SIZE, SIZE)
+    cost = rng.integers(60, 200, shape)
+    cost = np.where(distance <= 6, rng.integers(10, 40, shape), cost)
+    cost = np.where(distance <= 1, rng.integers(0, 6, shape), cost)
+    ya, yb = luma_for_cost(rng, cost)
+    mask = (rng.random(shape) < mask_rate).astype(np.int64)
+    return sfe.Frame(ya, yb, mask)
+
+
+def flat_frame(rng, value):
+    ya, yb = luma_for_cost(rng, np.full((SIZE, SIZE), value))
+    return sfe.Frame(ya, yb, np.zeros((SIZE, SIZE)))
+
+
+def noise_frame(rng, mask_rate):
+    shape = (SIZE, SIZE)
+    mask = (rng.random(shape) < mask_rate).astype(np.int64)
+    return sfe.Frame(rng.integers(0, 256, shape), rng.integers(0, 256, shape), mask)
+
+
+def make_frames():
+    rng = np.random.default_rng(SEED)
+    frames = {}
+
+    # moving valleys, start column and drift per frame
+    for index, (start, drift) in enumerate(
+            ((60, 0.1), (75, 0.08), (101, 0.0), (150, -0.1), (173, -0.05), (122, 0.05))):
+        frames[index] = valley_frame(rng, wander(rng, start, 8, 247, drift))
+
+    frames[6] = flat_frame(rng, 17)
+    frames[7] = noise_frame(rng, 0.95)
+    frames[8] = noise_frame(rng, 0.05)
+
+    # seams along the left and right edges, and one across the frame
+    frames[9] = valley_frame(rng, wander(rng, 3, 1, 6, 0.0))
+    frames[10] = valley_frame(rng, wander(rng, 251, 249, 254, 0.0))
+    frames[11] = valley_frame(rng, np.arange(SIZE))
+    return frames
+
+
+# scenarios
+
+def control(image, weight, clear=False, **defects):
+    return sfe.FrameControl(image, weight, clear, **defects)
+
+
+def make_scenarios(frames):
+    scenarios = {}
+    scenarios["workload"] = [control(image, 3) for image in range(6)]
+    scenarios["moving"] = [control(image, weight) for image, weight in (
+        (0, 0), (1, 2), (2, 5), (3, 1), (4, 7), (5, 3), (11, 15), (0, 4), (2, 0), (5, 9))]
+    scenarios["config"] = [
+        control(0, 5, True),
+        control(1, 5),
+        control(7, 15),
+        control(7, 15),
+        control(2, 9, True),
+        control(3, 9, True),
+        control(4, 0),
+        control(5, 12),
+    ]
+    scenarios["framing"] = [
+        control(10, 2, short_image=True),
+        control(10, 2, short_corridor=True),
+        control(2, 2, long_corridor=True, defect_row=150),
+        control(3, 2),
+    ]
+    scenarios["after_reset"] = [control(4, 0), control(5, 0)]
+    scenarios["edges"] = [control(image, weight) for image, weight in (
+        (6, 0), (9, 2), (10, 2), (11, 1), (6, 1), (9, 0))]
+    scenarios["single"] = [control(0, 0)]
+
+    # the short corridor row must fall where the seam runs in the missing lanes
+    framing = scenarios["framing"]
+    framing[1].defect_row = visible_defect_row(framing, frames, 1)
+    return scenarios
+
+
+def words(controls, frames, lanes):
+    return [result.words for result in sfe.run_scenario(controls, frames, lanes)]
+
+
+def without_defects(controls, index):
+    clean = [sfe.FrameControl.unpack(item.pack()) for item in controls]
+    clean[index].short_image = False
+    clean[index].short_corridor = False
+    return clean
+
+
+def defect_visible(controls, frames, index):
+    clean = without_defects(controls, index)
+    return {lanes: words(controls[:index + 1], frames, lanes)[index]
+            != words(clean[:index + 1], frames, lanes)[index]
+            for lanes in sfe.LANE_OPTIONS}
+
+
+def visible_defect_row(controls, frames, index):
+    for row in range(100, SIZE):
+        controls[index].defect_row = row
+        if all(defect_visible(controls, frames, index).values()):
+            return row
+    raise RuntimeError("no defect row changes the seam at every lane count")
+
+
+# files
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def remove_stale(folder, keep):
+    for name in sorted(os.listdir(folder)):
+        if name not in keep and name.endswith((".hex", ".ctl", ".exp", ".sum")):
+            os.remove(os.path.join(folder, name))
+
+
+def write_cases(frames, scenarios):
+    frame_folder = os.path.join(CASES, "frames")
+    scenario_folder = os.path.join(CASES, "scenarios")
+    os.makedirs(frame_folder, exist_ok=True)
+    os.makedirs(scenario_folder, exist_ok=True)
+
+    frame_files = set()
+    for index, frame in frames.items():
+        name = "f%02d.hex" % index
+        write_lines(os.path.join(frame_folder, name), sfe.frame_lines(frame))
+        frame_files.add(name)
+    remove_stale(frame_folder, frame_files)
+
+    results = {}
+    scenario_files = set()
+    for name, controls in scenarios.items():
+        ctl = ["%08x" % item.pack() for item in controls] + ["%08x" % sfe.END_OF_CONTROL]
+        write_lines(os.path.join(scenario_folder, name + ".ctl"), ctl)
+        scenario_files.add(name + ".ctl")
+
+        for lanes in sfe.LANE_OPTIONS:
+            results[name, lanes] = sfe.run_scenario(controls, frames, lanes)
+            expected = ["%04x" % word for result in results[name, lanes] for word in result.words]
+            exp_name = "%s_L%d.exp" % (name, lanes)
+            write_lines(os.path.join(scenario_folder, exp_name), expected)
+            scenario_files.add(exp_name)
+
+        sums = []
+        for index, item in enumerate(controls):
+            fields = ["%d" % index, "f%02d" % item.image]
+            for lanes in sfe.LANE_OPTIONS:
+                seams = results[name, lanes][index].seams
+                fields.append("L%d" % lanes)
+                fields += ["%08x" % sfe.checksum(seams[level]) for level in (2, 1, 0)]
+            sums.append(" ".join(fields))
+        write_lines(os.path.join(scenario_folder, name + ".sum"), sums)
+        scenario_files.add(name + ".sum")
+    remove_stale(scenario_folder, scenario_files)
+    return results
+
+
+# coverage
+
+def report(frames, scenarios, results):
+    for lanes in sfe.LANE_OPTIONS:
+        moving = [result for name in ("workload", "moving") for result in results[name, lanes]]
+        starts0 = {start for result in moving for start in result.starts[0]}
+        starts1 = {start for result in moving for start in result.starts[1]}
+        every = [start for name, controls in scenarios.items()
+                 for result in results[name, lanes] for start in result.starts[0]]
+        print("L%d level-0 starts mod 16 in moving frames: %d of 16, level-1 starts: %d values"
+              % (lanes, len({start % 16 for start in starts0}), len(starts1)))
+        print("L%d level-0 start at 0: %d rows, at %d: %d rows"
+              % (lanes, every.count(0), 256 - lanes, every.count(256 - lanes)))
+
+        changed = total = 0
+        for name, controls in scenarios.items():
+            for index, result in enumerate(results[name, lanes]):
+                if result.history_valid and result.weight:
+                    total += 1
+                    previous = results[name, lanes][index - 1].seams[2]
+                    cost = result.images[0]
+                    alone = sfe.search_frame(cost, lanes, 0, previous,
+                                             scenarios[name][index].defect_row
+                                             if scenarios[name][index].short_corridor else None)
+                    changed += alone.seams[2] != result.seams[2]
+        print("L%d penalty changes s2 in %d of %d frames" % (lanes, changed, total))
+
+        peaks = [max(int(result.accumulators[level].max()) for name in scenarios
+                     for result in results[name, lanes]) for level in (2, 1, 0)]
+        print("L%d largest accumulator at levels 2, 1, 0: %s" % (lanes, peaks))
+
+    framing = scenarios["framing"]
+    for index in range(2):
+        print("framing frame %d defect changes the seam: %s"
+              % (index, defect_visible(framing, frames, index)))
+    print("framing short corridor row %d" % framing[1].defect_row)
+
+
+def main():
+    frames = make_frames()
+    scenarios = make_scenarios(frames)
+    results = write_cases(frames, scenarios)
+    report(frames, scenarios, results)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
