@@ -1,0 +1,21 @@
+# tool commands and options; the Makefile and the flow scripts name none of them
+
+THREADS ?= 8
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# synthesis reads its settings from SYNTH_* in the environment
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# each layout stage is one OpenROAD script
+PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# equivalence: a word-level reference of the RTL without the scan outputs, and a job on the netlist
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN) --remove-port scan_out $(addprefix --blackbox ,$(MACROS)) \
+    $(addprefix -G ,$(PARAMETERS)) $(addprefix --lib ,$(EQUIV_LIBS))
+EQUIV_NETLIST = python3 tools/eqcheck/remove_ports.py
+EQUIV_JOB = tools/eqcheck/placed.yaml
+EQUIV_RUN = $(EQUIV_TOOL) --config
