@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := ningaui_sfe
+BUILD := build/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LANES ?= 64
+PARAMETERS = LANES=$(LANES)
+ifndef RTL_FILES
+RTL_FILES := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+include tools/tools.mk
+
+.PHONY: all FORCE
+
+all: place
+
+# implementation: synthesis, floorplan, power grid, placement
+
+MACROS := fakeram_256x128 fakeregfile_64x64
+UNITS := sfe_pixel_in sfe_cost sfe_pyramid sfe_bank_store sfe_lane_array sfe_backtrack sfe_chain sfe_frame_ctrl
+VT := LVT RVT SLVT
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS = $(foreach vt,$(VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    SEQ_$(vt)_SS_nldm_220123.lib))
+MACRO_LIBS = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
+
+FLOW_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS)
+LOGS = $(BUILD)/logs
+
+# A stage runs again when the content of its inputs or settings changes, not their dates: its stamp
+# holds their hashes and is rewritten only when these change.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# OpenSTA warns, and goes on, where a constraint names nothing
+check_names = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|keeps nothing)' $(1)
+
+.PHONY: synth floorplan pdn place
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/placed.odb
+
+$(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+	$(call stamp,$(PARAMETERS) $(VT) $(UNITS) $(MACROS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
+	@mkdir -p $(@D) $(LOGS)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_VT="$(VT)" SYNTH_MACROS="$(MACROS)" SYNTH_UNITS="$(UNITS)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$(RTL_FILES)" \
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
+	cat $(@D)/units.rpt
+
+$(BUILD)/stamps/floorplan: flow/setup.tcl flow/floorplan.tcl constraints/func.sdc $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp)
+
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
+	$(FLOW_ENV) NETLIST=$(BUILD)/synth/$(DESIGN).v $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	$(call check_names,$(LOGS)/floorplan.log)
+
+$(BUILD)/stamps/pdn: flow/setup.tcl flow/pdn.tcl $(BUILD)/floorplan.odb FORCE
+	$(call stamp)
+
+$(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
+	$(FLOW_ENV) $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
+	$(call check_names,$(LOGS)/pdn.log)
+
+$(BUILD)/stamps/place: flow/setup.tcl flow/place.tcl $(BUILD)/pdn.odb FORCE
+	$(call stamp)
+
+$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $(BUILD)/stamps/place
+	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	$(call check_names,$(LOGS)/place.log)
+	cat $(BUILD)/placed_timing.rpt
+
+# checks of the placed design, run in CI after the flow
+
+.PHONY: flow-checks eqcheck early check-floorplan check-floorplan-test
+
+flow-checks: place check-floorplan check-floorplan-test eqcheck early
+
+# equivalence of the placed netlist with the RTL, scan held off; the checker refuses paths
+# through the build link, so it runs in the real folder
+EQUIV_DIR = $(realpath build)/$(DESIGN)/eqcheck
+EQUIV_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
+
+eqcheck: $(BUILD)/placed.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) 2>&1 | tee $(LOGS)/eqcheck.log
+	$(EQUIV_NETLIST) $(BUILD)/placed.v $(EQUIV_DIR)/in/netlist.v scan_out
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee -a $(CURDIR)/$(LOGS)/eqcheck.log
+
+early: $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+
+CHECK_FLOORPLAN = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/placed.def $(BUILD)/scan.def
+	CHECK_SCAN_DEF=$(BUILD)/scan.def CHECK_PLACED_DEF=$(BUILD)/placed.def $(CHECK_FLOORPLAN)
+
+# the check must refuse a placement with a bank turned the wrong way and a cell in the notch
+check-floorplan-test: $(BUILD)/placed.def $(BUILD)/scan.def
+	sed -E -e '/u_bank1[.\/]u_ram / s/ N ;/ FN ;/' \
+	    -e '0,/SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED/ s/(SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 200000 130000 )/' \
+	    $(BUILD)/placed.def > $(BUILD)/damaged.def
+	! CHECK_SCAN_DEF=$(BUILD)/scan.def CHECK_PLACED_DEF=$(BUILD)/damaged.def $(CHECK_FLOORPLAN)
+
+# layout pictures for run records
+
+%.png: %.def
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
+
+FORCE:

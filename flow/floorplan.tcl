@@ -1,0 +1,145 @@
+source flow/setup.tcl
+read_kit_lef
+read_kit_liberty
+read_verilog $::env(NETLIST)
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# area after the scan swap, which turns every DFFHQN into the SDFH of the same drive
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# L outline: a 1.6:1 box less a north-east notch of 0.3 of the width and 0.35 of the height
+set utilization 0.54
+set aspect 1.6
+set notch_width_share 0.30
+set notch_height_share 0.35
+set margin 1.08
+set row_height 0.270
+set site_width 0.054
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# core L area = (aspect h - 2 margin)(h - 2 margin) - notch, solved for the height h
+set a [expr {$aspect * (1 - $notch_width_share * $notch_height_share)}]
+set b [expr {-2 * $margin * ($aspect + 1)}]
+set c [expr {4 * $margin * $margin - $core_area}]
+set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+set width [expr {round($aspect * $height / $site_width) * $site_width}]
+set notch_x [expr {round((1 - $notch_width_share) * $width / $site_width) * $site_width}]
+set notch_y [expr {round((1 - $notch_height_share) * $height / $row_height) * $row_height}]
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
+    -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+load_constraints
+check_constraints
+
+set l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, box %.3f x %.3f um, notch from (%.3f, %.3f), L core %.1f um2, utilization %.1f%%" \
+    $cell_area $macro_area $width $height $notch_x $notch_y $l_area [expr {100 * ($cell_area + $macro_area) / $l_area}]]
+
+# notch: hard blockage for cells, rows and every metal layer
+proc um {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+set cell_keepout [list [um [expr {$notch_x - $margin}]] [um [expr {$notch_y - $margin}]] [um $width] [um $height]]
+set blockage [odb::dbBlockage_create $block {*}$cell_keepout]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [lindex $cell_keepout 1] || [$box xMax] <= [lindex $cell_keepout 0]} continue
+    set sites [expr {([lindex $cell_keepout 0] - [$box xMin]) / [um $site_width]}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [um $site_width]
+}
+foreach level {1 2 3 4 5 6 7 8 9} {
+    set layer [[$db getTech] findLayer M$level]
+    odb::dbObstruction_create $block $layer [um $notch_x] [um $notch_y] [um $width] [um $height]
+}
+
+# bank pairs along the north edge of the west leg, pins facing a channel between the two
+set ram_width 16.72
+set ram_height 84.0
+set channel 14.0
+# one track below the core's top, since place_macro moves the pins up onto the M4 tracks
+set ram_y [expr {floor(($height - $margin - $ram_height - 0.048) / $row_height) * $row_height}]
+set pair_width [expr {2 * $ram_width + $channel}]
+set strip [expr {$notch_x - 2 * $margin - 3 * $pair_width}]
+if {$strip < 8.0} {
+    error "the west leg is too narrow for three bank pairs: [format %.2f $strip] um left for the chain strip"
+}
+set x $margin
+foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
+    place_macro -macro_name [[find_macro fakeram_256x128 "${west}\[./\]u_ram"] getName] \
+        -location [list $x $ram_y] -orientation MY
+    place_macro -macro_name [[find_macro fakeram_256x128 "${east}\[./\]u_ram"] getName] \
+        -location [list [expr {$x + $ram_width + $channel}] $ram_y] -orientation R0
+    set x [expr {$x + $pair_width}]
+}
+set chain_x [expr {($x + $notch_x - $margin) / 2}]
+
+# line buffers at the south-west corner, by the pixel pins, pins facing east
+set line_width 8.36
+set x $margin
+foreach name {u_line0 u_line1 u_line2} {
+    place_macro -macro_name [[find_macro fakeregfile_64x64 "${name}\[./\]u_ram"] getName] \
+        -location [list $x $margin] -orientation MY
+    set x [expr {$x + $line_width + $channel}]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        error "macro [$inst getName] was not placed"
+    }
+}
+
+# taps; tapcell closes every row with a tap cell, the short rows of the channels too
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.0 -halo_width_y 1.0
+
+# chain pins at equal x on the south and north edges, in the strip between backptr and the notch
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
+}
+set chain_in [concat [port_names cfg_in_data*] cfg_in_sop cfg_in_valid cfg_in_ready]
+set chain_out [concat [port_names cfg_out_data*] cfg_out_sop cfg_out_valid cfg_out_ready]
+set pin_pitch 0.192
+set track_offset 0.012
+set x [expr {$chain_x - $pin_pitch * ([llength $chain_in] - 1) / 2.0}]
+foreach south $chain_in north $chain_out {
+    set x [expr {round(($x - $track_offset) / 0.048) * 0.048 + $track_offset}]
+    place_pin -pin_name $south -layer M5 -location [list $x 0.25] -pin_size {0.024 0.5}
+    place_pin -pin_name $north -layer M5 -location [list $x [expr {$height - 0.25}]] -pin_size {0.024 0.5}
+    set x [expr {$x + $pin_pitch}]
+}
+
+# every other pin on the west or east edge; pixel pins low on the west edge, by the line buffers
+set band_top [expr {$ram_y - $margin}]
+set_io_pin_constraint -pin_names [port_names {pix_*}] -region left:[expr {2 * $margin}]-$band_top
+set_io_pin_constraint -pin_names [port_names {req_* clk rst_n cfg_rst_n scan_*}] -region left:$band_top-[expr {$height - 2 * $margin}]
+set_io_pin_constraint -pin_names [port_names {seam_*}] -region right:[expr {2 * $margin}]-[expr {$notch_y - 2 * $margin}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 \
+    -exclude top:* -exclude bottom:* -exclude right:[expr {$notch_y - 2 * $margin}]-$height
+
+save_checkpoint floorplan

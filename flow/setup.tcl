@@ -1,0 +1,81 @@
+set design $::env(DESIGN)
+set platform $::env(PLATFORM_DIR)
+set out $::env(FLOW_OUT)
+set_thread_count $::env(FLOW_THREADS)
+
+# kit views; a checkpoint carries its own LEF
+proc read_kit_lef {} {
+    global platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeram_256x128 fakeregfile_64x64} {
+        read_lef $platform/lef/$macro.lef
+    }
+}
+
+proc read_kit_liberty {} {
+    global platform
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                       SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+        }
+    }
+    foreach macro {fakeram_256x128 fakeregfile_64x64} {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
+}
+
+proc load_checkpoint {stage} {
+    global out
+    read_kit_liberty
+    read_db $out/$stage.odb
+}
+
+proc load_constraints {} {
+    global platform
+    read_sdc constraints/func.sdc
+    source $platform/setRC.tcl
+    # the kit gives M8 and M9 no resistance, which stops the drop analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+    # the flow times shift paths too, so scan_en stays free here and gets its buffer tree
+    unset_case_analysis [get_ports scan_en]
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_*}
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc check_constraints {} {
+    if {![check_setup -verbose]} {
+        error "the constraints leave endpoints untimed, clocks missing or loops uncut"
+    }
+}
+
+proc save_checkpoint {stage} {
+    global out
+    write_db $out/$stage.odb
+    write_def $out/$stage.def
+}
+
+# instances of kit macros whose names end in the pattern, however the hierarchy is spelled
+proc find_macros {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp "${pattern}\$" $name]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc find_macro {master pattern} {
+    set found [find_macros $master $pattern]
+    if {[llength $found] != 1} {
+        error "expected one $master matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
