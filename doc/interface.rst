@@ -242,7 +242,9 @@ and a corridor row that ends with fewer than ``LANES / 8`` beats is completed
 in the same way, so the lanes of the missing beats receive cost 255. Beats
 beyond the 32nd of an image row, or beyond the ``LANES / 8``-th of a corridor
 row, are dropped up to and including the beat with ``pix_tlast``. A row that
-is completed or cut in this way adds one to ``STATUS.framing``. While the
+is completed or cut in this way adds one to ``STATUS.framing``. The
+completion of an image row changes only the pyramid: the level-0 search takes
+its costs from the corridor returns, which carry the source's own pixels. While the
 block completes a short row, ``pix_tready`` is low. The frame ends with the
 256th ``pix_tlast``, and level 0 takes exactly 256 corridor rows.
 

@@ -164,7 +164,9 @@ class FrameResult:
     pass
 
 
-def search_frame(cost, lanes, weight=0, previous=None, short_corridor_row=None):
+def search_frame(cost, lanes, weight=0, previous=None, short_corridor_row=None, corridor_cost=None):
+    # the pyramid is built from the ingested frame; level-0 rows come back from
+    # the DMA's copy of the image, which a short ingest row does not change
     assert lanes in LANE_OPTIONS
     result = FrameResult()
     result.lanes = lanes
@@ -172,6 +174,8 @@ def search_frame(cost, lanes, weight=0, previous=None, short_corridor_row=None):
     result.history_valid = previous is not None
     result.images = [cost, pyramid_level(cost), None]
     result.images[2] = pyramid_level(result.images[1])
+    if corridor_cost is not None:
+        result.images[0] = corridor_cost
     result.starts = [None, None, None]
     result.seams = [None, None, None]
     result.accumulators = [None, None, None]
@@ -253,7 +257,8 @@ class Engine:
             self.clear_pending = False
 
         cost = ingress_cost(frame, short_image_row)
-        result = search_frame(cost, self.lanes, weight, self.previous, short_corridor_row)
+        result = search_frame(cost, self.lanes, weight, self.previous, short_corridor_row,
+                              corridor_cost=ingress_cost(frame))
 
         # the level-2 seam becomes the history once its trace is complete
         self.previous = result.seams[2]
