@@ -1,0 +1,378 @@
+source flow/setup.tcl
+read_kit_lef
+
+set failures {}
+proc fail {text} {
+    global failures
+    lappend failures $text
+    puts "FAIL $text"
+}
+proc um {value} {
+    expr {$value / 1000.0}
+}
+
+# outline and notch from the targets
+set aspect 1.6
+set notch_width_share 0.30
+set notch_height_share 0.35
+set target_utilization 0.54
+
+# the notch is the M1 blockage in the north-east corner; its size must match the targets
+proc outline {block} {
+    global aspect notch_width_share notch_height_share
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set width [$die dx]
+    set height [$die dy]
+    if {abs(double($width) / $height - $aspect) > 0.01} {
+        fail "bounding box [um $width] x [um $height] is not $aspect:1"
+    }
+    set notch [list [expr {round((1 - $notch_width_share) * $width)}] [expr {round((1 - $notch_height_share) * $height)}] \
+        [$die xMax] [$die yMax]]
+    set found 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set found 1
+        }
+    }
+    if {!$found} {
+        fail "no M1 blockage marks the notch"
+    }
+    set width_share [expr {double([$die xMax] - [lindex $notch 0]) / $width}]
+    set height_share [expr {double([$die yMax] - [lindex $notch 1]) / $height}]
+    if {abs($width_share - $notch_width_share) > 0.005 || abs($height_share - $notch_height_share) > 0.005} {
+        fail [format "the notch is %.3f of the width and %.3f of the height" $width_share $height_share]
+    }
+    set keepout [list [expr {[lindex $notch 0] - ([$die xMax] - [$core xMax])}] \
+        [expr {[lindex $notch 1] - ([$die yMax] - [$core yMax])}] [$core xMax] [$core yMax]]
+    return [list $die $core $notch $keepout]
+}
+
+proc overlaps {box rect} {
+    lassign $rect x0 y0 x1 y1
+    expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+proc area {rect} {
+    lassign $rect x0 y0 x1 y1
+    expr {double($x1 - $x0) * ($y1 - $y0) / 1e6}
+}
+
+# utilization at the start of placement, from the scan-inserted netlist; taps are not counted
+read_def $::env(CHECK_SCAN_DEF)
+set block [ord::get_db_block]
+lassign [outline $block] die core notch keepout
+set l_core [expr {[area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] - [area $keepout]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    set used [expr {$used + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[regexp {^DFF} [$master getName]]} {
+        fail "[$inst getName] is a flop without scan"
+    }
+}
+set utilization [expr {$used / $l_core}]
+puts [format "utilization %.2f%% of an L core of %.1f um2" [expr {100 * $utilization}] $l_core]
+if {abs($utilization - $target_utilization) > 0.005} {
+    fail [format "utilization %.2f%% is not %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+odb::dbChip_destroy [[ord::get_db] getChip]
+
+read_def $::env(CHECK_PLACED_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+lassign [outline $block] die core notch keepout
+
+# notch: no cell, row, pin or supply wire, and a blockage on every metal layer
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout]} {
+        fail "[$inst getName] lies in the notch"
+    }
+}
+foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] $keepout]} {
+        fail "row [$row getName] enters the notch"
+    }
+}
+foreach level {1 2 3 4 5 6 7 8 9} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M$level" && [$box xMin] <= [lindex $notch 0] && [$box yMin] <= [lindex $notch 1]
+                && [$box xMax] >= [lindex $notch 2] && [$box yMax] >= [lindex $notch 3]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail "no M$level blockage covers the notch"
+    }
+}
+set cell_blocked 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1]
+            && [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
+        set cell_blocked 1
+    }
+}
+if {!$cell_blocked} {
+    fail "no placement blockage covers the notch"
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[overlaps $box $notch]} {
+                fail "supply wire of [$net getName] on [[$box getTechLayer] getName] enters the notch"
+                break
+            }
+        }
+    }
+}
+
+# macros: three facing pairs of banks along the north edge of the west leg, line buffers at the west end
+set channel 14.0
+set rams {}
+foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
+    set pair {}
+    foreach name [list $west $east] orient {MY R0} {
+        set found [find_macros fakeram_256x128 "${name}\[./\]u_ram"]
+        if {[llength $found] != 1} {
+            fail "expected one fakeram_256x128 for $name, found [llength $found]"
+            continue
+        }
+        set inst [lindex $found 0]
+        lappend pair $inst
+        lappend rams $inst
+        if {[$inst getOrient] ne $orient} {
+            fail "$name is [$inst getOrient], not $orient"
+        }
+        set box [$inst getBBox]
+        if {[$core yMax] - [$box yMax] > 1000 || [$box yMax] > [$core yMax]} {
+            fail "$name does not stand on the north edge"
+        }
+        if {[$box xMax] > [lindex $notch 0]} {
+            fail "$name is not in the west leg"
+        }
+    }
+    if {[llength $pair] == 2} {
+        set gap [um [expr {[[[lindex $pair 1] getBBox] xMin] - [[[lindex $pair 0] getBBox] xMax]}]]
+        if {abs($gap - $channel) > 0.05} {
+            fail "the channel between $west and $east is $gap um, not $channel"
+        }
+    }
+}
+foreach name {u_line0 u_line1 u_line2} {
+    set found [find_macros fakeregfile_64x64 "${name}\[./\]u_ram"]
+    if {[llength $found] != 1} {
+        fail "expected one fakeregfile_64x64 for $name, found [llength $found]"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "MY"} {
+        fail "$name is [$inst getOrient], not MY with its pins to the east"
+    }
+    if {[$box xMin] > [$die dx] / 4 || [$box yMax] > [[[lindex $rams 0] getBBox] yMin]} {
+        fail "$name is not at the west end of the logic band"
+    }
+}
+
+# every macro inside the core, on the grid and clear of the others
+set grid [$tech getManufacturingGrid]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro [$inst getName] leaves the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        fail "macro [$inst getName] is off the manufacturing grid"
+    }
+    if {![$inst isFixed]} {
+        fail "macro [$inst getName] is not fixed"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [overlaps $box [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]]} {
+            fail "macro [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# pins: the chain at equal x on the south and north edges beside backptr, all else west or east
+proc side {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    return inside
+}
+set backptr [find_macros fakeram_256x128 {u_backptr[./]u_ram}]
+set strip_west [expr {[llength $backptr] ? [[[lindex $backptr 0] getBBox] xMax] : 0}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set type [$bterm getSigType]
+    set box [$bterm getBBox]
+    if {$type in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach pin_box [$bpin getBoxes] {
+                if {[[$pin_box getTechLayer] getName] ne "M9"} {
+                    fail "supply pin $name has a shape on [[$pin_box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            if {[[$pin_box getTechLayer] getRoutingLevel] > 7} {
+                fail "pin $name is above M7"
+            }
+        }
+    }
+    switch -glob -- $name {
+        cfg_in_* { set wanted south }
+        cfg_out_* { set wanted north }
+        seam_* { set wanted east }
+        default { set wanted west }
+    }
+    if {[side $bterm] ne $wanted} {
+        fail "pin $name is on the [side $bterm] edge, not $wanted"
+    }
+    if {[string match cfg_in_* $name]} {
+        set partner [$block findBTerm [string map {cfg_in_ cfg_out_} $name]]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$partner eq "NULL" || ([[$partner getBBox] xMin] + [[$partner getBBox] xMax]) / 2 != $centre} {
+            fail "pin $name has no partner on the north edge at the same x"
+        }
+        if {$centre < $strip_west || $centre > [lindex $notch 0]} {
+            fail "pin $name is outside the strip between backptr and the notch"
+        }
+    }
+    if {[side $bterm] eq "east" && [$box yMax] > [lindex $notch 1]} {
+        fail "pin $name is on the notch's edge"
+    }
+}
+
+# scan: eight balanced chains from scan_in to scan_out, through buffers only, that hold every flop
+proc chain_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDF} $master]} {
+            if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $inst }
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[chain_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc reaches_port {net port} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} { return 1 }
+        }
+    }
+    return 0
+}
+set flops [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[regexp {^SDF} [[$inst getMaster] getName]] ? $inst : ""}}] ""]
+set on_chain {}
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] starts no chain"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    while {1} {
+        set loads [chain_loads $net]
+        if {[llength $loads] == 0} break
+        if {[llength $loads] > 1} {
+            fail "chain $chain forks at [$net getName]"
+            break
+        }
+        set flop [lindex $loads 0]
+        if {[dict exists $on_chain $flop]} {
+            fail "chain $chain meets [$flop getName] a second time"
+            break
+        }
+        dict set on_chain $flop $chain
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {![reaches_port $net "scan_out\[$chain\]"]} {
+        fail "chain $chain does not end at scan_out\[$chain\]"
+    }
+    lappend lengths $length
+}
+puts "scan chains: $lengths, [llength $flops] scan flops"
+if {[dict size $on_chain] != [llength $flops]} {
+    fail "[expr {[llength $flops] - [dict size $on_chain]}] scan flops are on no chain"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "chains are not balanced: $lengths"
+}
+
+# scan_en reaches its loads through a buffer tree
+proc tree_fanout {net} {
+    set worst 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set worst [expr {max($worst, [tree_fanout [$output getNet]])}]
+                }
+            }
+        }
+    }
+    expr {max($worst, $loads)}
+}
+set fanout [tree_fanout [[$block findBTerm scan_en] getNet]]
+puts "scan_en tree: largest fanout $fanout"
+if {$fanout > 64} {
+    fail "scan_en drives $fanout pins from one net"
+}
+
+# routing layers: signals on M7 at most, in the flow's settings and in any wire
+set settings [read [open flow/setup.tcl]]
+if {![regexp {set_routing_layers -signal M(\d)-M(\d)} $settings -> lowest highest] || $highest > 7} {
+    fail "the flow does not keep signals on M1 to M7"
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach box [[$net getWire] getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > 7} {
+            fail "net [$net getName] is routed above M7"
+            break
+        }
+    }
+}
+
+if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] failures"
+    exit 1
+}
+puts "check_floorplan: pass"
