@@ -25,7 +25,7 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
      - serious
      - The next frame request is sent only after the last seam word is
        accepted.
-     - ``+test=backtoback``: moving seams against the model, and
+     - ``+test=moving``: moving seams against the model, and
        ``seam_tready`` low for 10,000 cycles while the source offers the
        next frame; the line-buffer assertion in ``sfe_pyramid``
    * - R2
@@ -35,7 +35,7 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
      - serious
      - The block sends a frame request on ``req_``, and the source presents
        a frame only after it.
-     - ``+test=eager``: ten frames from a source that offers each frame as
+     - ``+test=early``: ten frames from a source that offers each frame as
        early as it may
    * - R3
      - With ingest packing, a level-0 corridor start that was not a multiple
@@ -69,7 +69,7 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
      - ``pix_tuser`` marks frame starts and corridor beats, ``pix_tlast``
        ends rows, unexpected beats are dropped and counted, and after reset
        the ingress waits for a frame start.
-     - ``+test=reset_l0``: reset at level-0 row 100 with returns in flight,
+     - ``+test=restart``: reset at level-0 row 100 with returns in flight,
        then two frames; ``+test=framing``: corridor rows of 7 and 9 beats
        and a frame of 8,191 beats
    * - R7
@@ -78,7 +78,7 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
      - serious
      - Each ready input drives only its output register's load enable,
        through one gate level.
-     - ``+test=random_ready``: random and alternating ready on every output,
+     - ``+test=handshake``: random and alternating ready on every output,
        scoreboards that count each word once
    * - R8
      - A weight change at level-2 row 31 split the rows of one search between
@@ -136,7 +136,7 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
        The source then discards every older request and marks the frame's
        first beat with ``pix_tuser`` 3, and the ingress drops every beat
        until that beat.
-     - ``+test=reset_l0``, with a source that is not reset with the block
+     - ``+test=restart``, with a source that is not reset with the block
    * - S2
      - The seam rule (no penalty until a level-2 seam exists since the
        clear) and the copy rule (a write takes effect from the next frame)

@@ -89,6 +89,10 @@ Corridor starts. With ``clamp(x) = min(max(x, 0), W - N)``:
      - ``clamp(s1[r >> 1] + s1[min((r + 1) >> 1, 127)] - N/2)``
 
 ``s2`` and ``s1`` are the seams found at levels 2 and 1 of the same frame.
+Below 64 lanes the level-2 corridor follows the previous seam whenever it is
+valid, whatever the weight, so a seam that moves by more than about
+``(64 - N) / 2`` level-2 columns between frames is found only within the
+corridor. A history clear recentres the corridor on column 32.
 Because a seam moves by at most one column per row, ``start`` also moves by
 ``d = start[r] - start[r-1]``, which is -1, 0 or +1.
 
