@@ -6,6 +6,7 @@ DESIGN := ningaui_sfe
 BUILD := build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANES ?= 64
+PYTHON_EXE ?= python3
 PARAMETERS = LANES=$(LANES)
 ifndef RTL_FILES
 RTL_FILES := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -17,7 +18,7 @@ include tools/tools.mk
 
 all: place
 
-# implementation: synthesis, floorplan, power grid, placement
+# implementation: synthesis, floorplan, power grid, placement, clock tree, routing, fill, GDS
 
 MACROS := fakeram_256x128 fakeregfile_64x64
 UNITS := sfe_pixel_in sfe_cost sfe_pyramid sfe_bank_store sfe_lane_array sfe_backtrack sfe_chain sfe_frame_ctrl
@@ -42,12 +43,16 @@ endef
 # OpenSTA warns, and goes on, where a constraint names nothing
 check_names = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|keeps nothing)' $(1)
 
-.PHONY: synth floorplan pdn place
+.PHONY: synth floorplan pdn place cts route fill gds
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+fill: $(BUILD)/fill.odb
+gds: $(BUILD)/$(DESIGN).gds
 
 $(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
 	$(call stamp,$(PARAMETERS) $(VT) $(UNITS) $(MACROS))
@@ -81,6 +86,35 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $
 	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	$(call check_names,$(LOGS)/place.log)
 	cat $(BUILD)/placed_timing.rpt
+
+$(BUILD)/stamps/cts: flow/setup.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
+	$(call stamp)
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts
+	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	$(call check_names,$(LOGS)/cts.log)
+	cat $(BUILD)/cts_clock.rpt
+
+$(BUILD)/stamps/route: flow/setup.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb FORCE
+	$(call stamp)
+
+$(BUILD)/route.odb: $(BUILD)/stamps/route
+	$(FLOW_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+	$(call check_names,$(LOGS)/route.log)
+	head -2 $(BUILD)/route_timing.rpt
+
+$(BUILD)/stamps/fill: flow/setup.tcl flow/fill.tcl $(BUILD)/route.odb FORCE
+	$(call stamp)
+
+$(BUILD)/fill.odb: $(BUILD)/stamps/fill
+	$(FLOW_ENV) $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOGS)/fill.log
+
+$(BUILD)/stamps/gds: flow/gds.py $(BUILD)/fill.odb FORCE
+	$(call stamp)
+
+# the GDS merge is KLayout's, on the DEF
+$(BUILD)/$(DESIGN).gds: $(BUILD)/stamps/gds
+	$(FLOW_ENV) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log
 
 # checks of the placed design, run in CI after the flow
 

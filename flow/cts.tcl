@@ -1,0 +1,134 @@
+source flow/setup.tcl
+load_checkpoint placed
+load_constraints
+
+set block [ord::get_db_block]
+
+# clock wires are estimated on M5, where the tree is routed, not at the kit's average
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
+    -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 24 -max_skew 25
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# latest arrival at a pin of a rise from the clock's rising edge, in ps
+proc arrival {pin} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ \S+ \^ \(clock} [$path tag]]} continue
+        set time [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    return $latest
+}
+
+set latencies {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set time [arrival $pin]
+    if {$time ne ""} { lappend latencies $time }
+}
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+
+# The tree balances the SRAM clock pins with the registers. Each SRAM then gets a buffer of its own at its
+# clock pins, fed from one to four levels up its branch, whichever brings the pins nearest to 60 ps
+# ahead of the registers' mean. That covers the SRAM inputs' hold with few delay cells.
+set lead 60.0
+set target [expr {$mean - $lead}]
+
+proc sram_clock_pins {inst} {
+    lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getName] in {clk rclk wclk} ? $iterm : [continue]}}
+}
+
+proc sram_clock_arrival {inst} {
+    set iterm [lindex [sram_clock_pins $inst] 0]
+    arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+}
+
+# nets up the branch from a net, nearest first
+proc branch {net levels} {
+    set found {}
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        lappend found $net
+    }
+    return $found
+}
+
+set driver_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+set report [open $out/cts_clock.rpt w]
+puts $report [format "register clock latency: mean %.1f ps, %.1f to %.1f ps" $mean \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins [sram_clock_pins $inst]
+    set before [sram_clock_arrival $inst]
+    set taps [branch [[lindex $pins 0] getNet] 4]
+    set box [[lindex $pins 0] getBBox]
+    set driver [odb::dbInst_create $block $driver_master "sram_clock_$index"]
+    $driver setLocation [$box xMin] [expr {[$box yMin] - 2 * $dbu}]
+    $driver setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "sram_clock_net_$index"]
+    incr index
+    $leaf setSigType CLOCK
+    [$driver findITerm Y] connect $leaf
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    set best ""
+    foreach tap $taps {
+        set input [$driver findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $tap
+        estimate_parasitics -placement
+        set error [expr {abs([sram_clock_arrival $inst] - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap] }
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [lindex $best 1]
+    estimate_parasitics -placement
+    set after [sram_clock_arrival $inst]
+    puts $report [format "%-34s %7.1f ps balanced, %7.1f ps tapped, %6.1f ps ahead" [$inst getName] $before $after \
+        [expr {$mean - $after}]]
+}
+close $report
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+
+# constraints again with the tree built, so that port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+load_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin 5
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_checkpoint cts
+
+set report [open $out/cts_timing.rpt w]
+puts $report "worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total negative slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+puts $report "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+close $report
+report_clock_latency -digits 1 >> $out/cts_timing.rpt
+report_clock_skew -digits 1 >> $out/cts_timing.rpt
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/cts_timing.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $out/cts_timing.rpt

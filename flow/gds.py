@@ -1,0 +1,34 @@
+import os
+
+import klayout.db as db
+
+platform = os.environ["PLATFORM_DIR"]
+out = os.environ["FLOW_OUT"]
+
+technology = db.Technology()
+technology.load(f"{platform}/KLayout/asap7.lyt")
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
+    f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")
+] + [f"{platform}/lef/{macro}.lef" for macro in ("fakeram_256x128", "fakeregfile_64x64")]
+lefdef.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(f"{out}/fill.def", options)
+
+# the cells' own layout replaces their LEF abstracts; the SRAMs have none and keep theirs
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for vt in ("L", "R", "SL"):
+    layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds", merge)
+
+# the kit's files hold every cell of the library; only the design's tree is written
+design = os.environ["DESIGN"]
+top = layout.cell(design)
+if top is None:
+    raise SystemExit(f"gds: no cell {design} in {out}/fill.def")
+save = db.SaveLayoutOptions()
+save.select_cell(top.cell_index())
+layout.write(f"{out}/{design}.gds", save)
+print(f"gds: wrote {out}/{design}.gds")
