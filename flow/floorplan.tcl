@@ -108,10 +108,9 @@ foreach name {u_line0 u_line1 u_line2} {
     set x [expr {$x + $line_width + $channel}]
 }
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
-        error "macro [$inst getName] was not placed"
-    }
+set problems [macro_problems]
+if {[llength $problems]} {
+    error "illegal macro placement: [join $problems {; }]"
 }
 
 # taps; tapcell closes every row with a tap cell, the short rows of the channels too

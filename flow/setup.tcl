@@ -79,3 +79,33 @@ proc find_macro {master pattern} {
     }
     return [lindex $found 0]
 }
+
+# macros that leave the core, lie off the manufacturing grid, are not fixed or overlap one another
+proc macro_problems {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    set problems {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "macro [$inst getName] leaves the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            lappend problems "macro [$inst getName] is off the manufacturing grid"
+        }
+        if {![$inst isFixed]} {
+            lappend problems "macro [$inst getName] is not fixed"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
+                    && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+                lappend problems "macro [$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    return $problems
+}

@@ -181,27 +181,8 @@ foreach name {u_line0 u_line1 u_line2} {
     }
 }
 
-# every macro inside the core, on the grid and clear of the others
-set grid [$tech getManufacturingGrid]
-set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        fail "macro [$inst getName] leaves the core"
-    }
-    lassign [$inst getLocation] x y
-    if {$x % $grid || $y % $grid} {
-        fail "macro [$inst getName] is off the manufacturing grid"
-    }
-    if {![$inst isFixed]} {
-        fail "macro [$inst getName] is not fixed"
-    }
-    foreach other $macros {
-        set other_box [$other getBBox]
-        if {$other ne $inst && [overlaps $box [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]]} {
-            fail "macro [$inst getName] overlaps [$other getName]"
-        }
-    }
+foreach problem [macro_problems] {
+    fail $problem
 }
 
 # pins: the chain at equal x on the south and north edges beside backptr, all else west or east
