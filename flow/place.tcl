@@ -53,10 +53,10 @@ proc remove_unloaded {net} {
 }
 
 # eight chains, stitched by location: flops in equal shares by height, each share walked in
-# alternating directions along strips two rows tall
+# alternating directions along strips ten rows tall, near the shortest for this flop density
 set chains 8
 set dbu [$block getDbUnitsPerMicron]
-set strip [expr {round(0.54 * $dbu)}]
+set strip [expr {round(2.7 * $dbu)}]
 set ordered [lsort -integer -index 1 [lmap flop $scan_flops {
     list $flop [lindex [$flop getLocation] 1] [lindex [$flop getLocation] 0]
 }]]
@@ -77,10 +77,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [odb::dbNet_create $block "scan_in_$chain"]
         [$block findBTerm "scan_in\[$chain\]"] connect $previous
     }
+    set length 0
+    set last_location {}
     foreach entry $walk {
         set flop [lindex $entry 0]
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+            [$flop findITerm QN] connect $previous
+        }
+        set location [$flop getLocation]
+        if {[llength $last_location]} {
+            incr length [expr {abs([lindex $location 0] - [lindex $last_location 0]) + abs([lindex $location 1] - [lindex $last_location 1])}]
+        }
+        set last_location $location
     }
 
     # the scan output takes the last flop in place of its constant
@@ -89,7 +100,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $port disconnect
     $port connect $previous
     remove_unloaded $constant
-    puts $report "chain $chain: [llength $walk] flops"
+    puts $report [format "chain %d: %d flops, %.0f um between them" $chain [llength $walk] [expr {double($length) / $dbu}]]
 }
 close $report
 
