@@ -168,10 +168,13 @@ into a two-entry skid buffer, whose ready output is registered. While a valid
 output is low, the data outputs of its interface (``req_tdata``,
 ``seam_tdata``, ``seam_tlast``, ``cfg_out_data``, ``cfg_out_sop``) are 0.
 
-While ``rst_n`` is low, and in the cycle after it rises, ``pix_tready``,
-``req_tvalid`` and ``seam_tvalid`` are low. While ``cfg_rst_n`` is low, and in
-the cycle after it rises, ``cfg_in_ready`` and ``cfg_out_valid`` are low. No
-port accepts a transfer while the logic behind it is in reset.
+A reset port is sampled by a register, which clears the logic behind it at
+the next edge (see the plan's Resets section). From that edge until the second
+edge after the port is sampled high, ``pix_tready``, ``req_tvalid`` and
+``seam_tvalid`` are low for ``rst_n``, and ``cfg_in_ready`` and
+``cfg_out_valid`` for ``cfg_rst_n``, so no port accepts a transfer while the
+logic behind it is in reset. A transfer at the edge that samples the reset is
+completed and then lost with the rest of the state.
 
 Pixel stream
 ------------
@@ -322,7 +325,9 @@ header is the word whose ``sop`` flag is set.
    * - 15:0
      - zero
 
-Payload word ``k`` belongs to register ``address + k``. Each copy treats a
+Payload word ``k`` belongs to register ``address + k``. Addresses do not wrap:
+a packet that runs past 0xFF reaches registers that read as 0 and ignore
+writes. Each copy treats a
 header with destination ``d`` as follows:
 
 .. list-table::
@@ -355,8 +360,10 @@ written, and the new word starts a packet. The words of the abandoned packet
 that were already forwarded stay forwarded, and the next copy abandons them
 in the same way. A word without ``sop`` that belongs to no packet is discarded
 and not forwarded, and after a chain reset every word is discarded until one
-with ``sop`` set. A forwarded word leaves on ``cfg_out_*`` within three cycles
-of its transfer on ``cfg_in_*``, when ``cfg_out_ready`` is high.
+with ``sop`` set. A forwarded word leaves on ``cfg_out_*`` three cycles after
+its transfer on ``cfg_in_*`` while ``cfg_out_ready`` is held high. Words that
+queued while ``cfg_out_ready`` was low add their own cycles until a gap in the
+input lets the queue drain.
 
 Register map
 ------------
