@@ -106,7 +106,8 @@ close $report
 
 check_constraints
 
-# repair, scan_en and reset trees included
+# a buffer at every port, then repair, scan_en and reset trees included
+buffer_ports
 estimate_parasitics -placement
 set_max_fanout 32 [current_design]
 repair_design

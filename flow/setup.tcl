@@ -15,16 +15,20 @@ proc read_kit_lef {} {
     }
 }
 
+# slow corner for setup, fast corner for hold; the SRAMs have one typical view for both
 proc read_kit_liberty {} {
     global platform
-    foreach vt {LVT RVT SLVT} {
-        foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                       SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    define_corners slow fast
+    foreach {corner process} {slow SS fast FF} {
+        foreach vt {LVT RVT SLVT} {
+            foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                           SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+                read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
+            }
         }
-    }
-    foreach macro {fakeram_256x128 fakeregfile_64x64} {
-        read_liberty $platform/lib/NLDM/$macro.lib
+        foreach macro {fakeram_256x128 fakeregfile_64x64} {
+            read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+        }
     }
 }
 
