@@ -128,6 +128,46 @@ set report [open $out/cts_timing.rpt w]
 puts $report "worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total negative slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 puts $report "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 close $report
+
+# delay cells in front of the SRAM inputs, and how full the bank channels are
+set report [open $out/cts_sram.rpt w]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inputs 0
+    set cells 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        incr inputs
+        set net [$iterm getNet]
+        while {1} {
+            set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+            incr cells
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts $report [format "%-34s %4d inputs, %4d buffers in front, %.2f each" [$inst getName] $inputs $cells [expr {double($cells) / max($inputs, 1)}]]
+}
+set rams [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [list $inst [[$inst getBBox] xMin]] : [continue]}
+}]]
+foreach {west east} $rams {
+    set x0 [[[lindex $west 0] getBBox] xMax]
+    set x1 [[[lindex $east 0] getBBox] xMin]
+    set y0 [[[lindex $west 0] getBBox] yMin]
+    set y1 [[[lindex $west 0] getBBox] yMax]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            set used [expr {$used + double([$box dx]) * [$box dy]}]
+        }
+    }
+    puts $report [format "channel between %s and %s: %.1f%% full" [[lindex $west 0] getName] [[lindex $east 0] getName] \
+        [expr {100 * $used / (double($x1 - $x0) * ($y1 - $y0))}]]
+}
+close $report
 report_clock_latency -digits 1 >> $out/cts_timing.rpt
 report_clock_skew -digits 1 >> $out/cts_timing.rpt
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/cts_timing.rpt

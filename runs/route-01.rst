@@ -45,5 +45,22 @@ with no violation. Fill placed 447,053 filler cells of the three Vt flavours.
 
 .. image:: route-01.png
 
-Not checked here: hold at the fast corner, the shift mode after the tree, IR drop, DRC and LVS. The number
-of hold buffers at SRAM inputs was not counted separately.
+Sign-off's timing group on this layout (with the modes ``func`` and ``shift`` declared) passed the clocks,
+constraints and exceptions, and failed two items:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 131 ports meet logic with no buffer or pad between: cfg_out_ready, pix_tdata[0], ...
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.002702 ns (at least 0), u_bank_store.raw_words[91]$_DFFE_PP_/QN to
+                 u_bank_store.row_words[156]$_DFFE_PP_/SI; 8 of 17809 endpoints miss, by 0.008514 ns in all
+    figures: period_ns=1.25 setup_slack_ns=0.058349 hold_slack_ns=-0.002702
+
+The flow had repaired hold at the slow corner only, so eight scan paths from one flop's output to the
+next flop's scan input were short at FF. The ports had no buffers because the flow never inserted any.
+Both are mended in route-02: the layout stages load the FF libraries as a second corner, and placement
+buffers every port.
+
+Not checked here: IR drop, DRC and LVS. The number of hold buffers at SRAM inputs was not counted
+separately.
