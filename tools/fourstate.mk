@@ -1,0 +1,34 @@
+# Four-state runs of tests/xprop with Poppy: the resets at their minimum length from an unknown start
+# (poppy sim), and from random two-state starts of ningaui_sfe (--two-state=random:SEED).
+FOURSTATE_MK := 1
+FOURSTATE_OUT ?= build/xprop
+FOURSTATE_SEEDS ?= 1 2 3 4
+FOURSTATE_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+POPPY ?= poppy
+
+.PHONY: xprop xprop-random
+
+$(FOURSTATE_OUT)/files.f: design.json tests/xprop/sfe_xprop_tb.sv
+	mkdir -p $(FOURSTATE_OUT)
+	( echo $(FOURSTATE_CELLS); ls rtl/macros/*.sv; \
+	  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"; \
+	  echo tests/xprop/sfe_xprop_tb.sv ) > $@
+
+xprop: $(FOURSTATE_OUT)/files.f
+	@if $(POPPY) sim -nospecify -f $< --top sfe_xprop_tb --seed 1 > $(FOURSTATE_OUT)/xprop.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(FOURSTATE_OUT)/xprop.log; then \
+	    echo "PASS xprop"; \
+	else \
+	    echo "FAIL xprop (see $(FOURSTATE_OUT)/xprop.log)"; exit 1; \
+	fi
+
+xprop-random: $(FOURSTATE_OUT)/files.f
+	@failed=0; for seed in $(FOURSTATE_SEEDS); do \
+	    if $(POPPY) sim -nospecify -f $< --top sfe_xprop_tb --seed $$seed --two-state=random:$$seed \
+	        --two-state-module ningaui_sfe > $(FOURSTATE_OUT)/random-$$seed.log 2>&1 \
+	        && grep -q '^BENCH PASS' $(FOURSTATE_OUT)/random-$$seed.log; then \
+	        echo "PASS xprop-random seed $$seed"; \
+	    else \
+	        echo "FAIL xprop-random seed $$seed (see $(FOURSTATE_OUT)/random-$$seed.log)"; failed=1; \
+	    fi; \
+	done; exit $$failed
