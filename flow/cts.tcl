@@ -116,7 +116,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 repair_timing -setup
 detailed_placement
 check_placement -verbose
