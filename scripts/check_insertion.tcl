@@ -1,0 +1,195 @@
+source flow/setup.tcl
+read_kit_lef
+
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set sdc $::env(CHECK_SDC)
+set spef $::env(CHECK_SPEF)
+set limit 350.0
+set failures {}
+proc fail {text} {
+    global failures
+    lappend failures $text
+    puts "FAIL check_insertion: $text"
+}
+
+# one corner
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_def $::env(CHECK_DEF)
+
+# A load set after the parasitics is timed wrongly, so the constraints come first.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "parasitics from $spef"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "parasitics estimated from the placement"
+}
+puts "check_insertion: $corner, mode $mode, $parasitics"
+
+set block [ord::get_db_block]
+
+# clock network from the port
+set tree_pins {}
+set sinks [dict create register {} gate {} sram {}]
+set nets [list [[$block findBTerm clk] getNet]]
+set buffers 0
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend tree_pins $pin
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master] || [regexp {^ICG} $master]} {
+            if {[regexp {^ICG} $master]} {
+                dict lappend sinks gate $pin
+            } else {
+                incr buffers
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        } elseif {[[$inst getMaster] isBlock]} {
+            dict lappend sinks sram $pin
+        } else {
+            dict lappend sinks register $pin
+        }
+    }
+}
+
+# insertion delay at each sink
+set port_arrival [get_property [sta::find_pin clk] arrival_max_rise]
+set worst 0.0
+set worst_pin ""
+puts [format "  %-9s %6s %9s %9s   (ps, %d buffers in the tree)" sinks count earliest latest $buffers]
+dict for {kind pins} $sinks {
+    if {![llength $pins]} {
+        fail "no $kind clock pins found on the clock network"
+        continue
+    }
+    set early ""
+    set late ""
+    foreach name $pins {
+        set pin [sta::find_pin $name]
+        set arrival [expr {[get_property $pin arrival_max_rise] - $port_arrival}]
+        set first [expr {[get_property $pin arrival_min_rise] - $port_arrival}]
+        if {$late eq "" || $arrival > $late} { set late $arrival }
+        if {$early eq "" || $first < $early} { set early $first }
+        if {$arrival > $worst} {
+            set worst $arrival
+            set worst_pin [string map {\\ ""} $name]
+        }
+    }
+    puts [format "  %-9s %6d %9.1f %9.1f" $kind [llength $pins] $early $late]
+}
+puts [format "  latest sink %s at %.1f ps" $worst_pin $worst]
+if {$corner eq "SS" && $worst > $limit} {
+    fail [format "insertion delay %.1f ps at %s is above %.0f ps" $worst $worst_pin $limit]
+}
+
+# clock slew where the constraints limit it
+set slew_limit ""
+set text [read [set file [open $sdc]]]
+close $file
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_max_transition\s+.*-clock_path} $line]} {
+        regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> slew_limit
+    }
+}
+if {$slew_limit eq ""} {
+    puts "  the constraints set no slew limit on clock paths, so clock slew is not checked here"
+} else {
+    set over 0
+    set worst_slew 0.0
+    foreach name [lsort -unique $tree_pins] {
+        set slew [get_property [sta::find_pin $name] slew_max]
+        if {$slew > $worst_slew} { set worst_slew $slew }
+        if {$slew > $slew_limit} {
+            incr over
+            if {$over <= 10} {
+                fail [format "clock slew %.1f ps at %s is above %s ps" $slew [string map {\\ ""} $name] $slew_limit]
+            }
+        }
+    }
+    puts [format "  clock slew: worst %.1f ps on %d tree pins, limit %s ps, %d over" $worst_slew \
+        [llength [lsort -unique $tree_pins]] $slew_limit $over]
+}
+
+# buffers and delay cells at the SRAM inputs
+puts [format "  %-36s %6s %8s %8s" sram inputs buffers longest]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set cells {}
+    set inputs 0
+    set longest 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} continue
+        incr inputs
+        set net [$iterm getNet]
+        set depth 0
+        while {1} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+            dict set cells [$driver getName] 1
+            incr depth
+            set net [[$driver findITerm A] getNet]
+        }
+        set longest [expr {max($longest, $depth)}]
+    }
+    puts [format "  %-36s %6d %8d %8d" [string map {\\ ""} [$inst getName]] $inputs [dict size $cells] $longest]
+}
+
+# cell density in the bank channels
+set dbu [$block getDbUnitsPerMicron]
+foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
+    set pair [list [find_macros fakeram_256x128 "${west}\[./\]u_ram"] [find_macros fakeram_256x128 "${east}\[./\]u_ram"]]
+    if {[llength [lindex $pair 0]] != 1 || [llength [lindex $pair 1]] != 1} {
+        fail "cannot find the banks $west and $east"
+        continue
+    }
+    set west_box [[lindex $pair 0] getBBox]
+    set east_box [[lindex $pair 1] getBBox]
+    set x0 [$west_box xMax]
+    set x1 [$east_box xMin]
+    set y0 [expr {max([$west_box yMin], [$east_box yMin])}]
+    set y1 [expr {min([$west_box yMax], [$east_box yMax])}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] in {BLOCK CORE_SPACER} || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+        set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+        if {$dx > 0 && $dy > 0} {
+            set used [expr {$used + double($dx) * $dy}]
+        }
+    }
+    set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "  channel %s-%s: %.2f x %.2f um, cells %.1f%% of its area" $west $east \
+        [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] [expr {100.0 * $used / $area}]]
+}
+
+if {[llength $failures]} {
+    exit 1
+}
+puts "PASS check_insertion: $corner, mode $mode"
