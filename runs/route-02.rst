@@ -2,7 +2,7 @@ route-02: both corners, port buffers, denser grid
 =================================================
 
 route-01 failed sign-off on hold at FF and on unbuffered ports. This run went from synthesis to the GDS
-with three changes, each found by sign-off's timing and layout groups and checked there again:
+with four changes, each found by sign-off's timing and layout groups and checked there again:
 
 * the layout stages load the FF libraries as a second corner, so that hold is repaired where it binds;
 * placement puts a buffer on every port;
