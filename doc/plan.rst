@@ -285,3 +285,86 @@ self-checking testbench (``tb/``) drives the block through a DMA model, which
 answers a corridor request with its first beat 64 cycles later and then at
 full rate, and a blender model on ``seam_``, and compares every seam with the
 model.
+
+Floorplan
+---------
+
+The outline is a rectangle with its north-east corner removed: the notch is
+30% of the width and 35% of the height, and the bounding box is 1.6 times as
+wide as it is tall. The notch holds each channel's camera-receive controller
+at the top level, so it is a hard blockage of the block for cells, rows, pins
+and every metal layer, and the LEF abstract describes the L shape.
+
+The size follows from the scan-inserted netlist. Utilization is standard-cell
+and macro area over the L-shaped core at the start of placement, 54%. With
+``a`` the cell and macro area, ``m`` the 1.08 um core margin and ``h`` the
+height, the L core is ``(1.6h - 2m)(h - 2m) - 0.3 * 0.35 * 1.6 h^2 = a /
+0.54``, which is solved for ``h`` and rounded up to whole rows (0.27 um). The
+width is ``1.6h`` on the 0.054 um site grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - plan estimate
+     - scan-inserted netlist (place-01)
+   * - standard cells
+     - 6,300 um2
+     - 7,537 um2
+   * - macros (six 256x128, three 64x64)
+     - 9,129 um2
+     - 9,129 um2
+   * - L core at 54%
+     - 28,600 um2
+     - 30,861 um2
+   * - bounding box
+     - 226 x 141 um
+     - 238.032 x 148.770 um
+   * - notch (width x height)
+     - 68 x 49 um
+     - 71.388 x 52.110 um, from (166.644, 96.660)
+   * - west leg width, south leg height
+     - 158 um, 92 um
+     - 166.644 um, 96.660 um
+
+The six 256x128 macros (16.72 by 84 um) stand upright along the north edge of
+the west leg as three facing pairs, (``u_bank0``, ``u_bank1``), (``u_bank2``,
+``u_bank3``) and (``u_bank4``, ``u_backptr``). The west macro of each pair is
+mirrored, so both pin edges face a 14 um channel, which opens south onto the
+logic and holds the pair's read, write and address registers. The lane array
+lies below the bank channels, so the 640-bit bus runs straight down. The three
+line buffers (8.36 by 28 um) stand at the south-west corner, by the pixel
+pins, with their pins facing east. The chain's south and north pins lie at
+equal x in the strip between ``u_backptr`` and the notch, so copies connect
+by abutment. Every other pin is on the west edge (pixel and request streams,
+clock, resets, scan) or the east edge below the notch (seam output), because
+the rest of the south edge faces the copy below.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. Straps run on M5 and M6 at 5.4 um, M7 at
+10.8 um, and M8 and M9 at 10.8 um, 1.6 um wide. The block's supply pins are
+the M9 straps over the L. The SRAMs' supply pins run along M4, and a macro
+grid crosses them with M5 straps every 1.8 um, because a line buffer is only
+8.4 um wide. The static drop is held to 3% per rail with 4 mW for each
+256x128 and 1.5 mW for each 64x64 macro, fed from the M9 pins. These macro
+powers are estimates, since the SRAM views carry no power.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge and drives one tree of ``BUFx12f``, ``BUFx8``
+and ``BUFx4`` cells, built with a 25 ps skew bound and clock wires estimated
+on M5. The lane array's registers sit behind one clock gate, enabled from the
+flush until the end of level 0 and during reset. The insertion delay must stay
+within 350 ps at SS, SRAM clock pins included, so that the top can balance
+four copies.
+
+The SRAM inputs need 50 ps of hold, 55 ps with the 10% derate of their
+typical-only views, against about 35 ps of clock-to-output from a channel
+register at FF. Each SRAM clock pin therefore gets a buffer of its own, fed
+from a node of its own branch that arrives about 60 ps ahead of the
+registers. That covers most of the hold with few delay cells, and setup into
+the SRAMs has the rest of the cycle.
