@@ -1,6 +1,19 @@
 include = "signoff/ningaui_sfe.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/ningaui_sfe/synth/ningaui_sfe.v"
+def = "build/ningaui_sfe/fill.def"
+gds = "build/ningaui_sfe/ningaui_sfe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
