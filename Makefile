@@ -158,3 +158,5 @@ check-floorplan-test: $(BUILD)/placed.def $(BUILD)/scan.def
 	openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
 
 FORCE:
+
+include test.mk

@@ -1,0 +1,27 @@
+# the README's test command: the function checks, the project's own tests, and the flow through
+# placement with its checks; each step is a make target, and a failed step does not stop the rest
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+TEST_STEPS := test-model test-function test-lanes test-chain4 test-xprop place check-floorplan check-floorplan-test eqcheck early
+
+.PHONY: test test-model test-function test-lanes test-chain4 test-xprop
+
+test:
+	scripts/run_tests.sh $(TEST_STEPS)
+
+test-model:
+	python3 model/test_model.py
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
+
+test-lanes:
+	$(MAKE) -f tb/bench.mk lanes
+
+test-chain4:
+	$(MAKE) -f tb/bench.mk chain4
+
+test-xprop:
+	$(MAKE) -f tools/fourstate.mk xprop xprop-random
