@@ -286,6 +286,68 @@ answers a corridor request with its first beat 64 cycles later and then at
 full rate, and a blender model on ``seam_``, and compares every seam with the
 model.
 
+Size and lane count
+-------------------
+
+The first synthesis of the whole RTL (place-01, 64 lanes, SS libraries,
+registers kept) counted 50,973 cells, of which 8,309 are registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - cells
+     - plan
+     - area (um2, SRAMs included)
+   * - ``u_lane_array``
+     - 23,618
+     - about 24,000
+     - 3,146
+   * - ``u_bank_store``
+     - 11,287
+     -
+     - 8,450
+   * - ``u_pyramid``
+     - 6,667
+     -
+     - 1,676
+   * - ``u_backtrack``
+     - 6,093
+     -
+     - 2,147
+   * - ``u_pixel_in``
+     - 1,752
+     -
+     - 250
+   * - ``u_chain``
+     - 762
+     -
+     - 107
+   * - ``u_cost``
+     - 616
+     -
+     - 75
+   * - ``u_frame_ctrl``
+     - 154
+     -
+     - 19
+   * - top and the lane clock gate
+     - 24
+     -
+     - 5
+   * - total
+     - 50,973
+     - 50,000
+     - 15,875
+
+The lane count was to be set between 48 and 64 to come nearest 50,000 cells.
+At 64 lanes the count is 2% above the plan, and 48 lanes would take about
+6,000 cells off the lane array and 1,300 off the bank store, 14% below. So
+``LANES`` stays at 64, the planned size stays at 50,000 cells, and the seam
+budget of 4,000 cycles is met with the full corridor. Hold and tree buffers
+are added later and are not in this count.
+
 Floorplan
 ---------
 
