@@ -1,0 +1,150 @@
+source flow/setup.tcl
+read_kit_lef
+
+set netlist $::env(SCAN_NETLIST)
+set work $::env(SCAN_WORK)
+set chains 8
+file mkdir $work
+
+# connections only, without Liberty
+suppress_message ORD 2011
+read_verilog $netlist
+link_design $design
+set block [ord::get_db_block]
+
+# scan flops behind buffers and inverters
+proc chain_loads {net inversions} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDF} $master]} {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list $inst $inversions]
+            }
+            continue
+        }
+        if {![regexp {^(BUF|HB|INV)} $master]} continue
+        set step [regexp {^INV} $master]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[chain_loads [$output getNet] [expr {$inversions + $step}]]
+            }
+        }
+    }
+    return $found
+}
+
+# inversions up to a port
+proc port_inversions {net port inversions} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return $inversions }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(BUF|HB|INV)} $master]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set found [port_inversions [$output getNet] $port [expr {$inversions + [regexp {^INV} $master]}]]
+                if {$found ne ""} { return $found }
+            }
+        }
+    }
+    return ""
+}
+
+# chain trace
+# An SDFH has only QN, so every flop of a chain inverts.
+set lengths {}
+set inverts {}
+set failures 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set inversions 0
+    set length 0
+    while {1} {
+        set loads [chain_loads $net $inversions]
+        if {[llength $loads] == 0} break
+        if {[llength $loads] > 1} {
+            puts "FAIL scan_shift: chain $chain forks at [$net getName]"
+            incr failures
+            break
+        }
+        lassign [lindex $loads 0] flop inversions
+        incr inversions
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    set inversions [port_inversions $net "scan_out\[$chain\]" $inversions]
+    if {$inversions eq "" || $length == 0} {
+        puts "FAIL scan_shift: chain $chain does not reach scan_out\[$chain\]"
+        incr failures
+        set inversions 0
+    }
+    lappend lengths $length
+    lappend inverts [expr {$inversions % 2}]
+}
+puts "scan_shift: traced chain lengths $lengths, inverting $inverts"
+
+# chain report against the trace
+if {[info exists ::env(SCAN_REPORT)] && $::env(SCAN_REPORT) ne ""} {
+    set file [open $::env(SCAN_REPORT)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^chain (\d+): (\d+) flops} $line -> chain count] && [lindex $lengths $chain] != $count} {
+            puts "FAIL scan_shift: chain $chain has [lindex $lengths $chain] flops, the chain report says $count"
+            incr failures
+        }
+    }
+    close $file
+}
+if {$failures} {
+    exit 1
+}
+
+set header [open $work/chains.svh w]
+puts $header "// written by scripts/scan_shift.tcl from $netlist"
+puts $header "localparam int LENGTH \[8\] = '{[join $lengths {, }]};"
+puts $header "localparam bit INVERTS \[8\] = '{[join $inverts {, }]};"
+puts $header "localparam int LONGEST = [tcl::mathfunc::max {*}$lengths];"
+close $header
+
+# The kit's cell models are RVT only, so the copy of the netlist names RVT cells throughout.
+# Their flops update at once and can take a neighbour's new state on the same edge, so models
+# of the sequential cells are written from the Liberty in their place.
+set file [open $netlist]
+set text [read $file]
+close $file
+set file [open $work/netlist.v w]
+puts -nonewline $file [regsub -all -line {^(\s*\w+_ASAP7_75t_)(SL|L)(\s)} $text {\1R\3}]
+close $file
+
+exec tclsh scripts/cell_models.tcl $work/cells.v $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+
+set models $platform/verilog/stdcell
+set sources [list $work/netlist.v $work/cells.v $models/empty.v rtl/macros/fakeram_256x128.sv \
+    rtl/macros/fakeregfile_64x64.sv scripts/scan_shift_tb.sv]
+foreach group {AO INVBUF OA SIMPLE} {
+    lappend sources {*}[glob $models/asap7sc7p5t_${group}_RVT_TT_*.v]
+}
+set flags [list --binary --timing -j $::env(FLOW_THREADS) --top-module scan_shift_tb -Mdir $work/build -I$work \
+    --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -o sim]
+puts "scan_shift: building the simulation of $netlist"
+if {[catch {exec verilator {*}$flags {*}$sources > $work/build.log 2>@1}]} {
+    puts "FAIL scan_shift: the simulator did not build, see $work/build.log"
+    exit 1
+}
+
+# random start state, flushed by the first pass
+catch {exec $work/build/sim +verilator+rand+reset+2 +verilator+seed+1 > $work/sim.log 2>@1}
+set file [open $work/sim.log]
+set log [read $file]
+close $file
+puts -nonewline [join [lsearch -all -inline -regexp [split $log "\n"] {^(PASS|FAIL|SCAN)}] "\n"]
+puts ""
+if {![regexp -line {^SCAN PASS$} $log]} {
+    puts "FAIL scan_shift: see $work/sim.log"
+    exit 1
+}
+puts "PASS scan_shift: $chains chains shift through $netlist"
