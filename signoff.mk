@@ -1,0 +1,142 @@
+# the stage that writes a database writes its DEF beside it
+HANDOFF_DB ?= $(BUILD)/fill.odb
+HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
+HANDOFF_GDS ?= $(BUILD)/$(DESIGN).gds
+START_DEF ?= $(BUILD)/scan.def
+CHAIN_REPORT ?= $(BUILD)/scan_chains.rpt
+TREELESS_DEF ?= $(BUILD)/placed.def
+VIEWS := $(BUILD)/views
+CHECKS := $(BUILD)/checks
+CORNERS := SS TT FF
+MODES := func shift
+CHECK_THREADS := 4
+
+CHECK_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) VIEWS_OUT=$(VIEWS)
+CHECK_RUN = $(CHECK_ENV) openroad -threads $(CHECK_THREADS) -no_splash -exit
+VIEWS_RUN = $(CHECK_ENV) $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef $(CORNERS:%=_%.lib) $(MODES:%=_%.sdc))
+
+.PHONY: views signoff-checks signoff-checks-test check-abstract check-abstract-test check-vt check-vt-test \
+    check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
+    compare-views compare-views-test model-agreement
+
+signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract model-agreement
+
+signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
+    check-abstract-test
+
+# hand-off views
+
+views: $(VIEW_FILES) check-abstract
+
+$(VIEWS)/$(DESIGN).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(HANDOFF_DB) flow/views_setup.tcl flow/views_abstract.tcl
+	@mkdir -p $(@D) $(CHECKS)/logs
+	VIEWS_DB=$(HANDOFF_DB) $(VIEWS_RUN) flow/views_abstract.tcl 2>&1 | tee $(CHECKS)/logs/views_abstract.log
+
+# The model writer counts the input drivers' delay into every arc, so the timing views are written
+# from a copy of the constraints without them.
+$(CHECKS)/func_views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc flow/views_setup.tcl flow/views_liberty.tcl
+	VIEWS_DB=$(HANDOFF_DB) VIEWS_CORNER=$* VIEWS_SDC=$(CHECKS)/func_views.sdc $(VIEWS_RUN) flow/views_liberty.tcl \
+	    2>&1 | tee $(CHECKS)/logs/views_$*.log
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/%.sdc flow/views_setup.tcl flow/views_sdc.tcl
+	@mkdir -p $(@D) $(CHECKS)/logs
+	VIEWS_DB=$(HANDOFF_DB) VIEWS_MODE=$* $(VIEWS_RUN) flow/views_sdc.tcl 2>&1 | tee $(CHECKS)/logs/views_sdc_$*.log
+
+# L outline and pin edges of the abstract
+check-abstract: $(VIEWS)/$(DESIGN).lef
+	tclsh scripts/check_abstract.tcl $<
+
+check-abstract-test: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(CHECKS)
+	sed '/^  OBS/a\    LAYER M3 ;\n      RECT 200.0 120.0 201.0 121.0 ;' $< > $(CHECKS)/notch_damaged.lef
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/notch_damaged.lef
+
+# threshold voltage mix
+
+check-vt: $(VIEWS)/$(DESIGN).v
+	tclsh scripts/check_vt.tcl $<
+
+check-vt-test: $(VIEWS)/$(DESIGN).v
+	@mkdir -p $(CHECKS)
+	sed -E 's/^(\s*\w+_ASAP7_75t_)R(\s)/\1SL\2/' $< > $(CHECKS)/vt_damaged.v
+	! tclsh scripts/check_vt.tcl $(CHECKS)/vt_damaged.v
+
+# utilization at the start and end of placement
+
+check-utilization: $(START_DEF) $(HANDOFF_DB)
+	CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl
+
+# scan flops of drive 1 swapped for drive 4
+check-utilization-test: $(START_DEF) $(HANDOFF_DB)
+	@mkdir -p $(CHECKS)
+	sed -E 's/^(\s*- \S+ )SDFHx1_/\1SDFHx4_/' $(START_DEF) > $(CHECKS)/scan_damaged.def
+	! CHECK_START_DEF=$(CHECKS)/scan_damaged.def CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl
+
+# clock insertion and slew, one session per corner and mode
+
+INSERTION_RUN = CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef $(CHECK_RUN) scripts/check_insertion.tcl
+
+check-insertion: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
+	@mkdir -p $(CHECKS)
+	@failed=0; for corner in $(CORNERS); do for mode in $(MODES); do \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc $(INSERTION_RUN) \
+	        > $(CHECKS)/insertion.$$corner.$$mode.log 2>&1 || failed=1; \
+	    grep -v -E '^\[(INFO|WARNING)|^read ' $(CHECKS)/insertion.$$corner.$$mode.log; \
+	done; done; exit $$failed
+
+# a layout without a tree, and an unreachable clock slew limit
+check-insertion-test: $(TREELESS_DEF) $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
+	@mkdir -p $(CHECKS)
+	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(TREELESS_DEF) CHECK_SPEF= \
+	    $(CHECK_RUN) scripts/check_insertion.tcl
+	{ cat constraints/func.sdc; echo 'set_max_transition 1 -clock_path [get_clocks clk]'; } > $(CHECKS)/func_slew.sdc
+	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECKS)/func_slew.sdc $(INSERTION_RUN)
+
+# scan shift through every chain
+
+SCAN_RUN = SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_RUN) scripts/scan_shift.tcl
+
+scan-shift: $(VIEWS)/$(DESIGN).v $(CHAIN_REPORT)
+	SCAN_NETLIST=$< SCAN_WORK=$(CHECKS)/scan $(SCAN_RUN)
+
+# one flop's scan enable tied off
+scan-shift-test: $(VIEWS)/$(DESIGN).v $(CHAIN_REPORT)
+	@mkdir -p $(CHECKS)
+	sed "0,/\.SE(/ s/\.SE([^)]*)/.SE(1'b0)/" $< > $(CHECKS)/scan_damaged.v
+	! SCAN_NETLIST=$(CHECKS)/scan_damaged.v SCAN_WORK=$(CHECKS)/scan_test $(SCAN_RUN)
+
+# Liberty views against the routed block
+
+COMPARE_RUN = COMPARE_SDC=$(CHECKS)/func_views.sdc $(CHECK_RUN) scripts/compare_views.tcl
+
+$(CHECKS)/compare/flat.%.arcs: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc scripts/compare_views.tcl
+	@mkdir -p $(@D)
+	COMPARE_WORK=$(@D) COMPARE_SIDE=flat COMPARE_CORNER=$* COMPARE_DEF=$(HANDOFF_DEF) COMPARE_SPEF=$(VIEWS)/$(DESIGN).spef $(COMPARE_RUN) \
+	    > $(CHECKS)/compare/flat.$*.log 2>&1 || (tail -20 $(CHECKS)/compare/flat.$*.log; false)
+
+compare-views: $(CORNERS:%=$(CHECKS)/compare/flat.%.arcs) $(CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEWS)/$(DESIGN).lef
+	@failed=0; for corner in $(CORNERS); do \
+	    COMPARE_WORK=$(CHECKS)/compare COMPARE_SIDE=model COMPARE_CORNER=$$corner COMPARE_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib $(COMPARE_RUN) \
+	        > $(CHECKS)/compare/model.$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|compare_views|  (setup|hold|output))' $(CHECKS)/compare/model.$$corner.log; \
+	done; exit $$failed
+
+# the fast model against slow timing
+compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).lef
+	rm -rf $(CHECKS)/compare_test && mkdir -p $(CHECKS)/compare_test
+	cp $(CHECKS)/compare/flat.SS.arcs $(CHECKS)/compare/context.v $(CHECKS)/compare_test/
+	! COMPARE_WORK=$(CHECKS)/compare_test COMPARE_SIDE=model COMPARE_CORNER=SS COMPARE_LIB=$(VIEWS)/$(DESIGN)_FF.lib $(COMPARE_RUN)
+
+# testbench seams against the reference model
+model-agreement:
+	$(MAKE) -f tb/bench.mk bench BENCH_THREADS=$(CHECK_THREADS) BENCH_OUT=$(CHECKS)/bench
