@@ -160,3 +160,4 @@ check-floorplan-test: $(BUILD)/placed.def $(BUILD)/scan.def
 FORCE:
 
 include test.mk
+include signoff.mk
