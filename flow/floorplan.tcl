@@ -24,25 +24,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# L outline: a 1.6:1 box less a north-east notch of 0.3 of the width and 0.35 of the height
-set utilization 0.54
-set aspect 1.6
-set notch_width_share 0.30
-set notch_height_share 0.35
+# L outline, fixed at RTL freeze from the scan-inserted netlist at 54%:
+# a 1.6:1 box less a north-east notch of 0.3 of the width and 0.35 of the height
 set margin 1.08
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# core L area = (aspect h - 2 margin)(h - 2 margin) - notch, solved for the height h
-set a [expr {$aspect * (1 - $notch_width_share * $notch_height_share)}]
-set b [expr {-2 * $margin * ($aspect + 1)}]
-set c [expr {4 * $margin * $margin - $core_area}]
-set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {round($aspect * $height / $site_width) * $site_width}]
-set notch_x [expr {round((1 - $notch_width_share) * $width / $site_width) * $site_width}]
-set notch_y [expr {round((1 - $notch_height_share) * $height / $row_height) * $row_height}]
+set width 238.896
+set height 149.310
+set notch_x 167.238
+set notch_y 96.930
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
