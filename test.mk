@@ -2,7 +2,7 @@
 # placement with its checks; each step is a make target, and a failed step does not stop the rest
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 TEST_STEPS := test-model test-function test-lanes test-chain4 test-xprop place check-floorplan check-floorplan-test eqcheck early
 

@@ -370,25 +370,37 @@ width is ``1.6h`` on the 0.054 um site grid.
 
    * - item
      - plan estimate
-     - scan-inserted netlist (place-01)
-   * - standard cells
+     - frozen outline
+   * - standard cells (scan-inserted netlist)
      - 6,300 um2
-     - 7,537 um2
+     - 7,610 um2
    * - macros (six 256x128, three 64x64)
      - 9,129 um2
      - 9,129 um2
    * - L core at 54%
      - 28,600 um2
-     - 30,861 um2
+     - 31,082 um2
    * - bounding box
      - 226 x 141 um
-     - 238.032 x 148.770 um
+     - 238.896 x 149.310 um
+   * - die area of the bounding box
+     - 31,900 um2
+     - 35,670 um2
    * - notch (width x height)
      - 68 x 49 um
-     - 71.388 x 52.110 um, from (166.644, 96.660)
+     - 71.658 x 52.380 um, from (167.238, 96.930)
+   * - die area of the L
+     - 28,600 um2
+     - 31,916 um2
    * - west leg width, south leg height
      - 158 um, 92 um
-     - 166.644 um, 96.660 um
+     - 167.238 um, 96.930 um
+
+The scan-inserted cells take 7,610 um2, 0.148 um2 a cell on average, against
+the 6,300 um2 (0.126 um2 a cell) of the first estimate (R13), so the outline is
+about 13 by 8 um larger than first planned. The
+outline was fixed at RTL freeze from the scan-inserted netlist of the frozen
+RTL, and the floorplan stage now takes these numbers as they stand.
 
 The six 256x128 macros (16.72 by 84 um) stand upright along the north edge of
 the west leg as three facing pairs, (``u_bank0``, ``u_bank1``), (``u_bank2``,
@@ -430,3 +442,15 @@ register at FF. Each SRAM clock pin therefore gets a buffer of its own, fed
 from a node of its own branch that arrives about 60 ps ahead of the
 registers. That covers most of the hold with few delay cells, and setup into
 the SRAMs has the rest of the cycle.
+
+RTL freeze
+----------
+
+The RTL was frozen once the first whole sign-off run (signoff-01) had passed
+every check of the RTL itself (bench, coverage, mutants, equivalence, the
+RTL comparison, structure and timing) and called for no RTL change. The
+outline was fixed with it, from the scan-inserted netlist at 54%: a bounding
+box of 238.896 by 149.310 um (35,670 um2), with the notch from x = 167.238 um
+and y = 96.930 um to the north-east corner (71.658 by 52.380 um), which leaves
+an L of 31,916 um2. After the freeze a change to the RTL needs a reason from a
+report, a review or a failing test, written in its commit.
