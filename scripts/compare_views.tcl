@@ -129,7 +129,7 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $arcs]]] {
 }
 close $report
 
-puts [format "compare_views: %s, model against the routed block, limit %.0f ps" $corner $limit]
+puts [format "compare_views: %s, model against the block, limit %.0f ps" $corner $limit]
 foreach check {setup hold output_max output_min} {
     if {![dict exists $worst $check]} {
         puts "FAIL compare_views: $corner has no $check arcs"
