@@ -140,3 +140,16 @@ compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(V
 # testbench seams against the reference model
 model-agreement:
 	$(MAKE) -f tb/bench.mk bench BENCH_THREADS=$(CHECK_THREADS) BENCH_OUT=$(CHECKS)/bench
+
+# the whole sign-off: layout to GDS, the sign-off command, the views and the project's own scripts;
+# every step runs, and the target fails where any of them fails
+SIGNOFF_STEPS := gds signoff-run views check-vt check-utilization check-insertion scan-shift compare-views \
+    model-agreement test-xprop
+
+.PHONY: signoff signoff-run
+
+signoff:
+	scripts/run_tests.sh $(SIGNOFF_STEPS)
+
+signoff-run: $(BUILD)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml -j 8
