@@ -19,16 +19,17 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef $(CORNERS:%=_%.l
 
 .PHONY: views signoff-checks signoff-checks-test check-abstract check-abstract-test check-vt check-vt-test \
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
-    compare-views compare-views-test model-agreement
+    compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test
 
-signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract model-agreement
+signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
+    model-agreement
 
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
-    check-abstract-test
+    check-abstract-test check-gds-notch-test
 
 # hand-off views
 
-views: $(VIEW_FILES) check-abstract
+views: $(VIEW_FILES) check-abstract check-gds-notch
 
 $(VIEWS)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
@@ -44,9 +45,10 @@ $(CHECKS)/func_views.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc flow/views_setup.tcl flow/views_liberty.tcl
-	VIEWS_DB=$(HANDOFF_DB) VIEWS_CORNER=$* VIEWS_SDC=$(CHECKS)/func_views.sdc $(VIEWS_RUN) flow/views_liberty.tcl \
-	    2>&1 | tee $(CHECKS)/logs/views_$*.log
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc flow/views_setup.tcl flow/views_liberty.tcl \
+    $(VIEWS_TIMING_HOOK)
+	VIEWS_DB=$(HANDOFF_DB) VIEWS_CORNER=$* VIEWS_SDC=$(CHECKS)/func_views.sdc VIEWS_TIMING_HOOK=$(VIEWS_TIMING_HOOK) \
+	    $(VIEWS_RUN) flow/views_liberty.tcl 2>&1 | tee $(CHECKS)/logs/views_$*.log
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/%.sdc flow/views_setup.tcl flow/views_sdc.tcl
 	@mkdir -p $(@D) $(CHECKS)/logs
@@ -60,6 +62,17 @@ check-abstract-test: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(CHECKS)
 	sed '/^  OBS/a\    LAYER M3 ;\n      RECT 200.0 120.0 201.0 121.0 ;' $< > $(CHECKS)/notch_damaged.lef
 	! tclsh scripts/check_abstract.tcl $(CHECKS)/notch_damaged.lef
+
+# nothing of the block in the notch of the GDS
+check-gds-notch: $(VIEWS)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/check_gds_notch.py $<
+
+check-gds-notch-test: $(VIEWS)/$(DESIGN).gds
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.top_cell().shapes(layout.layer(30, 0)).insert(db.DBox(200, 120, 201, 121)); layout.write(sys.argv[2])' \
+	    $< $(CHECKS)/notch_damaged.gds
+	! $(PYTHON_EXE) scripts/check_gds_notch.py $(CHECKS)/notch_damaged.gds
 
 # threshold voltage mix
 
