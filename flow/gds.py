@@ -14,6 +14,10 @@ lefdef.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
 ] + [f"{platform}/lef/{macro}.lef" for macro in ("fakeram_256x128", "fakeregfile_64x64")]
 lefdef.read_lef_with_def = False
 
+# The kit's settings draw the notch's placement blockage as a shape on an unmapped layer (31/0), which
+# would land over the top's cells in the notch. A blockage is no mask shape, so it is left out.
+lefdef.produce_placement_blockages = False
+
 layout = db.Layout()
 layout.read(f"{out}/fill.def", options)
 

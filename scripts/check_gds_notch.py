@@ -1,0 +1,58 @@
+import sys
+
+import klayout.db as db
+
+notch_width_share = 0.30
+notch_height_share = 0.35
+share_tolerance = 0.005
+
+# the DEF's die area, written by the GDS merge as the block's rectangular outline
+outline_layer = (235, 0)
+
+if len(sys.argv) != 2:
+    print("usage: check_gds_notch.py LAYOUT.gds", file=sys.stderr)
+    sys.exit(2)
+path = sys.argv[1]
+
+layout = db.Layout()
+try:
+    layout.read(path)
+except RuntimeError as error:
+    print(f"FAIL check_gds_notch: cannot read {path}: {error}")
+    sys.exit(2)
+tops = layout.top_cells()
+if len(tops) != 1:
+    print(f"FAIL check_gds_notch: {path} has {len(tops)} top cells")
+    sys.exit(1)
+top = tops[0]
+
+# smallest notch within the targets
+box = top.dbbox()
+notch = db.DBox(box.left + (1 - notch_width_share + share_tolerance) * box.width(),
+                box.bottom + (1 - notch_height_share + share_tolerance) * box.height(), box.right, box.top)
+notch_box = notch.to_itype(layout.dbu)
+notch_region = db.Region(notch_box)
+print(f"check_gds_notch: {path}: cell {top.name}, box {box.width():.3f} by {box.height():.3f} um, "
+      f"notch from ({notch.left:.3f}, {notch.bottom:.3f}) at least")
+
+failures = 0
+layers = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if (info.layer, info.datatype) == outline_layer:
+        continue
+    layers += 1
+    shapes = top.begin_shapes_rec_overlapping(index, notch)
+    inside = db.Region(shapes) & notch_region
+    labels = [text for text in db.Texts(top.begin_shapes_rec_overlapping(index, notch)).each()
+              if notch_box.contains(text.position())]
+    if inside.is_empty() and not labels:
+        continue
+    failures += 1
+    where = inside.bbox().to_dtype(layout.dbu) if not inside.is_empty() else labels[0].position().to_dtype(layout.dbu)
+    print(f"FAIL check_gds_notch: layer {info.layer}/{info.datatype} reaches into the notch with {inside.count()} "
+          f"merged shapes and {len(labels)} labels, within {where}")
+
+if failures:
+    sys.exit(1)
+print(f"PASS check_gds_notch: none of {layers} layers has a shape in the notch")
