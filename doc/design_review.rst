@@ -100,8 +100,8 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
      - serious
      - ``func`` holds ``scan_en`` at 0; ``shift`` leaves it free with its
        input delay.
-     - ``signoff run --early`` on the placed design in CI; hold in ``shift``
-       at the fast corner in the whole sign-off run
+     - ``make early`` (``signoff run --early`` on the placed design) in CI;
+       hold in ``shift`` at FF, +14.4 ps in signoff-02
    * - R11
      - Hold at the SRAM inputs (50 ps, 55 ps with the typical-only derate,
        against about 35 ps from a channel register at FF) would have needed
@@ -109,22 +109,25 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
      - moderate
      - The SRAM clock pins are tapped about 60 ps ahead of the register
        tree, and the bank channels are 14 um wide.
-     - the clock-tree run's report of delay cells per SRAM input and the
-       density of each channel
+     - route-02 and ``make check-insertion``: SRAM clock pins 53 to 70 ps
+       ahead of the registers, about 0.7 buffers per bank input, channels
+       21 to 28% full
    * - R12
      - Scan pins on the south edge faced the copy below and could not be
        reached.
      - moderate
      - Every pin but the chain's is on the west or east edge.
-     - the placed-design check (pin sides, and the chain pins of four
-       abutted copies meet)
+     - ``make check-floorplan`` (every pin's edge, and a north partner at
+       the same x for every south chain pin, so four abutted copies meet) and
+       ``make check-abstract`` on the LEF
    * - R13
      - 5,000 um2 for 50,000 cells assumed 0.069 um2 a cell, close to the
        smallest cells.
      - moderate
      - 0.09 um2 a cell on average, about 6,300 um2, and the outline fixed
        from the scan-inserted netlist.
-     - the first synthesis's area report against the estimate
+     - place-01: 7,610 um2 of scan-inserted cells against the estimate of
+       6,300 um2; the outline was sized from it (doc/plan.rst, Floorplan)
    * - S1
      - An engine reset after the source had accepted a frame request, and
        before that frame's first beat, made the block send a second request.
