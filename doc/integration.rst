@@ -150,6 +150,10 @@ be placed by hand and fixed, with the top's placement blockage around the
 macro cut back to the L, and its clearance from the block is checked on the
 merged GDS.
 
+The block's GDS holds no shape or label in the notch on any layer
+(``make check-gds-notch``). The one exception is the die-area outline on
+layer 235/0, which is the rectangle of the bounding box, as in the DEF.
+
 Views
 -----
 
@@ -180,10 +184,12 @@ Each Liberty model is written in a session of its own with one corner loaded,
 because with several corners loaded every model would take the slow
 clock-to-output. The models are written from a copy of the functional
 constraints without ``set_driving_cell``, since the model writer would
-otherwise count the input driver's delay into every arc. Their setup and hold
-arcs include the block's own 5% derates, and their clock-to-output arcs do
-not, so a top that derates the macro's cell delays times its outputs as the
-block does. No arc includes the clock's uncertainty.
+otherwise count the input driver's delay into every arc. Where one net drives
+several inputs of a gate, the model writer times each input on its own, as
+the sign-off timer does. The setup and hold arcs include the block's own 5%
+derates, and the clock-to-output arcs do not, so a top that derates the
+macro's cell delays times its outputs as the block does. No arc includes the
+clock's uncertainty.
 
 Model agreement
 ---------------
@@ -192,7 +198,7 @@ Model agreement
 constraints and parasitics, at each corner, and compares every boundary arc.
 The specification allows 5 ps.
 
-.. list-table:: Largest differences, model less block (route-02, ``make compare-views``)
+.. list-table:: Largest differences, model less block (layout of route-02, built from e964a6d, models written at 3b24a99, ``make compare-views``)
    :header-rows: 1
 
    * - corner
@@ -202,27 +208,30 @@ The specification allows 5 ps.
      - clock to output, early
      - arcs over 5 ps
    * - SS
-     - 10.70 ps
-     - 18.04 ps
+     - 0.20 ps
+     - 0.17 ps
      - 0.87 ps
      - -0.52 ps
-     - 36 of 1,128
+     - 0 of 1,128
    * - TT
-     - 6.78 ps
-     - 9.98 ps
+     - -0.27 ps
+     - 0.28 ps
      - 1.07 ps
      - 0.31 ps
-     - 5 of 1,128
+     - 0 of 1,128
    * - FF
-     - 5.03 ps
-     - 5.30 ps
+     - -0.13 ps
+     - 0.15 ps
      - 0.60 ps
      - -0.25 ps
-     - 2 of 1,128
+     - 0 of 1,128
 
-The models do not yet meet the 5 ps agreement. Every difference above 5 ps
-is pessimistic, on setup or hold at an input of the pixel stream, and comes
-from the delay calculation of the place-and-route tool, which the model writer
-uses. On the worst path at SS, from ``pix_tuser[1]`` through two AO32 gates,
-it gives the AO32x1 gate 37.9 ps early and 72.6 ps late, where the sign-off
-timer gives 55.7 ps and 61.9 ps for the same slews, loads and parasitics.
+Every arc agrees within 1.1 ps, and every setup and hold arc within 0.3 ps.
+
+Note that neither the models nor the sign-off timing count two inputs of one
+gate switching together where one net drives both. A timer that counts it
+puts 36 arcs at SS (TT 5, FF 2) more than 5 ps above these, all on inputs of
+the pixel stream and the chain. The most is on ``pix_tuser[1]``, whose path
+runs into A2 and A3 of one AO32x1: 18.0 ps on hold and 10.7 ps on setup. A top
+that leaves 18 ps of hold slack and 11 ps of setup slack at these inputs
+covers it.
