@@ -118,23 +118,23 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/stamps/gds
 
 # checks of the placed design, run in CI after the flow
 
-.PHONY: flow-checks eqcheck early check-floorplan check-floorplan-test
+.PHONY: flow-checks equivalence early check-floorplan check-floorplan-test
 
-flow-checks: place check-floorplan check-floorplan-test eqcheck early
+flow-checks: place check-floorplan check-floorplan-test equivalence early
 
 # equivalence of the placed netlist with the RTL, scan held off; the checker refuses paths
 # through the build link, so it runs in the real folder
-EQUIV_DIR = $(realpath build)/$(DESIGN)/eqcheck
+EQUIV_DIR = $(realpath build)/$(DESIGN)/equivalence
 EQUIV_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
 
-eqcheck: $(BUILD)/placed.v
+equivalence: $(BUILD)/placed.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) 2>&1 | tee $(LOGS)/eqcheck.log
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
 	$(EQUIV_NETLIST) $(BUILD)/placed.v $(EQUIV_DIR)/in/netlist.v scan_out
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
 	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee -a $(CURDIR)/$(LOGS)/eqcheck.log
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee -a $(CURDIR)/$(LOGS)/equivalence.log
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def

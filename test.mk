@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-TEST_STEPS := test-model test-function test-lanes test-chain4 test-xprop place check-floorplan check-floorplan-test eqcheck early
+TEST_STEPS := test-model test-function test-lanes test-chain4 test-xprop place check-floorplan check-floorplan-test equivalence early
 
 .PHONY: test test-model test-function test-lanes test-chain4 test-xprop
 
