@@ -89,12 +89,13 @@ Corridor starts. With ``clamp(x) = min(max(x, 0), W - N)``:
      - ``clamp(s1[r >> 1] + s1[min((r + 1) >> 1, 127)] - N/2)``
 
 ``s2`` and ``s1`` are the seams found at levels 2 and 1 of the same frame.
+Because a seam moves by at most one column per row, ``start`` also moves by
+``d = start[r] - start[r-1]``, which is -1, 0 or +1.
+
 Below 64 lanes the level-2 corridor follows the previous seam whenever it is
 valid, whatever the weight, so a seam that moves by more than about
 ``(64 - N) / 2`` level-2 columns between frames is found only within the
 corridor. A history clear recentres the corridor on column 32.
-Because a seam moves by at most one column per row, ``start`` also moves by
-``d = start[r] - start[r-1]``, which is -1, 0 or +1.
 
 Row cost. ``cost[r][i] = Cl[r][c]``, plus at level 2 the temporal penalty
 ``weight * |c - p[r]|`` while ``p`` is valid. ``weight`` is the frame's copy
@@ -158,7 +159,9 @@ is accepted, so a write takes effect from the next frame.
 The specification bounds the time from the last ingest beat to the last seam
 word accepted at 4,000 cycles, with the DMA returning at full rate. That
 leaves about 1,100 cycles for ``D``. The testbench's DMA model answers with
-``D = 64``. A frame then takes about 8,192 + 2,876 cycles, 13.8 us.
+``D = 64``. A frame then takes about 8,192 + 2,876 cycles, 13.8 us. The
+workload run of the testbench measures 2,830 cycles from the last ingest beat
+to the last seam word (signoff-02).
 
 Level-2 and level-1 rows are read from the banks at one row per cycle. For
 level 0 the block sends one corridor request per row, rows 0 to 255 in order,
@@ -223,6 +226,9 @@ Units
    * - ``sfe_backtrack`` (``u_backtrack``)
      - backpointer memory ``u_backptr``, final minimum, trace, corridor
        starts, corridor requests, seam output
+   * - ``sfe_start_gen``, ``sfe_stream_out`` (in ``u_backtrack``)
+     - corridor starts from the coarser seam; the two-entry queues and
+       output registers of ``req_`` and ``seam_``
    * - ``sfe_chain`` (``u_chain``)
      - chain decode and forwarding, register file
    * - ``sfe_frame_ctrl`` (``u_frame_ctrl``)
