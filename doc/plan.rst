@@ -226,9 +226,11 @@ Units
    * - ``sfe_backtrack`` (``u_backtrack``)
      - backpointer memory ``u_backptr``, final minimum, trace, corridor
        starts, corridor requests, seam output
-   * - ``sfe_start_gen``, ``sfe_stream_out`` (in ``u_backtrack``)
-     - corridor starts from the coarser seam; the two-entry queues and
-       output registers of ``req_`` and ``seam_``
+   * - ``sfe_start_gen`` (in ``u_backtrack`` and ``u_lane_array``)
+     - corridor starts from the coarser seam, one for the requests and the
+       trace, one for the level-0 rows as they return
+   * - ``sfe_stream_out`` (in ``u_backtrack``)
+     - the two-entry queues and output registers of ``req_`` and ``seam_``
    * - ``sfe_chain`` (``u_chain``)
      - chain decode and forwarding, register file
    * - ``sfe_frame_ctrl`` (``u_frame_ctrl``)
