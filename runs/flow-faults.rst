@@ -1,0 +1,42 @@
+flow-faults: the flow's own stops, each seen to fail once
+=========================================================
+
+The flow through the floorplan and power grid must stop on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro placement and
+an unconnected supply pin. Each fault was planted alone in a scratch clone of
+commit 7773fa8 (then undone), and ``make floorplan pdn THREADS=4`` was run
+after the unchanged design had passed the same stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - fault
+     - change
+     - where the flow stopped
+   * - none
+     - the clean clone
+     - passed
+   * - unconstrained endpoint
+     - the ``-max`` output delay of ``pix_tready`` removed from
+       ``constraints/func.sdc``
+     - ``floorplan.tcl``: the constraints leave endpoints untimed, clocks
+       missing or loops uncut (``check_setup``)
+   * - constraint that matches nothing
+     - an output delay on ``[get_ports no_such_port]`` added
+     - the log check after the floorplan stage:
+       ``[WARNING STA-0366] port 'no_such_port' not found.``
+   * - illegal macro placement
+     - ``u_bank1`` placed 2 um east of ``u_bank0``, overlapping it
+     - ``[ERROR MPL-0041] Couldn't place u_bank_store.u_bank1.u_ram. Found
+       overlap with other macros: u_bank_store.u_bank0.u_ram.``
+   * - unconnected supply pin
+     - the VDD pin of ``u_line0`` disconnected after ``global_connect``
+     - ``pdn.tcl``: ``unconnected supply pin u_pyramid.u_line0.u_ram/VDD``
+
+The overlap was stopped by the macro placer itself, before the floorplan
+stage's own test of macros outside the core, off the grid, unfixed or
+overlapping, so that test was not seen to fail here. A first try at the
+supply fault removed the VSS connection rule altogether, and the grid
+generator stopped on the missing net (PDN-1004) before the stage's own check.
+These runs are not repeated in CI.
