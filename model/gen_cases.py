@@ -13,6 +13,8 @@ import sfe_model as sfe
 SEED = 20260
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 SIZE = sfe.SIZE
+CHOICE_LIFT = 54
+PENALTY_WEIGHT = 1
 
 
 # frame images
@@ -43,6 +45,63 @@ def valley_frame(rng, path, mask_rate=0.01):
     return sfe.Frame(ya, yb, mask)
 
 
+def choice_frame(rng, near, far, lift):
+    shape = (SIZE, SIZE)
+    column = np.arange(SIZE)[None, :]
+    cost = rng.integers(60, 200, shape)
+    for centre, base in ((near, lift), (far, 0)):
+        distance = np.abs(column - centre)
+        cost = np.where(distance <= 6, base + rng.integers(10, 40, shape), cost)
+        cost = np.where(distance <= 1, base + rng.integers(0, 6, shape), cost)
+    ya, yb = luma_for_cost(rng, cost)
+    return sfe.Frame(ya, yb, np.zeros(shape))
+
+
+def two_path_cost(rng, first, second):
+    shape = (SIZE, SIZE)
+    column = np.arange(SIZE)[None, :]
+    cost = rng.integers(60, 200, shape)
+    for path in (first, second):
+        distance = np.abs(column - path[:, None])
+        cost = np.where(distance <= 6, rng.integers(10, 40, shape), cost)
+        cost = np.where(distance <= 1, rng.integers(0, 6, shape), cost)
+    return cost
+
+
+def level2_margin(cost, weight=0, previous=None):
+    level2 = sfe.pyramid_level(sfe.pyramid_level(cost))
+    _, accumulators, _, _ = sfe.search_level(level2, [0] * 64, 64, weight, previous)
+    final = accumulators[-1]
+    return int(final[32:].min()) - int(final[:32].min())
+
+
+def balance(cost, paths, margin, weight=0, previous=None):
+    # raise the first valley by whole steps, then nudge single costs on the second path,
+    # until the level-2 total of the second is exactly margin above the first
+    first, second = paths
+    band = np.abs(np.arange(SIZE)[None, :] - first[:, None]) <= 6
+    cost = cost.copy()
+    row = 0
+    for _ in range(20000):
+        error = level2_margin(cost, weight, previous) - margin
+        if error == 0:
+            return cost
+        if error > 32:
+            cost = np.where(band, np.minimum(cost + 1, 255), cost)
+            continue
+        step = -1 if error > 0 else 1
+        column = second[row]
+        if 0 <= cost[row, column] + step <= 255:
+            cost[row, column] += step
+        row = (row + 7) % SIZE
+    raise RuntimeError("the two valleys do not balance")
+
+
+def frame_from_cost(rng, cost):
+    ya, yb = luma_for_cost(rng, cost)
+    return sfe.Frame(ya, yb, np.zeros((SIZE, SIZE)))
+
+
 def flat_frame(rng, value):
     ya, yb = luma_for_cost(rng, np.full((SIZE, SIZE), value))
     return sfe.Frame(ya, yb, np.zeros((SIZE, SIZE)))
@@ -71,6 +130,33 @@ def make_frames():
     frames[9] = valley_frame(rng, wander(rng, 3, 1, 6, 0.0))
     frames[10] = valley_frame(rng, wander(rng, 251, 249, 254, 0.0))
     frames[11] = valley_frame(rng, np.arange(SIZE))
+
+    # f12 puts the level-2 seam on column 4. After it, at weight 2, f13 offers columns 2 and
+    # 34, and the lift leaves column 2 ahead by only a few units over the frame, so a wrong
+    # penalty in lane 2 moves the seam to column 34, outside the level-1 corridor of column 2
+    frames[12] = valley_frame(rng, np.full(SIZE, 17))
+    frames[13] = choice_frame(rng, 9, 137, CHOICE_LIFT)
+
+    # two diagonal valleys whose level-2 totals tie in f14, where the lower lane wins, and
+    # differ by one in f15, where the right valley wins. Any change to a level-2 cost on
+    # either path moves the seam to the other half of the image in one of them
+    rows = np.arange(SIZE)
+    left = 12 + (rows * 104) // 255
+    right = 244 - (rows * 104) // 255
+    cost = two_path_cost(rng, left, right)
+    tied = balance(cost, (left, right), 0)
+    frames[14] = frame_from_cost(rng, tied)
+    frames[15] = frame_from_cost(rng, balance(tied, (left, right), -1))
+
+    # the same with the penalty, at half the slope, after f11 whose level-2 seam is the
+    # diagonal, so that each lane on the paths sees two distances from it
+    diagonal = sfe.search_frame(sfe.ingress_cost(frames[11]), 64).seams[2]
+    left = 2 + (rows * 115) // 255
+    right = 253 - (rows * 115) // 255
+    cost = two_path_cost(rng, left, right)
+    tied = balance(cost, (left, right), 0, PENALTY_WEIGHT, diagonal)
+    frames[16] = frame_from_cost(rng, tied)
+    frames[17] = frame_from_cost(rng, balance(tied, (left, right), -1, PENALTY_WEIGHT, diagonal))
     return frames
 
 
@@ -105,6 +191,18 @@ def make_scenarios(frames):
     scenarios["edges"] = [control(image, weight) for image, weight in (
         (6, 0), (9, 2), (10, 2), (11, 1), (6, 1), (9, 0))]
     scenarios["single"] = [control(0, 0)]
+
+    # jumps at weight 15 hold the level-2 seam near the previous one, so the finer
+    # seams run near the edges of their corridors
+    scenarios["jumps"] = [
+        control(12, 0), control(13, 2),
+        control(4, 15, True), control(9, 15),
+        control(11, 15, True), control(0, 15),
+        control(10, 15, True), control(3, 15),
+        control(11, 15, True), control(8, 15), control(2, 15),
+        control(11, 0), control(16, PENALTY_WEIGHT), control(11, 0), control(17, PENALTY_WEIGHT),
+    ]
+    scenarios["balance"] = [control(8, 0, True), control(14, 0), control(15, 0)]
 
     # the short corridor row must fall where the seam runs in the missing lanes
     framing = scenarios["framing"]
