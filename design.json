@@ -46,7 +46,9 @@
       "+test=config",
       "+test=resets",
       "+test=chain +seed=2",
-      "+test=edges"
+      "+test=edges",
+      "+test=jumps",
+      "+test=ingest_resets"
     ]
   },
   "spec": "doc/plan.rst",
