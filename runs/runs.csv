@@ -5,3 +5,4 @@ route-02,e964a6d,GDS,43.3,0.0,14.4,28,0,8109
 signoff-01,63a8128,sign-off (whole),43.3,0.0,14.4,28,0,8109
 signoff-02,55f0deb,sign-off (whole),43.3,0.0,14.4,28,0,8109
 signoff-03,6bbc18a,make signoff (clean checkout),43.3,0.0,14.4,28,0,8109
+signoff-04,a383a23,make signoff (clean checkout),43.3,0.0,14.4,28,0,8109
