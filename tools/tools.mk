@@ -13,6 +13,9 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # each layout stage is one OpenROAD script
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
+# the repair on extracted parasitics in the ECO stage
+ECO_REPAIR_HOOK := tools/eco_repair.tcl
+
 # the layout tool's own timer settings for the timing views
 VIEWS_TIMING_HOOK := tools/views_timing.tcl
 
