@@ -68,18 +68,32 @@ foreach level {1 2 3 4 5 6 7 8 9} {
     odb::dbObstruction_create $block $layer [um $notch_x] [um $notch_y] [um $width] [um $height]
 }
 
-# bank pairs along the north edge of the west leg, pins facing a channel between the two
+# line buffers in one column against the west edge, by the pixel pins, pins facing east. Side by
+# side, each had a channel of its own, and the nets that the channels' cells share could cross the
+# macros only on M6, where they overflowed. place_macro moves a macro up to the next M4 track for
+# its pins, so each one starts a track above where the one below it ended.
+set line_width 8.36
+set line_gap 5.4
+set y $margin
+foreach name {u_line0 u_line1 u_line2} {
+    set inst [find_macro fakeregfile_64x64 "${name}\[./\]u_ram"]
+    place_macro -macro_name [$inst getName] -location [list $margin $y] -orientation MY
+    set y [expr {double([[$inst getBBox] yMax]) / $dbu + 0.048}]
+}
+
+# bank pairs along the north edge of the west leg, pins facing a channel between the two; the top
+# line buffer faces the back of the first bank across a gap that opens south
 set ram_width 16.72
 set ram_height 84.0
 set channel 14.0
 # one track below the core's top, since place_macro moves the pins up onto the M4 tracks
 set ram_y [expr {floor(($height - $margin - $ram_height - 0.048) / $row_height) * $row_height}]
 set pair_width [expr {2 * $ram_width + $channel}]
-set strip [expr {$notch_x - 2 * $margin - 3 * $pair_width}]
+set x [expr {$margin + $line_width + $line_gap}]
+set strip [expr {$notch_x - $margin - $x - 3 * $pair_width}]
 if {$strip < 8.0} {
     error "the west leg is too narrow for three bank pairs: [format %.2f $strip] um left for the chain strip"
 }
-set x $margin
 foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
     place_macro -macro_name [[find_macro fakeram_256x128 "${west}\[./\]u_ram"] getName] \
         -location [list $x $ram_y] -orientation MY
@@ -88,15 +102,6 @@ foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
     set x [expr {$x + $pair_width}]
 }
 set chain_x [expr {($x + $notch_x - $margin) / 2}]
-
-# line buffers at the south-west corner, by the pixel pins, pins facing east
-set line_width 8.36
-set x $margin
-foreach name {u_line0 u_line1 u_line2} {
-    place_macro -macro_name [[find_macro fakeregfile_64x64 "${name}\[./\]u_ram"] getName] \
-        -location [list $x $margin] -orientation MY
-    set x [expr {$x + $line_width + $channel}]
-}
 
 set problems [macro_problems]
 if {[llength $problems]} {

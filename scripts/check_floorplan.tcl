@@ -133,7 +133,8 @@ foreach net [$block getNets] {
     }
 }
 
-# macros: three facing pairs of banks along the north edge of the west leg, line buffers at the west end
+# macros: three facing pairs of banks along the north edge of the west leg, line buffers in a column
+# against the west edge
 set channel 14.0
 set rams {}
 foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
@@ -176,8 +177,11 @@ foreach name {u_line0 u_line1 u_line2} {
     if {[$inst getOrient] ne "MY"} {
         fail "$name is [$inst getOrient], not MY with its pins to the east"
     }
-    if {[$box xMin] > [$die dx] / 4 || [$box yMax] > [[[lindex $rams 0] getBBox] yMin]} {
-        fail "$name is not at the west end of the logic band"
+    if {[$box xMin] - [$core xMin] > 1000} {
+        fail "$name does not stand against the west edge"
+    }
+    if {[$box xMax] > [[[lindex $rams 0] getBBox] xMin]} {
+        fail "$name is not west of the banks"
     }
 }
 
