@@ -203,11 +203,90 @@ def make_scenarios(frames):
         control(11, 0), control(16, PENALTY_WEIGHT), control(11, 0), control(17, PENALTY_WEIGHT),
     ]
     scenarios["balance"] = [control(8, 0, True), control(14, 0), control(15, 0)]
+    scenarios["collide_weight"] = collision_scenario(frames, *weight_plan())
+    scenarios["collide_clear"] = collision_scenario(frames, *clear_plan())
 
     # the short corridor row must fall where the seam runs in the missing lanes
     framing = scenarios["framing"]
     framing[1].defect_row = visible_defect_row(framing, frames, 1)
     return scenarios
+
+
+# chain writes that meet the first-beat copy
+# A plan entry is (kind, frame, offset, CONTROL value). "before" is written before the frame is
+# released, "search" during the frame's search, and "first" so that its payload word crosses
+# cfg_in at the given offset from the cycle in which the collision with the copy falls.
+
+COLLISION_OFFSETS = (-2, -1, 0, 1, 2)
+CLEAR = 0x100
+
+
+def weight_plan():
+    images = [12, 13] * len(COLLISION_OFFSETS)
+    writes = []
+    for trial, offset in enumerate(COLLISION_OFFSETS):
+        writes.append(("search", 2 * trial, 0, 0))
+        writes.append(("first", 2 * trial + 1, offset, 2))
+    return images, writes
+
+
+def clear_plan():
+    images = [12, 13] * len(COLLISION_OFFSETS)
+    writes = [("before", 0, 0, CLEAR | 2)]
+    for trial, offset in enumerate(COLLISION_OFFSETS):
+        if trial > 0:
+            writes.append(("search", 2 * trial - 1, 0, CLEAR | 2))
+        writes.append(("first", 2 * trial, offset, CLEAR | 2))
+    return images, writes
+
+
+def before_copy(write):
+    kind, _, offset, _ = write
+    return kind == "before" or (kind == "first" and offset < 0)
+
+
+def plan_controls(images, writes, flipped=None):
+    # a write at offset 0 or later reaches CONTROL after the copy, whatever it carries
+    engine = sfe.Engine(64)
+    controls = []
+    for index, image in enumerate(images):
+        mine = [write for write in writes if write[1] == index]
+        early = [write for write in mine if before_copy(write) != (write is flipped)]
+        late = [write for write in mine if write not in early]
+        for write in early:
+            engine.write_control(write[3] & 0xF, bool(write[3] & CLEAR))
+        controls.append(control(image, engine.weight, engine.clear_pending))
+        engine.clear_pending = False
+        for write in late:
+            engine.write_control(write[3] & 0xF, bool(write[3] & CLEAR))
+    return controls
+
+
+def collision_scenario(frames, images, writes):
+    controls = plan_controls(images, writes)
+    expected = words(controls, frames, 64)
+    for write in writes:
+        if write[0] == "first":
+            other = words(plan_controls(images, writes, write), frames, 64)
+            if other == expected:
+                raise RuntimeError("the seams do not show the side of write %s" % (write,))
+    return controls
+
+
+def write_plans():
+    folder = os.path.join(CASES, "scenarios")
+    for name, (_, writes) in (("collide_weight", weight_plan()), ("collide_clear", clear_plan())):
+        write_lines(os.path.join(folder, name + ".writes"), plan_lines(writes))
+
+
+def plan_lines(writes):
+    lines = []
+    for kind, frame, offset, value in writes:
+        if kind == "first":
+            lines.append("%s %d %d %08x" % (kind, frame, offset, value))
+        else:
+            lines.append("%s %d %08x" % (kind, frame, value))
+    return lines
 
 
 def words(controls, frames, lanes):
@@ -290,6 +369,228 @@ def write_cases(frames, scenarios):
     return results
 
 
+# lane array rows for the unit test of tests/units
+# Bank rows of one corridor go straight into the lanes, so that ties, edges and the
+# saturation of the accumulators can be set up lane by lane.
+
+ROW_LANES = 64
+HIGH = 65280
+
+
+class LaneRow:
+    def __init__(self, start, index, cost, level=False, history=False, weight=0, previous=0):
+        self.start = start
+        self.index = index
+        self.cost = np.asarray(cost, dtype=np.int64)
+        self.level = level
+        self.history = history
+        self.weight = weight
+        self.previous = previous
+
+    def row_cost(self):
+        if not (self.level and self.history):
+            return self.cost
+        columns = self.start + np.arange(ROW_LANES)
+        return self.cost + self.weight * np.abs(columns - self.previous)
+
+    def word(self):
+        return (self.start | self.index << 8 | int(self.level) << 16 | int(self.history) << 17
+                | self.weight << 20 | self.previous << 24)
+
+
+class LaneRows:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, start, cost, restart=False, **penalty):
+        index = 0 if restart or not self.rows else self.rows[-1].index % 127 + 1
+        self.rows.append(LaneRow(start, index, cost, **penalty))
+
+    def uniform(self, start, value, count, **penalty):
+        for _ in range(count):
+            self.add(start, np.full(ROW_LANES, value), **penalty)
+
+
+# every weak order of three values, as the values of left, centre and right
+ORDERS = [(a, b, c) for a in range(3) for b in range(3) for c in range(3)
+          if sorted({a, b, c}) == list(range(len({a, b, c})))]
+
+
+def order_pattern(values, separator):
+    # four lanes to a pattern, the last one apart, so that lane 4g + 1 sees pattern g
+    cost = np.full(ROW_LANES, separator)
+    for group, order in enumerate(ORDERS):
+        for k in range(3):
+            cost[4 * group + k] = values[order[k]]
+    return cost
+
+
+def make_lane_rows(rng):
+    rows = LaneRows()
+
+    # every order at low values, in each direction of the corridor shift
+    for shift in (-1, 0, 1):
+        rows.add(30, order_pattern((10, 20, 30), 200), restart=True)
+        rows.add(30 + shift, rng.integers(0, 256, ROW_LANES))
+
+    # the edge lanes, whose outer neighbour lies outside the corridor
+    for step in (-5, 0, 5):
+        cost = rng.integers(40, 60, ROW_LANES)
+        cost[0], cost[1] = 50, 50 + step
+        cost[62], cost[63] = 50 + step, 50
+        rows.add(20, cost, restart=True)
+        rows.add(20, np.zeros(ROW_LANES))
+
+    # low costs give ties everywhere, with the corridor moving and held at both clamps
+    start = 0
+    rows.add(start, rng.integers(0, 3, ROW_LANES), restart=True)
+    for _ in range(240):
+        start = min(max(start + int(rng.integers(-1, 2)), 0), 128 - ROW_LANES)
+        if rng.random() < 0.15:
+            start = 0 if rng.random() < 0.5 else 128 - ROW_LANES
+            start = min(max(start, rows.rows[-1].start - 1), rows.rows[-1].start + 1)
+        rows.add(start, rng.integers(0, 3, ROW_LANES))
+
+    # ramps to 65,300 in every lane, then every order near the ceiling and sums that cross it
+    for shift, values in ((-1, (233, 234, 235)), (0, (233, 234, 250)), (1, (100, 234, 236))):
+        rows.add(40, np.full(ROW_LANES, 20), restart=True)
+        rows.uniform(40, 255, 256)
+        pattern = order_pattern(values, 255)
+        pattern[4 * len(ORDERS):] = (233, 234, 235, 236, 237, 0, 255, 1, 234, 236, 235, 254)
+        rows.add(40, pattern)
+        rows.add(40 + shift, np.zeros(ROW_LANES))
+        rows.add(40 + shift, rng.integers(0, 4, ROW_LANES))
+        rows.add(40 + shift, rng.integers(0, 256, ROW_LANES))
+        rows.uniform(40 + shift, 255, 3)
+        rows.uniform(40 + shift, 0, 2)
+
+    # the temporal penalty at weights 15 and 1, up to the ceiling, with the history off for two rows
+    rows.add(0, rng.integers(0, 256, ROW_LANES), restart=True, level=True, history=True, weight=15, previous=0)
+    for row in range(150):
+        previous = int(rng.integers(0, 64)) if row % 4 == 3 else 63 * (row % 2)
+        rows.add(0, rng.integers(200, 256, ROW_LANES), level=True, history=True, weight=15, previous=previous)
+    rows.add(0, rng.integers(0, 256, ROW_LANES), level=True, history=False, weight=15, previous=5)
+    rows.add(0, rng.integers(0, 256, ROW_LANES), level=True, history=False, weight=15, previous=60)
+    rows.add(0, rng.integers(0, 256, ROW_LANES), restart=True, level=True, history=True, weight=1, previous=31)
+    for row in range(40):
+        rows.add(0, rng.integers(0, 256, ROW_LANES), level=True, history=True, weight=1,
+                 previous=int(rng.integers(0, 64)))
+    return rows.rows
+
+
+def lane_neighbours(previous_acc, shift):
+    centre_index = shift + np.arange(ROW_LANES)
+    triples = []
+    for index in centre_index:
+        triples.append(tuple(int(previous_acc[j]) if 0 <= j < ROW_LANES else None
+                             for j in (index - 1, index, index + 1)))
+    return triples
+
+
+def left_first(previous_acc, previous_start, start, row_cost):
+    # the wrong tie rule for the fault run: the left neighbour ahead of the centre
+    acc, pointer = sfe.row_update(previous_acc, previous_start, start, row_cost)
+    for lane, triple in enumerate(lane_neighbours(previous_acc, start - previous_start)):
+        if triple[0] is not None and triple[0] == min(value for value in triple if value is not None):
+            pointer[lane] = sfe.LEFT
+    return acc, pointer
+
+
+def run_lane_rows(rows, update=sfe.row_update, wrap=False):
+    accumulators = []
+    pointers = []
+    for number, row in enumerate(rows):
+        row_cost = row.row_cost()
+        if row.index == 0:
+            acc = row_cost.copy()
+            pointer = np.zeros(ROW_LANES, dtype=np.int64)
+        else:
+            previous = rows[number - 1]
+            acc, pointer = update(accumulators[-1], previous.start, row.start, row_cost)
+            if wrap:
+                best = sfe.row_update(accumulators[-1], previous.start, row.start, np.zeros(ROW_LANES))[0]
+                acc = (best + row_cost) & 0xFFFF
+        accumulators.append(acc)
+        pointers.append(pointer)
+    return accumulators, pointers
+
+
+def lane_coverage(rows, accumulators):
+    orders = set()
+    edges = set()
+    sums = set()
+    for number, row in enumerate(rows):
+        if row.index == 0:
+            continue
+        previous = accumulators[number - 1]
+        shift = row.start - rows[number - 1].start
+        best = sfe.row_update(previous, rows[number - 1].start, row.start, np.zeros(ROW_LANES))[0]
+        for lane, triple in enumerate(lane_neighbours(previous, shift)):
+            present = [value for value in triple if value is not None]
+            ranks = tuple(None if value is None else sorted(set(present)).index(value) for value in triple)
+            band = "high" if min(present) >= HIGH else "low"
+            if None in triple:
+                edges.add((lane, shift, ranks))
+            else:
+                orders.add((band, shift, ranks))
+        total = best + row.row_cost()
+        for value in (65534, 65535, 65536, 65537):
+            if (total == value).any():
+                sums.add(value)
+        if (total > 65790).any():
+            sums.add("penalty")
+        if ((best == 65535) & (row.row_cost() == 0)).any():
+            sums.add("held")
+
+    for band, shifts in (("low", (-1, 0, 1)), ("high", (-1, 0, 1))):
+        for shift in shifts:
+            missing = [order for order in ORDERS if (band, shift, order) not in orders]
+            if missing:
+                raise RuntimeError("no %s order %s at shift %d" % (band, missing, shift))
+    for lane, shift in ((0, 0), (ROW_LANES - 1, 0)):
+        seen = {ranks for edge_lane, edge_shift, ranks in edges if (edge_lane, edge_shift) == (lane, shift)}
+        if len(seen) != 3:
+            raise RuntimeError("lane %d has only %s against its one neighbour" % (lane, sorted(seen, key=str)))
+    if not {(0, -1, (None, None, 0)), (ROW_LANES - 1, 1, (0, None, None))} <= edges:
+        raise RuntimeError("no edge lane with a single neighbour")
+    if sums != {65534, 65535, 65536, 65537, "penalty", "held"}:
+        raise RuntimeError("sums near the ceiling seen: %s" % sorted(sums, key=str))
+    return len(orders), len(edges)
+
+
+def lane_line(values, bits):
+    return "".join("%0*x" % (bits // 4, int(value)) for value in reversed(list(values)))
+
+
+def expected_lines(accumulators, pointers):
+    # backpointers in the upper 128 bits, accumulators below, lane 0 lowest in each
+    return [sfe.pack_pointers([pointer])[0] + lane_line(acc, 16)
+            for acc, pointer in zip(accumulators, pointers)]
+
+
+def write_lane_rows():
+    rng = np.random.default_rng(SEED + 1)
+    rows = make_lane_rows(rng)
+    accumulators, pointers = run_lane_rows(rows)
+    orders, edges = lane_coverage(rows, accumulators)
+
+    left_acc, left_pointers = run_lane_rows(rows, update=left_first)
+    wrap_acc, wrap_pointers = run_lane_rows(rows, wrap=True)
+    assert all((a == b).all() for a, b in zip(left_acc, accumulators))
+    assert any((a != b).any() for a, b in zip(left_pointers, pointers))
+    assert any((a != b).any() for a, b in zip(wrap_acc, accumulators))
+
+    folder = os.path.join(CASES, "units")
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "lane_rows.ctl"),
+                ["%08x" % row.word() for row in rows] + ["%08x" % sfe.END_OF_CONTROL])
+    write_lines(os.path.join(folder, "lane_rows.cost"), [lane_line(row.cost, 8) for row in rows])
+    write_lines(os.path.join(folder, "lane_rows.exp"), expected_lines(accumulators, pointers))
+    write_lines(os.path.join(folder, "lane_rows_left_first.exp"), expected_lines(left_acc, left_pointers))
+    write_lines(os.path.join(folder, "lane_rows_wrapping.exp"), expected_lines(wrap_acc, wrap_pointers))
+    print("lane rows: %d rows, %d orders and %d edge cases seen" % (len(rows), orders, edges))
+
+
 # coverage
 
 def report(frames, scenarios, results):
@@ -332,6 +633,8 @@ def main():
     frames = make_frames()
     scenarios = make_scenarios(frames)
     results = write_cases(frames, scenarios)
+    write_plans()
+    write_lane_rows()
     report(frames, scenarios, results)
     return 0
 
