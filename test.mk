@@ -4,9 +4,10 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-TEST_STEPS := test-model test-function test-lanes test-chain4 test-xprop place check-floorplan check-floorplan-test equivalence early
+TEST_STEPS := test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test \
+    test-xprop place check-floorplan check-floorplan-test equivalence early
 
-.PHONY: test test-model test-function test-lanes test-chain4 test-xprop
+.PHONY: test test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test test-xprop
 
 test:
 	scripts/run_tests.sh $(TEST_STEPS)
@@ -22,6 +23,18 @@ test-lanes:
 
 test-chain4:
 	$(MAKE) -f tb/bench.mk chain4
+
+test-units:
+	$(MAKE) -f tb/bench.mk units
+
+units-test:
+	$(MAKE) -f tb/bench.mk units-test
+
+test-collisions:
+	$(MAKE) -f tb/bench.mk collisions
+
+collisions-test:
+	$(MAKE) -f tb/bench.mk collisions-test
 
 test-xprop:
 	$(MAKE) -f tools/fourstate.mk xprop xprop-random
