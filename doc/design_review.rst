@@ -86,7 +86,10 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
      - moderate
      - The search reads a copy taken at each frame's first beat; a write
        takes effect from the next frame.
-     - ``+test=config``: weight writes and history clears in every phase
+     - ``+test=config``: weight writes and history clears in every phase,
+       and a weight write at each offset from -2 to 2 cycles of the copy
+       (``collide_weight``); ``tests/collisions`` sees the write at offset 0
+       land in the copy cycle inside the block
    * - R9
      - Packets for absent copies and broadcasts left the north end of the
        column, and a top that held that ready low stalled the chain.
@@ -149,4 +152,7 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
      - ``history_clear`` is a command that stays pending in the register
        file until the next frame's first beat, which consumes it and
        invalidates the stored level-2 seam before that frame's search.
-     - ``+test=config``: clears in every phase against the model
+     - ``+test=config``: clears in every phase against the model, and a
+       second clear at each offset from -2 to 2 cycles of the consume
+       (``collide_clear``), which from offset 0 on stays pending for the
+       next frame; ``tests/collisions`` as for R8
