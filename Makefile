@@ -18,7 +18,7 @@ include tools/tools.mk
 
 all: place
 
-# implementation: synthesis, floorplan, power grid, placement, clock tree, routing, fill, GDS
+# implementation: synthesis, floorplan, power grid, placement, clock tree, routing, ECO, fill, GDS
 
 MACROS := fakeram_256x128 fakeregfile_64x64
 UNITS := sfe_pixel_in sfe_cost sfe_pyramid sfe_bank_store sfe_lane_array sfe_backtrack sfe_chain sfe_frame_ctrl
@@ -43,7 +43,7 @@ endef
 # OpenSTA warns, and goes on, where a constraint names nothing
 check_names = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|keeps nothing)' $(1)
 
-.PHONY: synth floorplan pdn place cts route fill gds
+.PHONY: synth floorplan pdn place cts route eco fill gds
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
@@ -51,6 +51,7 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 fill: $(BUILD)/fill.odb
 gds: $(BUILD)/$(DESIGN).gds
 
@@ -79,7 +80,7 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
 	$(FLOW_ENV) $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
 	$(call check_names,$(LOGS)/pdn.log)
 
-$(BUILD)/stamps/place: flow/setup.tcl flow/place.tcl $(BUILD)/pdn.odb FORCE
+$(BUILD)/stamps/place: flow/setup.tcl flow/place.tcl flow/boundary_gates.tcl $(BUILD)/pdn.odb FORCE
 	$(call stamp)
 
 $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $(BUILD)/stamps/place
@@ -87,7 +88,7 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $
 	$(call check_names,$(LOGS)/place.log)
 	cat $(BUILD)/placed_timing.rpt
 
-$(BUILD)/stamps/cts: flow/setup.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
+$(BUILD)/stamps/cts: flow/setup.tcl flow/cts.tcl flow/boundary_gates.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
 	$(call stamp)
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
@@ -95,15 +96,27 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	$(call check_names,$(LOGS)/cts.log)
 	cat $(BUILD)/cts_clock.rpt
 
-$(BUILD)/stamps/route: flow/setup.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb FORCE
+$(BUILD)/stamps/route: flow/setup.tcl flow/route.tcl flow/boundary_gates.tcl constraints/func.sdc $(BUILD)/cts.odb FORCE
 	$(call stamp)
 
 $(BUILD)/route.odb: $(BUILD)/stamps/route
+	rm -f $(BUILD)/congestion*.rpt
 	$(FLOW_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 	$(call check_names,$(LOGS)/route.log)
 	head -2 $(BUILD)/route_timing.rpt
 
-$(BUILD)/stamps/fill: flow/setup.tcl flow/fill.tcl $(BUILD)/route.odb FORCE
+# the repair on extracted wires is a stage of its own on the routed design, so that later ECOs
+# start from its checkpoint
+$(BUILD)/stamps/eco: flow/setup.tcl flow/eco.tcl flow/boundary_gates.tcl $(ECO_REPAIR_HOOK) constraints/func.sdc $(BUILD)/route.odb FORCE
+	$(call stamp)
+
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	rm -f $(BUILD)/eco_drc.rpt
+	$(FLOW_ENV) ECO_REPAIR=$(ECO_REPAIR_HOOK) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	$(call check_names,$(LOGS)/eco.log)
+	head -2 $(BUILD)/eco.rpt
+
+$(BUILD)/stamps/fill: flow/setup.tcl flow/fill.tcl $(BUILD)/eco.odb FORCE
 	$(call stamp)
 
 $(BUILD)/fill.odb: $(BUILD)/stamps/fill

@@ -118,6 +118,10 @@ estimate_parasitics -placement
 
 repair_timing -hold -hold_margin 10
 repair_timing -setup
+
+# the repair may rebuild logic on a port's path into gates that take one signal twice
+source flow/boundary_gates.tcl
+puts "cts: [rebuild_boundary_gates] boundary gates rebuilt"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_checkpoint route
+load_checkpoint eco
 
 # one filler set for each threshold voltage, since a row must keep its neighbours' implant
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
     lappend scan_flops $flop
 }
 puts "place: [llength $scan_flops] scan flops"
+
 global_connect
 write_def $out/scan.def
 
@@ -112,6 +113,8 @@ estimate_parasitics -placement
 set_max_fanout 32 [current_design]
 repair_design
 repair_timing -setup
+source flow/boundary_gates.tcl
+puts "place: [rebuild_boundary_gates] boundary gates rebuilt"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

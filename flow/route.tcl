@@ -5,18 +5,16 @@ load_constraints
 set_propagated_clock [all_clocks]
 
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_report_file $out/congestion_placed.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin 10
+source flow/boundary_gates.tcl
+puts "route: [rebuild_boundary_gates] boundary gates rebuilt"
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+global_route -congestion_report_file $out/congestion.rpt -verbose
 
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# hold is repaired again on extracted wires: global-route estimates read short hold paths about 8 ps
-# better than extraction, and sign-off reads them a few ps worse again
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin 12
 global_connect
 
 save_checkpoint route

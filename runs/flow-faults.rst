@@ -40,3 +40,46 @@ overlapping, so that test was not seen to fail here. A first try at the
 supply fault removed the VSS connection rule altogether, and the grid
 generator stopped on the missing net (PDN-1004) before the stage's own check.
 These runs are not repeated in CI.
+
+Macros that the macro placer did not place
+------------------------------------------
+
+The macro placer refuses a macro outside the core (``MPL-0034``) and an
+overlap, snaps to the grid, and fixes what it places, so the floorplan
+stage's own macro check can only be reached by a macro that is changed after
+it. Two such faults were planted in a scratch copy of ``flow/floorplan.tcl``
+at commit 5e4cc54, just ahead of the check, and run with the synthesized
+netlist of that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - fault
+     - change
+     - where the flow stopped
+   * - unfixed macro
+     - ``u_bank1`` set to PLACED after ``place_macro``
+     - ``illegal macro placement: macro u_bank_store.u_bank1.u_ram is not
+       fixed``
+   * - overlap behind the placer's back
+     - ``u_bank1`` moved by the database to x = 20 um, over ``u_bank0``, and
+       set FIRM again
+     - ``illegal macro placement: macro u_bank_store.u_bank0.u_ram overlaps
+       u_bank_store.u_bank1.u_ram; ...``
+
+A macro off the manufacturing grid cannot be planted, since the grid is one
+database unit. A macro outside the core was tried first and was stopped by
+the macro placer (``MPL-0034``), not by the check.
+
+Boundary gates after the ECO repair
+-----------------------------------
+
+The ECO stage stops when a gate on a port's path takes one signal twice.
+It was seen to fail on the first build of the rebuilt boundary gates, before
+the clock-tree stage rebuilt them too: the clock-tree stage's setup repair
+had remapped four gates on port paths into AND-OR gates fed by a signal and
+its complement, and the ECO stage stopped with
+``4 gates on port paths take one signal twice: remap7462 remap7369 remap7400
+remap7360``. The clock-tree and routing stages now rebuild such gates after
+their repairs, and the ECO repair rebuilds no logic.

@@ -1,0 +1,58 @@
+source flow/setup.tcl
+load_checkpoint route
+set rules $platform/rcx_patterns.rules
+set_extraction_rules_file $rules
+
+# the port budgets take their reference register by the clock arrivals at the time that the
+# constraints are read, so they are read on extracted wires, and the loads that they set need a
+# second extraction
+extract_parasitics -for_timing -ext_model_file $rules
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+proc report_state {report label} {
+    puts $report [format "%-8s setup %7.1f ps, total negative %7.1f ps, hold %6.1f ps, slew %d, capacitance %d, cells %d" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [llength [[ord::get_db_block] getInsts]]]
+}
+
+extract_parasitics -for_timing -ext_model_file $rules
+set report [open $out/eco.rpt w]
+report_state $report routed
+
+# the repair works on extracted wires and routes its changes in place; hold is padded to the
+# margin that covers the difference between this timer and sign-off at the fast corner, and the
+# block's share of flat timing at the chip
+set hold_margin 12
+set route_args [list -output_drc $out/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
+source $::env(ECO_REPAIR)
+global_connect
+
+if {[file exists $out/eco_drc.rpt] && [file size $out/eco_drc.rpt] > 0} {
+    error "the router left violations after the repair, see $out/eco_drc.rpt"
+}
+
+# no gate on a port's path may come out of the repair taking one signal twice
+source flow/boundary_gates.tcl
+set shared [shared_boundary_gates]
+if {[llength $shared]} {
+    error "[llength $shared] gates on port paths take one signal twice: [lmap entry [lrange $shared 0 9] {[lindex $entry 0] getName}]"
+}
+
+save_checkpoint eco
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_state $report repaired
+close $report
+
+# hold by endpoint at the fast corner, for the comparison with sign-off
+set table [open $out/eco_hold.tsv w]
+foreach path [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 -slack_max 40 -corner fast] {
+    puts $table "[get_full_name [get_property $path endpoint]]\t[format %.2f [get_property $path slack]]"
+}
+close $table
+report_clock_latency -digits 1 >> $out/eco.rpt
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/eco.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $out/eco.rpt
