@@ -16,6 +16,8 @@ CHECK_RUN = $(CHECK_ENV) openroad -threads $(CHECK_THREADS) -no_splash -exit
 VIEWS_RUN = $(CHECK_ENV) $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit
 
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef $(CORNERS:%=_%.lib) $(MODES:%=_%.sdc))
+AGREEMENT_LOGS := $(CORNERS:%=$(CHECKS)/compare/model.%.log)
+VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
 
 .PHONY: views signoff-checks signoff-checks-test check-abstract check-abstract-test check-vt check-vt-test \
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
@@ -29,7 +31,7 @@ signoff-checks-test: check-vt-test check-utilization-test check-insertion-test s
 
 # hand-off views
 
-views: $(VIEW_FILES) check-abstract check-gds-notch
+views: $(VIEW_FILES) $(VIEW_REPORTS) check-abstract check-gds-notch
 
 $(VIEWS)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
@@ -137,18 +139,32 @@ $(CHECKS)/compare/flat.%.arcs: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef $(CHECKS)/f
 	COMPARE_WORK=$(@D) COMPARE_SIDE=flat COMPARE_CORNER=$* COMPARE_DEF=$(HANDOFF_DEF) COMPARE_SPEF=$(VIEWS)/$(DESIGN).spef $(COMPARE_RUN) \
 	    > $(CHECKS)/compare/flat.$*.log 2>&1 || (tail -20 $(CHECKS)/compare/flat.$*.log; false)
 
-compare-views: $(CORNERS:%=$(CHECKS)/compare/flat.%.arcs) $(CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEWS)/$(DESIGN).lef
-	@failed=0; for corner in $(CORNERS); do \
-	    COMPARE_WORK=$(CHECKS)/compare COMPARE_SIDE=model COMPARE_CORNER=$$corner COMPARE_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib $(COMPARE_RUN) \
-	        > $(CHECKS)/compare/model.$$corner.log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL|compare_views|  (setup|hold|output))' $(CHECKS)/compare/model.$$corner.log; \
+# The log of a failing comparison is kept, since it goes out with the views, and the verdict is taken
+# from its last line. Every block side runs first because each one rewrites the shell netlist that
+# the models are read into.
+compare_passed = tail -1 $(1) | grep -q '^PASS compare_views'
+
+$(AGREEMENT_LOGS): $(CHECKS)/compare/model.%.log: $(CORNERS:%=$(CHECKS)/compare/flat.%.arcs) $(VIEWS)/$(DESIGN)_%.lib \
+    $(VIEWS)/$(DESIGN).lef
+	-COMPARE_WORK=$(@D) COMPARE_SIDE=model COMPARE_CORNER=$* COMPARE_LIB=$(VIEWS)/$(DESIGN)_$*.lib $(COMPARE_RUN) > $@ 2>&1
+
+compare-views: $(AGREEMENT_LOGS)
+	@failed=0; for log in $^; do \
+	    grep -E '^(PASS|FAIL|compare_views|  (setup|hold|output))' $$log; \
+	    $(call compare_passed,$$log) || failed=1; \
 	done; exit $$failed
+
+$(VIEW_REPORTS): $(VIEWS)/$(DESIGN)_%_agreement.log: $(CHECKS)/compare/model.%.log
+	cp $< $@
 
 # the fast model against slow timing
 compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).lef
 	rm -rf $(CHECKS)/compare_test && mkdir -p $(CHECKS)/compare_test
 	cp $(CHECKS)/compare/flat.SS.arcs $(CHECKS)/compare/context.v $(CHECKS)/compare_test/
-	! COMPARE_WORK=$(CHECKS)/compare_test COMPARE_SIDE=model COMPARE_CORNER=SS COMPARE_LIB=$(VIEWS)/$(DESIGN)_FF.lib $(COMPARE_RUN)
+	-COMPARE_WORK=$(CHECKS)/compare_test COMPARE_SIDE=model COMPARE_CORNER=SS COMPARE_LIB=$(VIEWS)/$(DESIGN)_FF.lib $(COMPARE_RUN) \
+	    > $(CHECKS)/compare_test/model.SS.log 2>&1
+	tail -3 $(CHECKS)/compare_test/model.SS.log
+	! $(call compare_passed,$(CHECKS)/compare_test/model.SS.log)
 
 # testbench seams against the reference model
 model-agreement:
