@@ -9,67 +9,256 @@ chain on its south and north edges. The notch in the north-east corner of each
 copy is left to the top, which puts that channel's camera-receive controller
 there.
 
-Figures in this document come from the layout of run route-02, measured by
-the make targets named with each table. The SRAM views are typical only, so
-any figure on an SRAM path is an estimate.
+Coordinates and pin positions in this document were read from the layout
+built from commit f1a7c7e (``make gds THREADS=4`` and ``make views``), from
+its filled database ``fill.odb``, its DEF and its LEF abstract. The flow's
+inputs at that commit are those of a383a23, the commit of the last whole
+sign-off (signoff-04), since the commits between them change only the README,
+the run records and the locked limits. Sign-off figures name their run,
+which is signoff-04 wherever it recorded them. Every figure on an SRAM path, and every power and drop
+figure, rests on the SRAMs' typical-only views and stated powers, so it is an
+estimate (see the last section).
+
+Hand-off folder
+---------------
+
+``make views`` writes the hand-off folder ``build/ningaui_sfe/views/`` from
+the final routed database, ``build/ningaui_sfe/fill.odb`` (make variable
+``HANDOFF_DB``). It also runs the comparison of each Liberty view with the
+routed block and places its report beside the views, so the folder holds all
+that the top receives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 43 30
+
+   * - file
+     - written from
+     - run of its figures
+   * - ``ningaui_sfe.gds``
+     - stage ``fill``, the flow's GDS merge of the filled DEF
+     - build of f1a7c7e (notch), signoff-04 (DRC and LVS)
+   * - ``ningaui_sfe.lef``
+     - stage ``fill``, with the notch obstructions removed
+     - build of f1a7c7e (outline, pins, supply straps)
+   * - ``ningaui_sfe_SS.lib``
+     - stage ``fill`` and the SPEF, SS cell Liberty and the typical SRAM
+       views, mode ``func``
+     - build of f1a7c7e (arcs and their agreement)
+   * - ``ningaui_sfe_TT.lib``
+     - the same at TT, mode ``func``
+     - build of f1a7c7e (arcs and their agreement)
+   * - ``ningaui_sfe_FF.lib``
+     - the same at FF, mode ``func``
+     - build of f1a7c7e (arcs and their agreement)
+   * - ``ningaui_sfe.v``
+     - stage ``fill``, without fill and decap cells
+     - signoff-04 (timing, power, bench on the netlist)
+   * - ``ningaui_sfe.spef``
+     - stage ``fill``, extraction of the routed wires, one RC corner for all
+       three process corners
+     - signoff-04 (timing), build of f1a7c7e (agreement)
+   * - ``ningaui_sfe_func.sdc``
+     - ``constraints/func.sdc`` as read on stage ``fill``, mode ``func``
+     - signoff-04 (timing in mode ``func``)
+   * - ``ningaui_sfe_shift.sdc``
+     - ``constraints/shift.sdc`` as read on stage ``fill``, mode ``shift``
+     - signoff-04 (timing in mode ``shift``)
+   * - ``ningaui_sfe_SS_agreement.log``
+     - ``make compare-views`` at SS, the SS model against the routed block
+     - build of f1a7c7e
+   * - ``ningaui_sfe_TT_agreement.log``
+     - the same at TT
+     - build of f1a7c7e
+   * - ``ningaui_sfe_FF_agreement.log``
+     - the same at FF
+     - build of f1a7c7e
+
+The SDC views are the block's constraints as the timer reads them, with the
+port budgets' reference pins resolved. Mode ``shift`` has no Liberty view, so
+the top times scan shift from the netlist, the SPEF and the ``shift`` SDC.
 
 Placement in the column
 -----------------------
 
 Every copy is placed in orientation R0, at the same x, with its south edge on
 the north edge of the copy below. The column pitch is therefore the height of
-the block. Mirroring a copy would move its chain pins and its notch, so it is
-not allowed.
+the block, 149.310 um, which is 553 rows of 0.27 um. No copy is mirrored,
+because the chain runs from south to north and each north pin meets the south
+pin of the copy above at the same x. Mirroring a copy would move its chain
+pins and its notch, so it is not allowed. The abstract states no
+``SYMMETRY``.
 
-.. list-table:: Outline (route-02, ``make views``)
+.. list-table:: Outline (build of f1a7c7e, ``fill.odb`` and the LEF)
    :header-rows: 1
 
    * - item
      - value
    * - bounding box
-     - 238.896 by 149.310 um
+     - 238.896 by 149.310 um (4,424 sites of 0.054 um by 553 rows)
    * - notch
      - x from 167.238 um, y from 96.930 um, to the north-east corner
+       (71.658 by 52.380 um, 1,327 sites by 194 rows)
+   * - L outline, counter-clockwise from the origin
+     - (0, 0), (238.896, 0), (238.896, 96.930), (167.238, 96.930),
+       (167.238, 149.310), (0, 149.310)
+   * - column of four copies
+     - 238.896 by 597.240 um
    * - signal layers
      - M1 to M7
    * - supply layers
      - M8 and M9, with the block's supply pins on M9
 
-The configuration chain
------------------------
+Coordinates below are relative to the south-west corner of copy 0. Copy
+``k`` has its origin at (0, 149.310 k).
 
-The chain runs from south to north. Each ``cfg_in_*`` pin on the south edge
-has its ``cfg_out_*`` partner on the north edge at exactly the same x, so the
-chain of one copy meets the chain of the next by abutment and needs no routing.
-The pins are M5 shapes 0.024 um wide and 0.5 um long, at a pitch of 0.192 um,
-from x = 151.488 um to x = 158.040 um.
-
-.. list-table::
+.. list-table:: Copies in the column
    :header-rows: 1
 
-   * - end of the column
-     - connection at the top
-   * - south edge of the lowest copy
-     - ``cfg_in_data``, ``cfg_in_sop`` and ``cfg_in_valid`` from the host,
-       ``cfg_in_ready`` back to it
-   * - north edge of the highest copy
-     - ``cfg_out_ready`` held high or driven by the host, ``cfg_out_data``,
-       ``cfg_out_sop`` and ``cfg_out_valid`` left open or returned to the host
-   * - between copies
-     - abutment only
+   * - copy
+     - origin
+     - north edge
+     - instance ID in the chain
+   * - 0 (south)
+     - (0, 0)
+     - 149.310
+     - 0
+   * - 1
+     - (0, 149.310)
+     - 298.620
+     - 1
+   * - 2
+     - (0, 298.620)
+     - 447.930
+     - 2
+   * - 3 (north)
+     - (0, 447.930)
+     - 597.240
+     - 3
 
-A copy's position in the chain is its instance ID, counted from 0 at the south
-end. Broadcasts and packets for destinations above 3 leave the north end of
-the column. If the top held the last ``cfg_out_ready`` low, the first such
-packet would stop the chain for every copy, so it must be held high or
-returned to the host.
+The notch
+---------
+
+The block places no cell, row, pin or metal shape in the notch on any layer,
+so the top can place the camera-receive controller there and route to it on
+every layer.
+
+In the block's database the notch is covered by obstructions on M1 to M9, and
+a placement blockage from (166.158, 95.850) to the north-east corner keeps the
+block's cells and rows 1.08 um (the core margin) away from both edges of the
+notch. The block's rows north of y = 95.850 end at x = 166.158. No instance
+of the block that reaches above y = 96.930 extends east of x = 166.158, and
+none that reaches east of x = 167.238 extends above y = 95.850.
+
+A LEF macro has a rectangular outline. The abstract states the bounding box as
+its ``SIZE`` and keeps every obstruction and pin inside the L, with none in
+the notch (``make check-abstract``). The kit's technology LEF defines no
+overlap layer, which is the means LEF has of giving a block a rectilinear
+outline, so the L itself cannot be stated. A placer or checker that works from
+the macro's ``SIZE`` takes the notch as covered. The controller must therefore
+be placed by hand and fixed, with the top's placement blockage around the
+macro cut back to the L, and its clearance from the block is checked on the
+merged GDS.
+
+For each copy the top therefore does the following:
+
+#. It places a hard placement blockage over the two rectangles of the L, and
+   none over the notch.
+#. It cuts its own rows over the same two rectangles and keeps them in the
+   notch. With the column's origin on the top's row and site grid, the notch
+   holds 194 whole rows of 1,327 sites. Because the pitch is an odd number of
+   rows, the first row of the notch has the opposite orientation in adjacent
+   copies.
+#. It places the controller's cells in the notch before its global placement
+   and fixes them.
+
+.. list-table:: Placement blockage, rows to cut and notch, per copy (um)
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - copy
+     - blockage and rows cut, south leg
+     - blockage and rows cut, west leg
+     - notch, rows kept, no blockage
+   * - 0
+     - (0, 0) to (238.896, 96.930)
+     - (0, 96.930) to (167.238, 149.310)
+     - (167.238, 96.930) to (238.896, 149.310)
+   * - 1
+     - (0, 149.310) to (238.896, 246.240)
+     - (0, 246.240) to (167.238, 298.620)
+     - (167.238, 246.240) to (238.896, 298.620)
+   * - 2
+     - (0, 298.620) to (238.896, 395.550)
+     - (0, 395.550) to (167.238, 447.930)
+     - (167.238, 395.550) to (238.896, 447.930)
+   * - 3
+     - (0, 447.930) to (238.896, 544.860)
+     - (0, 544.860) to (167.238, 597.240)
+     - (167.238, 544.860) to (238.896, 597.240)
+
+The notch of copies 0 to 2 is closed on the north by the south leg of the copy
+above. The notch of copy 3 opens onto the top. No chain pin lies over a notch,
+since the chain pins end at x = 158.040.
+
+The abstract's obstructions are on M1 to M9 and on the six threshold-voltage
+implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). It states none on a cut
+layer. Every one of these layers is free in the notch. The block's own shapes
+come nearest the notch on M2 to M7, where its routing reaches within 0.13 um
+of the edge, and the top's router keeps its spacing to them from the
+abstract.
+
+.. list-table:: Nearest shape of the block to the notch, per layer of the abstract (um)
+   :header-rows: 1
+
+   * - layer
+     - west of the notch's west edge
+     - south of the notch's south edge
+   * - implant layers
+     - 1.080 to 1.188
+     - 1.080 to 1.215
+   * - M1
+     - 1.080
+     - 1.071
+   * - M2
+     - 0.031
+     - 0.036
+   * - M3
+     - 0.036
+     - 0.031
+   * - M4
+     - 0.115
+     - 0.090
+   * - M5
+     - 0.126
+     - 0.079
+   * - M6
+     - 0.091
+     - 0.130
+   * - M7
+     - 0.102
+     - 0.119
+   * - M8
+     - 1.022
+     - 1.450
+   * - M9
+     - 6.958
+     - 1.000
+
+The block's GDS holds no shape or label in the notch on any layer. The one
+exception is the die-area outline on layer 235/0, which is the rectangle of
+the bounding box, as in the DEF. ``make check-gds-notch`` and
+``make check-abstract`` check the smallest notch that the targets allow, from
+(168.422, 97.798). The notch as built, from (167.238, 96.930), was found free
+in the GDS and in the LEF by a query of the views of the build of f1a7c7e.
 
 Pins
 ----
 
-Every pin other than the chain's lies on the west or east edge, on M4. The
-south edge of a copy faces the copy below or its notch, and the north edge the
-copy above, so neither can carry other pins.
+Every pin other than the chain's and the supplies' lies on the west or east
+edge, on M4. The south edge of a copy faces the copy below or its notch, and
+the north edge the copy above, so neither can carry other pins. The ports and
+their budgets are specified in the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +273,211 @@ copy above, so neither can carry other pins.
      - ``cfg_in_*``
    * - north
      - ``cfg_out_*``
+   * - over the L, on M9
+     - ``VDD``, ``VSS``
 
-The ports and their budgets are specified in the interface document.
+.. list-table:: Pin shapes (build of f1a7c7e, LEF and DEF agree)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - shape
+     - pitch
+   * - west (x = 0)
+     - M4
+     - 0.084 um deep, 0.024 um wide
+     - 0.192 um
+   * - east (x = 238.896)
+     - M4
+     - 0.084 um deep, 0.024 um wide
+     - 0.192 um
+   * - south (y = 0)
+     - M5
+     - 0.5 um deep, 0.024 um wide
+     - 0.192 um
+   * - north (y = 149.310)
+     - M5
+     - 0.5 um deep, 0.024 um wide
+     - 0.192 um
+
+Positions are pin centres in copy 0. For copy ``k``, 149.310 k is added to
+every y. The LEF gives the position of each bit. Within a span the bits do not
+follow their index, except on the chain and ``scan_out``.
+
+.. list-table:: West edge, M4 (195 pins)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - bits
+     - y of the centres (um)
+   * - ``pix_tvalid``
+     - in
+     - 1
+     - 35.868
+   * - ``pix_tuser``
+     - in
+     - 2
+     - 36.060 to 36.252
+   * - ``pix_tready``
+     - out
+     - 1
+     - 36.444
+   * - ``pix_tlast``
+     - in
+     - 1
+     - 36.636
+   * - ``pix_tdata``
+     - in
+     - 136
+     - 36.828 to 62.748
+   * - ``req_tdata``
+     - out
+     - 32
+     - 62.940 to 68.892
+   * - ``req_tready``
+     - in
+     - 1
+     - 69.084
+   * - ``req_tvalid``
+     - out
+     - 1
+     - 69.276
+   * - ``rst_n``
+     - in
+     - 1
+     - 69.468
+   * - ``scan_en``
+     - in
+     - 1
+     - 69.660
+   * - ``scan_out``
+     - out
+     - 8
+     - 69.852 to 71.196
+   * - ``clk``
+     - in
+     - 1
+     - 132.828
+   * - ``scan_in``
+     - in
+     - 8
+     - 133.020 to 134.364
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - 142.620
+
+.. list-table:: East edge, M4, below the notch (19 pins)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - bits
+     - y of the centres (um)
+   * - ``seam_tdata``
+     - out
+     - 16
+     - 24.156 to 28.380
+   * - ``seam_tlast``
+     - out
+     - 1
+     - 25.116
+   * - ``seam_tvalid``
+     - out
+     - 1
+     - 27.420
+   * - ``seam_tready``
+     - in
+     - 1
+     - 27.612
+
+The three single pins on the east edge stand inside the span of
+``seam_tdata``, and the span has two gaps of 0.576 um, at 25.308 to 25.884 um
+and 25.884 to 26.460 um.
+
+.. list-table:: South and north edges, M5, matched by x (36 pins on each edge)
+   :header-rows: 1
+
+   * - south pin (y = 0)
+     - north pin (y = 149.310)
+     - x of the centres (um)
+   * - ``cfg_in_data[i]``, in
+     - ``cfg_out_data[i]``, out
+     - 151.500 + 0.192 i, for i = 0 to 31 (151.500 to 157.452)
+   * - ``cfg_in_sop``, in
+     - ``cfg_out_sop``, out
+     - 157.644
+   * - ``cfg_in_valid``, in
+     - ``cfg_out_valid``, out
+     - 157.836
+   * - ``cfg_in_ready``, out
+     - ``cfg_out_ready``, in
+     - 158.028
+
+Each south pin has its north partner at exactly the same x, bit for bit, so
+the chain of one copy meets the chain of the next by abutment and needs no
+routing. At the junction of copies ``k`` and ``k + 1`` the two 0.5 um shapes
+touch at y = 149.310 (k + 1) and form one M5 shape 1.0 um long. The chain's
+shapes span x = 151.488 to 158.040 um, in the strip between ``u_backptr``
+(east edge at x = 143.400) and the notch.
+
+The configuration chain
+-----------------------
+
+The chain runs from south to north through the four copies, and a copy's
+position in it is its instance ID, counted from 0 at the south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the column
+     - connection at the top
+   * - south edge of copy 0
+     - ``cfg_in_data``, ``cfg_in_sop`` and ``cfg_in_valid`` from the host,
+       ``cfg_in_ready`` back to it
+   * - north edge of copy 3
+     - ``cfg_out_ready`` held high or driven by the host, ``cfg_out_data``,
+       ``cfg_out_sop`` and ``cfg_out_valid`` left open or returned to the host
+   * - between copies
+     - abutment only
+
+Broadcasts, read responses and packets for destinations above 3 leave the
+north end of the column. If the top held the last ``cfg_out_ready`` low, the
+first such packet would stop the chain for every copy, so it must be held high
+or returned to the host. A host that returns the north end takes its words by
+the valid and ready rules of the interface document's Handshake section, and
+while it holds ``cfg_out_ready`` low the words queue back down the column.
+Read responses reach the host only over that return.
+
+Reset and configuration bring-up
+--------------------------------
+
+The resets, packets and registers are specified in the plan's Resets section
+and in the interface document's sections Handshake, Configuration chain and
+Register map. In short, the four copies are brought up as follows:
+
+#. ``clk`` runs, and ``rst_n`` and ``cfg_rst_n`` of every copy are held low
+   for at least 2 cycles. The order in which the two resets end is free.
+#. From the second edge after ``cfg_rst_n`` is sampled high, a copy accepts
+   chain words. It has ``weight`` 0 and no pending ``history_clear``, and it
+   discards every word until one with ``sop`` set. A word offered to a copy
+   that is still in reset waits in the copy below it.
+#. The host writes ``CONTROL`` of each copy. Destination ``k`` in the header
+   reaches copy ``k``, because each copy takes destination 0 and forwards
+   destinations 1 to 14 with the destination less one. Destination 15 is a
+   broadcast, taken by every copy. A forwarded word leaves a copy three cycles
+   after it entered while ``cfg_out_ready`` is high, so a word from the host
+   leaves the north end 12 cycles after it enters copy 0.
+#. After ``rst_n``, each copy sends one frame request with the restart flag
+   and drops pixel beats until a first beat with ``pix_tuser`` 3. A copy takes
+   its copy of ``weight`` when it accepts a frame's first beat, so a write
+   that completes before that beat applies to that frame.
+
+A read is answered by the copy that takes it and travels north as a read
+response with the copy's registers in its payload. A chain reset of one copy
+alone loses the packet in progress in that copy and clears its registers, and
+the chain stops at that copy until its reset ends.
 
 Clock
 -----
@@ -94,91 +486,131 @@ Clock
 block's own tree. The top balances its tree against the block's insertion
 delay, which is the latency from the ``clk`` pin to the register clock pins.
 The Liberty models state it as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk``. The SRAM clock pins are tapped about 60 ps
-ahead of the registers, which covers the hold time of the SRAM inputs, and
-they have no path to a port.
+``max_clock_tree_path`` on ``clk``, as tables over the slew at ``clk``. The
+SRAM clock pins are tapped about 60 ps ahead of the registers, which covers
+the hold time of the SRAM inputs, and they have no path to a port.
 
-.. list-table:: Insertion delay (route-02, ``make check-insertion``)
+.. list-table:: Insertion delay (build of f1a7c7e, ``make check-insertion`` on the routed layout and its SPEF)
    :header-rows: 1
 
    * - corner
+     - mode
      - register clock pins
      - SRAM clock pins
      - clock gate
    * - SS, 0.63 V, 100 C
+     - ``func``
+     - 224.9 to 285.4 ps
+     - 159.4 to 207.6 ps
+     - 102.0 to 117.8 ps
+   * - SS, 0.63 V, 100 C
+     - ``shift``
      - 224.9 to 285.4 ps
      - 159.4 to 207.6 ps
      - 102.0 to 117.8 ps
    * - TT
+     - ``func``
+     - 171.2 to 217.7 ps
+     - 124.3 to 157.4 ps
+     - 77.7 to 89.3 ps
+   * - TT
+     - ``shift``
      - 171.2 to 217.7 ps
      - 124.3 to 157.4 ps
      - 77.7 to 89.3 ps
    * - FF
+     - ``func``
+     - 143.2 to 183.1 ps
+     - 105.9 to 131.7 ps
+     - 65.5 to 75.1 ps
+   * - FF
+     - ``shift``
      - 143.2 to 183.1 ps
      - 105.9 to 131.7 ps
      - 65.5 to 75.1 ps
 
 Each range runs from the earliest arrival with the early derate to the latest
-with the late derate, in both modes alike. The specification limits the
-insertion delay to 350 ps at SS.
+with the late derate. The tree has 533 buffers and reaches 8,449 register
+clock pins, 12 SRAM clock pins and one clock gate. The specification limits the insertion delay
+to 350 ps at SS. Sign-off timing puts the clock latency at 255 ps and the
+skew at 24 ps at SS (route-02 and signoff-01, on the layout that signoff-04
+rebuilt).
+
+The clock tree stage places each SRAM's clock pins 52.8 to 69.6 ps ahead of
+the registers' mean latency of 263.6 ps (``cts_clock.rpt`` of the build of
+f1a7c7e, slow corner, placement parasitics). route-02 gave the same range,
+53 to 70 ps.
+
+The block's worst hold slack is +14.4 ps at FF in mode ``func``, and the same
+in mode ``shift``, with the specification's 10 ps hold uncertainty (signoff-04).
+After routing, hold is repaired on extracted wires to a margin of 12 ps. The
+plan derives no hold margin for flat timing at the chip, so this document
+states none.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide, one of each net
-every 10.8 um. The ``VSS`` straps stand at x = 4.28 + 10.8 k um and the
-``VDD`` straps at x = 7.48 + 10.8 k um. In the west leg they run the full
-height of the block, and east of the notch they stop at its lower edge. Since
-the copies stand at equal x, the straps of the four copies line up along the
-column, and the top joins them from its own M9 straps or from the pad layer
+every 10.8 um, 22 of each. They are the block's supply pins, and the top's
+grid must meet every one of them.
+
+.. list-table:: M9 supply pins (build of f1a7c7e, LEF and DEF agree, from ``flow/pdn.tcl``)
+   :header-rows: 1
+
+   * - net
+     - x of the left edges (um)
+     - y (um)
+   * - ``VSS``
+     - 4.28 + 10.8 k, for k = 0 to 14 (4.28 to 155.48)
+     - 1.071 to 148.239
+   * - ``VSS``
+     - 4.28 + 10.8 k, for k = 15 to 21 (166.28 to 231.08)
+     - 1.071 to 95.930
+   * - ``VDD``
+     - 7.48 + 10.8 k, for k = 0 to 14 (7.48 to 158.68)
+     - 1.071 to 148.239
+   * - ``VDD``
+     - 7.48 + 10.8 k, for k = 15 to 21 (169.48 to 234.28)
+     - 1.071 to 95.930
+
+In the west leg the straps run the full height of the core, and east of
+x = 166.28 they stop 1.0 um below the notch. Below the M9 pins the block has
+horizontal M8 straps at the same pitch and width. Since the copies stand at
+equal x, the straps of the four copies line up along the column. They stop
+1.071 um short of the south and north edges, so the straps of adjacent copies
+leave a gap of 2.142 um at each junction. The top joins them across the gap
+with M9 at the same x and width, or feeds every strap from the pad layer
 above.
 
-The notch
----------
+The specification limits the static drop to 3% per rail, from the chip's
+supply to the cells, and the block's own grid takes part of it. The block's
+figure assumes every M9 pin at the supply, so the rest is left to the chip's
+grid, from its supply to the block's pins.
 
-The block places no cell, row, pin or metal shape in the notch on any layer,
-so the top can place the camera-receive controller there and route to it on
-every layer.
+.. list-table:: Static drop at SS, 0.63 V, workload power
+   :header-rows: 1
 
-A LEF macro has a rectangular outline. The abstract states the bounding box as
-its ``SIZE`` and keeps every obstruction and pin inside the L, with none in
-the notch (``make check-abstract``). The kit's technology LEF defines no
-overlap layer, which is the means LEF has of giving a block a rectilinear
-outline, so the L itself cannot be stated. A placer or checker that works from
-the macro's ``SIZE`` takes the notch as covered. The controller must therefore
-be placed by hand and fixed, with the top's placement blockage around the
-macro cut back to the L, and its clearance from the block is checked on the
-merged GDS.
+   * - rail
+     - block, pins to cells
+     - left to the chip's grid
+     - source
+   * - ``VDD``
+     - 1.32% (8.3 mV), at ``u_line0``
+     - 1.68% (10.6 mV)
+     - signoff-04, and the build of f1a7c7e
+   * - ``VSS``
+     - 1.16% (7.3 mV), at ``u_line2``
+     - 1.84% (11.6 mV)
+     - build of f1a7c7e (``signoff run --only power,ir``)
 
-The block's GDS holds no shape or label in the notch on any layer
-(``make check-gds-notch``). The one exception is the die-area outline on
-layer 235/0, which is the rectangle of the bounding box, as in the DEF.
+One copy draws 64.8 mW at SS on the testbench's sustained workload at
+800 MHz (signoff-04). Of this, 55.6 mW is in the nine SRAMs, whose stated
+powers of 4 mW per 256x128 and 1.5 mW per 64x64 (28.5 mW for the nine) are
+added to the 27.1 mW that their typical Liberty views give (build of f1a7c7e,
+``signoff run --only power,ir``). Four copies draw 259 mW.
 
 Views
 -----
-
-``make views`` writes the hand-off views into ``build/ningaui_sfe/views/``
-from the final routed database, ``build/ningaui_sfe/fill.odb`` (make variable
-``HANDOFF_DB``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - content
-   * - ``ningaui_sfe.gds``
-     - layout, from the flow's GDS merge
-   * - ``ningaui_sfe.lef``
-     - abstract, with the notch free on every layer
-   * - ``ningaui_sfe_SS.lib``, ``ningaui_sfe_TT.lib``, ``ningaui_sfe_FF.lib``
-     - timing models in mode ``func``
-   * - ``ningaui_sfe.v``
-     - sign-off netlist, without fill and decap cells
-   * - ``ningaui_sfe.spef``
-     - parasitics extracted from the routed layout
-   * - ``ningaui_sfe_func.sdc``, ``ningaui_sfe_shift.sdc``
-     - the block's constraints as the timer reads them, with the port budgets'
-       reference pins resolved
 
 Each Liberty model is written in a session of its own with one corner loaded,
 because with several corners loaded every model would take the slow
@@ -196,9 +628,10 @@ Model agreement
 
 ``make compare-views`` times the routed block and its model with the same
 constraints and parasitics, at each corner, and compares every boundary arc.
-The specification allows 5 ps.
+The specification allows 5 ps. Its report for each corner is in the hand-off
+folder.
 
-.. list-table:: Largest differences, model less block (layout of route-02, built from e964a6d, models written at 3b24a99, ``make compare-views``)
+.. list-table:: Largest differences, model less block (build of f1a7c7e, ``make compare-views``, the same in route-02 and signoff-04)
    :header-rows: 1
 
    * - corner
@@ -235,3 +668,15 @@ the pixel stream and the chain. The most is on ``pix_tuser[1]``, whose path
 runs into A2 and A3 of one AO32x1: 18.0 ps on hold and 10.7 ps on setup. A top
 that leaves 18 ps of hold slack and 11 ps of setup slack at these inputs
 covers it.
+
+What the figures rest on
+------------------------
+
+The SRAM macros have typical-only timing views, which every corner uses. The
+drop and power figures take 4 mW for each 256x128 and 1.5 mW for each 64x64
+two-port macro, as the requirements state, and the power check adds these to
+what the typical Liberty views give. Every figure on an SRAM path (SRAM setup
+and hold, the SRAM clock pins' lead) and every power and drop figure is
+therefore an estimate. The SPEF and
+every Liberty view come from one extraction, whose RC corner all three process
+corners share.
