@@ -16,9 +16,6 @@ PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 # the repair on extracted parasitics in the ECO stage
 ECO_REPAIR_HOOK := tools/eco_repair.tcl
 
-# the layout tool's own timer settings for the timing views
-VIEWS_TIMING_HOOK := tools/views_timing.tcl
-
 # equivalence: a word-level reference of the RTL without the scan outputs, and a job on the netlist
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN) --remove-port scan_out $(addprefix --blackbox ,$(MACROS)) \
     $(addprefix -G ,$(PARAMETERS)) $(addprefix --lib ,$(EQUIV_LIBS))
