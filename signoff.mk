@@ -47,9 +47,8 @@ $(CHECKS)/func_views.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc flow/views_setup.tcl flow/views_liberty.tcl \
-    $(VIEWS_TIMING_HOOK)
-	VIEWS_DB=$(HANDOFF_DB) VIEWS_CORNER=$* VIEWS_SDC=$(CHECKS)/func_views.sdc VIEWS_TIMING_HOOK=$(VIEWS_TIMING_HOOK) \
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc flow/views_setup.tcl flow/views_liberty.tcl
+	VIEWS_DB=$(HANDOFF_DB) VIEWS_CORNER=$* VIEWS_SDC=$(CHECKS)/func_views.sdc \
 	    $(VIEWS_RUN) flow/views_liberty.tcl 2>&1 | tee $(CHECKS)/logs/views_$*.log
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/%.sdc flow/views_setup.tcl flow/views_sdc.tcl

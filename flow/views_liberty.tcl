@@ -7,9 +7,4 @@ set ::clock_tree_built [clock_tree_built]
 read_sdc $::env(VIEWS_SDC)
 read_spef $views/$design.spef
 
-# settings of the layout tool's own timer
-if {[info exists ::env(VIEWS_TIMING_HOOK)] && $::env(VIEWS_TIMING_HOOK) ne ""} {
-    source $::env(VIEWS_TIMING_HOOK)
-}
-
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
