@@ -58,7 +58,7 @@ proc build_gate {name vt family groups output} {
             if {[llength $shared] == 0} continue
             set net [lindex $shared 0]
             set rest [lmap index [list $i $j] {lsearch -all -inline -not [lindex $groups $index] $net}]
-            set inner [odb::dbNet_create $block ${name}_part]
+            set inner [odb::dbNet_create $block ${name}_part_y]
             build_gate ${name}_part $vt $family $rest $inner
             set others [lreplace [lreplace $groups $j $j] $i $i]
             return [build_gate $name $vt $family [concat [list [list $net $inner]] $others] $output]
@@ -69,7 +69,7 @@ proc build_gate {name vt family groups output} {
         if {[llength $groups] < 2} {
             error "no cell for a $family of groups [group_sizes $groups]"
         }
-        set inner [odb::dbNet_create $block ${name}_part]
+        set inner [odb::dbNet_create $block ${name}_part_y]
         build_gate ${name}_part $vt $family [lrange $groups 1 end] $inner
         return [build_gate $name $vt $family [list [lindex $groups 0] $inner] $output]
     }
@@ -172,7 +172,7 @@ proc build_two_level {name vt family groups output} {
     set terms {}
     set index 0
     foreach group $groups {
-        set term [odb::dbNet_create $block ${name}_term$index]
+        set term [odb::dbNet_create $block ${name}_term${index}_y]
         if {[llength $group] == 1} {
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_$vt] ${name}_term$index]
             [$inst findITerm A] connect [lindex $group 0]
