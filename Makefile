@@ -173,4 +173,5 @@ check-floorplan-test: $(BUILD)/placed.def $(BUILD)/scan.def
 FORCE:
 
 include test.mk
+include formal/formal.mk
 include signoff.mk
