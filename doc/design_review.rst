@@ -161,7 +161,8 @@ Mutants
 -------
 
 Some mutants of the sign-off's draws survive every testbench run because no
-port can show them. Each of these is proved equivalent at its unit instead.
+port can show them. Those in the table below are proved equivalent at their
+unit instead.
 ``formal/mutate.py`` writes the mutated copy from the frozen RTL into
 ``build/formal``, and a miter holds every output of the original and of the
 mutated copy equal in every cycle after a reset, by k-induction (SBY, smtbmc
@@ -169,8 +170,9 @@ with z3). The facts of the original copy that make the induction close (the
 trace runs one row behind the start generator, the level-0 coarse words are
 fetched two ahead, the seam queue is idle outside level 0) are asserted and
 proved with it. ``make -f formal/formal.mk prove-mutants`` runs every proof
-in about 25 s, and ``make -f formal/formal.mk prove-mutants-test`` applies two
+in about 40 s, and ``make -f formal/formal.mk prove-mutants-test`` applies three
 mutants that do change an output, whose proofs must end in a counterexample.
+Both run in the test command.
 
 .. list-table::
    :header-rows: 1
@@ -185,42 +187,58 @@ mutants that do change an output, whose proofs must end in a counterexample.
      - ``emit_row == 8'd0`` inverted, so every level-0 seam push but the
        last sets the flag. The trace pushes one row per cycle unless the
        queue is full, so the queue is never idle before the last push.
-     - equivalent, ``draining_row``
+     - equivalent, ``backtrack.sby draining_row``
    * - default, 102
      - ``sfe_start_gen`` in ``u_backtrack``, ``sequence_level``
      - ``launch`` stuck at 1, so the register follows ``level`` in every
        cycle. The level changes only while the generator is idle.
-     - equivalent, ``sequence_level``
+     - equivalent, ``backtrack.sby sequence_level``
    * - seed 2, 20
      - ``sfe_start_gen`` in ``u_backtrack``, ``start_next``
      - ``offset[3]`` stuck at 1 in the clamp. The comparison differs only
        where the offset equals the limit (0, 64 or 192), and both choices
        give the same start there.
-     - equivalent, ``offset_bit3``
+     - equivalent, ``backtrack.sby offset_bit3``
    * - seed 3, 17
      - ``sfe_backtrack``, ``trace_step``
      - ``fine_level`` stuck at 1, so the trace waits for seam queue space at
        levels 1 and 2 too, where the queue is empty.
-     - equivalent, ``trace_space``
+     - equivalent, ``backtrack.sby trace_space``
    * - seed 1, 24
      - ``sfe_start_gen`` in ``u_lane_array``, ``active``
      - ``advance`` inverted in the end condition. The flag drops at row 255
        before the row is in, or stays up after it, and neither reads a
        word, since all 16 are in by then.
-     - equivalent, ``active_early``
+     - equivalent, ``lane_start.sby active_early``
    * - seed 1, 92
      - ``sfe_start_gen`` in ``u_lane_array``, ``active``
      - ``advance`` stuck at 0, so the flag stays up after the sequence.
-     - equivalent, ``active_held``
+     - equivalent, ``lane_start.sby active_held``
    * - seed 4, 92
      - ``sfe_start_gen`` in ``u_lane_array``, ``row``
      - bit 4 of the next row stuck at 0. The row counts modulo 16, and the
        generator stops at row 254, whose start row 255 repeats.
-     - equivalent, ``row_bit4``
+     - equivalent, ``lane_start.sby row_bit4``
+   * - seed 1, 93
+     - ``sfe_frame_ctrl``, ``first_beat``
+     - ``cb_valid`` stuck at 1. The cost stage sets ``cb_first`` only with
+       ``cb_valid``.
+     - equivalent, ``ingress.sby first_valid``
+   * - seed 2, 109
+     - ``sfe_frame_ctrl``, ``first_beat``
+     - ``~cb_corridor`` stuck at 1. The ingress never flags a corridor beat
+       as a first beat.
+     - equivalent, ``ingress.sby first_corridor``
+   * - seed 3, 9
+     - ``sfe_cost``, ``cb_first``
+     - stuck at 1. Other image beats reach the sequencer only during the
+       ingest, where a first beat changes nothing.
+     - equivalent, ``ingress.sby first_stuck``
 
-The outcome names the proof, which ``prove-mutants`` runs as ``cd formal &&
-sby -f -d ../build/formal/NAME/sby HARNESS.sby NAME`` after ``python3
-formal/mutate.py NAME build/formal/NAME``. The harness of the backtrack
+The outcome names the harness and the task of the proof, which
+``prove-mutants`` runs as ``python3 formal/mutate.py TASK build/formal/TASK``
+followed by ``cd formal && sby -f -d ../build/formal/TASK/sby HARNESS.sby
+TASK``. The harness of the backtrack
 (``backtrack.sby``) contains the real ``sfe_frame_ctrl``, driven by free
 inputs and by the original copy's ``level_done`` and ``request_idle``. The
 lane array is replaced by free inputs, with ``rows_done`` only after the unit
@@ -232,12 +250,21 @@ the lane array's start generator (``lane_start.sby``) ties its inputs as the
 lane array does and lets a corridor row complete only against a valid start,
 as the lane array asserts. It compares ``start``, ``rd_en`` and ``rd_addr``,
 because ``valid`` and ``row`` reach only the lane array's assertions there.
-The proofs cover ``LANES = 64`` only.
+The ingress harness (``ingress.sby``) contains the real ``sfe_pixel_in``, fed
+by the original sequencer, and two copies of ``sfe_cost`` and
+``sfe_frame_ctrl``, with ``store_done``, ``level_done`` and ``request_idle``
+free. It compares every output of the cost stage but ``cb_first`` and every
+output of the sequencer. The proofs cover ``LANES = 64`` only.
 
-Other draws leave survivors in other units that are neither tested nor
-proved: seed 1 mutants 12 (clock gate test enable), 25 (final minimum
-index), 28 (bank read row), 93 (first beat), 94 and 98 (pyramid), 95 (row
-count), seed 2 mutants 17 (lane cost valid), 107 (start generator fetch
-count, which adds line-buffer reads whose words are never used), 109 (first
-beat) and 111 (frame end), and seed 3 mutants 9 (first beat), 94 (row
-padding), 97 (flush phase) and 103 (bank read rotation).
+Seed 3 mutant 97 (the flush condition inverted) and seed 2 mutant 111
+(``cb_frame_last`` inverted) start the flush phase at a frame's second beat,
+so the lane array's clock enable rises early. The ingress harness shows this
+as a counterexample (``flush_early``, one of the three failing proofs), so
+these two are not equivalent at the sequencer, and whether the lane array
+loads anything while its clock runs early is not proved. The other survivors
+of the draws seen are neither tested nor proved: seed 1 mutants 12 (clock
+gate test enable), 25 (final minimum index), 28 (bank read row), 94 and 98
+(pyramid) and 95 (row count), seed 2 mutants 17 (lane cost valid) and 107
+(start generator fetch count, which adds line-buffer reads whose words are
+never used), and seed 3 mutants 94 (row padding) and 103 (bank read
+rotation).
