@@ -170,7 +170,7 @@ with z3). The facts of the original copy that make the induction close (the
 trace runs one row behind the start generator, the level-0 coarse words are
 fetched two ahead, the seam queue is idle outside level 0) are asserted and
 proved with it. ``make -f formal/formal.mk prove-mutants`` runs every proof
-in about 40 s, and ``make -f formal/formal.mk prove-mutants-test`` applies three
+in about 5 minutes, 4 of them for the two proofs of the bank store, and ``make -f formal/formal.mk prove-mutants-test`` applies three
 mutants that do change an output, whose proofs must end in a counterexample.
 Both run in the test command.
 
@@ -234,6 +234,15 @@ Both run in the test command.
      - stuck at 1. Other image beats reach the sequencer only during the
        ingest, where a first beat changes nothing.
      - equivalent, ``ingress.sby first_stuck``
+   * - seed 1, 28
+     - ``sfe_bank_store``, ``read1_row``
+     - ``rd_valid`` stuck at 1, so the register loads in every cycle. Each
+       read stage is taken only with its valid flag.
+     - equivalent, ``bank.sby read_row``
+   * - seed 3, 103
+     - ``sfe_bank_store``, ``read1_rotation``
+     - the same, for the rotation.
+     - equivalent, ``bank.sby read_rotation``
 
 The outcome names the harness and the task of the proof, which
 ``prove-mutants`` runs as ``python3 formal/mutate.py TASK build/formal/TASK``
@@ -254,7 +263,10 @@ The ingress harness (``ingress.sby``) contains the real ``sfe_pixel_in``, fed
 by the original sequencer, and two copies of ``sfe_cost`` and
 ``sfe_frame_ctrl``, with ``store_done``, ``level_done`` and ``request_idle``
 free. It compares every output of the cost stage but ``cb_first`` and every
-output of the sequencer. The proofs cover ``LANES = 64`` only.
+output of the sequencer. The harness of the bank store (``bank.sby``) cuts
+out the five banks like the backpointer memory, and takes the unit's own
+assertions (no bank read in a write cycle, level-2 words spaced) as
+assumptions. The proofs cover ``LANES = 64`` only.
 
 Seed 3 mutant 97 (the flush condition inverted) and seed 2 mutant 111
 (``cb_frame_last`` inverted) start the flush phase at a frame's second beat,
@@ -263,8 +275,7 @@ as a counterexample (``flush_early``, one of the three failing proofs), so
 these two are not equivalent at the sequencer, and whether the lane array
 loads anything while its clock runs early is not proved. The other survivors
 of the draws seen are neither tested nor proved: seed 1 mutants 12 (clock
-gate test enable), 25 (final minimum index), 28 (bank read row), 94 and 98
-(pyramid) and 95 (row count), seed 2 mutants 17 (lane cost valid) and 107
-(start generator fetch count, which adds line-buffer reads whose words are
-never used), and seed 3 mutants 94 (row padding) and 103 (bank read
-rotation).
+gate test enable), 25 (final minimum index), 94 and 98 (pyramid) and 95
+(row count), seed 2 mutants 17 (lane cost valid) and 107 (start generator
+fetch count, which adds line-buffer reads whose words are never used), and
+seed 3 mutant 94 (row padding).

@@ -5,13 +5,13 @@ SBY ?= sby
 # harness and mutant of each proof; the harness names its .sby file
 FORMAL_EQUIVALENT := backtrack:draining_row backtrack:sequence_level backtrack:offset_bit3 backtrack:trace_space \
     lane_start:active_early lane_start:active_held lane_start:row_bit4 ingress:first_valid ingress:first_corridor \
-    ingress:first_stuck
+    ingress:first_stuck bank:read_row bank:read_rotation
 FORMAL_DIFFERENT := backtrack:sequence_base lane_start:row_bit0 ingress:flush_early
 
-FORMAL_SOURCES := formal/mutate.py formal/backtrack.sby formal/lane_start.sby formal/ingress.sby \
-    formal/sfe_backtrack_miter.sv formal/sfe_lane_start_miter.sv formal/sfe_ingress_miter.sv \
+FORMAL_SOURCES := formal/mutate.py formal/backtrack.sby formal/lane_start.sby formal/ingress.sby formal/bank.sby \
+    formal/sfe_backtrack_miter.sv formal/sfe_lane_start_miter.sv formal/sfe_ingress_miter.sv formal/sfe_bank_miter.sv \
     formal/sfe_sram_256x128_cut.sv rtl/sfe_backtrack.sv rtl/sfe_start_gen.sv rtl/sfe_stream_out.sv \
-    rtl/sfe_frame_ctrl.sv rtl/sfe_cost.sv rtl/sfe_pixel_in.sv
+    rtl/sfe_frame_ctrl.sv rtl/sfe_cost.sv rtl/sfe_pixel_in.sv rtl/sfe_bank_store.sv
 
 # a mutant's copy is written from the frozen RTL in every run, and its proof must end in a pass
 define formal_run

@@ -9,6 +9,7 @@ SOURCES = {
     "start_gen": pathlib.Path("rtl/sfe_start_gen.sv"),
     "cost": pathlib.Path("rtl/sfe_cost.sv"),
     "frame_ctrl": pathlib.Path("rtl/sfe_frame_ctrl.sv"),
+    "bank_store": pathlib.Path("rtl/sfe_bank_store.sv"),
 }
 
 
@@ -45,6 +46,14 @@ def split_end(rtl, condition):
 START_GEN_REGISTERS = (
     "active row_ready word_count fetch_pending fetch_left sequence_level sequence_descending sequence_constant "
     "sequence_base row coarse_byte fetch_word coarse_low coarse_high start change word_head word_tail".split()
+)
+
+BANK_REGISTERS = (
+    "first_valid first_bank first_address first_data queue_valid queue_bank queue_address queue_data queue_last "
+    "read1_valid read1_quotient read1_rotation read1_level read1_row read1_start bank_ce bank_we write_done "
+    "bank_addr bank_wr_data raw_words row_window rc_valid rc_cost rc_level rc_row rc_start".split()
+    + [f"read{k}_{name}" for k in range(2, 6) for name in ("valid", "row", "start", "level")]
+    + [f"read{k}_rotation" for k in range(2, 5)]
 )
 
 INGRESS_REGISTERS = (
@@ -146,6 +155,23 @@ def first_stuck(rtl):
     replace_once(rtl, "cost", "  // |Ya - Yb|", "  assign cb_first = 1'b1;\n\n  // |Ya - Yb|")
 
 
+# one register of the bank read stage loads in every cycle, as rd_valid stuck at 1 in its logic alone does
+def read_free(rtl, register, value):
+    replace_once(rtl, "bank_store", f"      {register} <= {value};\n", "")
+    replace_once(rtl, "bank_store", "  // bank input registers\n",
+                 f"  always_ff @(posedge clk) begin\n    {register} <= {value};\n  end\n\n  // bank input registers\n")
+
+
+# the bank read row loads outside a read too
+def read_row(rtl):
+    read_free(rtl, "read1_row", "rd_row")
+
+
+# the bank read rotation loads outside a read too
+def read_rotation(rtl):
+    read_free(rtl, "read1_rotation", "read_rotation")
+
+
 # not equivalent: the ingest ends at the frame's second beat, so the lane clock starts early
 def flush_early(rtl):
     replace_once(rtl, "frame_ctrl", "if (cb_valid && !cb_corridor && cb_frame_last) begin",
@@ -194,6 +220,12 @@ MUTANTS = {
     "first_valid": ("ingress", first_valid, {}, []),
     "first_corridor": ("ingress", first_corridor, {}, []),
     "first_stuck": ("ingress", first_stuck, {"{copy}_cost.cb_first": "gone"}, []),
+    "read_row": ("bank", read_row, {
+        f"read{k}_row": f"!original.read{k}_valid" for k in range(1, 6)
+    }, []),
+    "read_rotation": ("bank", read_rotation, {
+        f"read{k}_rotation": f"!original.read{k}_valid" for k in range(1, 5)
+    }, []),
     "sequence_base": ("backtrack", sequence_base, "none", []),
     "row_bit0": ("lane_start", row_bit0, "none", []),
     "flush_early": ("ingress", flush_early, "none", []),
@@ -204,6 +236,7 @@ HARNESSES = {
     "backtrack": (("backtrack", "start_gen"), BACKTRACK_REGISTERS),
     "lane_start": (("backtrack", "start_gen"), START_GEN_REGISTERS),
     "ingress": (("cost", "frame_ctrl"), INGRESS_REGISTERS),
+    "bank": (("bank_store",), BANK_REGISTERS),
 }
 
 

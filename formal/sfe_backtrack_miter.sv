@@ -63,6 +63,10 @@ module sfe_backtrack_miter (
   logic                mutant_seam_tvalid;
   logic                mutant_seam_tlast;
 
+  // the backpointer memory is cut out: both copies read one free word
+  assign original.u_backptr.rd_data = backptr_read;
+  assign mutant.u_backptr.rd_data = backptr_read;
+
   // sequencer, fed by the original copy
   logic       level_go;
   logic [1:0] level;

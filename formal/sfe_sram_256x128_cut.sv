@@ -7,7 +7,6 @@ module sfe_sram_256x128 (
   output logic [127:0] rd_data
 );
 
-  // both copies read one free word, and the miter holds their pins equal
-  assign rd_data = sfe_backtrack_miter.backptr_read;
+  // cut out: the harness drives rd_data of each instance and compares the pins of both copies
 
 endmodule
