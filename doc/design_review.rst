@@ -234,6 +234,13 @@ Both run in the test command.
      - stuck at 1. Other image beats reach the sequencer only during the
        ingest, where a first beat changes nothing.
      - equivalent, ``ingress.sby first_stuck``
+   * - seed 1, 95
+     - ``sfe_pixel_in``, ``row_count``
+     - bit 8 of the value loaded when a cut 256th row ends inverted, so the
+       ingress stays complete. After the last corridor row it drops the next
+       frame's first beat.
+     - ``+test=framing``: the last corridor row of the third frame is cut,
+       and a frame follows it
    * - seed 1, 28
      - ``sfe_bank_store``, ``read1_row``
      - ``rd_valid`` stuck at 1, so the register loads in every cycle. Each
@@ -273,9 +280,11 @@ Seed 3 mutant 97 (the flush condition inverted) and seed 2 mutant 111
 so the lane array's clock enable rises early. The ingress harness shows this
 as a counterexample (``flush_early``, one of the three failing proofs), so
 these two are not equivalent at the sequencer, and whether the lane array
-loads anything while its clock runs early is not proved. The other survivors
-of the draws seen are neither tested nor proved: seed 1 mutants 12 (clock
-gate test enable), 25 (final minimum index), 94 and 98 (pyramid) and 95
-(row count), seed 2 mutants 17 (lane cost valid) and 107 (start generator
-fetch count, which adds line-buffer reads whose words are never used), and
-seed 3 mutant 94 (row padding).
+loads anything while its clock runs early is not proved. Seed 3 mutant 94
+keeps ``pix_tready`` low for one more cycle after a completed short row.
+That is visible at the port, but the interface document does not say in
+which cycle the ready rises again, so no test can call it wrong. The other
+survivors of the draws seen are neither tested nor proved: seed 1 mutants 12
+(clock gate test enable), 25 (final minimum index), 94 and 98 (pyramid), and
+seed 2 mutants 17 (lane cost valid) and 107 (start generator fetch count,
+which adds line-buffer reads whose words are never used).
