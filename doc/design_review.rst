@@ -160,19 +160,20 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
 Mutants
 -------
 
-Some mutants of the sign-off's draws survive every testbench run because no
-port can show them. Those in the table below are proved equivalent at their
-unit instead.
-``formal/mutate.py`` writes the mutated copy from the frozen RTL into
-``build/formal``, and a miter holds every output of the original and of the
-mutated copy equal in every cycle after a reset, by k-induction (SBY, smtbmc
-with z3). The facts of the original copy that make the induction close (the
-trace runs one row behind the start generator, the level-0 coarse words are
-fetched two ahead, the seam queue is idle outside level 0) are asserted and
-proved with it. ``make -f formal/formal.mk prove-mutants`` runs every proof
-in about 5 minutes, 4 of them for the two proofs of the bank store, and ``make -f formal/formal.mk prove-mutants-test`` applies three
-mutants that do change an output, whose proofs must end in a counterexample.
-Both run in the test command.
+A mutant of the sign-off's draws that survives every testbench run gets a
+test where a port can show it, and otherwise a proof that it changes no
+output of its unit. ``formal/mutate.py`` writes the mutated copy from the
+frozen RTL into ``build/formal``, and a miter holds every output of the
+original and of the mutated copy equal in every cycle after a reset, by
+k-induction (SBY, smtbmc with z3). The facts of the original copy that make
+the induction close (the trace runs one row behind the start generator, the
+level-0 coarse words are fetched two ahead, the seam queue is idle outside
+level 0) are asserted and proved with it. ``make -f formal/formal.mk
+prove-mutants`` runs every proof in about 5 minutes, of which the two proofs
+of the bank store take 4. ``make -f formal/formal.mk prove-mutants-test``
+applies three mutants that do change an output, whose proofs must end in a
+counterexample, and covers a level-2 row issue under the assumptions of the
+backtrack harness. Both run in the test command.
 
 .. list-table::
    :header-rows: 1
@@ -254,30 +255,30 @@ Both run in the test command.
 The outcome names the harness and the task of the proof, which
 ``prove-mutants`` runs as ``python3 formal/mutate.py TASK build/formal/TASK``
 followed by ``cd formal && sby -f -d ../build/formal/TASK/sby HARNESS.sby
-TASK``. The harness of the backtrack
-(``backtrack.sby``) contains the real ``sfe_frame_ctrl``, driven by free
-inputs and by the original copy's ``level_done`` and ``request_idle``. The
-lane array is replaced by free inputs, with ``rows_done`` only after the unit
-has issued the level's last row (at level 0 only once the request queue is
-empty) and ``bp_valid`` only between ``level_go`` and ``rows_done``. The
-backpointer SRAM is cut out: both copies read one free word, and its pins
-are compared as outputs. The line buffers' read data is free. The harness of
-the lane array's start generator (``lane_start.sby``) ties its inputs as the
-lane array does and lets a corridor row complete only against a valid start,
-as the lane array asserts. It compares ``start``, ``rd_en`` and ``rd_addr``,
-because ``valid`` and ``row`` reach only the lane array's assertions there.
-The ingress harness (``ingress.sby``) contains the real ``sfe_pixel_in``, fed
-by the original sequencer, and two copies of ``sfe_cost`` and
-``sfe_frame_ctrl``, with ``store_done``, ``level_done`` and ``request_idle``
-free. It compares every output of the cost stage but ``cb_first`` and every
-output of the sequencer. The harness of the bank store (``bank.sby``) cuts
-out the five banks like the backpointer memory, and takes the unit's own
-assertions (no bank read in a write cycle, level-2 words spaced) as
-assumptions. The proofs cover ``LANES = 64`` only.
+TASK``. The harness of the backtrack (``backtrack.sby``) contains the real
+``sfe_frame_ctrl``, driven by free inputs and by the original copy's
+``level_done`` and ``request_idle``. The lane array is replaced by free
+inputs, with ``rows_done`` only after the unit has issued the level's last row
+(at level 0 only once the request queue is empty) and ``bp_valid`` only
+between ``level_go`` and ``rows_done``. The backpointer SRAM is cut out: both
+copies read one free word, and its pins are compared as outputs. The line
+buffers' read data is free. The harness of the lane array's start generator
+(``lane_start.sby``) ties its inputs as the lane array does and lets a
+corridor row complete only against a valid start, as the lane array asserts.
+It compares ``start``, ``rd_en`` and ``rd_addr``, because ``valid`` and
+``row`` reach only the lane array's assertions there. The ingress harness
+(``ingress.sby``) contains the real ``sfe_pixel_in``, fed by the original
+sequencer, and two copies of ``sfe_cost`` and ``sfe_frame_ctrl``, with
+``store_done``, ``level_done`` and ``request_idle`` free. It compares every
+output of the cost stage but ``cb_first`` and every output of the sequencer.
+The harness of the bank store (``bank.sby``) cuts out the five banks like the
+backpointer memory, and takes the unit's own assertions (no bank read in a
+write cycle, level-2 words spaced) as assumptions. The proofs cover
+``LANES = 64`` only.
 
 Seed 3 mutant 97 (the flush condition inverted) and seed 2 mutant 111
-(``cb_frame_last`` inverted) start the flush phase at a frame's second beat,
-so the lane array's clock enable rises early. The ingress harness shows this
+(``cb_frame_last`` inverted) start the flush phase early in a frame's
+ingest, so the lane array's clock enable rises early. The ingress harness shows this
 as a counterexample (``flush_early``, one of the three failing proofs), so
 these two are not equivalent at the sequencer, and whether the lane array
 loads anything while its clock runs early is not proved. Seed 3 mutant 94
