@@ -277,15 +277,29 @@ write cycle, level-2 words spaced) as assumptions. The proofs cover
 ``LANES = 64`` only.
 
 Seed 3 mutant 97 (the flush condition inverted) and seed 2 mutant 111
-(``cb_frame_last`` inverted) start the flush phase early in a frame's
-ingest, so the lane array's clock enable rises early. The ingress harness shows this
+(``cb_frame_last`` inverted) start the flush phase early in a frame's ingest,
+so the lane array's clock enable rises early. The ingress harness shows this
 as a counterexample (``flush_early``, one of the three failing proofs), so
 these two are not equivalent at the sequencer, and whether the lane array
-loads anything while its clock runs early is not proved. Seed 3 mutant 94
-keeps ``pix_tready`` low for one more cycle after a completed short row.
-That is visible at the port, but the interface document does not say in
-which cycle the ready rises again, so no test can call it wrong. The other
-survivors of the draws seen are neither tested nor proved: seed 1 mutants 12
-(clock gate test enable), 25 (final minimum index), 94 and 98 (pyramid), and
-seed 2 mutants 17 (lane cost valid) and 107 (start generator fetch count,
-which adds line-buffer reads whose words are never used).
+loads anything while its clock runs early is not proved. The same question
+stands for seed 1 mutant 12, the lane clock gate's test enable stuck at 1.
+
+Seed 3 mutant 94 keeps ``pix_tready`` low for one more cycle after a completed
+short row. That is visible at the port, but the interface document does not
+say in which cycle the ready rises again, so no test can call it wrong.
+
+Seed 1 mutant 94 (``h1_valid`` in the pyramid) and seed 2 mutant 17
+(``cost_valid`` in the lane array) lose a reset. From the RTL, both registers
+take 0 at the second edge of a reset, because their inputs come from registers
+that the first edge clears and a reset lasts at least 2 cycles. In the cycle
+between they can start one pyramid step or one lane update, whose results are
+written again before they are read. Seed 1 mutant 98 (``h2_row`` loaded in
+every cycle) changes the write address of ``u_line2`` only while its write
+enable is low, and seed 2 mutant 107 (the fetch count of the backtrack's start
+generator) adds line-buffer reads after the last coarse word, whose words are
+never used. None of these is proved: the first three need a harness of the
+pyramid or the lane array, and the last one changes the read pins of the
+backtrack unit itself. Seed 1 mutant 25 (one comparator of the final minimum
+with bit 1 of an operand stuck at 0) picks the wrong lane of its group when
+the two values are equal or one apart. A testbench run would need a frame
+whose final minimum falls on exactly that pair, and none is written.
