@@ -21,7 +21,7 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
 
 .PHONY: views signoff-checks signoff-checks-test check-abstract check-abstract-test check-vt check-vt-test \
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
-    compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test
+    compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
     model-agreement
@@ -164,6 +164,22 @@ compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(V
 	    > $(CHECKS)/compare_test/model.SS.log 2>&1
 	tail -3 $(CHECKS)/compare_test/model.SS.log
 	! $(call compare_passed,$(CHECKS)/compare_test/model.SS.log)
+
+# hold by endpoint in the ECO stage against a sign-off run's fast-corner parasitics, as the
+# derivation of the ECO stage's hold margin needs; HOLD_RUN names the sign-off run's folder
+HOLD_RUN ?= build/signoff/$(DESIGN)
+
+HOLD_RUN_SCRIPT = HOLD_SDC=constraints/func.sdc HOLD_DEF=$(HANDOFF_DEF) HOLD_SPEF=$(HOLD_RUN)/parasitics/FF.spef \
+    $(CHECK_RUN) scripts/hold_correlation.tcl
+
+hold-correlation: $(HANDOFF_DEF) $(BUILD)/eco.odb
+	@mkdir -p $(CHECKS)
+	test -f $(HOLD_RUN)/parasitics/FF.spef
+	$(HOLD_RUN_SCRIPT) > $(CHECKS)/hold_correlation.log 2>&1 || (tail -5 $(CHECKS)/hold_correlation.log; false)
+	grep '^hold_correlation' $(CHECKS)/hold_correlation.log
+	HOLD_CLOCK_CELL=HB1xp67_ASAP7_75t_R $(HOLD_RUN_SCRIPT) > $(CHECKS)/hold_correlation_edge.log 2>&1 \
+	    || (tail -5 $(CHECKS)/hold_correlation_edge.log; false)
+	grep '^hold_correlation' $(CHECKS)/hold_correlation_edge.log
 
 # testbench seams against the reference model
 model-agreement:

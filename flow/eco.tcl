@@ -25,7 +25,7 @@ report_state $report routed
 # the repair works on extracted wires and routes its changes in place; hold is padded to the
 # margin that covers the difference between this timer and sign-off at the fast corner, and the
 # block's share of flat timing at the chip
-set hold_margin 12
+set hold_margin 5
 set route_args [list -output_drc $out/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
 source $::env(ECO_REPAIR)
 global_connect
