@@ -410,16 +410,28 @@ about 13 by 8 um larger than first planned. The
 outline was fixed at RTL freeze from the scan-inserted netlist of the frozen
 RTL, and the floorplan stage now takes these numbers as they stand.
 
-The six 256x128 macros (16.72 by 84 um) stand upright along the north edge of
-the west leg as three facing pairs, (``u_bank0``, ``u_bank1``), (``u_bank2``,
-``u_bank3``) and (``u_bank4``, ``u_backptr``). The west macro of each pair is
-mirrored, so both pin edges face a 14 um channel, which opens south onto the
-logic and holds the pair's read, write and address registers. The lane array
-lies below the bank channels, so the 640-bit bus runs straight down. The three
-line buffers (8.36 by 28 um) stand at the south-west corner, by the pixel
-pins, with their pins facing east. The chain's south and north pins lie at
-equal x in the strip between ``u_backptr`` and the notch, so copies connect
-by abutment. Every other pin is on the west edge (pixel and request streams,
+The three line buffers (8.36 by 28 um) stand in one column against the west
+edge, by the pixel pins, with their pins facing east into open core. The six
+256x128 macros (16.72 by 84 um) stand upright along the north edge of the west
+leg as three facing pairs, (``u_bank0``, ``u_bank1``), (``u_bank2``,
+``u_bank3``) and (``u_bank4``, ``u_backptr``), starting 5.4 um east of the
+column, so that the top line buffer faces the back of ``u_bank0`` across a gap
+that opens south. The west macro of each pair is mirrored, so both pin edges
+face a 14 um channel, which opens south onto the logic and holds the pair's
+read, write and address registers. The lane array lies below the bank
+channels, so the 640-bit bus runs straight down. The chain's south and north
+pins lie at equal x in the 9 um strip between ``u_backptr`` and the notch, so
+copies connect by abutment.
+
+The line buffers first stood side by side along the south edge, each with a
+14 um channel of its own. The placer filled the channels with the buffers'
+multiplexers, and the select and data nets that those cells share could
+cross the macros only on M6, because the macros block M1 to M4 and M5 and M7
+run north to south; 28 gcell edges there overflowed at global routing
+(route-03). Line buffers turned so that their pins face north were tried as
+well, and left 2,342 router violations, because the pins then lie 0.096 um
+apart along an edge that the M4 end-of-line rules of their vias cannot
+reach. The pixel pins now lie behind the column and cross it on M6. Every other pin is on the west edge (pixel and request streams,
 clock, resets, scan) or the east edge below the notch (seam output), because
 the rest of the south edge faces the copy below.
 
@@ -450,6 +462,71 @@ register at FF. Each SRAM clock pin therefore gets a buffer of its own, fed
 from a node of its own branch that arrives about 60 ps ahead of the
 registers. That covers most of the hold with few delay cells, and setup into
 the SRAMs has the rest of the cycle.
+
+Boundary gates
+--------------
+
+Synthesis builds many two-level AND-OR gates from a larger cell with two
+inputs joined, because an ``AO32x1`` with A2 and A3 on one net is smaller in
+this library than an ``AO22x1``, and it builds every register enable as an
+AND-OR of the enable and its complement, since the library has no
+multiplexer. On a port's path both inputs of such a gate then switch
+together. The gate's Liberty arcs, which the sign-off timer and the block's
+timing views use, describe one input switching alone, while a timer that
+models inputs switching together read 36 pixel and chain input arcs 5 to
+18 ps slower at SS (signoff-04). The views would then be right only for a top
+that times like sign-off.
+
+The placement, clock-tree and routing stages therefore rebuild every gate on
+a path between a port and its first or last register that takes a signal of
+the path twice (``flow/boundary_gates.tcl``). A net on two inputs of one
+term is taken once, by a smaller cell; a net shared by two terms is factored
+out into a second cell; and a signal that reaches two inputs through buffers
+or an inverter is split into two levels of NAND (or NOR) gates, so that each
+gate takes it once. The ECO stage stops if its repair leaves such a gate.
+Equivalence of the placed netlist with the RTL covers the rebuild.
+
+Repair and ECO
+--------------
+
+Placement, the clock tree and routing each repair timing on their own
+estimates, and routing ends with global routes without overflow and a
+detailed route. The ECO stage then repairs the last setup, hold, slew and
+capacitance violations on extracted parasitics, routes the changed nets in
+place, and saves a checkpoint of its own, from which fill, the GDS and the
+views are written. A later metal-only or functional ECO starts from that
+checkpoint. The stage reads the constraints on extracted wires, because the
+port budgets take their reference register from the clock arrivals at the
+time they are read; read before extraction, an input hold path read 24.1 ps
+in the flow and 9.4 ps at sign-off.
+
+The hold margin that the ECO stage repairs to is the sum of two parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - measured
+     - allowed
+   * - the flow's timer against sign-off at FF, on endpoints within 20 ps
+     - 2.65 ps
+     - 3 ps
+   * - flat timing at the chip: the clock pin driven by an ``HB1xp67``
+       (a 44 ps edge) in place of the constraints' ``BUFx2`` (17 ps), at FF
+     - 2.18 ps more
+     - 2 ps
+   * - margin
+     -
+     - 5 ps
+
+Clock reconvergence pessimism removal takes the top's clock path out of
+every path inside the block, so flat timing at the chip moves the block's
+hold only through the edge rate at its clock pin. Both parts were measured
+with ``scripts/hold_correlation.tcl`` (``make hold-correlation``) on the
+layout of route-03, against the fast-corner parasitics of a sign-off run. At
+5 ps the routed block needs no hold repair after routing, where the 12 ps
+used before took 1,337 buffers.
 
 RTL freeze
 ----------
