@@ -356,6 +356,11 @@ At 64 lanes the count is 2% above the plan, and 48 lanes would take about
 budget of 4,000 cycles is met with the full corridor. Hold and tree buffers
 are added later and are not in this count.
 
+The locked limits plan 100,000 cells with a size ratio of 1.0, so the size
+check bars a synthesized netlist over 100,000 cells. That ceiling is twice the
+estimate on purpose, because synthesis settings alone move the count by about
+half.
+
 Floorplan
 ---------
 
