@@ -103,6 +103,19 @@ foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
 }
 set chain_x [expr {($x + $notch_x - $margin) / 2}]
 
+# global placement keeps a strip along each bank's pin edge free, so that the router can reach the
+# pins past the channel's registers; the blockage is soft, since the rows' end taps lie in it
+set pin_strip 1.5
+foreach inst [find_macros fakeram_256x128 {u_ram}] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + [um $pin_strip]}] [$box yMax]]
+    } else {
+        set strip [list [expr {[$box xMin] - [um $pin_strip]}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    [odb::dbBlockage_create $block {*}$strip] setSoft
+}
+
 set problems [macro_problems]
 if {[llength $problems]} {
     error "illegal macro placement: [join $problems {; }]"

@@ -26,12 +26,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins run along M4 and meet M5 straps that cross them, three times as dense over the
-# macros as elsewhere, because a line buffer is only 8.4 um wide
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
-    -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.9
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# banks as elsewhere
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.9
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# the line buffers stand in one column at the west edge and draw their 4.5 mW through the few core
+# straps there, so their grid has M5 straps twice as dense and M7 straps of its own every 2.7 um
+define_pdn_grid -name lines -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid lines -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.45
+add_pdn_stripe -grid lines -layer M7 -width 0.544 -spacing 0.32 -pitch 2.7 -offset 0.4
+add_pdn_connect -grid lines -layers {M4 M5}
+add_pdn_connect -grid lines -layers {M5 M6}
+add_pdn_connect -grid lines -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lines -layers {M7 M8}
 
 pdngen
 
