@@ -10,23 +10,24 @@ copy is left to the top, which puts that channel's camera-receive controller
 there.
 
 Coordinates and pin positions in this document were read from the layout
-built from commit f1a7c7e (``make gds THREADS=4`` and ``make views``), from
-its filled database ``fill.odb``, its DEF and its LEF abstract. The flow's
-inputs at that commit are those of a383a23, the commit of the last whole
-sign-off (signoff-04), since the commits between them change only the README,
-the run records and the locked limits. Sign-off figures name their run,
-which is signoff-04 wherever it recorded them. Every figure on an SRAM path, and every power and drop
-figure, rests on the SRAMs' typical-only views and stated powers, so it is an
-estimate (see the last section).
+built from commit 598f3d1 (``make gds THREADS=4`` and ``make views``), from
+its filled database ``fill.odb``, its DEF and its LEF abstract. Sign-off
+figures come from signoff-05, the whole sign-off run of the same commit, whose
+filled DEF is the same as that build's. Every figure on an SRAM path, and
+every power and drop figure, rests on the SRAMs' typical-only views and stated
+powers, so it is an estimate (see the last section).
 
 Hand-off folder
 ---------------
 
 ``make views`` writes the hand-off folder ``build/ningaui_sfe/views/`` from
 the final routed database, ``build/ningaui_sfe/fill.odb`` (make variable
-``HANDOFF_DB``). It also runs the comparison of each Liberty view with the
-routed block and places its report beside the views, so the folder holds all
-that the top receives.
+``HANDOFF_DB``). The fill stage writes it from the checkpoint of the ECO stage
+(``flow/eco.tcl``, ``build/ningaui_sfe/eco.odb``), which repairs the routed
+design on extracted wires and from which a later ECO starts. ``make views``
+also runs the comparison of each Liberty view with the routed block and
+places its report beside the views, so the folder holds all that the top
+receives.
 
 .. list-table::
    :header-rows: 1
@@ -37,42 +38,42 @@ that the top receives.
      - run of its figures
    * - ``ningaui_sfe.gds``
      - stage ``fill``, the flow's GDS merge of the filled DEF
-     - build of f1a7c7e (notch), signoff-04 (DRC and LVS)
+     - commit 598f3d1 (notch), signoff-05 (DRC and LVS)
    * - ``ningaui_sfe.lef``
      - stage ``fill``, with the notch obstructions removed
-     - build of f1a7c7e (outline, pins, supply straps)
+     - commit 598f3d1 (outline, pins, supply straps)
    * - ``ningaui_sfe_SS.lib``
      - stage ``fill`` and the SPEF, SS cell Liberty and the typical SRAM
        views, mode ``func``
-     - build of f1a7c7e (arcs and their agreement)
+     - commit 598f3d1 (arcs and their agreement)
    * - ``ningaui_sfe_TT.lib``
      - the same at TT, mode ``func``
-     - build of f1a7c7e (arcs and their agreement)
+     - commit 598f3d1 (arcs and their agreement)
    * - ``ningaui_sfe_FF.lib``
      - the same at FF, mode ``func``
-     - build of f1a7c7e (arcs and their agreement)
+     - commit 598f3d1 (arcs and their agreement)
    * - ``ningaui_sfe.v``
      - stage ``fill``, without fill and decap cells
-     - signoff-04 (timing, power, bench on the netlist)
+     - signoff-05 (timing, power, bench on the netlist)
    * - ``ningaui_sfe.spef``
      - stage ``fill``, extraction of the routed wires, one RC corner for all
        three process corners
-     - signoff-04 (timing), build of f1a7c7e (agreement)
+     - signoff-05 (timing), commit 598f3d1 (agreement)
    * - ``ningaui_sfe_func.sdc``
      - ``constraints/func.sdc`` as read on stage ``fill``, mode ``func``
-     - signoff-04 (timing in mode ``func``)
+     - signoff-05 (timing in mode ``func``)
    * - ``ningaui_sfe_shift.sdc``
      - ``constraints/shift.sdc`` as read on stage ``fill``, mode ``shift``
-     - signoff-04 (timing in mode ``shift``)
+     - signoff-05 (timing in mode ``shift``)
    * - ``ningaui_sfe_SS_agreement.log``
      - ``make compare-views`` at SS, the SS model against the routed block
-     - build of f1a7c7e
+     - commit 598f3d1
    * - ``ningaui_sfe_TT_agreement.log``
      - the same at TT
-     - build of f1a7c7e
+     - commit 598f3d1
    * - ``ningaui_sfe_FF_agreement.log``
      - the same at FF
-     - build of f1a7c7e
+     - commit 598f3d1
 
 The SDC views are the block's constraints as the timer reads them, with the
 port budgets' reference pins resolved. Mode ``shift`` has no Liberty view, so
@@ -89,7 +90,7 @@ pin of the copy above at the same x. Mirroring a copy would move its chain
 pins and its notch, so it is not allowed. The abstract states no
 ``SYMMETRY``.
 
-.. list-table:: Outline (build of f1a7c7e, ``fill.odb`` and the LEF)
+.. list-table:: Outline (commit 598f3d1, ``fill.odb`` and the LEF)
    :header-rows: 1
 
    * - item
@@ -108,6 +109,9 @@ pins and its notch, so it is not allowed. The abstract states no
      - M1 to M7
    * - supply layers
      - M8 and M9, with the block's supply pins on M9
+
+The outline was fixed at RTL freeze, and the sign-off limits hold its
+bounding box to a die area of at most 35,670 um2 (35,669.6 um2 in signoff-05).
 
 Coordinates below are relative to the south-west corner of copy 0. Copy
 ``k`` has its origin at (0, 149.310 k).
@@ -199,14 +203,14 @@ For each copy the top therefore does the following:
 
 The notch of copies 0 to 2 is closed on the north by the south leg of the copy
 above. The notch of copy 3 opens onto the top. No chain pin lies over a notch,
-since the chain pins end at x = 158.040.
+since the chain pins end at x = 164.952.
 
 The abstract's obstructions are on M1 to M9 and on the six threshold-voltage
 implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). It states none on a cut
 layer. Every one of these layers is free in the notch. The block's own shapes
 come nearest the notch on M2 to M7, where its routing reaches within 0.13 um
-of the edge, and the top's router keeps its spacing to them from the
-abstract.
+of the south edge, and on M3 to M7 within 0.43 um of the west edge. The top's
+router keeps its spacing to them from the abstract.
 
 .. list-table:: Nearest shape of the block to the notch, per layer of the abstract (um)
    :header-rows: 1
@@ -216,27 +220,27 @@ abstract.
      - south of the notch's south edge
    * - implant layers
      - 1.080 to 1.188
-     - 1.080 to 1.215
+     - 1.080 to 1.485
    * - M1
      - 1.080
      - 1.071
    * - M2
-     - 0.031
+     - 0.931
      - 0.036
    * - M3
-     - 0.036
+     - 0.396
      - 0.031
    * - M4
-     - 0.115
+     - 0.385
      - 0.090
    * - M5
-     - 0.126
+     - 0.414
      - 0.079
    * - M6
-     - 0.091
+     - 0.403
      - 0.130
    * - M7
-     - 0.102
+     - 0.422
      - 0.119
    * - M8
      - 1.022
@@ -250,7 +254,7 @@ exception is the die-area outline on layer 235/0, which is the rectangle of
 the bounding box, as in the DEF. ``make check-gds-notch`` and
 ``make check-abstract`` check the smallest notch that the targets allow, from
 (168.422, 97.798). The notch as built, from (167.238, 96.930), was found free
-in the GDS and in the LEF by a query of the views of the build of f1a7c7e.
+in the GDS and in the LEF by a query of the views of commit 598f3d1.
 
 Pins
 ----
@@ -276,7 +280,7 @@ their budgets are specified in the interface document.
    * - over the L, on M9
      - ``VDD``, ``VSS``
 
-.. list-table:: Pin shapes (build of f1a7c7e, LEF and DEF agree)
+.. list-table:: Pin shapes (commit 598f3d1, LEF and DEF agree)
    :header-rows: 1
 
    * - edge
@@ -302,7 +306,8 @@ their budgets are specified in the interface document.
 
 Positions are pin centres in copy 0. For copy ``k``, 149.310 k is added to
 every y. The LEF gives the position of each bit. Within a span the bits do not
-follow their index, except on the chain and ``scan_out``.
+follow their index, except on the chain, on ``scan_out`` (bit 0 lowest) and on
+``scan_in`` (bit 7 lowest).
 
 .. list-table:: West edge, M4 (195 pins)
    :header-rows: 1
@@ -311,62 +316,67 @@ follow their index, except on the chain and ``scan_out``.
      - direction
      - bits
      - y of the centres (um)
-   * - ``pix_tvalid``
-     - in
-     - 1
-     - 35.868
-   * - ``pix_tuser``
-     - in
-     - 2
-     - 36.060 to 36.252
-   * - ``pix_tready``
-     - out
-     - 1
-     - 36.444
-   * - ``pix_tlast``
-     - in
-     - 1
-     - 36.636
    * - ``pix_tdata``
      - in
      - 136
-     - 36.828 to 62.748
+     - 2.268 to 28.764
+   * - ``pix_tuser``
+     - in
+     - 2
+     - 27.996 and 28.572
+   * - ``pix_tlast``
+     - in
+     - 1
+     - 28.188
+   * - ``pix_tvalid``
+     - in
+     - 1
+     - 28.956
+   * - ``pix_tready``
+     - out
+     - 1
+     - 29.148
    * - ``req_tdata``
      - out
      - 32
-     - 62.940 to 68.892
-   * - ``req_tready``
-     - in
-     - 1
-     - 69.084
-   * - ``req_tvalid``
-     - out
-     - 1
-     - 69.276
-   * - ``rst_n``
-     - in
-     - 1
-     - 69.468
+     - 62.940 to 66.780 (19 bits) and 89.820 to 97.884 (13 bits)
    * - ``scan_en``
      - in
      - 1
-     - 69.660
+     - 64.092
+   * - ``req_tvalid``
+     - out
+     - 1
+     - 65.244
+   * - ``req_tready``
+     - in
+     - 1
+     - 66.972
    * - ``scan_out``
      - out
      - 8
-     - 69.852 to 71.196
+     - 67.164 to 68.508
    * - ``clk``
      - in
      - 1
-     - 132.828
-   * - ``scan_in``
+     - 68.700
+   * - ``rst_n``
      - in
-     - 8
-     - 133.020 to 134.364
+     - 1
+     - 98.460
    * - ``cfg_rst_n``
      - in
      - 1
      - 142.620
+   * - ``scan_in``
+     - in
+     - 8
+     - 144.540 to 146.844
+
+``pix_tuser`` and ``pix_tlast`` stand inside the top of the span of
+``pix_tdata``, and ``scan_en`` and ``req_tvalid`` inside the first group of
+``req_tdata``. The second group of ``req_tdata`` and the span of ``scan_in``
+are spaced unevenly, from 0.192 to 1.536 um.
 
 .. list-table:: East edge, M4, below the notch (19 pins)
    :header-rows: 1
@@ -375,26 +385,26 @@ follow their index, except on the chain and ``scan_out``.
      - direction
      - bits
      - y of the centres (um)
-   * - ``seam_tdata``
-     - out
-     - 16
-     - 24.156 to 28.380
    * - ``seam_tlast``
      - out
      - 1
-     - 25.116
-   * - ``seam_tvalid``
+     - 47.580
+   * - ``seam_tdata``
      - out
-     - 1
-     - 27.420
+     - 16
+     - 47.772 to 53.148
    * - ``seam_tready``
      - in
      - 1
-     - 27.612
+     - 48.156
+   * - ``seam_tvalid``
+     - out
+     - 1
+     - 48.348
 
-The three single pins on the east edge stand inside the span of
-``seam_tdata``, and the span has two gaps of 0.576 um, at 25.308 to 25.884 um
-and 25.884 to 26.460 um.
+``seam_tready`` and ``seam_tvalid`` stand inside the span of ``seam_tdata``,
+and ``seam_tlast`` just below it. Six spacings within the span are wider than
+the pitch, from 0.384 to 0.960 um, all between 48.924 and 52.572 um.
 
 .. list-table:: South and north edges, M5, matched by x (36 pins on each edge)
    :header-rows: 1
@@ -404,23 +414,23 @@ and 25.884 to 26.460 um.
      - x of the centres (um)
    * - ``cfg_in_data[i]``, in
      - ``cfg_out_data[i]``, out
-     - 151.500 + 0.192 i, for i = 0 to 31 (151.500 to 157.452)
+     - 158.412 + 0.192 i, for i = 0 to 31 (158.412 to 164.364)
    * - ``cfg_in_sop``, in
      - ``cfg_out_sop``, out
-     - 157.644
+     - 164.556
    * - ``cfg_in_valid``, in
      - ``cfg_out_valid``, out
-     - 157.836
+     - 164.748
    * - ``cfg_in_ready``, out
      - ``cfg_out_ready``, in
-     - 158.028
+     - 164.940
 
 Each south pin has its north partner at exactly the same x, bit for bit, so
 the chain of one copy meets the chain of the next by abutment and needs no
 routing. At the junction of copies ``k`` and ``k + 1`` the two 0.5 um shapes
 touch at y = 149.310 (k + 1) and form one M5 shape 1.0 um long. The chain's
-shapes span x = 151.488 to 158.040 um, in the strip between ``u_backptr``
-(east edge at x = 143.400) and the notch.
+shapes span x = 158.400 to 164.952 um, in the 10.078 um strip between
+``u_backptr`` (east edge at x = 157.160) and the notch.
 
 The configuration chain
 -----------------------
@@ -487,65 +497,80 @@ block's own tree. The top balances its tree against the block's insertion
 delay, which is the latency from the ``clk`` pin to the register clock pins.
 The Liberty models state it as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, as tables over the slew at ``clk``. The
-SRAM clock pins are tapped about 60 ps ahead of the registers, which covers
+SRAM clock pins are tapped 53 to 73 ps ahead of the registers, which covers
 the hold time of the SRAM inputs, and they have no path to a port.
 
-.. list-table:: Insertion delay (build of f1a7c7e, ``make check-insertion`` on the routed layout and its SPEF)
+.. list-table:: Insertion delay (signoff-05, and commit 598f3d1 with ``make check-insertion`` on the routed layout and its SPEF)
    :header-rows: 1
 
    * - corner
      - mode
-     - register clock pins
-     - SRAM clock pins
-     - clock gate
+     - register clock pins, signoff-05
+     - register clock pins, derated
+     - SRAM clock pins, derated
+     - clock gate, derated
    * - SS, 0.63 V, 100 C
      - ``func``
-     - 224.9 to 285.4 ps
-     - 159.4 to 207.6 ps
-     - 102.0 to 117.8 ps
+     - 212.7 to 249.2 ps, mean 229.8 ps
+     - 193.4 to 265.1 ps
+     - 141.8 to 185.6 ps
+     - 73.0 to 85.2 ps
    * - SS, 0.63 V, 100 C
      - ``shift``
-     - 224.9 to 285.4 ps
-     - 159.4 to 207.6 ps
-     - 102.0 to 117.8 ps
+     - 212.7 to 249.2 ps, mean 229.8 ps
+     - 193.4 to 265.1 ps
+     - 141.8 to 185.6 ps
+     - 73.0 to 85.2 ps
    * - TT
      - ``func``
-     - 171.2 to 217.7 ps
-     - 124.3 to 157.4 ps
-     - 77.7 to 89.3 ps
+     - 161.7 to 193.5 ps, mean 175.7 ps
+     - 147.1 to 204.1 ps
+     - 109.0 to 146.6 ps
+     - 56.2 to 65.1 ps
    * - TT
      - ``shift``
-     - 171.2 to 217.7 ps
-     - 124.3 to 157.4 ps
-     - 77.7 to 89.3 ps
+     - 161.7 to 193.5 ps, mean 175.7 ps
+     - 147.1 to 204.1 ps
+     - 109.0 to 146.6 ps
+     - 56.2 to 65.1 ps
    * - FF
      - ``func``
-     - 143.2 to 183.1 ps
-     - 105.9 to 131.7 ps
-     - 65.5 to 75.1 ps
+     - 134.5 to 163.8 ps, mean 146.7 ps
+     - 122.2 to 171.9 ps
+     - 91.6 to 126.2 ps
+     - 47.6 to 55.0 ps
    * - FF
      - ``shift``
-     - 143.2 to 183.1 ps
-     - 105.9 to 131.7 ps
-     - 65.5 to 75.1 ps
+     - 134.5 to 163.8 ps, mean 146.7 ps
+     - 122.2 to 171.9 ps
+     - 91.6 to 126.2 ps
+     - 47.6 to 55.0 ps
 
-Each range runs from the earliest arrival with the early derate to the latest
-with the late derate. The tree has 533 buffers and reaches 8,449 register
-clock pins, 12 SRAM clock pins and one clock gate. The specification limits the insertion delay
-to 350 ps at SS. Sign-off timing puts the clock latency at 255 ps and the
-skew at 24 ps at SS (route-02 and signoff-01, on the layout that signoff-04
-rebuilt).
+The sign-off column gives the range and mean of the clock arrivals that
+sign-off reports at the register clock pins. Each derated range runs from the
+earliest arrival with the early derate to the latest with the late derate.
+The tree has 531 buffers and reaches 8,449 register clock pins, 12 SRAM
+clock pins and one clock gate. The specification limits the insertion delay to
+350 ps at SS. The skew at the port registers is 15.5 ps at SS in mode ``func``
+(signoff-05).
 
-The clock tree stage places each SRAM's clock pins 52.8 to 69.6 ps ahead of
-the registers' mean latency of 263.6 ps (``cts_clock.rpt`` of the build of
-f1a7c7e, slow corner, placement parasitics). route-02 gave the same range,
-53 to 70 ps.
+The clock tree stage places each SRAM's clock pins 52.8 to 72.7 ps ahead of
+the registers' mean latency of 235.8 ps (``cts_clock.rpt`` of commit 598f3d1,
+slow corner, placement parasitics).
 
-The block's worst hold slack is +14.4 ps at FF in mode ``func``, and the same
-in mode ``shift``, with the specification's 10 ps hold uncertainty (signoff-04).
-After routing, hold is repaired on extracted wires to a margin of 12 ps. The
-plan derives no hold margin for flat timing at the chip, so this document
-states none.
+The block's worst hold slack is +9.4 ps at FF, in mode ``func`` and the same
+in mode ``shift``, on the path from ``scan_in[4]`` to the scan input of
+``u_pyramid.v2_above2[5]``, and its worst setup slack is +62.9 ps at SS in
+mode ``func`` (signoff-05), with the specification's uncertainties of 10 ps
+for hold and 40 ps for setup.
+
+The ECO stage repairs hold on extracted wires to a margin of 5 ps, which is
+the hold margin that the block keeps for flat timing at the chip. The plan
+derives it in its section Repair and ECO, as up to 3 ps by which the flow's
+timer reads hold better than sign-off at FF, plus 2 ps for the slower clock
+edge that the top's tree can present at ``clk``. On commit 598f3d1 the routed
+block met that margin without a repair (hold 9.8 ps in the ECO stage's own
+timing, before and after).
 
 Supplies
 --------
@@ -554,7 +579,7 @@ Supplies
 every 10.8 um, 22 of each. They are the block's supply pins, and the top's
 grid must meet every one of them.
 
-.. list-table:: M9 supply pins (build of f1a7c7e, LEF and DEF agree, from ``flow/pdn.tcl``)
+.. list-table:: M9 supply pins (commit 598f3d1, LEF and DEF agree, from ``flow/pdn.tcl``)
    :header-rows: 1
 
    * - net
@@ -595,19 +620,19 @@ grid, from its supply to the block's pins.
      - left to the chip's grid
      - source
    * - ``VDD``
-     - 1.32% (8.3 mV), at ``u_line0``
-     - 1.68% (10.6 mV)
-     - signoff-04, and the build of f1a7c7e
+     - 1.49% (9.4 mV), at ``u_line0``
+     - 1.51% (9.5 mV)
+     - signoff-05
    * - ``VSS``
-     - 1.16% (7.3 mV), at ``u_line2``
-     - 1.84% (11.6 mV)
-     - build of f1a7c7e (``signoff run --only power,ir``)
+     - 1.34% (8.4 mV), at ``u_line0``
+     - 1.66% (10.5 mV)
+     - signoff-05
 
-One copy draws 64.8 mW at SS on the testbench's sustained workload at
-800 MHz (signoff-04). Of this, 55.6 mW is in the nine SRAMs, whose stated
+One copy draws 64.7 mW at SS on the testbench's sustained workload at
+800 MHz (signoff-05). Of this, 55.6 mW is in the nine SRAMs, whose stated
 powers of 4 mW per 256x128 and 1.5 mW per 64x64 (28.5 mW for the nine) are
-added to the 27.1 mW that their typical Liberty views give (build of f1a7c7e,
-``signoff run --only power,ir``). Four copies draw 259 mW.
+added to the 27.1 mW that their typical Liberty views give. Four copies draw
+259 mW.
 
 Views
 -----
@@ -616,12 +641,16 @@ Each Liberty model is written in a session of its own with one corner loaded,
 because with several corners loaded every model would take the slow
 clock-to-output. The models are written from a copy of the functional
 constraints without ``set_driving_cell``, since the model writer would
-otherwise count the input driver's delay into every arc. Where one net drives
-several inputs of a gate, the model writer times each input on its own, as
-the sign-off timer does. The setup and hold arcs include the block's own 5%
-derates, and the clock-to-output arcs do not, so a top that derates the
-macro's cell delays times its outputs as the block does. No arc includes the
-clock's uncertainty.
+otherwise count the input driver's delay into every arc. No gate on a path
+between a port and its first or last register takes one signal twice (see the
+plan's section Boundary gates), so the models are the same whether the inputs
+of a gate are timed together, as the model writer does, or one at a time, as
+the sign-off timer does. Written both ways from commit 598f3d1, they differ
+by at most 1.07 ps on any arc (TT, hold at ``req_tready``).
+
+The setup and hold arcs include the block's own 5% derates, and the
+clock-to-output arcs do not, so a top that derates the macro's cell delays
+times its outputs as the block does. No arc includes the clock's uncertainty.
 
 Model agreement
 ---------------
@@ -631,7 +660,7 @@ constraints and parasitics, at each corner, and compares every boundary arc.
 The specification allows 5 ps. Its report for each corner is in the hand-off
 folder.
 
-.. list-table:: Largest differences, model less block (build of f1a7c7e, ``make compare-views``, the same in route-02 and signoff-04)
+.. list-table:: Largest differences, model less block (commit 598f3d1, ``make compare-views``)
    :header-rows: 1
 
    * - corner
@@ -641,33 +670,26 @@ folder.
      - clock to output, early
      - arcs over 5 ps
    * - SS
-     - 0.20 ps
-     - 0.17 ps
-     - 0.87 ps
-     - -0.52 ps
+     - -0.33 ps
+     - 1.07 ps
+     - 0.97 ps
+     - -0.40 ps
      - 0 of 1,128
    * - TT
+     - 0.26 ps
+     - 1.15 ps
+     - 0.83 ps
      - -0.27 ps
-     - 0.28 ps
-     - 1.07 ps
-     - 0.31 ps
      - 0 of 1,128
    * - FF
-     - -0.13 ps
      - 0.15 ps
-     - 0.60 ps
+     - 0.92 ps
+     - 0.66 ps
      - -0.25 ps
      - 0 of 1,128
 
-Every arc agrees within 1.1 ps, and every setup and hold arc within 0.3 ps.
-
-Note that neither the models nor the sign-off timing count two inputs of one
-gate switching together where one net drives both. A timer that counts it
-puts 36 arcs at SS (TT 5, FF 2) more than 5 ps above these, all on inputs of
-the pixel stream and the chain. The most is on ``pix_tuser[1]``, whose path
-runs into A2 and A3 of one AO32x1: 18.0 ps on hold and 10.7 ps on setup. A top
-that leaves 18 ps of hold slack and 11 ps of setup slack at these inputs
-covers it.
+Every arc agrees within 1.2 ps, and every setup arc within 0.4 ps. The views
+need no margin from the top at the boundary.
 
 What the figures rest on
 ------------------------
@@ -677,6 +699,5 @@ drop and power figures take 4 mW for each 256x128 and 1.5 mW for each 64x64
 two-port macro, as the requirements state, and the power check adds these to
 what the typical Liberty views give. Every figure on an SRAM path (SRAM setup
 and hold, the SRAM clock pins' lead) and every power and drop figure is
-therefore an estimate. The SPEF and
-every Liberty view come from one extraction, whose RC corner all three process
-corners share.
+therefore an estimate. The SPEF and every Liberty view come from one
+extraction, whose RC corner all three process corners share.
