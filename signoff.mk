@@ -31,7 +31,7 @@ signoff-checks-test: check-vt-test check-utilization-test check-insertion-test s
 
 # hand-off views
 
-views: $(VIEW_FILES) $(VIEW_REPORTS) check-abstract check-gds-notch
+views: $(VIEW_FILES) $(VIEW_REPORTS) check-abstract check-gds-notch compare-views
 
 $(VIEWS)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
