@@ -10,7 +10,7 @@ copy is left to the top, which puts that channel's camera-receive controller
 there.
 
 Coordinates and pin positions in this document were read from the layout
-built from commit 598f3d1 (``make gds THREADS=4`` and ``make views``), from
+built from commit 6993671 (``make gds THREADS=4`` and ``make views``), from
 its filled database ``fill.odb``, its DEF and its LEF abstract. Sign-off
 figures come from signoff-05, the whole sign-off run of the same commit, whose
 filled DEF is the same as that build's. Every figure on an SRAM path, and
@@ -38,27 +38,27 @@ receives.
      - run of its figures
    * - ``ningaui_sfe.gds``
      - stage ``fill``, the flow's GDS merge of the filled DEF
-     - commit 598f3d1 (notch), signoff-05 (DRC and LVS)
+     - commit 6993671 (notch), signoff-05 (DRC and LVS)
    * - ``ningaui_sfe.lef``
      - stage ``fill``, with the notch obstructions removed
-     - commit 598f3d1 (outline, pins, supply straps)
+     - commit 6993671 (outline, pins, supply straps)
    * - ``ningaui_sfe_SS.lib``
      - stage ``fill`` and the SPEF, SS cell Liberty and the typical SRAM
        views, mode ``func``
-     - commit 598f3d1 (arcs and their agreement)
+     - commit 6993671 (arcs and their agreement)
    * - ``ningaui_sfe_TT.lib``
      - the same at TT, mode ``func``
-     - commit 598f3d1 (arcs and their agreement)
+     - commit 6993671 (arcs and their agreement)
    * - ``ningaui_sfe_FF.lib``
      - the same at FF, mode ``func``
-     - commit 598f3d1 (arcs and their agreement)
+     - commit 6993671 (arcs and their agreement)
    * - ``ningaui_sfe.v``
      - stage ``fill``, without fill and decap cells
      - signoff-05 (timing, power, bench on the netlist)
    * - ``ningaui_sfe.spef``
      - stage ``fill``, extraction of the routed wires, one RC corner for all
        three process corners
-     - signoff-05 (timing), commit 598f3d1 (agreement)
+     - signoff-05 (timing), commit 6993671 (agreement)
    * - ``ningaui_sfe_func.sdc``
      - ``constraints/func.sdc`` as read on stage ``fill``, mode ``func``
      - signoff-05 (timing in mode ``func``)
@@ -67,13 +67,13 @@ receives.
      - signoff-05 (timing in mode ``shift``)
    * - ``ningaui_sfe_SS_agreement.log``
      - ``make compare-views`` at SS, the SS model against the routed block
-     - commit 598f3d1
+     - commit 6993671
    * - ``ningaui_sfe_TT_agreement.log``
      - the same at TT
-     - commit 598f3d1
+     - commit 6993671
    * - ``ningaui_sfe_FF_agreement.log``
      - the same at FF
-     - commit 598f3d1
+     - commit 6993671
 
 The SDC views are the block's constraints as the timer reads them, with the
 port budgets' reference pins resolved. Mode ``shift`` has no Liberty view, so
@@ -90,7 +90,7 @@ pin of the copy above at the same x. Mirroring a copy would move its chain
 pins and its notch, so it is not allowed. The abstract states no
 ``SYMMETRY``.
 
-.. list-table:: Outline (commit 598f3d1, ``fill.odb`` and the LEF)
+.. list-table:: Outline (commit 6993671, ``fill.odb`` and the LEF)
    :header-rows: 1
 
    * - item
@@ -209,7 +209,7 @@ The abstract's obstructions are on M1 to M9 and on the six threshold-voltage
 implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). It states none on a cut
 layer. Every one of these layers is free in the notch. The block's own shapes
 come nearest the notch on M2 to M7, where its routing reaches within 0.13 um
-of the south edge, and on M3 to M7 within 0.43 um of the west edge. The top's
+of the south edge, and on M4 to M7 within 0.23 um of the west edge. The top's
 router keeps its spacing to them from the abstract.
 
 .. list-table:: Nearest shape of the block to the notch, per layer of the abstract (um)
@@ -220,27 +220,27 @@ router keeps its spacing to them from the abstract.
      - south of the notch's south edge
    * - implant layers
      - 1.080 to 1.188
-     - 1.080 to 1.485
+     - 1.080 to 2.025
    * - M1
      - 1.080
      - 1.071
    * - M2
-     - 0.931
+     - 1.080
      - 0.036
    * - M3
-     - 0.396
+     - 1.152
      - 0.031
    * - M4
-     - 0.385
+     - 0.211
      - 0.090
    * - M5
-     - 0.414
+     - 0.222
      - 0.079
    * - M6
-     - 0.403
+     - 0.219
      - 0.130
    * - M7
-     - 0.422
+     - 0.230
      - 0.119
    * - M8
      - 1.022
@@ -254,7 +254,7 @@ exception is the die-area outline on layer 235/0, which is the rectangle of
 the bounding box, as in the DEF. ``make check-gds-notch`` and
 ``make check-abstract`` check the smallest notch that the targets allow, from
 (168.422, 97.798). The notch as built, from (167.238, 96.930), was found free
-in the GDS and in the LEF by a query of the views of commit 598f3d1.
+in the GDS and in the LEF by a query of the views of commit 6993671.
 
 Pins
 ----
@@ -280,7 +280,7 @@ their budgets are specified in the interface document.
    * - over the L, on M9
      - ``VDD``, ``VSS``
 
-.. list-table:: Pin shapes (commit 598f3d1, LEF and DEF agree)
+.. list-table:: Pin shapes (commit 6993671, LEF and DEF agree)
    :header-rows: 1
 
    * - edge
@@ -320,14 +320,14 @@ follow their index, except on the chain, on ``scan_out`` (bit 0 lowest) and on
      - in
      - 136
      - 2.268 to 28.764
-   * - ``pix_tuser``
-     - in
-     - 2
-     - 27.996 and 28.572
    * - ``pix_tlast``
      - in
      - 1
-     - 28.188
+     - 27.996
+   * - ``pix_tuser``
+     - in
+     - 2
+     - 28.188 and 28.572
    * - ``pix_tvalid``
      - in
      - 1
@@ -339,7 +339,7 @@ follow their index, except on the chain, on ``scan_out`` (bit 0 lowest) and on
    * - ``req_tdata``
      - out
      - 32
-     - 62.940 to 66.780 (19 bits) and 89.820 to 97.884 (13 bits)
+     - 62.940 to 66.972 (19 bits) and 83.868 to 98.268 (13 bits)
    * - ``scan_en``
      - in
      - 1
@@ -351,7 +351,7 @@ follow their index, except on the chain, on ``scan_out`` (bit 0 lowest) and on
    * - ``req_tready``
      - in
      - 1
-     - 66.972
+     - 66.588
    * - ``scan_out``
      - out
      - 8
@@ -363,20 +363,21 @@ follow their index, except on the chain, on ``scan_out`` (bit 0 lowest) and on
    * - ``rst_n``
      - in
      - 1
-     - 98.460
+     - 101.724
    * - ``cfg_rst_n``
      - in
      - 1
-     - 142.620
+     - 144.348
    * - ``scan_in``
      - in
      - 8
      - 144.540 to 146.844
 
-``pix_tuser`` and ``pix_tlast`` stand inside the top of the span of
-``pix_tdata``, and ``scan_en`` and ``req_tvalid`` inside the first group of
-``req_tdata``. The second group of ``req_tdata`` and the span of ``scan_in``
-are spaced unevenly, from 0.192 to 1.536 um.
+``pix_tlast`` and ``pix_tuser`` stand inside the top of the span of
+``pix_tdata``, and ``scan_en``, ``req_tvalid`` and ``req_tready`` inside the
+first group of ``req_tdata``. The second group of ``req_tdata`` is spaced
+unevenly, from 0.192 to 6.528 um, and ``scan_in`` has one wider spacing of
+1.152 um, between bits 5 and 4.
 
 .. list-table:: East edge, M4, below the notch (19 pins)
    :header-rows: 1
@@ -385,28 +386,28 @@ are spaced unevenly, from 0.192 to 1.536 um.
      - direction
      - bits
      - y of the centres (um)
-   * - ``seam_tlast``
-     - out
-     - 1
-     - 47.580
    * - ``seam_tdata``
      - out
      - 16
-     - 47.772 to 53.148
-   * - ``seam_tready``
-     - in
+     - 46.812 to 52.572
+   * - ``seam_tlast``
+     - out
      - 1
-     - 48.156
+     - 47.196
    * - ``seam_tvalid``
      - out
      - 1
-     - 48.348
+     - 47.580
+   * - ``seam_tready``
+     - in
+     - 1
+     - 47.772
 
-``seam_tready`` and ``seam_tvalid`` stand inside the span of ``seam_tdata``,
-and ``seam_tlast`` just below it. Six spacings within the span are wider than
-the pitch, from 0.384 to 0.960 um, all between 48.924 and 52.572 um.
+``seam_tlast``, ``seam_tvalid`` and ``seam_tready`` stand inside the lower end
+of the span of ``seam_tdata``. Six spacings within the span are wider than the
+pitch, from 0.384 to 1.152 um, all between 47.196 and 51.804 um.
 
-.. list-table:: South and north edges, M5, matched by x (36 pins on each edge)
+.. list-table:: South and north edges, M5, matched by x (35 pins on each edge)
    :header-rows: 1
 
    * - south pin (y = 0)
@@ -497,10 +498,10 @@ block's own tree. The top balances its tree against the block's insertion
 delay, which is the latency from the ``clk`` pin to the register clock pins.
 The Liberty models state it as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, as tables over the slew at ``clk``. The
-SRAM clock pins are tapped 53 to 73 ps ahead of the registers, which covers
+SRAM clock pins are tapped 48 to 76 ps ahead of the registers, which covers
 the hold time of the SRAM inputs, and they have no path to a port.
 
-.. list-table:: Insertion delay (signoff-05, and commit 598f3d1 with ``make check-insertion`` on the routed layout and its SPEF)
+.. list-table:: Insertion delay (signoff-05, and commit 6993671 with ``make check-insertion`` on the routed layout and its SPEF)
    :header-rows: 1
 
    * - corner
@@ -511,65 +512,65 @@ the hold time of the SRAM inputs, and they have no path to a port.
      - clock gate, derated
    * - SS, 0.63 V, 100 C
      - ``func``
-     - 212.7 to 249.2 ps, mean 229.8 ps
-     - 193.4 to 265.1 ps
-     - 141.8 to 185.6 ps
-     - 73.0 to 85.2 ps
+     - 213.2 to 253.7 ps, mean 230.8 ps
+     - 196.4 to 272.6 ps
+     - 139.3 to 194.3 ps
+     - 69.5 to 81.0 ps
    * - SS, 0.63 V, 100 C
      - ``shift``
-     - 212.7 to 249.2 ps, mean 229.8 ps
-     - 193.4 to 265.1 ps
-     - 141.8 to 185.6 ps
-     - 73.0 to 85.2 ps
+     - 213.2 to 253.7 ps, mean 230.8 ps
+     - 196.4 to 272.6 ps
+     - 139.3 to 194.3 ps
+     - 69.5 to 81.0 ps
    * - TT
      - ``func``
-     - 161.7 to 193.5 ps, mean 175.7 ps
-     - 147.1 to 204.1 ps
-     - 109.0 to 146.6 ps
-     - 56.2 to 65.1 ps
+     - 160.2 to 196.1 ps, mean 175.7 ps
+     - 148.0 to 209.4 ps
+     - 107.0 to 151.5 ps
+     - 53.5 to 61.8 ps
    * - TT
      - ``shift``
-     - 161.7 to 193.5 ps, mean 175.7 ps
-     - 147.1 to 204.1 ps
-     - 109.0 to 146.6 ps
-     - 56.2 to 65.1 ps
+     - 160.2 to 196.1 ps, mean 175.7 ps
+     - 148.0 to 209.4 ps
+     - 107.0 to 151.5 ps
+     - 53.5 to 61.8 ps
    * - FF
      - ``func``
-     - 134.5 to 163.8 ps, mean 146.7 ps
-     - 122.2 to 171.9 ps
-     - 91.6 to 126.2 ps
-     - 47.6 to 55.0 ps
+     - 132.0 to 164.9 ps, mean 146.1 ps
+     - 122.0 to 175.2 ps
+     - 89.5 to 128.6 ps
+     - 45.0 to 51.9 ps
    * - FF
      - ``shift``
-     - 134.5 to 163.8 ps, mean 146.7 ps
-     - 122.2 to 171.9 ps
-     - 91.6 to 126.2 ps
-     - 47.6 to 55.0 ps
+     - 132.0 to 164.9 ps, mean 146.1 ps
+     - 122.0 to 175.2 ps
+     - 89.5 to 128.6 ps
+     - 45.0 to 51.9 ps
 
 The sign-off column gives the range and mean of the clock arrivals that
 sign-off reports at the register clock pins. Each derated range runs from the
 earliest arrival with the early derate to the latest with the late derate.
-The tree has 531 buffers and reaches 8,449 register clock pins, 12 SRAM
+The tree has 503 buffers and reaches 8,449 register clock pins, 12 SRAM
 clock pins and one clock gate. The specification limits the insertion delay to
-350 ps at SS. The skew at the port registers is 15.5 ps at SS in mode ``func``
+350 ps at SS. The skew at the port registers is 18.8 ps at SS in mode ``func``
 (signoff-05).
 
-The clock tree stage places each SRAM's clock pins 52.8 to 72.7 ps ahead of
-the registers' mean latency of 235.8 ps (``cts_clock.rpt`` of commit 598f3d1,
+The clock tree stage places each SRAM's clock pins 48.2 to 76.3 ps ahead of
+the registers' mean latency of 239.3 ps (``cts_clock.rpt`` of commit 6993671,
 slow corner, placement parasitics).
 
-The block's worst hold slack is +9.4 ps at FF, in mode ``func`` and the same
-in mode ``shift``, on the path from ``scan_in[4]`` to the scan input of
-``u_pyramid.v2_above2[5]``, and its worst setup slack is +62.9 ps at SS in
-mode ``func`` (signoff-05), with the specification's uncertainties of 10 ps
-for hold and 40 ps for setup.
+The block's worst hold slack is +9.9 ps at FF, in mode ``func`` and the same
+in mode ``shift``, on the path from ``u_lane_array.g_lane[11].u_lane.row_cost[3]``
+to the scan input of ``u_lane_array.g_lane[15].u_lane.bp[1]``. Its worst setup
+slack is +55.8 ps at SS in mode ``func`` (signoff-05). Both are taken with the
+specification's uncertainties of 10 ps for hold and 40 ps for setup.
 
 The ECO stage repairs hold on extracted wires to a margin of 5 ps, which is
 the hold margin that the block keeps for flat timing at the chip. The plan
 derives it in its section Repair and ECO, as up to 3 ps by which the flow's
 timer reads hold better than sign-off at FF, plus 2 ps for the slower clock
-edge that the top's tree can present at ``clk``. On commit 598f3d1 the routed
-block met that margin without a repair (hold 9.8 ps in the ECO stage's own
+edge that the top's tree can present at ``clk``. On commit 6993671 the routed
+block met that margin without a repair (hold 10.2 ps in the ECO stage's own
 timing, before and after).
 
 Supplies
@@ -579,7 +580,7 @@ Supplies
 every 10.8 um, 22 of each. They are the block's supply pins, and the top's
 grid must meet every one of them.
 
-.. list-table:: M9 supply pins (commit 598f3d1, LEF and DEF agree, from ``flow/pdn.tcl``)
+.. list-table:: M9 supply pins (commit 6993671, LEF and DEF agree, from ``flow/pdn.tcl``)
    :header-rows: 1
 
    * - net
@@ -607,6 +608,14 @@ leave a gap of 2.142 um at each junction. The top joins them across the gap
 with M9 at the same x and width, or feeds every strap from the pad layer
 above.
 
+The three line buffers stand in one column against the west edge (x = 1.080
+to 9.440 um, y = 1.104 to 85.264 um) and have a grid of their own, which feeds
+their 4.5 mW from the M8 straps. It has M5 straps every 0.9 um and M7 straps
+0.544 um wide every 2.7 um, three of each net over each buffer. These straps
+are not pins. The abstract states the M7 straps among its M7 obstructions,
+from x = 1.208 to 8.016 um, so the top sees them only as part of the block
+and its router keeps clear of them as of the block's other shapes.
+
 The specification limits the static drop to 3% per rail, from the chip's
 supply to the cells, and the block's own grid takes part of it. The block's
 figure assumes every M9 pin at the supply, so the rest is left to the chip's
@@ -620,15 +629,15 @@ grid, from its supply to the block's pins.
      - left to the chip's grid
      - source
    * - ``VDD``
-     - 1.49% (9.4 mV), at ``u_line0``
-     - 1.51% (9.5 mV)
+     - 0.76% (4.8 mV), at ``u_line0``
+     - 2.24% (14.1 mV)
      - signoff-05
    * - ``VSS``
-     - 1.34% (8.4 mV), at ``u_line0``
-     - 1.66% (10.5 mV)
+     - 0.70% (4.4 mV), at ``u_line1``
+     - 2.30% (14.5 mV)
      - signoff-05
 
-One copy draws 64.7 mW at SS on the testbench's sustained workload at
+One copy draws 64.6 mW at SS on the testbench's sustained workload at
 800 MHz (signoff-05). Of this, 55.6 mW is in the nine SRAMs, whose stated
 powers of 4 mW per 256x128 and 1.5 mW per 64x64 (28.5 mW for the nine) are
 added to the 27.1 mW that their typical Liberty views give. Four copies draw
@@ -660,7 +669,7 @@ constraints and parasitics, at each corner, and compares every boundary arc.
 The specification allows 5 ps. Its report for each corner is in the hand-off
 folder.
 
-.. list-table:: Largest differences, model less block (commit 598f3d1, ``make compare-views``)
+.. list-table:: Largest differences, model less block (commit 6993671, ``make compare-views``)
    :header-rows: 1
 
    * - corner
@@ -670,25 +679,25 @@ folder.
      - clock to output, early
      - arcs over 5 ps
    * - SS
-     - -0.33 ps
-     - 1.07 ps
-     - 0.97 ps
-     - -0.40 ps
+     - -0.29 ps
+     - 1.35 ps
+     - 1.02 ps
+     - -0.52 ps
      - 0 of 1,128
    * - TT
-     - 0.26 ps
-     - 1.15 ps
+     - 0.13 ps
      - 0.83 ps
-     - -0.27 ps
+     - 0.97 ps
+     - -0.49 ps
      - 0 of 1,128
    * - FF
-     - 0.15 ps
-     - 0.92 ps
-     - 0.66 ps
-     - -0.25 ps
+     - -0.12 ps
+     - 0.96 ps
+     - 0.78 ps
+     - -0.33 ps
      - 0 of 1,128
 
-Every arc agrees within 1.2 ps, and every setup arc within 0.4 ps. The views
+Every arc agrees within 1.4 ps, and every setup arc within 0.3 ps. The views
 need no margin from the top at the boundary.
 
 What the figures rest on
