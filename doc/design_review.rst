@@ -3,7 +3,7 @@ Ningaui-SFE design review
 
 The plan was reviewed against the specification before design work began, in
 three themes: ordinary operation; limits, errors and mode changes; and the
-budgets. A second reading of the plan later added S1 and S2. Every fix below
+budgets. A second reading of the plan later added S1 and S2, and the test plan S3. Every fix below
 is in the plan (``doc/plan.rst``) and the interface document. The last column
 names the testbench run (``+test=NAME`` in ``design.json``), the test under
 ``tests/`` or the layout run that covers the finding.
@@ -156,6 +156,17 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
        second clear at each offset from -2 to 2 cycles of the consume
        (``collide_clear``), which from offset 0 on stays pending for the
        next frame; ``tests/collisions`` as for R8
+   * - S3
+     - No frame reaches the 16-bit saturation of the accumulators: with 8-bit
+       costs the largest level-2 sum, with the penalty at weight 15, is
+       46,560, so a bench at the ports cannot show saturation or the tie
+       rules at large values.
+     - minor
+     - None in the design, which saturates as the requirements state; the
+       rules are tested at the unit.
+     - at the unit only: ``tests/units/sfe_lane_array_tb.sv`` against the
+       model's rows, with every tie pattern of the three neighbours at low
+       values and within 256 of 65,535, and sums of 65,534 to 65,537
 
 Mutants
 -------
