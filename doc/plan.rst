@@ -531,7 +531,7 @@ hold only through the edge rate at its clock pin. Both parts were measured
 with ``scripts/hold_correlation.tcl`` (``make hold-correlation``) on the
 layout of route-03, against the fast-corner parasitics of a sign-off run. At
 5 ps the routed block needs no hold repair after routing, where the 12 ps
-used before took 1,337 buffers.
+used before took 1,337 buffers at signoff-04.
 
 RTL freeze
 ----------
