@@ -229,5 +229,9 @@ proc rebuild_boundary_gates {} {
             incr rebuilt
         }
     }
+    set left [shared_boundary_gates]
+    if {[llength $left]} {
+        error "[llength $left] gates on port paths still take one signal twice after three rounds"
+    }
     return $rebuilt
 }

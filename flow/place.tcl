@@ -25,7 +25,6 @@ foreach inst [$block getInsts] {
     lappend scan_flops $flop
 }
 puts "place: [llength $scan_flops] scan flops"
-
 global_connect
 write_def $out/scan.def
 

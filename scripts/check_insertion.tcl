@@ -1,4 +1,4 @@
-source flow/setup.tcl
+source flow/views_setup.tcl
 read_kit_lef
 
 set corner $::env(CHECK_CORNER)
@@ -13,16 +13,7 @@ proc fail {text} {
     puts "FAIL check_insertion: $text"
 }
 
-# one corner
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
-    }
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_corner_liberty $corner
 read_def $::env(CHECK_DEF)
 
 # A load set after the parasitics is timed wrongly, so the constraints come first.

@@ -1,18 +1,10 @@
 # hold slack at the fast corner by endpoint from a sign-off run's parasitics, one corner and one
 # mode loaded, against the table that the ECO stage writes; HOLD_CLOCK_CELL drives the clock port
 # with another cell than the constraints' driving cell, as a top's tree may
-source flow/setup.tcl
+source flow/views_setup.tcl
 
 read_kit_lef
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
-                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-    }
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_corner_liberty FF
 read_def $::env(HOLD_DEF)
 read_spef $::env(HOLD_SPEF)
 set ::clock_tree_built 1
