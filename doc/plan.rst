@@ -505,33 +505,34 @@ port budgets take their reference register from the clock arrivals at the
 time they are read; read before extraction, an input hold path read 24.1 ps
 in the flow and 9.4 ps at sign-off.
 
-The hold margin that the ECO stage repairs to is the sum of two parts:
+The hold margin that the ECO stage repairs to covers two parts, measured on
+two layouts with ``scripts/hold_correlation.tcl`` (``make hold-correlation``)
+against the fast-corner parasitics of a sign-off run of each:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 24 24
 
    * - part
-     - measured
-     - allowed
+     - commit 598f3d1
+     - commit 6993671 (signoff-05)
    * - the flow's timer against sign-off at FF, on endpoints within 20 ps
      - 2.65 ps
-     - 3 ps
+     - 3.12 ps
    * - flat timing at the chip: the clock pin driven by an ``HB1xp67``
-       (a 44 ps edge) in place of the constraints' ``BUFx2`` (17 ps), at FF
+       (a 42 to 44 ps edge) in place of the constraints' ``BUFx2`` (17 ps)
      - 2.18 ps more
-     - 2 ps
-   * - margin
-     -
-     - 5 ps
+     - 0.75 ps more
+   * - both together
+     - 4.83 ps
+     - 3.87 ps
 
-Clock reconvergence pessimism removal takes the top's clock path out of
-every path inside the block, so flat timing at the chip moves the block's
-hold only through the edge rate at its clock pin. Both parts were measured
-with ``scripts/hold_correlation.tcl`` (``make hold-correlation``) on the
-layout of route-03, against the fast-corner parasitics of a sign-off run. At
-5 ps the routed block needs no hold repair after routing, where the 12 ps
-used before took 1,337 buffers at signoff-04.
+The margin is the larger sum, 4.83 ps, rounded up to 5 ps. Clock
+reconvergence pessimism removal takes the top's clock path out of every path
+inside the block, so flat timing at the chip moves the block's hold only
+through the edge rate at its clock pin. At 5 ps the routed block needs no
+hold repair after routing, where the 12 ps used before took 1,337 buffers at
+signoff-04.
 
 RTL freeze
 ----------

@@ -60,7 +60,7 @@ read one input hold path 14.7 ps better than sign-off did, because the
 stage read the constraints before extraction and the port budgets took
 their reference register from unextracted arrivals; the stage now reads
 them on extracted wires, and the two then agree within 2.65 ps on every
-endpoint within 20 ps of hold. The hold margin of the ECO stage is now
+endpoint within 20 ps of hold (3.12 ps on the final layout). The hold margin of the ECO stage is now
 derived from that and from the clock edge at the top (doc/plan.rst, Repair
 and ECO) as 5 ps, in place of 12, and at 5 ps the routed block needed no
 repair after routing, where 12 ps took 1,245 buffers.
