@@ -6,7 +6,7 @@ signoff-01,63a8128,sign-off (whole),43.3,0.0,14.4,28,0,8109
 signoff-02,55f0deb,sign-off (whole),43.3,0.0,14.4,28,0,8109
 signoff-03,6bbc18a,make signoff (clean checkout),43.3,0.0,14.4,28,0,8109
 signoff-04,a383a23,make signoff (clean checkout),43.3,0.0,14.4,28,0,8109
-record-598f3d1,598f3d1,sign-off (whole, --record; drop 1.49% led to the line-buffer grid),62.9,0.0,9.4,0,0,8103
+record-598f3d1,598f3d1,sign-off (whole with --record),62.9,0.0,9.4,0,0,8103
 route-03,6993671,GDS,55.8,0.0,9.9,0,0,8031
 signoff-05,6993671,make signoff (clean checkout),55.8,0.0,9.9,0,0,8031
 release-1.0,3d56aa1,make signoff and signoff --release (clean checkout),55.8,0.0,9.9,0,0,8031
