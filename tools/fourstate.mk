@@ -6,13 +6,19 @@ FOURSTATE_SEEDS ?= 1 2 3 4
 FOURSTATE_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 POPPY ?= poppy
 
-.PHONY: xprop xprop-random
+.PHONY: xprop xprop-random FORCE
 
-$(FOURSTATE_OUT)/files.f: design.json tests/xprop/sfe_xprop_tb.sv
+# The list is written afresh on every call and replaced only when its text changes, so that a list written
+# with other paths (an empty kit path, say) never outlives them; every path in it must exist.
+$(FOURSTATE_OUT)/files.f: design.json tests/xprop/sfe_xprop_tb.sv FORCE
 	mkdir -p $(FOURSTATE_OUT)
 	( echo $(FOURSTATE_CELLS); ls rtl/macros/*.sv; \
 	  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"; \
-	  echo tests/xprop/sfe_xprop_tb.sv ) > $@
+	  echo tests/xprop/sfe_xprop_tb.sv ) > $@.new
+	@missing=0; while read -r path; do \
+	    if [ ! -f "$$path" ]; then echo "FAIL xprop file list: $$path does not exist"; missing=1; fi; \
+	done < $@.new; if [ $$missing -ne 0 ]; then rm -f $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 xprop: $(FOURSTATE_OUT)/files.f
 	@if $(POPPY) sim -nospecify -f $< --top sfe_xprop_tb --seed 1 > $(FOURSTATE_OUT)/xprop.log 2>&1 \
