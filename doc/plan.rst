@@ -281,6 +281,18 @@ banks are single-port, written only during ingest and read only after it.
 
 The two-port line buffers are used by the pyramid during ingest and by the
 search after it, and neither reads and writes one address in the same cycle.
+
+Each SRAM clock pin has a clock gate of its own in the wrapper (Clock tree).
+It passes the clock edge only in a cycle in which the port is accessed: a
+256x128 macro when ``ce`` is high, a line buffer's read clock when ``rd_en``
+is high and its write clock when ``wr_en`` is high. In any other cycle the
+macro would ignore its inputs and hold its output, so the gate changes no
+result: the read data stays as the last read left it, as before. In the
+release-1.0 workload a bank's ``ce`` is high in 4.1% of the cycles,
+``u_backptr``'s in 8.1%, and the line buffers read in 37, 37 and 19% and write
+in 20, 20 and 10% of them (power-01). An access in the cycle after an idle
+one gets its edge, because the gate's latch takes the enable in the low phase
+before that edge.
 The kit's model of ``fakeregfile_64x64`` has the wrong ports, so the project
 has its own, written from the macro's LEF and Liberty.
 
@@ -445,9 +457,12 @@ Power grid
 
 M1 and M2 rails follow the rows. Straps run on M5 and M6 at 5.4 um, M7 at
 10.8 um, and M8 and M9 at 10.8 um, 1.6 um wide. The block's supply pins are
-the M9 straps over the L. The SRAMs' supply pins run along M4, and a macro
-grid crosses them with M5 straps every 1.8 um, because a line buffer is only
-8.4 um wide. The static drop is held to 3% per rail with 4 mW for each
+the M9 straps over the L. The SRAMs' supply pins run along M4 and meet macro
+grids of their own. Over the six 256x128 macros, M5 straps cross them every
+1.8 um. The three line buffers stand in one column at the west edge, only
+8.4 um wide, and draw their power through the few core straps there, so their
+grid has M5 straps every 0.9 um and M7 straps of its own every 2.7 um
+(route-03). The static drop is held to 3% per rail with 4 mW for each
 256x128 and 1.5 mW for each 64x64 macro, fed from the M9 pins. These macro
 powers are estimates, since the SRAM views carry no power.
 
@@ -456,17 +471,78 @@ Clock tree
 
 ``clk`` enters on the west edge and drives one tree of ``BUFx12f``, ``BUFx8``
 and ``BUFx4`` cells, built with a 25 ps skew bound and clock wires estimated
-on M5. The lane array's registers sit behind one clock gate, enabled from the
-flush until the end of level 0 and during reset. The insertion delay must stay
-within 350 ps at SS, SRAM clock pins included, so that the top can balance
-four copies.
+on M5. The insertion delay must stay within 350 ps at SS, gated branches and
+SRAM clock pins included, so that the top can balance four copies. Release
+1.1 adds clock gates (below) and keeps the top's view of the clock: at each
+corner the mean insertion delay at the register clock pins, and ``clk``'s
+minimum and maximum clock-tree-path values in the Liberty views, stay within
+10 ps of release 1.0's (SS: registers 196 to 273 ps; views 129 to 149 ps and
+240 to 259 ps).
+
+Every clock gate is the kit's integrated gate, ``ICGx2`` or a size of it
+that the layout chooses. Its latch takes the enable while ``clk`` is low, and
+its test pin is driven by ``scan_en``, so that in mode ``shift`` every gate is
+open and every flip-flop shifts on every edge. In mode ``func`` ``scan_en`` is
+held at 0 and the enable alone opens the gate. The enable must settle before
+the gate's clock pin rises, which comes one gate delay (40 to 65 ps at SS)
+ahead of its registers, and for an SRAM gate a further lead (below); sign-off
+times this as the gate's setup and hold.
+
+The gates were chosen from the release-1.0 power report (power-01): the nine
+SRAMs' clock pins took 27.1 mW of the views' energy at every edge while their
+ports are accessed in 4 to 37% of the workload's cycles, and 5,700 registers
+outside the lane array took every edge while most of their enables are high
+in under 12% of the cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - gate
+     - enable
+     - tap in the tree
+     - place
+   * - ``u_lane_clock_gate`` (one, from release 1.0), lane array registers
+     - from the flush to the end of level 0, and during reset
+     - a sink of the tree; the tree builder balances the branch behind it
+       against the free registers
+     - among the lane array's registers, by the placer
+   * - one for each SRAM clock pin, twelve: ``u_clock_gate`` in each
+       ``sfe_sram_256x128`` (``u_bank0`` to ``u_bank4``, ``u_backptr``),
+       ``u_read_clock_gate`` and ``u_write_clock_gate`` in each
+       ``sfe_sram_64x64_2p`` (``u_line0`` to ``u_line2``)
+     - the port's access in this cycle: ``ce`` for a 256x128 (read or
+       write), ``rd_en`` for a line buffer's read clock, ``wr_en`` for its
+       write clock
+     - moved by the clock-tree stage one to four levels up its branch, to the
+       node that brings the SRAM pin nearest 60 ps ahead of the registers'
+       mean, as the SRAM clock buffer of release 1.0 was
+     - fixed beside the macro's clock pin before placement
+   * - register gates inferred by synthesis, one for each enable that at
+       least 8 register bits share: in ``u_bank_store``, ``u_pyramid``,
+       ``u_backtrack`` (with its ``sfe_start_gen`` and ``sfe_stream_out``),
+       ``u_chain`` and, behind the lane gate, ``u_lane_array``
+     - the registers' own load condition in the RTL, their synchronous reset
+       included, so the gate is open in every cycle in which one of its
+       registers may change; the register then loads on every edge that it
+       gets and loses its hold multiplexer
+     - a sink of the tree; the tree builder balances each branch behind a
+       gate against the free registers
+     - among its registers, by the placer
+
+Not gated: ``u_pixel_in`` and ``u_cost``, whose enables are high in 93% of the
+workload's cycles (the pixel stream's beats), ``u_frame_ctrl`` and the top (33
+and 2 bits), and sets of under 8 bits, which would not pay for a gate. An
+enable that synthesis finds late keeps its multiplexer.
 
 The SRAM inputs need 50 ps of hold, 55 ps with the 10% derate of their
 typical-only views, against about 35 ps of clock-to-output from a channel
-register at FF. Each SRAM clock pin therefore gets a buffer of its own, fed
-from a node of its own branch that arrives about 60 ps ahead of the
-registers. That covers most of the hold with few delay cells, and setup into
-the SRAMs has the rest of the cycle.
+register at FF. Each SRAM clock pin therefore arrives about 60 ps ahead of
+the registers, and its gate's clock pin one gate delay earlier still. That
+covers most of the hold with few delay cells, and setup into the SRAMs has
+the rest of the cycle. The enable of an SRAM gate comes from the same
+registers as the macro's own enable pin, through at most the logic that
+drives that pin.
 
 Boundary gates
 --------------
