@@ -168,6 +168,161 @@ names the testbench run (``+test=NAME`` in ``design.json``), the test under
        model's rows, with every tie pattern of the three neighbours at low
        values and within 256 of 65,535, and sums of 65,534 to 65,537
 
+Release 1.1: clock gates
+------------------------
+
+The task that defines release 1.1 was read against the requirements, the
+plan and the released block before work began, and five faults, G1 to G5,
+were found; the task's text carries their fixes. The plan's revised Clock
+tree, Memories and Power grid sections were then read against the
+requirements alone, in two themes (the SRAM gates and memories; the register
+gates and the clock tree), which found C1 to C7, and the plan was fixed before
+any RTL change. C8 to C11 are the cases that every gate must meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The utilization and floorplan checks held 54% within 0.5%; removing
+       about 930 of the 10,441 hold multiplexers already failed them, and the
+       utilization check's fault run (larger scan flops) would pass an
+       outline check.
+     - serious
+     - Both scripts hold the outline to the frozen one and report the
+       utilization; their fault runs damage the outline.
+     - ``make check-utilization`` and ``check-floorplan`` with their fault
+       runs, on the 1.1 layout (release-1.1)
+   * - G2
+     - Identical obstructions in the abstract cannot be met, since they are
+       written from the routed shapes.
+     - serious
+     - The same size, notch and pins; obstructions on the same layers,
+       inside the L, and on each layer no nearer the notch than in 1.0.
+     - ``make compare-abstract`` against ``views/release-1.0``, with its
+       fault run
+   * - G3
+     - An ``ICGx2`` adds 40 to 65 ps at SS; a tree that balances the free
+       branches to the gated ones moves every port arc with the mean, and
+       the top must rebalance four copies.
+     - serious
+     - The insertion moves by at most 10 ps from 1.0's at each corner, at
+       the register pins and in the views' clock-tree-path values.
+     - ``make check-insertion`` (register mean against
+       ``views/release-1.0/insertion.tsv``) and ``make compare-liberty``
+   * - G4
+     - The clocking changes would skip the plan and its review.
+     - serious
+     - The plan's Clock tree and Memories sections give each gate's
+       enable, tap and place, and were reviewed before the RTL changed.
+     - this table (C1 to C7)
+   * - G5
+     - The power bar could pass on the SRAM views' estimate alone (about
+       20 mW of clock-pin energy) with no register gated.
+     - serious
+     - The SRAM clock-pin part is reported on its own as an estimate, and
+       sequential plus clock-tree power must also fall by 20%.
+     - the power table of release-1.1 against power-01
+   * - C1
+     - With the 60 ps rule and 5% OCV, hold into the SRAM inputs at FF has
+       about 3 ps left; a tap 20 ps short, or a channel register 20 ps early,
+       makes it negative on every input.
+     - moderate
+     - The lead is kept and the hold into each SRAM input is repaired and
+       checked at every corner; the delay cells in front of each macro are
+       reported.
+     - sign-off hold at FF and SS in both modes; ``cts_sram.rpt`` and
+       ``make check-insertion`` (buffers in front of each macro)
+   * - C2
+     - An ``ICGx2`` into the macro's 25 fF clock pin takes 76 to 118 ps at
+       SS with a slew near the macro's 227 ps limit, so the SRAM gate's
+       enable is due up to 130 ps before the macro's own enable pin, unseen
+       before the tree; a resize by repair would move the lead.
+     - moderate
+     - SRAM gates fixed at ``ICGx5`` and kept from repair, the tap chosen
+       for that size; the plan states the enable's deadline.
+     - sign-off gating setup and hold at every corner; clock slew in
+       sign-off's clocks check
+   * - C3
+     - A line buffer's read and write clocks come from two gates, with no
+       arc between them in the views; a word of ``u_line2`` is overwritten
+       soon after its last read.
+     - moderate
+     - Both gates of one line buffer take one tree node; no port reads and
+       writes one address in one cycle, which an assertion checks.
+     - the line-buffer assertion in ``sfe_pyramid`` in every RTL run;
+       ``cts_clock.rpt`` (read and write pins within 1 ps)
+   * - C4
+     - The SRAM pins set the views' minimum clock-tree path, and a gate
+       scales differently from the tree's buffers across the corners, so the
+       fast view's minimum moves first.
+     - moderate
+     - The views' clock-tree-path values are compared with 1.0's at each
+       corner.
+     - ``make compare-liberty``
+   * - C5
+     - The lane registers sit behind two gates in series; unless the tree
+       compensates, 31% of the registers gain one gate delay, 13 to 20 ps
+       on the mean.
+     - serious
+     - The tree builder balances branches behind gates; the insertion check
+       reports the registers behind no, one and two gates and fails on a
+       mean move over 10 ps.
+     - ``make check-insertion`` at SS, TT and FF, both modes
+   * - C6
+     - Synthesis ties the test pin of the gates that it infers low; with
+       the chain idle, a gated register never shifts.
+     - moderate
+     - The placement stage puts every gate's test pin on ``scan_en``; the
+       ECO stage stops on a gate whose test pin is on another net.
+     - ``make scan-shift`` through all eight chains with the resets
+       inactive and the enables idle, with the flops behind gates counted;
+       the ECO stage's check, seen to fail (flow-faults)
+   * - C7
+     - The SRAM power figure of the plan did not follow from the views
+       (25.8 mW of pin energy, not 27.1), and the saving was not marked as
+       an estimate.
+     - minor
+     - The plan gives the pin energy and the saving (about 22 mW) as an
+       estimate.
+     - power-01; the power table of release-1.1
+   * - C8
+     - A gate's enable must reach its latch before the gate's clock rises,
+       which comes a gate delay (and for SRAM gates a further lead) ahead of
+       the registers.
+     - moderate
+     - Synthesis leaves a late enable as a hold multiplexer; every gate is
+       timed on the built tree.
+     - sign-off gating setup and hold, every corner and mode
+   * - C9
+     - An SRAM read or write in the cycle after an idle one needs the edge
+       that the gate opens in that cycle's low phase.
+     - serious
+     - The gate's latch takes the enable while ``clk`` is low.
+     - ``make test-gates``: every SRAM clock pin pulses in exactly its
+       port's access cycles, with the accesses after an idle cycle counted;
+       its fault run with a wrong enable
+   * - C10
+     - A gate that stayed closed in mode ``shift`` would stop its registers
+       shifting.
+     - serious
+     - ``scan_en`` on every gate's test pin.
+     - ``make scan-shift`` (as C6)
+   * - C11
+     - A gate closed during reset would leave its registers unreset, and
+       one that stayed open after it would only waste power.
+     - serious
+     - Each inferred gate's enable includes its registers' synchronous
+       reset; the SRAM gates follow the ports' enables, which reset clears.
+     - gate-level simulation from random starts and from all ones
+       (sign-off gatesim, release-1.1); ``make test-gates`` across resets;
+       the four-state runs
+
 Mutants
 -------
 

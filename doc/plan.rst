@@ -479,20 +479,29 @@ minimum and maximum clock-tree-path values in the Liberty views, stay within
 10 ps of release 1.0's (SS: registers 196 to 273 ps; views 129 to 149 ps and
 240 to 259 ps).
 
-Every clock gate is the kit's integrated gate, ``ICGx2`` or a size of it
-that the layout chooses. Its latch takes the enable while ``clk`` is low, and
+Every clock gate is the kit's integrated gate: ``ICGx2`` in the RTL and in
+synthesis, sized by the layout, except that the SRAM gates are fixed at
+``ICGx5`` (below). Its latch takes the enable while ``clk`` is low, and
 its test pin is driven by ``scan_en``, so that in mode ``shift`` every gate is
 open and every flip-flop shifts on every edge. In mode ``func`` ``scan_en`` is
 held at 0 and the enable alone opens the gate. The enable must settle before
-the gate's clock pin rises, which comes one gate delay (40 to 65 ps at SS)
-ahead of its registers, and for an SRAM gate a further lead (below); sign-off
-times this as the gate's setup and hold.
+the gate's clock pin rises. For a register gate that pin comes one gate delay
+(40 to 65 ps at SS, more for a gate with a wide fan-out) ahead of its
+registers; for an SRAM gate it comes the gate's delay into the macro pin
+(about 70 ps for an ``ICGx5`` at SS) ahead of that pin, which itself leads the
+registers by about 60 ps. So an SRAM gate's enable has up to 130 ps less than
+the macro's own enable pin, and the ideal clocks of synthesis and placement
+do not show it. Sign-off times every gate's setup and hold on the built tree,
+at every corner and in both modes.
 
-The gates were chosen from the release-1.0 power report (power-01): the nine
-SRAMs' clock pins took 27.1 mW of the views' energy at every edge while their
-ports are accessed in 4 to 37% of the workload's cycles, and 5,700 registers
-outside the lane array took every edge while most of their enables are high
-in under 12% of the cycles.
+The gates were chosen from the release-1.0 power report (power-01). The
+nine SRAMs' views took 27.06 mW, 25.8 mW of it on their twelve clock pins
+(1.345 pJ on each rising and falling edge, 2.15 mW a pin at 800 MHz), while
+the ports are accessed in 4 to 37% of the workload's cycles; with the gates
+the pins keep about 3.7 mW, a saving of about 22 mW that rests on the views'
+flat energy and is an estimate. The 5,700 registers outside the lane array
+took every edge while most of their enables are high in under 12% of the
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +516,8 @@ in under 12% of the cycles.
      - a sink of the tree; the tree builder balances the branch behind it
        against the free registers
      - among the lane array's registers, by the placer
-   * - one for each SRAM clock pin, twelve: ``u_clock_gate`` in each
+   * - one for each SRAM clock pin, twelve, ``ICGx5`` kept at that size:
+       ``u_clock_gate`` in each
        ``sfe_sram_256x128`` (``u_bank0`` to ``u_bank4``, ``u_backptr``),
        ``u_read_clock_gate`` and ``u_write_clock_gate`` in each
        ``sfe_sram_64x64_2p`` (``u_line0`` to ``u_line2``)
@@ -516,8 +526,11 @@ in under 12% of the cycles.
        write clock
      - moved by the clock-tree stage one to four levels up its branch, to the
        node that brings the SRAM pin nearest 60 ps ahead of the registers'
-       mean, as the SRAM clock buffer of release 1.0 was
-     - fixed beside the macro's clock pin before placement
+       mean, as the SRAM clock buffer of release 1.0 was; both gates of a
+       line buffer take one node, so that its read and write clocks keep in
+       step, and the gate drives its pin with no buffer between
+     - moved beside the macro's clock pin by the clock-tree stage, before the
+       tree is built
    * - register gates inferred by synthesis, one for each enable that at
        least 8 register bits share: in ``u_bank_store``, ``u_pyramid``,
        ``u_backtrack`` (with its ``sfe_start_gen`` and ``sfe_stream_out``),
@@ -527,8 +540,18 @@ in under 12% of the cycles.
        registers may change; the register then loads on every edge that it
        gets and loses its hold multiplexer
      - a sink of the tree; the tree builder balances each branch behind a
-       gate against the free registers
+       gate against the free registers, the lane array's gates behind the
+       lane gate too
      - among its registers, by the placer
+
+Synthesis ties the test pin of the gates that it infers low; the placement
+stage puts every gate's test pin on ``scan_en``, and the ECO stage stops if a
+gate's test pin is on any other net. The lane registers sit behind two gates
+in series, the lane gate and their own. The tree builder balances these
+branches too, and ``make check-insertion`` reports the mean insertion at the
+registers behind no, one and two gates, at every corner and in both modes,
+and fails if the mean over all registers moves more than 10 ps from release
+1.0's (``views/release-1.0/insertion.tsv``).
 
 Not gated: ``u_pixel_in`` and ``u_cost``, whose enables are high in 93% of the
 workload's cycles (the pixel stream's beats), ``u_frame_ctrl`` and the top (33
@@ -540,9 +563,17 @@ typical-only views, against about 35 ps of clock-to-output from a channel
 register at FF. Each SRAM clock pin therefore arrives about 60 ps ahead of
 the registers, and its gate's clock pin one gate delay earlier still. That
 covers most of the hold with few delay cells, and setup into the SRAMs has
-the rest of the cycle. The enable of an SRAM gate comes from the same
-registers as the macro's own enable pin, through at most the logic that
-drives that pin.
+the rest of the cycle. An ``ICGx2`` would take 76 to 118 ps into the macro's
+25 fF clock pin at SS, with a slew near the macro's 227 ps limit, and a
+resize by repair would move the lead by tens of picoseconds; so the SRAM
+gates are fixed at ``ICGx5`` (about 70 ps) and kept from repair, and the lead
+is chosen for that size. The lead is taken against the mean of all registers;
+the hold into each SRAM input is checked at every corner by sign-off, and the
+clock-tree stage reports the delay cells in front of each macro
+(``cts_sram.rpt``). The SRAM pins set the minimum clock-tree path of the
+timing views, so a change of the gate's delay against the tree's across the
+corners shows there; ``make compare-liberty`` checks it against release 1.0
+at each corner.
 
 Boundary gates
 --------------
