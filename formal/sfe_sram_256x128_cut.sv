@@ -1,5 +1,6 @@
 module sfe_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
