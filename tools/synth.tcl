@@ -41,6 +41,12 @@ read_rtl -top $top {*}$options {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# clock gates on the register enables of the gated units; the test pin is tied low here and put on
+# scan_en at placement
+if {[llength $::env(SYNTH_GATED_UNITS)]} {
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_GATE_MIN_BITS) {*}$::env(SYNTH_GATED_UNITS)
+}
+
 synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_checks -path_count 20 > $out/checks.rpt
