@@ -22,6 +22,10 @@ all: place
 
 MACROS := fakeram_256x128 fakeregfile_64x64
 UNITS := sfe_pixel_in sfe_cost sfe_pyramid sfe_bank_store sfe_lane_array sfe_backtrack sfe_chain sfe_frame_ctrl
+# register clock gates: one for each enable of at least GATE_MIN_BITS bits in these units (plan, Clock tree)
+GATED_UNITS := u_bank_store u_pyramid u_backtrack u_chain u_lane_array
+CLOCK_GATE := ICGx2_ASAP7_75t_R
+GATE_MIN_BITS := 8
 VT := LVT RVT SLVT
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach vt,$(VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -56,13 +60,14 @@ fill: $(BUILD)/fill.odb
 gds: $(BUILD)/$(DESIGN).gds
 
 $(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
-	$(call stamp,$(PARAMETERS) $(VT) $(UNITS) $(MACROS))
+	$(call stamp,$(PARAMETERS) $(VT) $(UNITS) $(MACROS) $(GATED_UNITS) $(CLOCK_GATE) $(GATE_MIN_BITS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	@mkdir -p $(@D) $(LOGS)
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_VT="$(VT)" SYNTH_MACROS="$(MACROS)" SYNTH_UNITS="$(UNITS)" SYNTH_PARAMETERS="$(PARAMETERS)" \
 	SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_GATED_UNITS="$(GATED_UNITS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) \
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
 	cat $(@D)/units.rpt
 

@@ -3,6 +3,37 @@ load_checkpoint placed
 load_constraints
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock gates: the gate whose output drives a macro clock pin stands beside that pin
+proc sram_clock_pins {inst} {
+    lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getName] in {clk rclk wclk} ? $iterm : [continue]}}
+}
+
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [sram_clock_pins $inst] {
+        set gate ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} {
+            error "[$inst getName]/[[$pin getMTerm] getName] is not driven by a clock gate"
+        }
+        # a fixed size that drives the macro's 25 fF clock pin with a sharp edge, kept through repair
+        $gate swapMaster $sram_gate_master
+        $gate setDoNotTouch 1
+        set box [$pin getBBox]
+        $gate setLocation [$box xMin] [expr {[$box yMin] - 2 * $dbu}]
+        $gate setPlacementStatus PLACED
+        lappend sram_gates [list $gate $inst $pin]
+    }
+}
+detailed_placement
 
 # clock wires are estimated on M5, where the tree is routed, not at the kit's average
 set_wire_rc -clock -layer M5
@@ -10,6 +41,34 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 24 -max_skew 25
 set_propagated_clock [all_clocks]
+
+# the gate alone drives its macro pin: buffers that the tree put between them go
+foreach entry $sram_gates {
+    lassign $entry gate inst pin
+    set output [[$gate findITerm GCLK] getNet]
+    set net [$pin getNet]
+    if {$net eq $output} continue
+    $gate setDoNotTouch 0
+    $pin disconnect
+    $pin connect $output
+    while {$net ne $output} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            error "[$inst getName]: a [$driver getMaster] stands between the clock gate and the pin"
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set next [[$driver findITerm A] getNet]
+        if {[llength $loads] == 0} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+        set net $next
+    }
+    $gate setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # latest arrival at a pin of a rise from the clock's rising edge, in ps
@@ -34,24 +93,19 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 
-# The tree balances the SRAM clock pins with the registers. Each SRAM then gets a buffer of its own at its
-# clock pins, fed from one to four levels up its branch, whichever brings the pins nearest to 60 ps
-# ahead of the registers' mean. That covers the SRAM inputs' hold with few delay cells.
+# The tree balances the SRAM clock pins with the registers. Each SRAM gate's clock pin then moves up its
+# branch, by up to four levels, to the node that brings its macro pin nearest to 60 ps ahead of the
+# registers' mean. That covers the SRAM inputs' hold with few delay cells.
 set lead 60.0
 set target [expr {$mean - $lead}]
 
-proc sram_clock_pins {inst} {
-    lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getName] in {clk rclk wclk} ? $iterm : [continue]}}
+proc pin_arrival {iterm} {
+    arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-proc sram_clock_arrival {inst} {
-    set iterm [lindex [sram_clock_pins $inst] 0]
-    arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-}
-
-# nets up the branch from a net, nearest first
+# nets up the branch from a net, this one first
 proc branch {net levels} {
-    set found {}
+    set found [list $net]
     for {set level 0} {$level < $levels} {incr level} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -64,44 +118,42 @@ proc branch {net levels} {
     return $found
 }
 
-set driver_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set dbu [$block getDbUnitsPerMicron]
-set index 0
 set report [open $out/cts_clock.rpt w]
 puts $report [format "register clock latency: mean %.1f ps, %.1f to %.1f ps" $mean \
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pins [sram_clock_pins $inst]
-    set before [sram_clock_arrival $inst]
-    set taps [branch [[lindex $pins 0] getNet] 4]
-    set box [[lindex $pins 0] getBBox]
-    set driver [odb::dbInst_create $block $driver_master "sram_clock_$index"]
-    $driver setLocation [$box xMin] [expr {[$box yMin] - 2 * $dbu}]
-    $driver setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block "sram_clock_net_$index"]
-    incr index
-    $leaf setSigType CLOCK
-    [$driver findITerm Y] connect $leaf
-    foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $leaf
-    }
+# the gates of one macro, a line buffer's read and write gates, take one node, so that its two clocks
+# keep in step
+set by_macro [dict create]
+foreach entry $sram_gates {
+    lassign $entry gate inst pin
+    dict lappend by_macro $inst [list $gate $pin]
+}
+dict for {inst entries} $by_macro {
+    foreach entry $entries { [lindex $entry 0] setDoNotTouch 0 }
+    set inputs [lmap entry $entries {[lindex $entry 0] findITerm CLK}]
+    set pins [lmap entry $entries {lindex $entry 1}]
+    set before [lmap pin $pins {pin_arrival $pin}]
     set best ""
-    foreach tap $taps {
-        set input [$driver findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect $tap
+    foreach tap [branch [[lindex $inputs 0] getNet] 4] {
+        foreach input $inputs {
+            $input disconnect
+            $input connect $tap
+        }
         estimate_parasitics -placement
-        set error [expr {abs([sram_clock_arrival $inst] - $target)}]
+        set error [tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([pin_arrival $pin] - $target)}}]]
         if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap] }
     }
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect [lindex $best 1]
+    foreach input $inputs {
+        $input disconnect
+        $input connect [lindex $best 1]
+    }
+    foreach entry $entries { [lindex $entry 0] setDoNotTouch 1 }
     estimate_parasitics -placement
-    set after [sram_clock_arrival $inst]
-    puts $report [format "%-34s %7.1f ps balanced, %7.1f ps tapped, %6.1f ps ahead" [$inst getName] $before $after \
-        [expr {$mean - $after}]]
+    foreach pin $pins first $before {
+        set after [pin_arrival $pin]
+        puts $report [format "%-40s %7.1f ps balanced, %7.1f ps tapped, %6.1f ps ahead" \
+            "[$inst getName]/[[$pin getMTerm] getName]" $first $after [expr {$mean - $after}]]
+    }
 }
 close $report
 global_connect

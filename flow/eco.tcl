@@ -41,6 +41,27 @@ if {[llength $shared]} {
     error "[llength $shared] gates on port paths take one signal twice: [lmap entry [lrange $shared 0 9] {[lindex $entry 0] getName}]"
 }
 
+# every clock gate opens in shift, so its test pin stays on scan_en
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+proc scan_enable_tree {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets {*}[scan_enable_tree [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+set test_nets [scan_enable_tree $scan_enable]
+set stray {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SE] getNet] ni $test_nets} { lappend stray [$inst getName] }
+}
+if {[llength $stray]} {
+    error "[llength $stray] clock gates have their test pin off scan_en: [lrange $stray 0 9]"
+}
+
 save_checkpoint eco
 
 extract_parasitics -for_timing -ext_model_file $rules

@@ -25,6 +25,19 @@ foreach inst [$block getInsts] {
     lappend scan_flops $flop
 }
 puts "place: [llength $scan_flops] scan flops"
+
+# clock gates: synthesis ties the test pin of the gates it infers low; scan_en opens every gate in shift
+set test_pins 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} { $pin disconnect }
+    $pin connect $scan_enable
+    incr test_pins
+}
+puts "place: $test_pins clock-gate test pins on scan_en"
 global_connect
 write_def $out/scan.def
 
