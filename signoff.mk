@@ -98,7 +98,9 @@ check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 
 # clock insertion and slew, one session per corner and mode
 
-INSERTION_RUN = CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef $(CHECK_RUN) scripts/check_insertion.tcl
+INSERTION_REFERENCE := views/release-1.0/insertion.tsv
+INSERTION_RUN = CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(INSERTION_REFERENCE) \
+    $(CHECK_RUN) scripts/check_insertion.tcl
 
 check-insertion: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
@@ -108,13 +110,19 @@ check-insertion: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	    grep -v -E '^\[(INFO|WARNING)|^read ' $(CHECKS)/insertion.$$corner.$$mode.log; \
 	done; done; exit $$failed
 
-# a layout without a tree, and an unreachable clock slew limit
+# a layout without a tree, an unreachable clock slew limit, and a reference mean 11 ps away
 check-insertion-test: $(TREELESS_DEF) $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
 	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(TREELESS_DEF) CHECK_SPEF= \
 	    $(CHECK_RUN) scripts/check_insertion.tcl
 	{ cat constraints/func.sdc; echo 'set_max_transition 1 -clock_path [get_clocks clk]'; } > $(CHECKS)/func_slew.sdc
 	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECKS)/func_slew.sdc $(INSERTION_RUN)
+	CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc $(INSERTION_RUN) > $(CHECKS)/insertion_mean.log 2>&1
+	awk '/^  register mean [0-9.]+ ps$$/ {printf "SS func %.1f\n", $$3 + 11}' $(CHECKS)/insertion_mean.log \
+	    > $(CHECKS)/insertion_far.tsv
+	test -s $(CHECKS)/insertion_far.tsv
+	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
+	    CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(CHECKS)/insertion_far.tsv $(CHECK_RUN) scripts/check_insertion.tcl
 
 # scan shift through every chain
 

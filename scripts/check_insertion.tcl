@@ -32,13 +32,14 @@ puts "check_insertion: $corner, mode $mode, $parasitics"
 
 set block [ord::get_db_block]
 
-# clock network from the port
+# clock network from the port; each register sink is grouped by the clock gates ahead of it
 set tree_pins {}
 set sinks [dict create register {} gate {} sram {}]
-set nets [list [[$block findBTerm clk] getNet]]
+set behind [dict create]
+set nets [list [list [[$block findBTerm clk] getNet] 0]]
 set buffers 0
 while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net gates
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -47,20 +48,23 @@ while {[llength $nets]} {
         lappend tree_pins $pin
         if {[$iterm isOutputSignal]} continue
         if {[regexp {^(BUF|INV|CKINV|HB)} $master] || [regexp {^ICG} $master]} {
+            set depth $gates
             if {[regexp {^ICG} $master]} {
                 dict lappend sinks gate $pin
+                incr depth
             } else {
                 incr buffers
             }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
+                    lappend nets [list [$output getNet] $depth]
                 }
             }
         } elseif {[[$inst getMaster] isBlock]} {
             dict lappend sinks sram $pin
         } else {
             dict lappend sinks register $pin
+            dict lappend behind $gates $pin
         }
     }
 }
@@ -91,6 +95,51 @@ dict for {kind pins} $sinks {
     puts [format "  %-9s %6d %9.1f %9.1f" $kind [llength $pins] $early $late]
 }
 puts [format "  latest sink %s at %.1f ps" $worst_pin $worst]
+
+# mean insertion at the register clock pins, by the number of clock gates ahead of them
+proc mean_arrival {names} {
+    global port_arrival
+    set sum 0.0
+    foreach name $names {
+        set sum [expr {$sum + [get_property [sta::find_pin $name] arrival_max_rise] - $port_arrival}]
+    }
+    expr {$sum / [llength $names]}
+}
+set register_mean [mean_arrival [dict get $sinks register]]
+foreach gates [lsort -integer [dict keys $behind]] {
+    puts [format "  registers behind %d clock gates: %5d, mean %.1f ps" $gates \
+        [llength [dict get $behind $gates]] [mean_arrival [dict get $behind $gates]]]
+}
+puts [format "  register mean %.1f ps" $register_mean]
+foreach name [dict get $sinks sram] {
+    set arrival [expr {[get_property [sta::find_pin $name] arrival_max_rise] - $port_arrival}]
+    puts [format "  %-40s %6.1f ps, %5.1f ps ahead of the register mean" [string map {\\ ""} $name] $arrival \
+        [expr {$register_mean - $arrival}]]
+}
+
+# the top balances four copies on these figures, so they keep within 10 ps of the reference release
+if {[info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) ne ""} {
+    set reference ""
+    set file [open $::env(CHECK_REFERENCE)]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength $line] != 3 || ![string is double [lindex $line 2]]} {
+            fail "cannot read the line '$line' of $::env(CHECK_REFERENCE)"
+            continue
+        }
+        if {[lindex $line 0] eq $corner && [lindex $line 1] eq $mode} { set reference [lindex $line 2] }
+    }
+    close $file
+    if {$reference eq ""} {
+        fail "no reference mean for $corner, mode $mode in $::env(CHECK_REFERENCE)"
+    } else {
+        set move [expr {$register_mean - $reference}]
+        puts [format "  register mean %.1f ps against %.1f ps in the reference, %+.1f ps" $register_mean $reference $move]
+        if {abs($move) > 10.0} {
+            fail [format "the register mean moved %+.1f ps from the reference's %.1f ps, more than 10 ps" $move $reference]
+        }
+    }
+}
 if {$corner eq "SS" && $worst > $limit} {
     fail [format "insertion delay %.1f ps at %s is above %.0f ps" $worst $worst_pin $limit]
 }
