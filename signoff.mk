@@ -21,13 +21,14 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
 
 .PHONY: views signoff-checks signoff-checks-test check-abstract check-abstract-test check-vt check-vt-test \
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
-    compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation
+    compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
+    compare-abstract compare-abstract-test compare-liberty compare-liberty-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
-    model-agreement
+    compare-abstract compare-liberty model-agreement
 
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
-    check-abstract-test check-gds-notch-test
+    check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test
 
 # hand-off views
 
@@ -173,6 +174,58 @@ compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(V
 	tail -3 $(CHECKS)/compare_test/model.SS.log
 	! $(call compare_passed,$(CHECKS)/compare_test/model.SS.log)
 
+# views against those of release 1.0, which the repository keeps compressed; CURRENT_VIEWS names
+# another folder, such as the release's own
+RELEASE_VIEWS := views/release-1.0
+CURRENT_VIEWS ?= $(VIEWS)
+RELEASE_CHECKS := $(CHECKS)/release
+view_file = $(or $(wildcard $(1)/$(2).gz),$(1)/$(2))
+RELEASE_LEF = $(call view_file,$(RELEASE_VIEWS),$(DESIGN).lef)
+CURRENT_LEF = $(call view_file,$(CURRENT_VIEWS),$(DESIGN).lef)
+RELEASE_LIB = $(call view_file,$(RELEASE_VIEWS),$(DESIGN)_$(1).lib)
+CURRENT_LIB = $(call view_file,$(CURRENT_VIEWS),$(DESIGN)_$(1).lib)
+
+compare-abstract: $(RELEASE_LEF) $(CURRENT_LEF)
+	tclsh scripts/compare_abstract.tcl $(RELEASE_LEF) $(CURRENT_LEF)
+
+# The damaged abstracts are copies of the release's own, which passes against itself, so each one
+# fails on its damage alone.
+compare-abstract-test: $(RELEASE_LEF)
+	@mkdir -p $(RELEASE_CHECKS)
+	tclsh scripts/compare_abstract.tcl $< $< | tail -1
+	gzip -dc $< | awk '/^  PIN clk$$/ {pin = 1} /^  END clk$$/ {pin = 0} \
+	    pin && $$1 == "RECT" {$$3 += 0.192; $$5 += 0.192} {print}' > $(RELEASE_CHECKS)/pin_moved.lef
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/pin_moved.lef > $(RELEASE_CHECKS)/pin_moved.log
+	grep "FAIL compare_abstract: pin clk has other shapes" $(RELEASE_CHECKS)/pin_moved.log
+	gzip -dc $< | sed '/^  OBS/a\    LAYER M3 ;\n      RECT 168.400 120.000 168.410 121.000 ;' \
+	    > $(RELEASE_CHECKS)/obstruction_added.lef
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/obstruction_added.lef > $(RELEASE_CHECKS)/obstruction_added.log
+	grep 'FAIL compare_abstract: M3 obstruction .* nearer than' $(RELEASE_CHECKS)/obstruction_added.log
+
+# one report for each corner, with every arc that moves by more than 2 ps
+compare-liberty: $(foreach corner,$(CORNERS),$(call RELEASE_LIB,$(corner)) $(call CURRENT_LIB,$(corner)))
+	@mkdir -p $(RELEASE_CHECKS)
+	@failed=0; $(foreach corner,$(CORNERS),python3 scripts/compare_liberty.py $(corner) $(call RELEASE_LIB,$(corner)) \
+	    $(call CURRENT_LIB,$(corner)) $(RELEASE_CHECKS)/liberty_$(corner).rpt || failed=1;) exit $$failed
+
+# the release's SS view with its clock tree paths 11 ps later, and without the first arc of cfg_in_valid
+compare-liberty-test: $(call RELEASE_LIB,SS)
+	@mkdir -p $(RELEASE_CHECKS)
+	python3 scripts/compare_liberty.py SS $< $< $(RELEASE_CHECKS)/release_SS.rpt | tail -1
+	gzip -dc $< | awk '/timing_type : m(in|ax)_clock_tree_path/ {tree = 1} /^      }/ {tree = 0} \
+	    tree && /values\(/ {text = ""; rest = $$0; while (match(rest, /[-0-9.]+/)) { \
+	        text = text substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 11); rest = substr(rest, RSTART + RLENGTH) }; \
+	        $$0 = text rest} {print}' > $(RELEASE_CHECKS)/tree_shifted.lib
+	! python3 scripts/compare_liberty.py SS $< $(RELEASE_CHECKS)/tree_shifted.lib $(RELEASE_CHECKS)/tree_shifted.rpt \
+	    > $(RELEASE_CHECKS)/tree_shifted.log
+	grep 'FAIL compare_liberty: SS: clk m.._clock_tree_path .* moves by +11.00 to +11.00 ps' $(RELEASE_CHECKS)/tree_shifted.log
+	gzip -dc $< | awk '/pin\("cfg_in_valid"\)/ {pin = 1} pin && !done && /timing\(\) \{/ {skip = 1} \
+	    skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) {skip = 0; done = 1}; next} {print}' \
+	    > $(RELEASE_CHECKS)/arc_dropped.lib
+	! python3 scripts/compare_liberty.py SS $< $(RELEASE_CHECKS)/arc_dropped.lib $(RELEASE_CHECKS)/arc_dropped.rpt \
+	    > $(RELEASE_CHECKS)/arc_dropped.log
+	grep 'FAIL compare_liberty: SS: arc cfg_in_valid clk hold_rising .* missing' $(RELEASE_CHECKS)/arc_dropped.log
+
 # hold by endpoint in the ECO stage against a sign-off run's fast-corner parasitics, as the
 # derivation of the ECO stage's hold margin needs; HOLD_RUN names the sign-off run's folder
 HOLD_RUN ?= build/signoff/$(DESIGN)
@@ -196,7 +249,7 @@ model-agreement:
 # the whole sign-off: layout to GDS, the sign-off command, the views and the project's own scripts;
 # every step runs, and the target fails where any of them fails
 SIGNOFF_STEPS := gds signoff-run views check-vt check-utilization check-insertion scan-shift compare-views \
-    model-agreement test-xprop
+    compare-abstract compare-liberty model-agreement test-xprop
 
 .PHONY: signoff signoff-run
 

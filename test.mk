@@ -5,7 +5,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 TEST_STEPS := test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test \
-    test-xprop prove-mutants prove-mutants-test place check-floorplan check-floorplan-test equivalence early
+    test-xprop prove-mutants prove-mutants-test compare-abstract-test compare-liberty-test place check-floorplan \
+    check-floorplan-test equivalence early
 
 .PHONY: test test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test test-xprop
 

@@ -1,0 +1,264 @@
+#!/usr/bin/env tclsh
+
+set notch_width_share 0.30
+set notch_height_share 0.35
+set share_tolerance 0.005
+
+if {[llength $argv] != 2} {
+    puts stderr "usage: compare_abstract.tcl RELEASE.lef\[.gz\] CURRENT.lef\[.gz\]"
+    exit 2
+}
+set failures 0
+proc fail {text} {
+    global failures
+    incr failures
+    puts "FAIL compare_abstract: $text"
+}
+
+# Coordinates are kept in database units, so that pins compare exactly. A line that the reader
+# does not know stops the comparison, since a shape in it would otherwise go unchecked.
+proc read_abstract {path} {
+    if {[catch {open $path} file]} {
+        puts "FAIL compare_abstract: cannot read $path"
+        exit 2
+    }
+    if {[string match *.gz $path]} {
+        zlib push gunzip $file
+    }
+    set units 1000
+    set macro ""
+    set width ""
+    set pins {}
+    set shapes {}
+    set obstructions {}
+    set owner ""
+    set layer ""
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^DATABASE\s+MICRONS\s+(\d+)\s*;} $line -> units]} continue
+        if {[regexp {^MACRO\s+(\S+)$} $line -> name]} {
+            if {$macro ne ""} {
+                puts "FAIL compare_abstract: $path holds more than one macro"
+                exit 2
+            }
+            set macro $name
+            continue
+        }
+        if {[regexp {^SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+            set width [expr {round($width * $units)}]
+            set height [expr {round($height * $units)}]
+            continue
+        }
+        if {[regexp {^PIN\s+(\S+)$} $line -> owner]} {
+            dict set pins $owner [dict create direction "" use ""]
+            dict set shapes $owner {}
+            continue
+        }
+        if {[regexp {^OBS$} $line]} {
+            set owner OBS
+            continue
+        }
+        if {$owner ni {"" OBS} && [regexp {^(DIRECTION|USE)\s+(\S+)\s*;} $line -> field value]} {
+            dict set pins $owner [string tolower $field] $value
+            continue
+        }
+        if {[regexp {^LAYER\s+(\S+)\s*;} $line -> layer]} continue
+        set points {}
+        if {[regexp {^RECT\s+(?:MASK\s+\d+\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} \
+                $line -> x0 y0 x1 y1]} {
+            set kind RECT
+            set points [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        } elseif {[regexp {^POLYGON\s+(?:MASK\s+\d+\s+)?([-0-9. ]+);} $line -> points]} {
+            set kind POLYGON
+        }
+        if {[llength $points]} {
+            set points [lmap value $points {expr {round($value * $units)}}]
+            if {$owner eq ""} {
+                puts "FAIL compare_abstract: $path line $number: a shape outside a pin or OBS"
+                exit 2
+            } elseif {$owner eq "OBS"} {
+                dict lappend obstructions $layer [bounding_box $points]
+            } else {
+                dict lappend shapes $owner [list $layer $kind {*}$points]
+            }
+            continue
+        }
+        if {[regexp {^(VERSION|BUSBITCHARS|DIVIDERCHAR|UNITS|FOREIGN|CLASS|PORT|END)\M} $line]} continue
+        puts "FAIL compare_abstract: $path line $number is not read: $line"
+        exit 2
+    }
+    close $file
+    if {$macro eq "" || $width eq "" || ![dict size $pins]} {
+        puts "FAIL compare_abstract: $path has no macro, SIZE or pins"
+        exit 2
+    }
+    dict for {name pin_shapes} $shapes {
+        dict set pins $name shapes [lsort $pin_shapes]
+    }
+    return [dict create units $units macro $macro width $width height $height pins $pins obstructions $obstructions]
+}
+
+proc bounding_box {points} {
+    set xs {}
+    set ys {}
+    foreach {x y} $points {
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::max {*}$ys]]
+}
+
+proc microns {abstract value} {
+    return [format %.3f [expr {double($value) / [dict get $abstract units]}]]
+}
+
+proc describe {abstract shape} {
+    if {$shape eq ""} {
+        return none
+    }
+    return "[lrange $shape 0 1] [lmap value [lrange $shape 2 end] {microns $abstract $value}]"
+}
+
+# smallest notch within the targets, as check_abstract.tcl takes it
+proc notch_corner {abstract} {
+    global notch_width_share notch_height_share share_tolerance
+    set width [dict get $abstract width]
+    set height [dict get $abstract height]
+    return [list [expr {round((1 - $notch_width_share + $share_tolerance) * $width)}] \
+        [expr {round((1 - $notch_height_share + $share_tolerance) * $height)}]]
+}
+
+# distance from a box to the notch, zero for a box that reaches into it
+proc notch_distance {corner box} {
+    lassign $corner notch_x notch_y
+    lassign $box x0 y0 x1 y1
+    return [expr {hypot(max(0, $notch_x - $x1), max(0, $notch_y - $y1))}]
+}
+
+lassign $argv release_path current_path
+set release [read_abstract $release_path]
+set current [read_abstract $current_path]
+puts "compare_abstract: $current_path against $release_path"
+
+# macro and outline
+if {[dict get $release macro] ne [dict get $current macro]} {
+    fail "macro [dict get $current macro] is not [dict get $release macro]"
+}
+if {[dict get $release units] != [dict get $current units]} {
+    fail "database units [dict get $current units] are not [dict get $release units]"
+}
+set size [format "%s by %s um" [microns $current [dict get $current width]] [microns $current [dict get $current height]]]
+if {[dict get $release width] != [dict get $current width] || [dict get $release height] != [dict get $current height]} {
+    fail [format "SIZE %s is not %s by %s um" $size [microns $release [dict get $release width]] \
+        [microns $release [dict get $release height]]]
+}
+set corner [notch_corner $current]
+lassign $corner notch_x notch_y
+if {$corner ne [notch_corner $release]} {
+    lassign [notch_corner $release] release_x release_y
+    fail [format "the notch from (%s, %s) is not the release's, from (%s, %s)" [microns $current $notch_x] \
+        [microns $current $notch_y] [microns $release $release_x] [microns $release $release_y]]
+}
+set width [dict get $current width]
+set height [dict get $current height]
+puts [format "  SIZE %s, notch from (%s, %s) at least" $size [microns $current $notch_x] [microns $current $notch_y]]
+
+# pins
+set release_pins [dict get $release pins]
+set current_pins [dict get $current pins]
+set moved 0
+dict for {name pin} $release_pins {
+    if {![dict exists $current_pins $name]} {
+        fail "pin $name of the release is missing"
+        continue
+    }
+    set other [dict get $current_pins $name]
+    foreach field {direction use} {
+        if {[dict get $pin $field] ne [dict get $other $field]} {
+            fail "pin $name has $field [dict get $other $field], not [dict get $pin $field]"
+        }
+    }
+    set shapes [dict get $pin shapes]
+    set other_shapes [dict get $other shapes]
+    if {$shapes ne $other_shapes} {
+        incr moved
+        set gone [lmap shape $shapes {if {$shape in $other_shapes} continue; set shape}]
+        set added [lmap shape $other_shapes {if {$shape in $shapes} continue; set shape}]
+        fail "pin $name has other shapes: [llength $added] new, first [describe $current [lindex $added 0]],\
+            and [llength $gone] gone, first [describe $release [lindex $gone 0]]"
+    }
+}
+dict for {name pin} $current_pins {
+    if {![dict exists $release_pins $name]} {
+        fail "pin $name is not in the release"
+    }
+}
+puts "  [dict size $current_pins] pins, [dict size $release_pins] in the release, $moved with other shapes"
+
+# every shape inside the L
+set boxes {}
+dict for {name pin} $current_pins {
+    foreach shape [dict get $pin shapes] {
+        lappend boxes [list "pin $name" [lindex $shape 0] {*}[bounding_box [lrange $shape 2 end]]]
+    }
+}
+dict for {layer layer_boxes} [dict get $current obstructions] {
+    foreach box $layer_boxes {
+        lappend boxes [list obstruction $layer {*}$box]
+    }
+}
+foreach box $boxes {
+    lassign $box owner layer x0 y0 x1 y1
+    set where [join [lmap value [lrange $box 2 end] {microns $current $value}]]
+    if {$x1 > $notch_x && $y1 > $notch_y} {
+        fail "$layer $owner at ($where) lies in the notch"
+    }
+    if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+        fail "$layer $owner at ($where) leaves the die"
+    }
+}
+
+# Obstructions follow the routing, so they are not compared shape by shape. Each layer must keep
+# at least the release's clearance to the notch.
+set release_obstructions [dict get $release obstructions]
+set current_obstructions [dict get $current obstructions]
+set release_layers [lsort [dict keys $release_obstructions]]
+set current_layers [lsort [dict keys $current_obstructions]]
+if {$release_layers ne $current_layers} {
+    fail "obstructions on [join $current_layers {, }], the release's on [join $release_layers {, }]"
+}
+puts [format "  %-6s %10s %10s %18s %18s" layer shapes release "nearest the notch" "release's nearest"]
+foreach layer $current_layers {
+    set nearest ""
+    foreach box [dict get $current_obstructions $layer] {
+        set distance [notch_distance $corner $box]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set nearest_box $box
+        }
+    }
+    set count [llength [dict get $current_obstructions $layer]]
+    if {![dict exists $release_obstructions $layer]} {
+        puts [format "  %-6s %10d %10s %18s %18s" $layer $count - [microns $current $nearest] -]
+        continue
+    }
+    set release_nearest [tcl::mathfunc::min {*}[lmap box [dict get $release_obstructions $layer] {
+        notch_distance $corner $box
+    }]]
+    puts [format "  %-6s %10d %10d %18s %18s" $layer $count [llength [dict get $release_obstructions $layer]] \
+        [microns $current $nearest] [microns $release $release_nearest]]
+    if {$nearest < $release_nearest} {
+        fail [format "%s obstruction at (%s) is %s um from the notch, nearer than the release's %s um" $layer \
+            [join [lmap value $nearest_box {microns $current $value}]] [microns $current $nearest] \
+            [microns $release $release_nearest]]
+    }
+}
+
+if {$failures} {
+    exit 1
+}
+puts "PASS compare_abstract: the same outline and pins as the release, obstructions no nearer the notch"
