@@ -700,6 +700,45 @@ folder.
 Every arc agrees within 1.4 ps, and every setup arc within 0.3 ps. The views
 need no margin from the top at the boundary.
 
+Comparison with release 1.0
+---------------------------
+
+A later release must look the same to the top as release 1.0, so that the
+top's placement, routing and clock balance stay valid. The repository keeps
+release 1.0's LEF abstract and Liberty models, compressed, in
+``views/release-1.0``, and two checks compare the hand-off folder with them.
+Both run in ``make signoff``, and their fault runs in ``make test``.
+
+``make compare-abstract`` requires the following of the abstract:
+
+* the ``SIZE`` of release 1.0, and with it the same notch, taken as the
+  smallest that the targets allow, as ``make check-abstract`` takes it;
+* the same pins, each with the same name, direction, use, layer, shape and
+  position, to the database unit;
+* obstructions on the same layers as release 1.0, every one of them inside
+  the L, with none in the notch and none outside the die;
+* on each layer, no obstruction nearer the notch than release 1.0's nearest
+  obstruction on that layer.
+
+Obstructions are not compared shape by shape, because they follow the routed
+wires.
+
+``make compare-liberty`` compares the model of each corner with release 1.0's
+arc by arc. An arc is known by its pin, related pin, timing type and timing
+sense, and by whether its group holds the early times (the groups with an
+``sdf_cond``). Every table of an arc is compared at release 1.0's index
+points, and a table whose index points have moved is read between its own
+points as the timer reads it. The check fails where an arc or a pin is
+added or missing, where a pin changes its direction, and where any entry of
+``clk``'s ``min_clock_tree_path`` or ``max_clock_tree_path`` moves by more
+than 10 ps, at any corner. The top balances its tree against these values.
+Every arc whose largest change exceeds 2 ps, and every pin whose capacitance
+changes, is listed in ``build/ningaui_sfe/checks/release/liberty_<corner>.rpt``
+but does not fail, and the integration notes of the release list those arcs.
+
+``make compare-abstract compare-liberty CURRENT_VIEWS=views/release-1.0``
+compares release 1.0 with itself, which passes with no change.
+
 What the figures rest on
 ------------------------
 
