@@ -162,12 +162,17 @@ CHECK_FLOORPLAN = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THRE
 check-floorplan: $(BUILD)/placed.def $(BUILD)/scan.def
 	CHECK_SCAN_DEF=$(BUILD)/scan.def CHECK_PLACED_DEF=$(BUILD)/placed.def $(CHECK_FLOORPLAN)
 
-# the check must refuse a placement with a bank turned the wrong way and a cell in the notch
+# the check must refuse a placement with a bank turned the wrong way and a cell in the notch, and
+# one whose notch blockages start one site (54 database units) further west
 check-floorplan-test: $(BUILD)/placed.def $(BUILD)/scan.def
 	sed -E -e '/u_bank1[.\/]u_ram / s/ N ;/ FN ;/' \
 	    -e '0,/SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED/ s/(SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 200000 130000 )/' \
 	    $(BUILD)/placed.def > $(BUILD)/damaged.def
 	! CHECK_SCAN_DEF=$(BUILD)/scan.def CHECK_PLACED_DEF=$(BUILD)/damaged.def $(CHECK_FLOORPLAN)
+	awk '/^ *- LAYER M[1-9] RECT/ { $$6 -= 54 } { print }' $(BUILD)/placed.def > $(BUILD)/notch_moved.def
+	! CHECK_SCAN_DEF=$(BUILD)/scan.def CHECK_PLACED_DEF=$(BUILD)/notch_moved.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/notch_moved.log 2>&1
+	grep '^FAIL outline of .*: notch' $(BUILD)/notch_moved.log
 
 # layout pictures for run records
 

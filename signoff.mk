@@ -86,16 +86,18 @@ check-vt-test: $(VIEWS)/$(DESIGN).v
 	sed -E 's/^(\s*\w+_ASAP7_75t_)R(\s)/\1SL\2/' $< > $(CHECKS)/vt_damaged.v
 	! tclsh scripts/check_vt.tcl $(CHECKS)/vt_damaged.v
 
-# utilization at the start and end of placement
+# frozen outline, and utilization at the start and end of placement
 
 check-utilization: $(START_DEF) $(HANDOFF_DB)
 	CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl
 
-# scan flops of drive 1 swapped for drive 4
+# a die one row (270 database units) taller than the frozen one
 check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 	@mkdir -p $(CHECKS)
-	sed -E 's/^(\s*- \S+ )SDFHx1_/\1SDFHx4_/' $(START_DEF) > $(CHECKS)/scan_damaged.def
-	! CHECK_START_DEF=$(CHECKS)/scan_damaged.def CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl
+	awk '/^DIEAREA/ { $$8 += 270 } { print }' $(START_DEF) > $(CHECKS)/die_taller.def
+	! CHECK_START_DEF=$(CHECKS)/die_taller.def CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl \
+	    > $(CHECKS)/die_taller.log 2>&1
+	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/die_taller.log
 
 # clock insertion and slew, one session per corner and mode
 

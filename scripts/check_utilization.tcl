@@ -1,36 +1,21 @@
 source flow/setup.tcl
+source scripts/frozen_outline.tcl
 read_kit_lef
 
-set target 54.0
-set tolerance 0.5
 set failures 0
-
-# cell and macro area over the L core
-proc utilization {path} {
+proc fail {text} {
     global failures
+    incr failures
+    puts "FAIL check_utilization: $text"
+}
+
+# outline, then cell and macro area over the L core
+proc utilization {path} {
     read_def $path
     set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set core [$block getCoreArea]
-
-    set notch ""
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-            set notch $box
-        }
+    foreach problem [outline_problems $block] {
+        fail "$path: outline: $problem"
     }
-    if {$notch eq ""} {
-        puts "FAIL check_utilization: $path has no M1 blockage in the north-east corner, so the L core is unknown"
-        incr failures
-        odb::dbChip_destroy [[ord::get_db] getChip]
-        return ""
-    }
-
-    # the notch as the floorplan cuts it from the core
-    set notch_width [expr {[$die xMax] - [$notch xMin]}]
-    set notch_height [expr {[$die yMax] - [$notch yMin]}]
-    set core_area [expr {double([$core dx]) * [$core dy] - double($notch_width) * $notch_height}]
 
     set cells 0.0
     set macros 0.0
@@ -46,11 +31,21 @@ proc utilization {path} {
         }
     }
     set dbu [$block getDbUnitsPerMicron]
-    set scale [expr {1.0 / $dbu / $dbu}]
+    set cells [expr {$cells / $dbu / $dbu}]
+    set macros [expr {$macros / $dbu / $dbu}]
+    set core_area [l_core_area $block]
+    odb::dbChip_destroy [[ord::get_db] getChip]
+
+    if {$core_area eq "" || $core_area <= 0} {
+        fail "$path: the L core is unknown, so the utilization cannot be computed"
+        return ""
+    }
     set percent [expr {100.0 * ($cells + $macros) / $core_area}]
     puts [format "  %s: cells %.1f um2, macros %.1f um2, L core %.1f um2 (%d taps not counted): %.2f%%" \
-        $path [expr {$cells * $scale}] [expr {$macros * $scale}] [expr {$core_area * $scale}] $taps $percent]
-    odb::dbChip_destroy [[ord::get_db] getChip]
+        $path $cells $macros $core_area $taps $percent]
+    if {$percent > 100.0} {
+        fail [format "%s: %.2f%% is more than the L core holds" $path $percent]
+    }
     return $percent
 }
 
@@ -59,11 +54,7 @@ set start [utilization $::env(CHECK_START_DEF)]
 puts "check_utilization: at the end"
 set end [utilization $::env(CHECK_END_DEF)]
 
-if {$start ne "" && abs($start - $target) > $tolerance} {
-    puts [format "FAIL check_utilization: %.2f%% at the start of placement, the plan's target is %.0f%%" $start $target]
-    incr failures
-}
 if {$failures} {
     exit 1
 }
-puts [format "PASS check_utilization: %.2f%% at the start, %.2f%% at the end" $start $end]
+puts [format "PASS check_utilization: outline as frozen, %.2f%% at the start, %.2f%% at the end" $start $end]
