@@ -427,6 +427,16 @@ about 13 by 8 um larger than first planned. The
 outline was fixed at RTL freeze from the scan-inserted netlist of the frozen
 RTL, and the floorplan stage now takes these numbers as they stand.
 
+Release 1.1 replaces hold multiplexers with clock gates, so the cell area
+falls while the outline stays the frozen one, and the utilization at the start
+of placement drops below the 54% that sized it. The floorplan and utilization
+checks therefore hold every layout to the frozen outline instead of a
+utilization window. The die box, the core margin and the notch must match the
+frozen values to the database unit (1 nm), and the L core must be 31,082.256
+um2 within 0.001 um2. Utilization is reported at the start and end of
+placement, and a check fails on it only when it cannot be computed or is
+above 100%.
+
 The three line buffers (8.36 by 28 um) stand in one column against the west
 edge, by the pixel pins, with their pins facing east into open core. The six
 256x128 macros (16.72 by 84 um) stand upright along the north edge of the west
@@ -650,5 +660,6 @@ RTL comparison, structure and timing) and called for no RTL change. The
 outline was fixed with it, from the scan-inserted netlist at 54%: a bounding
 box of 238.896 by 149.310 um (35,670 um2), with the notch from x = 167.238 um
 and y = 96.930 um to the north-east corner (71.658 by 52.380 um), which leaves
-an L of 31,916 um2. After the freeze a change to the RTL needs a reason from a
+an L of 31,916 um2. The layout checks hold every build to this outline
+(Floorplan). After the freeze a change to the RTL needs a reason from a
 report, a review or a failing test, written in its commit.
