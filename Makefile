@@ -71,11 +71,15 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
 	cat $(@D)/units.rpt
 
-$(BUILD)/stamps/floorplan: flow/setup.tcl flow/floorplan.tcl constraints/func.sdc $(BUILD)/synth/$(DESIGN).v FORCE
+# the pins stand as release 1.0 placed them
+PIN_REFERENCE := views/release-1.0/$(DESIGN).lef.gz
+
+$(BUILD)/stamps/floorplan: flow/setup.tcl flow/floorplan.tcl constraints/func.sdc $(BUILD)/synth/$(DESIGN).v \
+    $(PIN_REFERENCE) FORCE
 	$(call stamp)
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
-	$(FLOW_ENV) NETLIST=$(BUILD)/synth/$(DESIGN).v $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	$(FLOW_ENV) NETLIST=$(BUILD)/synth/$(DESIGN).v PIN_REFERENCE=$(PIN_REFERENCE) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 	$(call check_names,$(LOGS)/floorplan.log)
 
 $(BUILD)/stamps/pdn: flow/setup.tcl flow/pdn.tcl $(BUILD)/floorplan.odb FORCE

@@ -101,7 +101,6 @@ foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
         -location [list [expr {$x + $ram_width + $channel}] $ram_y] -orientation R0
     set x [expr {$x + $pair_width}]
 }
-set chain_x [expr {($x + $notch_x - $margin) / 2}]
 
 # global placement keeps a strip along each bank's pin edge free, so that the router can reach the
 # pins past the channel's registers; the blockage is soft, since the rows' end taps lie in it
@@ -125,28 +124,46 @@ if {[llength $problems]} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.0 -halo_width_y 1.0
 
-# chain pins at equal x on the south and north edges, in the strip between backptr and the notch
-proc port_names {patterns} {
-    lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
+# Pins stand where release 1.0 placed them, read from its abstract, so that the top sees the same pins.
+# That release put the chain pins at equal x on the south and north edges between backptr and the notch,
+# the pixel pins low on the west edge by the line buffers, the seam pins on the east edge below the notch,
+# and the rest on the west edge.
+proc reference_pins {path} {
+    set file [open $path rb]
+    zlib push gunzip $file
+    set text [read $file]
+    close $file
+    set pins {}
+    set name ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+            set use SIGNAL
+            set layer ""
+            set rects {}
+        } elseif {$name ne "" && [regexp {^\s*USE (\w+)} $line -> use]} {
+        } elseif {$name ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        } elseif {$name ne "" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+            lappend rects [list $layer $x0 $y0 $x1 $y1]
+        } elseif {$name ne "" && [regexp {^\s*END (\S+)\s*$} $line -> ended] && $ended eq $name} {
+            if {$use eq "SIGNAL"} {
+                if {[llength $rects] != 1} { error "pin $name of $path has [llength $rects] shapes" }
+                dict set pins $name [lindex $rects 0]
+            }
+            set name ""
+        }
+    }
+    return $pins
 }
-set chain_in [concat [port_names cfg_in_data*] cfg_in_sop cfg_in_valid cfg_in_ready]
-set chain_out [concat [port_names cfg_out_data*] cfg_out_sop cfg_out_valid cfg_out_ready]
-set pin_pitch 0.192
-set track_offset 0.012
-set x [expr {$chain_x - $pin_pitch * ([llength $chain_in] - 1) / 2.0}]
-foreach south $chain_in north $chain_out {
-    set x [expr {round(($x - $track_offset) / 0.048) * 0.048 + $track_offset}]
-    place_pin -pin_name $south -layer M5 -location [list $x 0.25] -pin_size {0.024 0.5}
-    place_pin -pin_name $north -layer M5 -location [list $x [expr {$height - 0.25}]] -pin_size {0.024 0.5}
-    set x [expr {$x + $pin_pitch}]
+set pins [reference_pins $::env(PIN_REFERENCE)]
+set ports [lsort [lmap port [get_ports *] {get_name $port}]]
+if {[lsort [dict keys $pins]] ne $ports} {
+    error "the pins of $::env(PIN_REFERENCE) are not the block's ports"
 }
-
-# every other pin on the west or east edge; pixel pins low on the west edge, by the line buffers
-set band_top [expr {$ram_y - $margin}]
-set_io_pin_constraint -pin_names [port_names {pix_*}] -region left:[expr {2 * $margin}]-$band_top
-set_io_pin_constraint -pin_names [port_names {req_* clk rst_n cfg_rst_n scan_*}] -region left:$band_top-[expr {$height - 2 * $margin}]
-set_io_pin_constraint -pin_names [port_names {seam_*}] -region right:[expr {2 * $margin}]-[expr {$notch_y - 2 * $margin}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 \
-    -exclude top:* -exclude bottom:* -exclude right:[expr {$notch_y - 2 * $margin}]-$height
+dict for {name shape} $pins {
+    lassign $shape layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+puts "floorplan: [dict size $pins] pins placed as in $::env(PIN_REFERENCE)"
 
 save_checkpoint floorplan
