@@ -43,11 +43,16 @@ if {[llength $shared]} {
 
 # every clock gate opens in shift, so its test pin stays on scan_en
 set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-proc scan_enable_tree {net} {
-    set nets [list $net]
+# nets that carry scan_en through buffers and pairs of inverters
+proc scan_enable_tree {net {inverted 0}} {
+    set nets [expr {$inverted ? {} : [list $net]}]
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            lappend nets {*}[scan_enable_tree [[[$iterm getInst] findITerm Y] getNet]]
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            lappend nets {*}[scan_enable_tree [[[$iterm getInst] findITerm Y] getNet] $inverted]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            lappend nets {*}[scan_enable_tree [[[$iterm getInst] findITerm Y] getNet] [expr {!$inverted}]]
         }
     }
     return $nets
