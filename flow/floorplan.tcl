@@ -50,7 +50,10 @@ proc um {value} {
     global dbu
     return [expr {round($value * $dbu)}]
 }
-set cell_keepout [list [um [expr {$notch_x - $margin}]] [um [expr {$notch_y - $margin}]] [um $width] [um $height]]
+# Cells keep 1.62 um (six rows) from the notch, more than the core margin, so that the abstract's implant layers
+# stay no nearer the notch than release 1.0's, whatever flavour a cell by the notch takes.
+set notch_keepout 1.62
+set cell_keepout [list [um [expr {$notch_x - $notch_keepout}]] [um [expr {$notch_y - $notch_keepout}]] [um $width] [um $height]]
 set blockage [odb::dbBlockage_create $block {*}$cell_keepout]
 foreach row [$block getRows] {
     set box [$row getBBox]
