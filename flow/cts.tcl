@@ -35,11 +35,19 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# The SRAM gates stay off the register tree while it is built: tapped into it, they hung long wires
+# on its trunk and moved the registers' insertion by 15 ps. They get a spine of their own instead.
+foreach entry $sram_gates {
+    set gate [lindex $entry 0]
+    $gate setDoNotTouch 0
+    [$gate findITerm CLK] disconnect
+}
+
 # clock wires are estimated on M5, where the tree is routed, not at the kit's average
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
-    -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 24 -max_skew 25
+    -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 32 -max_skew 25
 set_propagated_clock [all_clocks]
 
 # the gate alone drives its macro pin: buffers that the tree put between them go
@@ -93,67 +101,51 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 
-# The tree balances the SRAM clock pins with the registers. Each SRAM gate's clock pin then moves up its
-# branch, by up to four levels, to the node that brings its macro pin nearest to 60 ps ahead of the
-# registers' mean. That covers the SRAM inputs' hold with few delay cells.
-set lead 60.0
-set target [expr {$mean - $lead}]
-
 proc pin_arrival {iterm} {
     arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# nets up the branch from a net, this one first
-proc branch {net levels} {
-    set found [list $net]
-    for {set level 0} {$level < $levels} {incr level} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-        lappend found $net
-    }
-    return $found
-}
-
+# SRAM spine: a root of its own beside the tree's root, on the clock port, and from it one buffer by the
+# bank row and one by the line-buffer column, each driving its six gates. The ECO stage trims each macro
+# pin to its release-1.0 arrival with delay buffers, on extracted wires, so the spine comes early; 55 to
+# 90 ps ahead of the registers at SS covers the SRAM inputs' hold with few delay cells.
+set port_net [[$block findBTerm clk] getNet]
+set tree_roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+if {[llength $tree_roots] != 1} { error "the clock port drives [llength $tree_roots] cells, not the tree's root alone" }
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] sram_clock_root]
+$root setLocation {*}[[lindex $tree_roots 0] getLocation]
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block sram_clock_root_net]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+set spine_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set report [open $out/cts_clock.rpt w]
 puts $report [format "register clock latency: mean %.1f ps, %.1f to %.1f ps" $mean \
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
-# the gates of one macro, a line buffer's read and write gates, take one node, so that its two clocks
-# keep in step
-set by_macro [dict create]
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    set entries [lmap entry $sram_gates {expr {[[[lindex $entry 1] getMaster] getName] eq $macro ? $entry : [continue]}}]
+    set xs [lmap entry $entries {lindex [[lindex $entry 0] getLocation] 0}]
+    set ys [lmap entry $entries {lindex [[lindex $entry 0] getLocation] 1}]
+    set spine [odb::dbInst_create $block $spine_master "sram_clock_spine_$macro"]
+    $spine setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $spine setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "sram_clock_spine_${macro}_net"]
+    $net setSigType CLOCK
+    [$spine findITerm A] connect $root_net
+    [$spine findITerm Y] connect $net
+    foreach entry $entries {
+        [[lindex $entry 0] findITerm CLK] connect $net
+        [lindex $entry 0] setDoNotTouch 1
+    }
+}
+detailed_placement
+estimate_parasitics -placement
 foreach entry $sram_gates {
     lassign $entry gate inst pin
-    dict lappend by_macro $inst [list $gate $pin]
-}
-dict for {inst entries} $by_macro {
-    foreach entry $entries { [lindex $entry 0] setDoNotTouch 0 }
-    set inputs [lmap entry $entries {[lindex $entry 0] findITerm CLK}]
-    set pins [lmap entry $entries {lindex $entry 1}]
-    set before [lmap pin $pins {pin_arrival $pin}]
-    set best ""
-    foreach tap [branch [[lindex $inputs 0] getNet] 4] {
-        foreach input $inputs {
-            $input disconnect
-            $input connect $tap
-        }
-        estimate_parasitics -placement
-        set error [tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([pin_arrival $pin] - $target)}}]]
-        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap] }
-    }
-    foreach input $inputs {
-        $input disconnect
-        $input connect [lindex $best 1]
-    }
-    foreach entry $entries { [lindex $entry 0] setDoNotTouch 1 }
-    estimate_parasitics -placement
-    foreach pin $pins first $before {
-        set after [pin_arrival $pin]
-        puts $report [format "%-40s %7.1f ps balanced, %7.1f ps tapped, %6.1f ps ahead" \
-            "[$inst getName]/[[$pin getMTerm] getName]" $first $after [expr {$mean - $after}]]
-    }
+    set after [pin_arrival $pin]
+    puts $report [format "%-40s %7.1f ps, %6.1f ps ahead of the registers" \
+        "[$inst getName]/[[$pin getMTerm] getName]" $after [expr {$mean - $after}]]
 }
 close $report
 global_connect
