@@ -97,6 +97,10 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $
 	$(call check_names,$(LOGS)/place.log)
 	cat $(BUILD)/placed_timing.rpt
 
+# the clock latency that the ECO stage trims to, from release 1.0
+LATENCY_MEAN := views/release-1.0/insertion.tsv
+LATENCY_SRAM := views/release-1.0/sram_clock.tsv
+
 $(BUILD)/stamps/cts: flow/setup.tcl flow/cts.tcl flow/boundary_gates.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
 	$(call stamp)
 
@@ -116,12 +120,14 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 
 # the repair on extracted wires is a stage of its own on the routed design, so that later ECOs
 # start from its checkpoint
-$(BUILD)/stamps/eco: flow/setup.tcl flow/eco.tcl flow/boundary_gates.tcl $(ECO_REPAIR_HOOK) constraints/func.sdc $(BUILD)/route.odb FORCE
+$(BUILD)/stamps/eco: flow/setup.tcl flow/eco.tcl flow/latency.tcl flow/boundary_gates.tcl $(ECO_REPAIR_HOOK) \
+    constraints/func.sdc $(LATENCY_MEAN) $(LATENCY_SRAM) $(BUILD)/route.odb FORCE
 	$(call stamp)
 
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	rm -f $(BUILD)/eco_drc.rpt
-	$(FLOW_ENV) ECO_REPAIR=$(ECO_REPAIR_HOOK) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	$(FLOW_ENV) ECO_REPAIR=$(ECO_REPAIR_HOOK) LATENCY_MEAN=$(LATENCY_MEAN) LATENCY_SRAM=$(LATENCY_SRAM) \
+	    $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 	$(call check_names,$(LOGS)/eco.log)
 	head -2 $(BUILD)/eco.rpt
 

@@ -22,6 +22,44 @@ extract_parasitics -for_timing -ext_model_file $rules
 set report [open $out/eco.rpt w]
 report_state $report routed
 
+# the clock latency trimmed to release 1.0's on extracted wires, and the changed nets routed in place
+source flow/latency.tcl
+global_route -start_incremental
+# This tree is tighter than release 1.0's, so at the same mean its latest register comes 10 ps earlier:
+# the mean is set 5.5 ps above the release's, so that it and the views' longest tree path both stay
+# within 10 ps. A line buffer's clock gate scales from SS to FF faster than the release's buffered path
+# (0.57 against 0.64 of the SS delay), so at the release's SS arrival its pins come 13 ps early at FF;
+# they are set 12 ps later at SS, which stays within the 10 ps of the views' shortest tree path there.
+set mean_offset 5.5
+set sram_offsets {fakeregfile_64x64 12.0}
+lassign [trim_clock_latency $::env(LATENCY_MEAN) $::env(LATENCY_SRAM) SS func $mean_offset $sram_offsets] \
+    lines added groups
+foreach line $lines { puts $report "latency: $line" }
+if {[llength $added]} {
+    place_delays $added
+    set touched {}
+    foreach buffer $added {
+        foreach pin {A Y} {
+            dict set touched [[[$buffer findITerm $pin] getNet] getName] 1
+        }
+    }
+    foreach name [dict keys $touched] {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+global_route -end_incremental
+if {[llength $added]} {
+    detailed_route {*}[list -output_drc $out/latency_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
+    global_connect
+    extract_parasitics -for_timing -ext_model_file $rules
+    foreach line [tune_flavours $groups] { puts $report "latency: $line" }
+    load_constraints
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+report_state $report trimmed
+
 # the repair works on extracted wires and routes its changes in place; hold is padded to the
 # margin that covers the difference between this timer and sign-off at the fast corner, and the
 # block's share of flat timing at the chip
@@ -79,6 +117,18 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200000 -endpoi
     puts $table "[get_full_name [get_property $path endpoint]]\t[format %.2f [get_property $path slack]]"
 }
 close $table
+# mean insertion at the register clock pins on extracted wires, which the top balances on
+set sum 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [regexp {^ICG} [get_property $inst ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set report [open $out/eco.rpt a]
+puts $report [format "register clock mean %.1f ps over %d pins" [expr {$sum / $count}] $count]
+close $report
 report_clock_latency -digits 1 >> $out/eco.rpt
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/eco.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $out/eco.rpt
