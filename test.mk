@@ -5,10 +5,11 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 TEST_STEPS := test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test \
-    test-xprop prove-mutants prove-mutants-test compare-abstract-test compare-liberty-test place check-floorplan \
-    check-floorplan-test equivalence early
+    test-gates gates-test test-xprop prove-mutants prove-mutants-test compare-abstract-test compare-liberty-test \
+    place check-floorplan check-floorplan-test equivalence early
 
-.PHONY: test test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test test-xprop
+.PHONY: test test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test test-xprop \
+    test-gates gates-test
 
 test:
 	scripts/run_tests.sh $(TEST_STEPS)
@@ -39,3 +40,74 @@ collisions-test:
 
 test-xprop:
 	$(MAKE) -f tools/fourstate.mk xprop xprop-random
+
+# SRAM clock gates: every clock pin against its port's enable at every edge, over the bench runs that
+# use the SRAMs; the locked bench is reused whole under a probe top
+
+GATES_OUT := build/tb/gates
+GATES_RUNS := workload resets ingest_resets restart
+GATES_PERIOD := 1.25
+GATES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATES_SOURCES := rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_64x64.sv tb/sfe_icg_model.sv $(RTL_FILES) \
+    $(GATES_BENCH) tests/gates/sfe_gate_probe.sv tests/gates/sfe_gates_tb.sv
+GATES_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    -Wno-INITIALDLY -Wno-ZERODLY --top-module sfe_gates_tb
+# the simulator stops at the first $error unless it is given a limit
+GATES_LIMIT := +verilator+error+limit+1000
+
+# faults: the bank gate opened by writes alone, and the line buffers' read gate on the write enable
+GATES_FAULTS := write_only read_on_write
+GATES_FILE_write_only := rtl/sfe_sram_256x128.sv
+GATES_EDIT_write_only := s/\.enable(ce)/.enable(ce \& we)/
+GATES_PINS_write_only := $(foreach bank,0 1 2 3 4,u_bank$(bank).u_ram.clk) u_backptr.u_ram.clk
+GATES_FILE_read_on_write := rtl/sfe_sram_64x64_2p.sv
+GATES_EDIT_read_on_write := /u_read_clock_gate/,/);/ s/\.enable(rd_en)/.enable(wr_en)/
+GATES_PINS_read_on_write := $(foreach line,0 1 2,u_line$(line).u_ram.rclk)
+
+$(GATES_OUT)/probe/sim: $(GATES_SOURCES) design.json
+	mkdir -p $(@D)
+	verilator $(GATES_FLAGS) -Mdir $(@D) $(GATES_SOURCES) -o sim > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; false)
+
+# each fault is a patched copy of one wrapper in place of the original, and must differ from it
+$(GATES_FAULTS:%=$(GATES_OUT)/%/sim): $(GATES_OUT)/%/sim: $(GATES_SOURCES) design.json
+	mkdir -p $(@D)
+	sed -e '$(GATES_EDIT_$*)' $(GATES_FILE_$*) > $(@D)/$(notdir $(GATES_FILE_$*))
+	! cmp -s $(GATES_FILE_$*) $(@D)/$(notdir $(GATES_FILE_$*))
+	verilator $(GATES_FLAGS) -Mdir $(@D) $(patsubst $(GATES_FILE_$*),$(@D)/$(notdir $(GATES_FILE_$*)),$(GATES_SOURCES)) -o sim \
+	    > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; false)
+
+test-gates: $(GATES_OUT)/probe/sim
+	@failed=0; logs=; for run in $(GATES_RUNS); do \
+	    log=$(GATES_OUT)/$$run.log; logs="$$logs $$log"; \
+	    $< +test=$$run +period_ns=$(GATES_PERIOD) $(GATES_LIMIT) > $$log 2>&1; \
+	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error' $$log; then \
+	        echo "PASS gates $$run: $$(grep -E '^SRAM clock pins' $$log)"; \
+	    else \
+	        echo "FAIL gates $$run (see $$log)"; grep -m 10 '%Error' $$log; failed=1; \
+	    fi; \
+	done; \
+	tclsh tests/gates/gate_totals.tcl $$logs || failed=1; exit $$failed
+
+# a fault must fail the workload, with mismatches on exactly the pins that it touches
+define gates_fault
+log=$(GATES_OUT)/$(1).log; \
+$(GATES_OUT)/$(1)/sim +test=workload +period_ns=$(GATES_PERIOD) $(GATES_LIMIT) > $$log 2>&1; \
+wrong="$$(grep -E '^gate ' $$log | grep -v -E ' 0 mismatches$$' | cut -d' ' -f2 | tr -d : | LC_ALL=C sort | xargs)"; \
+if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH FAIL" ] && [ "$$wrong" = "$(sort $(GATES_PINS_$(1)))" ]; then \
+    echo "PASS gates-test $(1) fails on $$wrong"; \
+else \
+    echo "FAIL gates-test $(1): mismatches on '$$wrong', expected on '$(sort $(GATES_PINS_$(1)))' (see $$log)"; failed=1; \
+fi;
+endef
+
+# the chain run leaves the SRAMs idle, so its counts show nothing and must fail too
+gates-test: $(GATES_FAULTS:%=$(GATES_OUT)/%/sim) $(GATES_OUT)/probe/sim
+	@failed=0; $(foreach fault,$(GATES_FAULTS),$(call gates_fault,$(fault))) \
+	log=$(GATES_OUT)/idle.log; \
+	$(GATES_OUT)/probe/sim +test=chain +seed=2 +period_ns=$(GATES_PERIOD) $(GATES_LIMIT) > $$log 2>&1; \
+	if ! tclsh tests/gates/gate_totals.tcl $$log > $(GATES_OUT)/idle.totals 2>&1 \
+	    && grep -q 'has no cycle counted as accessed' $(GATES_OUT)/idle.totals; then \
+	    echo "PASS gates-test idle SRAMs fail: $$(grep -c '^FAIL' $(GATES_OUT)/idle.totals) counts of zero"; \
+	else \
+	    echo "FAIL gates-test idle SRAMs were not caught (see $(GATES_OUT)/idle.totals)"; failed=1; \
+	fi; exit $$failed
