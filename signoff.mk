@@ -127,18 +127,27 @@ check-insertion-test: $(TREELESS_DEF) $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
 	    CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(CHECKS)/insertion_far.tsv $(CHECK_RUN) scripts/check_insertion.tcl
 
-# scan shift through every chain
+# scan shift through every chain, on the hand-off netlist unless another is named (placed.v, say)
 
+SHIFT_NETLIST ?= $(VIEWS)/$(DESIGN).v
 SCAN_RUN = SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_RUN) scripts/scan_shift.tcl
 
-scan-shift: $(VIEWS)/$(DESIGN).v $(CHAIN_REPORT)
+scan-shift: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 	SCAN_NETLIST=$< SCAN_WORK=$(CHECKS)/scan $(SCAN_RUN)
 
-# one flop's scan enable tied off
-scan-shift-test: $(VIEWS)/$(DESIGN).v $(CHAIN_REPORT)
+# one flop's scan enable tied off, then the lane clock gate's test pin, which the simulation must
+# catch as well as the trace
+scan-shift-test: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 	@mkdir -p $(CHECKS)
 	sed "0,/\.SE(/ s/\.SE([^)]*)/.SE(1'b0)/" $< > $(CHECKS)/scan_damaged.v
 	! SCAN_NETLIST=$(CHECKS)/scan_damaged.v SCAN_WORK=$(CHECKS)/scan_test $(SCAN_RUN)
+	sed "/u_lane_clock_gate\.u_icg /,/;/ s/\.SE([^)]*)/.SE(1'b0)/" $< > $(CHECKS)/scan_gate_damaged.v
+	! cmp -s $< $(CHECKS)/scan_gate_damaged.v
+	! SCAN_NETLIST=$(CHECKS)/scan_gate_damaged.v SCAN_WORK=$(CHECKS)/scan_gate_test $(SCAN_RUN) \
+	    > $(CHECKS)/scan_gate_test.log 2>&1
+	grep -E '^(FAIL|SCAN)' $(CHECKS)/scan_gate_test.log
+	grep -q 'test pin of clock gate .*u_lane_clock_gate' $(CHECKS)/scan_gate_test.log
+	grep -q '^FAIL chain' $(CHECKS)/scan_gate_test.log
 
 # Liberty views against the routed block
 

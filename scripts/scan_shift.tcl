@@ -55,6 +55,64 @@ proc port_inversions {net port inversions} {
     return ""
 }
 
+# driving pin of a net, or "" where a port drives it
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# clock gates between a clock pin's net and the clk port, nearest first, through buffers and inverters
+proc clock_gates {net} {
+    global gates_behind
+    set name [$net getName]
+    if {[info exists gates_behind($name)]} { return $gates_behind($name) }
+    if {"clk" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+        set gates {}
+    } else {
+        set iterm [driver $net]
+        if {$iterm eq ""} {
+            error "net $name reaches no clk port"
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set gates [list $inst {*}[clock_gates [[$inst findITerm CLK] getNet]]]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set upstream [input_net $inst]
+            if {$upstream eq "NULL"} {
+                error "[$inst getName] on the clock of net $name has no input"
+            }
+            set gates [clock_gates $upstream]
+        } else {
+            error "net $name is a clock driven by [$inst getName] ($master)"
+        }
+    }
+    set gates_behind($name) $gates
+    return $gates
+}
+
+# inversions from a port to a net through buffers and inverters, or "" where another cell drives it
+proc from_port {net port} {
+    if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} { return 0 }
+    set iterm [driver $net]
+    if {$iterm eq ""} { return "" }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master] || [input_net $inst] eq "NULL"} { return "" }
+    set inversions [from_port [input_net $inst] $port]
+    if {$inversions eq ""} { return "" }
+    return [expr {$inversions + [regexp {^INV} $master]}]
+}
+
 # chain trace
 # An SDFH has only QN, so every flop of a chain inverts.
 set lengths {}
@@ -75,6 +133,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lassign [lindex $loads 0] flop inversions
         incr inversions
         incr length
+        lappend chain_flops($chain) $flop
         set net [[$flop findITerm QN] getNet]
     }
     set inversions [port_inversions $net "scan_out\[$chain\]" $inversions]
@@ -101,6 +160,56 @@ if {[info exists ::env(SCAN_REPORT)] && $::env(SCAN_REPORT) ne ""} {
 }
 if {$failures} {
     exit 1
+}
+
+# Shift reaches a gated flop only through its gates, and only scan_en opens them all, so every
+# gate's test pin must come from scan_en without an inversion. A fault here is reported now and
+# fails the run after the simulation, so that the simulation shows it too.
+set gate_failures 0
+set gates 0
+set on_scan_en 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    incr gates
+    set net [[$inst findITerm SE] getNet]
+    set inversions [expr {$net eq "NULL" ? "" : [from_port $net scan_en]}]
+    if {$inversions eq "" || $inversions % 2} {
+        if {$gate_failures < 10} {
+            puts "FAIL scan_shift: the test pin of clock gate [$inst getName] is not on scan_en"
+        }
+        incr gate_failures
+    } else {
+        incr on_scan_en
+    }
+}
+
+# flops of each chain behind one clock gate or more
+set gated_total 0
+set used {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set gated 0
+    set deepest 0
+    foreach flop $chain_flops($chain) {
+        if {[catch {clock_gates [[$flop findITerm CLK] getNet]} path]} {
+            if {$gate_failures < 10} {
+                puts "FAIL scan_shift: the clock of [$flop getName]: $path"
+            }
+            incr gate_failures
+            continue
+        }
+        if {[llength $path]} {
+            incr gated
+            foreach inst $path { dict set used [$inst getName] 1 }
+        }
+        set deepest [tcl::mathfunc::max $deepest [llength $path]]
+    }
+    puts "scan_shift: chain $chain: $gated of [llength $chain_flops($chain)] flops behind a clock gate, up to $deepest deep"
+    incr gated_total $gated
+}
+puts "scan_shift: $gated_total flops behind [dict size $used] of $gates clock gates, $on_scan_en test pins on scan_en"
+if {$gated_total == 0} {
+    puts "FAIL scan_shift: no flop of any chain sits behind a clock gate, so shift through gated clocks is not shown"
+    incr gate_failures
 }
 
 set header [open $work/chains.svh w]
@@ -147,4 +256,8 @@ if {![regexp -line {^SCAN PASS$} $log]} {
     puts "FAIL scan_shift: see $work/sim.log"
     exit 1
 }
-puts "PASS scan_shift: $chains chains shift through $netlist"
+if {$gate_failures} {
+    puts "FAIL scan_shift: $gate_failures faults of the clock gates, see above"
+    exit 1
+}
+puts "PASS scan_shift: $chains chains shift through $netlist, $gated_total flops through clock gates"
