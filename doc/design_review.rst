@@ -212,7 +212,8 @@ any RTL change. C8 to C11 are the cases that every gate must meet.
        the top must rebalance four copies.
      - serious
      - The insertion moves by at most 10 ps from 1.0's at each corner, at
-       the register pins and in the views' clock-tree-path values.
+       the register pins and in the views' clock-tree-path values; the ECO
+       stage trims the routed clock to release 1.0's latency.
      - ``make check-insertion`` (register mean against
        ``views/release-1.0/insertion.tsv``) and ``make compare-liberty``
    * - G4
@@ -253,18 +254,23 @@ any RTL change. C8 to C11 are the cases that every gate must meet.
        arc between them in the views; a word of ``u_line2`` is overwritten
        soon after its last read.
      - moderate
-     - Both gates of one line buffer take one tree node; no port reads and
-       writes one address in one cycle, which an assertion checks.
+     - Both gates of one line buffer share one clock net and its delay
+       buffers; no port reads and writes one address in one cycle, which an
+       assertion checks.
      - the line-buffer assertion in ``sfe_pyramid`` in every RTL run;
-       ``cts_clock.rpt`` (read and write pins within 1 ps)
+       ``cts_clock.rpt`` and ``make check-insertion`` (read and write pins
+       within 1 ps)
    * - C4
      - The SRAM pins set the views' minimum clock-tree path, and a gate
        scales differently from the tree's buffers across the corners, so the
        fast view's minimum moves first.
      - moderate
      - The views' clock-tree-path values are compared with 1.0's at each
-       corner.
-     - ``make compare-liberty``
+       corner; the ECO stage trims each SRAM pin to release 1.0's arrival,
+       the line buffers 12 ps later at SS, so that the rising paths stay
+       within 10 ps at every corner.
+     - ``make compare-liberty``; the shortest falling path at FF stays
+       about 14 ps early, an open item (route-04)
    * - C5
      - The lane registers sit behind two gates in series; unless the tree
        compensates, 31% of the registers gain one gate delay, 13 to 20 ps

@@ -437,6 +437,16 @@ um2 within 0.001 um2. Utilization is reported at the start and end of
 placement, and a check fails on it only when it cannot be computed or is
 above 100%.
 
+From release 1.1 the top sees the same abstract. The floorplan places every
+pin where release 1.0 placed it, reading the pins' layers and shapes from
+that release's abstract (``views/release-1.0``); left to the pin placer, the
+gated netlist moved 209 of the 286 pins. Cells keep 1.62 um (six rows) from
+the notch instead of the 1.08 um core margin, so that the abstract's implant
+obstructions, which follow the threshold flavour of the cells by the notch,
+come no nearer the notch than in release 1.0 (LVT cells had come 0.4 um
+nearer). ``make compare-abstract`` holds the size, notch, pins and
+obstructions to that release's.
+
 The three line buffers (8.36 by 28 um) stand in one column against the west
 edge, by the pixel pins, with their pins facing east into open core. The six
 256x128 macros (16.72 by 84 um) stand upright along the north edge of the west
@@ -480,8 +490,9 @@ Clock tree
 ----------
 
 ``clk`` enters on the west edge and drives one tree of ``BUFx12f``, ``BUFx8``
-and ``BUFx4`` cells, built with a 25 ps skew bound and clock wires estimated
-on M5. The insertion delay must stay within 350 ps at SS, gated branches and
+and ``BUFx4`` cells, built with a 25 ps skew bound, sinks clustered by 32 and
+clock wires estimated on M5, and beside it a spine of its own for the SRAM
+gates (below). The insertion delay must stay within 350 ps at SS, gated branches and
 SRAM clock pins included, so that the top can balance four copies. Release
 1.1 adds clock gates (below) and keeps the top's view of the clock: at each
 corner the mean insertion delay at the register clock pins, and ``clk``'s
@@ -534,11 +545,14 @@ cycles.
      - the port's access in this cycle: ``ce`` for a 256x128 (read or
        write), ``rd_en`` for a line buffer's read clock, ``wr_en`` for its
        write clock
-     - moved by the clock-tree stage one to four levels up its branch, to the
-       node that brings the SRAM pin nearest 60 ps ahead of the registers'
-       mean, as the SRAM clock buffer of release 1.0 was; both gates of a
-       line buffer take one node, so that its read and write clocks keep in
-       step, and the gate drives its pin with no buffer between
+     - off the register tree: a root buffer of its own beside the tree's
+       root, and from it one ``BUFx8`` by the banks and one by the line
+       buffers, each driving its six gates; the ECO stage then puts delay
+       buffers in front of each macro's gates, so that its pin arrives when
+       release 1.0's did (line buffers 12 ps later, below); both gates of a
+       line buffer share one net and its delays, so that its read and write
+       clocks keep in step, and the gate drives its pin with no buffer
+       between
      - moved beside the macro's clock pin by the clock-tree stage, before the
        tree is built
    * - register gates inferred by synthesis, one for each enable that at
@@ -570,8 +584,10 @@ enable that synthesis finds late keeps its multiplexer.
 
 The SRAM inputs need 50 ps of hold, 55 ps with the 10% derate of their
 typical-only views, against about 35 ps of clock-to-output from a channel
-register at FF. Each SRAM clock pin therefore arrives about 60 ps ahead of
-the registers, and its gate's clock pin one gate delay earlier still. That
+register at FF. Each SRAM clock pin therefore arrives ahead of the
+registers as in release 1.0 (55 to 62 ps for the 256x128 macros and 87 ps
+for the line buffers at SS, ``views/release-1.0/sram_clock.tsv``), and its
+gate's clock pin one gate delay earlier still. That
 covers most of the hold with few delay cells, and setup into the SRAMs has
 the rest of the cycle. An ``ICGx2`` would take 76 to 118 ps into the macro's
 25 fF clock pin at SS, with a slew near the macro's 227 ps limit, and a
@@ -584,6 +600,27 @@ clock-tree stage reports the delay cells in front of each macro
 timing views, so a change of the gate's delay against the tree's across the
 corners shows there; ``make compare-liberty`` checks it against release 1.0
 at each corner.
+
+The SRAM gates were first tapped up the register tree, as release 1.0's
+SRAM buffers were, but the long wires from the gates at the macros to nodes
+high in the tree slowed the trunk, and the registers' mean moved 11 to 15 ps
+either way with the taps chosen. With the spine, the register tree is built
+for registers and register gates alone. Its latency on extracted wires
+still differs from the placement estimates by up to 20 ps, so the ECO
+stage trims the routed clock to release 1.0's figures (``flow/latency.tcl``):
+delay buffers between the clock port and the tree's root for the register
+mean, and in front of each macro's SRAM gates for its pins, chosen on
+estimates, routed in place, and then given the threshold flavour that
+brings each figure nearest its target on the extraction. Two offsets are
+set. This tree is tighter than release 1.0's, so at the same mean its latest
+register comes 10 ps earlier; the mean is set 5.5 ps above the release's, so
+that the mean and the views' longest tree path both stay within 10 ps. A line
+buffer's path, mostly its ``ICGx5``, scales from SS to FF by 0.57 of its SS
+delay against 0.64 for release 1.0's buffered tree path, so at the release's
+SS arrival its pins come 13 ps early at FF; they are set 12 ps later at SS,
+which keeps the views' shortest rising path within 10 ps at every corner.
+The shortest falling path at FF, through the same gates, stays about 14 ps
+earlier than release 1.0's (route-04).
 
 Boundary gates
 --------------
@@ -613,8 +650,9 @@ Repair and ECO
 
 Placement, the clock tree and routing each repair timing on their own
 estimates, and routing ends with global routes without overflow and a
-detailed route. The ECO stage then repairs the last setup, hold, slew and
-capacitance violations on extracted parasitics, routes the changed nets in
+detailed route. The ECO stage first trims the clock latency to release 1.0's
+(Clock tree) and routes its delay buffers in place, and then repairs the last
+setup, hold, slew and capacitance violations on extracted parasitics, routes the changed nets in
 place, and saves a checkpoint of its own, from which fill, the GDS and the
 views are written. A later metal-only or functional ECO starts from that
 checkpoint. The stage reads the constraints on extracted wires, because the
@@ -662,4 +700,7 @@ box of 238.896 by 149.310 um (35,670 um2), with the notch from x = 167.238 um
 and y = 96.930 um to the north-east corner (71.658 by 52.380 um), which leaves
 an L of 31,916 um2. The layout checks hold every build to this outline
 (Floorplan). After the freeze a change to the RTL needs a reason from a
-report, a review or a failing test, written in its commit.
+report, a review or a failing test, written in its commit. Release 1.1 changed the RTL
+once, for the SRAM clock gates in the wrappers and the ``scan_en`` ports of
+the units that hold SRAMs, for the reason of power-01 and after the review
+rows C1 to C11.
