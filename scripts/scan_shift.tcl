@@ -25,8 +25,8 @@ proc chain_loads {net inversions} {
             }
             continue
         }
-        if {![regexp {^(BUF|HB|INV)} $master]} continue
-        set step [regexp {^INV} $master]
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} continue
+        set step [regexp {^(INV|CKINV)} $master]
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend found {*}[chain_loads [$output getNet] [expr {$inversions + $step}]]
@@ -44,10 +44,10 @@ proc port_inversions {net port inversions} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
-        if {![regexp {^(BUF|HB|INV)} $master]} continue
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} continue
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set found [port_inversions [$output getNet] $port [expr {$inversions + [regexp {^INV} $master]}]]
+                set found [port_inversions [$output getNet] $port [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]]
                 if {$found ne ""} { return $found }
             }
         }
@@ -86,7 +86,7 @@ proc clock_gates {net} {
         set master [[$inst getMaster] getName]
         if {[regexp {^ICG} $master]} {
             set gates [list $inst {*}[clock_gates [[$inst findITerm CLK] getNet]]]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set upstream [input_net $inst]
             if {$upstream eq "NULL"} {
                 error "[$inst getName] on the clock of net $name has no input"
@@ -107,10 +107,10 @@ proc from_port {net port} {
     if {$iterm eq ""} { return "" }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master] || [input_net $inst] eq "NULL"} { return "" }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master] || [input_net $inst] eq "NULL"} { return "" }
     set inversions [from_port [input_net $inst] $port]
     if {$inversions eq ""} { return "" }
-    return [expr {$inversions + [regexp {^INV} $master]}]
+    return [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]
 }
 
 # chain trace
