@@ -9,6 +9,10 @@ chain on its south and north edges. The notch in the north-east corner of each
 copy is left to the top, which puts that channel's camera-receive controller
 there.
 
+Release 1.1 gates the SRAM clocks and most registers' clocks for power, with
+the same outline, pins and function; the section "Release 1.1" gives what
+changed for the top, with its figures from signoff-06 (commit fa1d02a). The
+other sections give release 1.0's figures where they name its runs.
 Coordinates and pin positions in this document were read from the layout
 built from commit 6993671 (``make gds THREADS=4`` and ``make views``), from
 its filled database ``fill.odb``, its DEF and its LEF abstract. Sign-off
@@ -738,6 +742,69 @@ but does not fail, and the integration notes of the release list those arcs.
 
 ``make compare-abstract compare-liberty CURRENT_VIEWS=views/release-1.0``
 compares release 1.0 with itself, which passes with no change.
+
+Release 1.1
+-----------
+
+Release 1.1 has the abstract of release 1.0: the same ``SIZE``, notch and
+pins, with obstructions no nearer the notch (``make compare-abstract`` passes
+on signoff-06). What the top sees differently:
+
+* Clock gates. Each SRAM clock pin has a clock gate of its own, and synthesis
+  puts gates on 627 register enables; every gate's test pin is on
+  ``scan_en``, so in mode ``shift`` every gate is open and the eight chains
+  shift as before (``make scan-shift``: 7,229 of the 8,449 flops lie behind
+  gates). Nothing changes at the ports.
+* Power. One copy draws 38.8 mW at SS on the testbench's workload (64.6 mW in
+  release 1.0), four copies 155 mW. Of this 28.5 mW is the SRAMs' stated
+  power, unchanged, and 4.9 mW the SRAM views' clock-pin energy (27.1 mW in
+  release 1.0), an estimate. The static drop is 0.55% of the supply
+  (0.76% in release 1.0).
+* Clock insertion. The ECO stage trims the routed clock so that the top can
+  keep its balance. The mean insertion at the register clock pins is 255.4 ps
+  at SS, 194.2 at TT and 162.2 at FF, +7.9, +6.8 and +7.1 ps from release
+  1.0's; the registers span 207 to 268 ps at SS and the SRAM clock pins 148 to
+  195 ps. ``clk``'s clock-tree paths in the views move from release 1.0's by:
+
+  .. list-table:: ``clk`` clock-tree paths against release 1.0 (signoff-06, ``make compare-liberty``)
+     :header-rows: 1
+
+     * - corner
+       - min, rise
+       - min, fall
+       - max, rise
+       - max, fall
+     * - SS
+       - +5.0 to +6.0 ps
+       - +6.1 to +7.7 ps
+       - -9.9 to +1.0 ps
+       - -7.6 to +2.6 ps
+     * - TT
+       - -4.2 to -3.5 ps
+       - -6.9 to -5.6 ps
+       - -7.2 to +1.7 ps
+       - -7.1 to +1.5 ps
+     * - FF
+       - -9.9 to -9.3 ps
+       - **-14.8 to -13.6 ps**
+       - -4.8 to +2.8 ps
+       - -4.6 to +2.9 ps
+
+  Every value is within 10 ps of release 1.0's but the shortest falling path
+  at FF, which the line buffers' clock pins set and which comes 13.6 to
+  14.8 ps earlier; its rising path is 9.3 to 9.9 ps earlier. The top's tree
+  balances on the rising edge; a top that also uses the falling edge's
+  minimum (a pulse-width or falling-edge check against these pins) should
+  take the new value. This is an open item of the release (route-04).
+* Arcs. Every boundary arc of every view moved by more than 2 ps, most of
+  them at the corners of their tables (the largest input slews and loads),
+  because the paths between the ports and their first registers were built
+  anew; the table below lists them, with each arc's largest change at each
+  corner. Pin capacitances changed on 283 pins, by up to 12.4 fF at
+  ``seam_tready``. The top re-times its paths to the block with the new
+  views.
+
+.. include:: integration_arcs.rst
 
 What the figures rest on
 ------------------------
