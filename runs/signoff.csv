@@ -1,14 +1,14 @@
 name,figure,value
 ningaui_sfe,bench_seam_cycles,2830
-ningaui_sfe,cell_area_um2,8103.24
+ningaui_sfe,cell_area_um2,7376.42
 ningaui_sfe,core_area_um2,34835.7
 ningaui_sfe,die_area_um2,35669.6
 ningaui_sfe,excepted_endpoints,0
 ningaui_sfe,exceptions,1
-ningaui_sfe,hold_slack_ns,0.009398
+ningaui_sfe,hold_slack_ns,0.009246
 ningaui_sfe,period_ns,1.25
-ningaui_sfe,power_mw,64.6818
-ningaui_sfe,setup_slack_ns,0.062946
-ningaui_sfe,synth_cells,51349
-ningaui_sfe,timed_endpoints,44818
-ningaui_sfe,wire_length_um,445149
+ningaui_sfe,power_mw,38.7781
+ningaui_sfe,setup_slack_ns,0.038664
+ningaui_sfe,synth_cells,43406
+ningaui_sfe,timed_endpoints,46649
+ningaui_sfe,wire_length_um,408416
