@@ -83,3 +83,16 @@ its complement, and the ECO stage stopped with
 ``4 gates on port paths take one signal twice: remap7462 remap7369 remap7400
 remap7360``. The clock-tree and routing stages now rebuild such gates after
 their repairs, and the ECO repair rebuilds no logic.
+
+Clock-gate test pins at the ECO stage
+-------------------------------------
+
+The ECO stage stops when a clock gate's test pin is on any net but
+``scan_en`` and its tree of buffers and inverter pairs. In a scratch
+worktree of commit fa1d02a the placement stage was changed to leave the test
+pin of one inferred gate, ``u_chain.clockgate$_1``, on its tie-low net (then
+undone), and ``make THREADS=4 eco`` stopped with
+``1 clock gates have their test pin off scan_en: {u_chain.clockgate$_1}``.
+On the first routed builds the same check had also stopped on gates that
+were on ``scan_en`` through the repair's inverter pairs (597 gates) and clock
+inverters (10 gates); the check follows both since commit 721fd43.
