@@ -12,3 +12,4 @@ signoff-05,6993671,make signoff (clean checkout),55.8,0.0,9.9,0,0,8031
 release-1.0,3d56aa1,make signoff and signoff --release (clean checkout),55.8,0.0,9.9,0,0,8031
 signoff-06,fa1d02a,make signoff (working build; compare-liberty and record fail),38.7,0.0,9.2,0,0,7376
 record-fa1d02a,fa1d02a,sign-off (whole with --record),38.7,0.0,9.2,0,0,7376
+release-1.1,3d8fc79,make signoff and signoff --release (clean checkout; compare-liberty fails),38.7,0.0,9.2,0,0,7376
