@@ -117,17 +117,10 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200000 -endpoi
     puts $table "[get_full_name [get_property $path endpoint]]\t[format %.2f [get_property $path slack]]"
 }
 close $table
+
 # mean insertion at the register clock pins on extracted wires, which the top balances on
-set sum 0.0
-set count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro] || [regexp {^ICG} [get_property $inst ref_name]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-}
 set report [open $out/eco.rpt a]
-puts $report [format "register clock mean %.1f ps over %d pins" [expr {$sum / $count}] $count]
+puts $report [format "register clock mean %.1f ps" [register_mean]]
 close $report
 report_clock_latency -digits 1 >> $out/eco.rpt
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/eco.rpt
