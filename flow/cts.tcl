@@ -26,7 +26,6 @@ foreach inst [$block getInsts] {
         }
         # a fixed size that drives the macro's 25 fF clock pin with a sharp edge, kept through repair
         $gate swapMaster $sram_gate_master
-        $gate setDoNotTouch 1
         set box [$pin getBBox]
         $gate setLocation [$box xMin] [expr {[$box yMin] - 2 * $dbu}]
         $gate setPlacementStatus PLACED
@@ -38,9 +37,7 @@ detailed_placement
 # The SRAM gates stay off the register tree while it is built: tapped into it, they hung long wires
 # on its trunk and moved the registers' insertion by 15 ps. They get a spine of their own instead.
 foreach entry $sram_gates {
-    set gate [lindex $entry 0]
-    $gate setDoNotTouch 0
-    [$gate findITerm CLK] disconnect
+    [[lindex $entry 0] findITerm CLK] disconnect
 }
 
 # clock wires are estimated on M5, where the tree is routed, not at the kit's average
@@ -50,33 +47,6 @@ clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_AS
     -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 32 -max_skew 25
 set_propagated_clock [all_clocks]
 
-# the gate alone drives its macro pin: buffers that the tree put between them go
-foreach entry $sram_gates {
-    lassign $entry gate inst pin
-    set output [[$gate findITerm GCLK] getNet]
-    set net [$pin getNet]
-    if {$net eq $output} continue
-    $gate setDoNotTouch 0
-    $pin disconnect
-    $pin connect $output
-    while {$net ne $output} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-            error "[$inst getName]: a [$driver getMaster] stands between the clock gate and the pin"
-        }
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        set next [[$driver findITerm A] getNet]
-        if {[llength $loads] == 0} {
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-        }
-        set net $next
-    }
-    $gate setDoNotTouch 1
-}
 estimate_parasitics -placement
 
 # latest arrival at a pin of a rise from the clock's rising edge, in ps

@@ -1,7 +1,7 @@
 # Clock latency against release 1.0: the top balances four copies on the mean insertion at the register
 # clock pins and on the clock tree paths of the views, so the ECO stage trims the routed tree to the
 # release's figures (views/release-1.0): a delay at the root for the register mean, and delay buffers in
-# front of each SRAM gate for its pin's arrival. Both only add delay, so the tree and the SRAM taps are
+# front of each SRAM gate for its pin's arrival. Both only add delay, so the tree and the SRAM spine are
 # built early enough for it.
 
 # reference figures: {corner mode mean} lines, and {pin arrival} lines
@@ -117,7 +117,7 @@ proc trim {net loads measure current target prefix} {
         set net [[$buffer findITerm Y] getNet]
     }
     estimate_parasitics -placement
-    return [list $added [expr {$current + [{*}$measure] - $goal + $target - $current}]]
+    return [list $added [expr {[{*}$measure] - $goal + $target}]]
 }
 
 proc input_loads {net} {
