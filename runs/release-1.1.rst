@@ -256,4 +256,8 @@ the views' shortest falling path at FF moves 13.6 to 14.8 ps, against at
 most 10, after five layouts (route-04), and ``make compare-liberty`` fails on
 it. It stands in the README's open items and the integration notes. The
 whole run (``signoff run`` with ``--record``) on the same layout, of commit
-fa1d02a, renewed ``runs/signoff.csv``.
+fa1d02a, renewed ``runs/signoff.csv``. The miss was then listed in
+``signoff/pending`` as a row of the project's own
+(``release-1.1:compare-liberty:FF``), and ``signoff run --release`` on the
+same layout (commit f9619a6, filled DEF unchanged) again ended in SIGNOFF
+PASS, 29 passed.

@@ -10,6 +10,7 @@ record-598f3d1,598f3d1,sign-off (whole with --record),62.9,0.0,9.4,0,0,8103
 route-03,6993671,GDS,55.8,0.0,9.9,0,0,8031
 signoff-05,6993671,make signoff (clean checkout),55.8,0.0,9.9,0,0,8031
 release-1.0,3d56aa1,make signoff and signoff --release (clean checkout),55.8,0.0,9.9,0,0,8031
+route-04,fa1d02a,GDS (kept of five clock layouts; trials in the record),38.7,0.0,9.2,0,0,7376
 signoff-06,fa1d02a,make signoff (working build; compare-liberty and record fail),38.7,0.0,9.2,0,0,7376
 record-fa1d02a,fa1d02a,sign-off (whole with --record),38.7,0.0,9.2,0,0,7376
 release-1.1,3d8fc79,make signoff and signoff --release (clean checkout; compare-liberty fails),38.7,0.0,9.2,0,0,7376
