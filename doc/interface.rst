@@ -404,13 +404,40 @@ Register map
      - read, write
      - 7:0 ``cost``, the cost of a masked pixel (reset 0xFF). Other bits read
        0. Release 1.1 reads 0 here and ignores writes.
+   * - 0x04
+     - ``ERRORS``
+     - read, write
+     - 0 ``ignored_write``, set by a write that names a register which
+       ignores writes (reset 0). Writing 1 clears it, writing 0 leaves it.
+       Other bits read 0. Releases 1.1 and 1.2 read 0 here and ignore
+       writes.
    * - other
      - none
      - read
-     - read as 0, writes are ignored
+     - read as 0. A write is ignored and sets ``ignored_write``.
 
-``weight``, ``history_clear`` and ``cost`` are reset by the chain reset only,
-and the engine reset leaves them as they are.
+``weight``, ``history_clear``, ``cost`` and ``ignored_write`` are reset by the
+chain reset only, and the engine reset leaves them as they are.
+
+``ignored_write`` is set when the copy takes a write packet, with destination
+0 or 15, whose payload words name at least one register that ignores writes:
+``STATUS``, ``FRAMES``, any address from 0x05 to 0xFF, or an address past
+0xFF that the packet runs into. A payload word that names ``ERRORS`` with bit 0
+set clears the flag. Both take effect with the last payload word, as for every
+other register, and the flag ends set when one packet does both. A read, an
+abandoned packet, a packet without payload words and a packet forwarded to
+another copy leave the flag as it is.
+
+Two cases follow from the packet format. A packet holds at most three payload
+words and starts at an address of at most 0xFF, so a packet that runs past
+0xFF has also written 0xFF and sets the flag for that reason. A payload word at
+0x04 that is not the packet's last is followed by one at 0x05, so that packet
+ends with the flag set. Writing 1 to ``ERRORS`` clears the flag only as a
+packet's last payload word, with no ignored address before it in the packet.
+
+In mode ``func`` with ``scan_en`` low, and with no write to a register that
+ignores writes, every output of release 1.3 equals that of release 1.2 at every
+port and cycle.
 
 The search reads ``weight`` through a copy that the block takes when it
 accepts a frame's first beat, so a write takes effect from the next frame. In
@@ -466,5 +493,10 @@ Requests that meet
        frame's first beat, so both frames start without a penalty
    * - a flagged chain word in mid-packet
      - the partial packet is abandoned, and the flagged word starts a new one
+   * - one write packet names an ignoring register and clears ``ERRORS``
+     - the flag ends set
+   * - a read of ``ERRORS`` just behind a write that sets or clears it
+     - the copy takes one word a cycle in chain order, so the read returns
+       the value after the write
    * - a read response and a write are in the chain at once
      - the chain keeps their order, words are never reordered
