@@ -196,3 +196,4 @@ include test.mk
 include formal/formal.mk
 include signoff.mk
 include eco/mask_cost.mk
+include eco/ignored_write.mk
