@@ -197,3 +197,4 @@ include formal/formal.mk
 include signoff.mk
 include eco/mask_cost.mk
 include eco/ignored_write.mk
+include eco/ignored_write_checks.mk

@@ -3,15 +3,27 @@
 
 A held net must keep its start wiring exactly. One that gained sinks may also have new wiring, its
 branches to them, but every wire, via and patch of the start must still be there.
+
+With --changed, for a metal-only ECO, every other net that the file does not name is held as well, and
+the scan_en tree may also gain branches. A tie net, listed or not, may only lose branches.
 """
+import argparse
 import re
 import sys
 
 
-def read_nets(path):
+def read_def(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        sys.exit(f"FAIL check_held_wires: cannot read {path}: {error.strerror}")
+
+
+def read_nets(path, text=None):
     nets = {}
-    with open(path) as handle:
-        text = handle.read()
+    if text is None:
+        text = read_def(path)
     match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, flags=re.M | re.S)
     if not match:
         sys.exit(f"FAIL check_held_wires: {path} has no NETS section")
@@ -94,10 +106,54 @@ def covered(wire, wires):
     return False
 
 
-def main():
-    start_path, final_path = sys.argv[1:3]
-    start = read_nets(start_path)
-    final = read_nets(final_path)
+def read_masters(path, text):
+    match = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, flags=re.M | re.S)
+    if not match:
+        sys.exit(f"FAIL check_held_wires: {path} has no COMPONENTS section")
+    return dict(re.findall(r"^\s*- (\S+) (\S+)", match.group(1), flags=re.M))
+
+
+def tie_nets(nets, masters):
+    """Nets driven by the output of a TIELO (pin L) or TIEHI (pin H) cell."""
+    outputs = {"TIELO": "L", "TIEHI": "H"}
+    found = set()
+    for name, net in nets.items():
+        for instance, pin in net["pins"]:
+            kind = masters.get(instance, "")[:5]
+            if outputs.get(kind) == pin:
+                found.add(name)
+    return found
+
+
+def scan_enable_nets(nets, masters):
+    """The scan_en port net and every net below it through buffers and inverters."""
+    driven = {}
+    for name, net in nets.items():
+        for instance, pin in net["pins"]:
+            if pin == "Y":
+                driven[instance] = name
+    tree = {name for name, net in nets.items() if ("PIN", "scan_en") in net["pins"]}
+    pending = list(tree)
+    while pending:
+        for instance, pin in nets[pending.pop()]["pins"]:
+            if pin == "A" and re.match(r"(BUF|HB|INV)", masters.get(instance, "")) and instance in driven:
+                output = driven[instance]
+                if output not in tree:
+                    tree.add(output)
+                    pending.append(output)
+    return tree
+
+
+def same_geometry(before, after):
+    wires, vias, patches = shapes(before)
+    new_wires, new_vias, new_patches = shapes(after)
+    moved = [wire for wire in wires if not covered(wire, new_wires)]
+    added = [wire for wire in new_wires if not covered(wire, wires)]
+    return len(moved) + len(vias - new_vias) + len(patches - new_patches), \
+        len(added) + len(new_vias - vias) + len(new_patches - patches)
+
+
+def check_default(start, final):
     failures = []
     held = [name for name, net in start.items()
             if net["use"] == "CLOCK" or any(pin[0] == "PIN" for pin in net["pins"])]
@@ -123,10 +179,106 @@ def main():
                             f"patches of its start wiring beside its branches to {len(new_sinks)} new sinks")
             continue
         branched += 1
+    summary = (f"check_held_wires: {len(held)} held nets (clock tree, SRAM clock spine, ports), "
+               f"{branched} with branches to new sinks, {len(failures)} changed otherwise")
+    return failures, summary
+
+
+def check_changed(start_path, start_text, start, final_path, final_text, final, changed_path):
+    try:
+        with open(changed_path) as handle:
+            changed = {line.strip() for line in handle if line.strip()}
+    except OSError as error:
+        sys.exit(f"FAIL check_held_wires: cannot read the changed nets {changed_path}: {error.strerror}")
+    start_masters = read_masters(start_path, start_text)
+    final_masters = read_masters(final_path, final_text)
+    ties = tie_nets(start, start_masters) | tie_nets(final, final_masters)
+    always = {name for name, net in start.items()
+              if net["use"] == "CLOCK" or any(pin[0] == "PIN" for pin in net["pins"])}
+    growing = always | scan_enable_nets(start, start_masters)
+    failures = []
+
+    unknown = sorted(name for name in changed if name not in start and name not in final)
+    for name in unknown:
+        failures.append(f"changed net {name} is in neither DEF")
+    for name in sorted(set(final) - set(start) - changed - ties):
+        failures.append(f"net {name} is new and not on the changed list")
+
+    # tie nets may lose branches and nothing else
+    trimmed = 0
+    for name in sorted(ties):
+        before = start.get(name, {"pins": [], "routing": ""})
+        after = final.get(name, {"pins": [], "routing": ""})
+        if after == before:
+            continue
+        new_pins = set(after["pins"]) - set(before["pins"])
+        if new_pins:
+            pins = " ".join(f"{instance}/{pin}" for instance, pin in sorted(new_pins))
+            failures.append(f"tie net {name} gained {len(new_pins)} pins: {pins}")
+            continue
+        _, added = same_geometry(before["routing"], after["routing"])
+        if added:
+            failures.append(f"tie net {name} has {added} new or moved shapes")
+            continue
+        trimmed += 1
+
+    # the clock and port nets stay held even where listed, since the route lists a net with its branches
+    held = [name for name in start if name not in ties and (name in always or name not in changed)]
+    branched = 0
+    rewritten = 0
+    for name in held:
+        if name not in final:
+            failures.append(f"held net {name} is gone")
+            continue
+        before, after = start[name], final[name]
+        if after == before:
+            continue
+        new_sinks = set(after["pins"]) - set(before["pins"])
+        lost_sinks = set(before["pins"]) - set(after["pins"])
+        if lost_sinks:
+            failures.append(f"held net {name} lost {len(lost_sinks)} pins")
+            continue
+        if new_sinks and name not in growing:
+            failures.append(f"held net {name} gained {len(new_sinks)} pins and is not on the changed list")
+            continue
+        moved, added = same_geometry(before["routing"], after["routing"])
+        if new_sinks:
+            if moved:
+                failures.append(f"held net {name} lost {moved} wires, vias or patches of its start wiring "
+                                f"beside its branches to {len(new_sinks)} new sinks")
+                continue
+            branched += 1
+            continue
+        if moved or added:
+            failures.append(f"held net {name} was rerouted: {moved} start shapes moved or gone, {added} new")
+            continue
+        rewritten += 1
+
+    summary = (f"check_held_wires: {len(held)} held nets (clock tree, SRAM clock spine, ports, and every other net off "
+               f"the changed list), {branched} with branches to new sinks, {rewritten} written again in the "
+               f"same shapes, {len(ties)} tie nets ({trimmed} trimmed), "
+               f"{len(changed)} changed nets, {len(failures)} failures")
+    return failures, summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start")
+    parser.add_argument("final")
+    parser.add_argument("--changed", help="file of the nets that the ECO may change, one a line")
+    arguments = parser.parse_args()
+    start_text = read_def(arguments.start)
+    final_text = read_def(arguments.final)
+    start = read_nets(arguments.start, start_text)
+    final = read_nets(arguments.final, final_text)
+    if arguments.changed is None:
+        failures, summary = check_default(start, final)
+    else:
+        failures, summary = check_changed(arguments.start, start_text, start, arguments.final, final_text, final,
+                                          arguments.changed)
     for failure in failures[:40]:
         print(f"FAIL check_held_wires: {failure}")
-    print(f"check_held_wires: {len(held)} held nets (clock tree, SRAM clock spine, ports), "
-          f"{branched} with branches to new sinks, {len(failures)} changed otherwise")
+    print(summary)
     if failures:
         sys.exit(1)
     print("PASS check_held_wires")
