@@ -961,3 +961,235 @@ repair and the router:
    * - ``nets_rerouted``
      - 3,000
      - about 1,040 nets with other pins, and free nets that the router moves
+
+Ignored-write ECO
+-----------------
+
+Release 1.3 adds ``ERRORS.ignored_write`` (interface document, Register map)
+as a metal-only change on release 1.2's final database: spare cells of two
+groups are rewired, and no cell is added, removed, moved or resized, so the
+base layers and every wire above M3 stay as release 1.2 made them. The
+scripts that build releases 1.1 and 1.2 stay as they are. ``make gds`` and
+``make mask-cost-gds`` rebuild their filled DEFs byte for byte, held to
+``views/release-1.1`` and ``views/release-1.2`` by ``make check-frozen-build``
+and ``make check-frozen-build-1.2``. The RTL, model and testbench changes are
+patches in ``eco/ignored_write/`` that apply after release 1.2's to a copy
+under ``build/ignored_write/src``.
+
+The logic
+~~~~~~~~~
+
+The flag needs two registers: ``ignored_write`` itself and
+``staged_ignored``, which holds whether an earlier payload word of the packet
+named an ignoring register. With ``a`` for ``packet_address``, ``P`` for a
+payload word taken (``head_pop & word_payload``), ``H`` for a header taken
+and ``C`` for the last payload word of a write taken:
+
+* ``address_ignored = ~(a == 0x000 | a == 0x003 | a == 0x004)``
+* ``staged_ignored`` next: ``~H & (staged_ignored | P & address_ignored)``
+* ``ignored_write`` next: ``~rst & (C ? staged_next | ignored_write & ~(a == 0x004 & d0) : ignored_write)``,
+  where ``staged_next`` is the staged register's next state, which equals
+  ``staged_ignored | address_ignored`` whenever ``C`` holds, and ``d0`` is
+  bit 0 of the payload word
+* read data bit 0: ``forward_data[0] | ~head_sop & packet_answer & a == 0x004 & ignored_write``
+
+The decode uses the 9-bit address, so an address past 0xFF is ignored by the
+same term as 0x05 to 0xFF, with no term of its own. The clear is decoded at
+the last word only. The read term is disjoint from the old ``forward_data[0]``,
+which is 0 whenever a read answers address 0x04, so an XOR2 takes the place
+of an OR.
+
+Release 1.2's netlist already carries most of the inputs. A search of its
+nets by their function over the registers (``flow/eco_taps.py``, 4,096 random
+states a net) found these, and sign-off's equivalence check proves the
+result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - net
+     - function
+   * - ``u_chain._0251_``
+     - ``a[8:4] == 0 & ~a[0]``
+   * - ``u_chain._0289_``
+     - ``a[1]``
+   * - ``u_chain._0013_``, ``_0014_``
+     - ``~a[2]``, ``~a[3]`` (the address flops' outputs)
+   * - ``u_chain.eco_0244_``
+     - ``a == 0x003``
+   * - ``u_chain._0236_``
+     - ``P``
+   * - ``u_chain._0235_``
+     - ``H``
+   * - ``u_chain._0286_``
+     - ``~rst & P``
+   * - ``u_chain._0255_``
+     - ``packet_write & packet_last``
+   * - ``net70``
+     - ``rst``, the chain reset
+   * - ``u_chain._0136_``
+     - ``~head_data[0]`` (the flop's output)
+   * - ``u_chain._0401_``
+     - ``~head_sop & packet_answer``
+   * - ``u_chain.eco_0519_``
+     - ``forward_data[0]``, cut ahead of ``queue_data[0]`` and ``[32]``
+
+The change maps onto 15 gates and 2 flops of groups 35 (by the output queue)
+and 34 (south of the chain unit), as ``eco/ignored_write/mapping.tsv`` gives
+them. An AO22 with one pair left on its tie net is an AND2, and a gate with
+both pins of a pair on one net serves as the NOR2 or NAND2 of the other
+pair. The distance is from the cell to the nearest other pin of each net
+that it joins, from the ECO report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - spare cell
+     - function
+     - nets joined, distance
+   * - ``spare_g35_nand0``
+     - ``errors_upper_n = ~(_0251_ & ~a[3])``
+     - ``_0251_`` 14.3 um, ``_0014_`` 14.8 um
+   * - ``spare_g35_nor0``
+     - ``errors_zero_or_four`` (``a`` is 0 or 4)
+     - ``_0289_`` 14.9 um
+   * - ``spare_g35_inv0``
+     - ``errors_address_bit2 = a[2]``
+     - ``_0013_`` 14.6 um
+   * - ``spare_g35_nand1``
+     - ``errors_not_four``
+     - in the group
+   * - ``spare_g35_mux`` (AO22)
+     - ``errors_commit = ~rst & C``
+     - ``_0286_`` 12.9 um, ``_0255_`` 14.2 um
+   * - ``spare_g35_nor1``
+     - ``errors_read``, the read term
+     - ``errors_read_n`` 28.9 um
+   * - ``spare_g35_xor``
+     - ``errors_forward_data``
+     - ``eco_0519_`` at its cut end, the two queue flops 6.8 um
+   * - ``spare_g34_nor0``
+     - ``errors_ignored = address_ignored``
+     - ``eco_0244_`` 25.2 um, ``errors_zero_or_four`` 28.4 um
+   * - ``spare_g34_nand0``
+     - ``errors_take_n = ~(P & address_ignored)``
+     - ``_0236_`` 18.3 um
+   * - ``spare_g34_aoi``
+     - ``errors_staged_next``
+     - ``_0235_`` on both A pins, 19.4 um
+   * - ``spare_g34_flop0``
+     - ``staged_ignored``
+     - clock 1.7 um, scan 15.1 um
+   * - ``spare_g34_nor1``
+     - ``errors_clear = a == 0x004 & d0``
+     - ``_0136_`` 9.6 um, ``errors_not_four`` 29.7 um
+   * - ``spare_g34_oai``
+     - ``errors_keep = ~(rst | errors_commit & errors_clear)``
+     - ``net70`` on A1 and B1, 6.0 um
+   * - ``spare_g34_mux`` (AO22)
+     - ``errors_flag_next``
+     - in the group
+   * - ``spare_g34_flop2``
+     - ``ignored_write``
+     - clock 1.7 um, scan 19.3 um
+   * - ``spare_g34_inv0``
+     - ``errors_flag = ignored_write``
+     - in the group
+   * - ``spare_g34_nand1``
+     - ``errors_read_n = ~(_0401_ & ignored_write)``
+     - ``_0401_`` 16.3 um
+
+Groups 35 and 34 are the nearest to the chain unit, about 14 and 17 um from
+its centre. Group 30 stands by the chain pins among the port registers and is
+left alone. A spare flop's output is its QN, so ``staged_ignored`` is stored as
+it is and read inverted, and ``ignored_write`` takes an inverter.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Both flops join ``clknet_leaf_79_clk``, a leaf of the free-running tree by
+the chain unit, with branches of about 12 um to its sink
+``u_frame_ctrl.stat_frames[15]``. Of the leaves within 12 um of group 34, only
+leaves 77 and 79 clock no port register, directly or behind clock gates. Leaf
+79 has the larger driver and load (33 registers on a BUFx12f, against 6 on a
+BUFx8), so two more sinks move its arrivals least. The chain unit's own
+gated leaves run only with their enables. Both test enables join
+``net1690`` of the ``scan_en`` tree, 0.4 um away.
+
+Every chain near the chain unit is chain 7, which already holds 1,060 flops.
+So that the chains stay within one flop of one another, the staged flop goes
+into chain 6 behind ``u_lane_array.g_lane[63].u_lane.acc[9]`` (30.7 um of scan
+wiring) and the flag into chain 5 behind
+``u_lane_array.g_lane[60].u_lane.row_cost[10]`` (57.2 um). Neither flop ahead
+of them drives a port path. Chains 5 and 6 grow from 1,059 to 1,060 flops,
+and their inversion changes (integration notes).
+
+The ECO script (``flow/eco_ignored_write.tcl``) stops if a leaf clocks a
+port register, directly or through buffers and clock gates, if the flop ahead
+of a spare drives a port path, or if the chains end more than one flop apart.
+
+Routing
+~~~~~~~
+
+The route's top layer is M3. M1 and M2 carry the pin access and the short
+wires within a group, and M3 the vertical runs between the groups and the
+chain unit, which no wire of the change needs to leave. The clock branches
+join their leaf at a sink's pin, below the leaf's own M4 to M7 wiring, so
+every wire of the clock tree stays as it is. M4 and above are then frozen
+whole, and a net with wiring there is never rerouted.
+
+The nets that lost pins (the two groups' tie nets, ``eco_0519_`` and the two
+scan links) give up the wiring to those pins only (``flow/eco_prune.py``):
+pieces that end on a lost pin or on nothing are taken off until every end
+lies on a kept pin. Wiring above M3 is never taken off. ``eco_0519_`` keeps its
+M4 to M6 run to the queue flops, and its pruned end, a V3 via, is where the
+XOR's input joins it. The tie nets' M4 jumpers decided which flops of group
+34 are used: flops 0 and 2 leave no jumper with an open end.
+
+Each route is a scratch session from the pruned DEF (``flow/eco_metal_route.tcl``)
+that holds every other net as special wires. The 17 new nets are routed
+whole. Each of the 17 nets that gained pins keeps its wiring and takes a
+branch net from its new pins to the kept pin nearest them, or to the open end
+that its pruning left, marked by a cell made for the session only. A port
+net keeps three free tracks around its wires there, a wire of a port's path
+or of a clock one. Where release 1.2's abstract leaves M1 to M3 open around
+the new pins, the session blocks it, so every new shape lies inside release
+1.2's obstructions and a top routed against that abstract stays clear of
+it. The branches are spliced back into their nets, the open end is joined to
+its branch, and the whole is checked. A kept pin that the router cannot reach,
+or whose way breaks a rule, is avoided in the next round.
+
+Port paths
+~~~~~~~~~~
+
+No new shape lies within 2 um of a port's own net. Wires of port paths are
+nearer, since the chain unit's decode sits among the input paths to its head
+register: the closest new shapes are 0.026 um (the chain-5 scan link, end to
+end with ``net226``) to 0.054 um (two tracks) away on M2 and M3.
+``make ignored-write-new-shapes`` reports each changed net's nearest.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - bound
+     - basis
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - 45
+     - 17 new nets, 12 tapped nets, the clock leaf and the ``scan_en`` net,
+       two scan links, ``eco_0519_`` and 3 tie nets, and room for one more
+       mapping
+
+The scripts of this ECO take ``net_pins``, the ``scan_en`` tree walk and the
+chain walk from ``flow/eco_common.tcl``. ``flow/eco_mask_cost.tcl``,
+``flow/eco_mask_cost_repair.tcl`` and ``flow/spares.tcl`` keep their own
+copies, since they build release 1.2 and stay frozen.
