@@ -29,3 +29,6 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 
 # the rule and wiring check of the ECO's spliced route
 ECO_ROUTE_CHECK := tools/eco_route_check.tcl
+
+# the pins that the router found no way into, from a route's log: $(call ROUTER_UNREACHED_PINS,LOG)
+ROUTER_UNREACHED_PINS = grep -o 'No access point for [^ ]*' $(1) | awk '{print $$5}'
