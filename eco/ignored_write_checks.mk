@@ -1,9 +1,5 @@
 # release 1.3: checks against release 1.2's final database, and release 1.2's references
 
-IW_START_DEF := build/mask_cost/fill.def
-IW_FINAL_DEF := $(IW_BUILD)/fill.def
-IW_CHANGED_NETS := $(IW_BUILD)/changed_nets.txt
-IW_TEST := $(IW_BUILD)/checks_test
 IW_HELD_WIRES = python3 scripts/check_held_wires.py --changed $(IW_CHANGED_NETS) $(IW_START_DEF)
 
 .PHONY: ignored-write-held-wires ignored-write-held-wires-test check-frozen-build-1.2 check-frozen-build-1.2-test \
