@@ -4,6 +4,16 @@ read_kit_lef
 set def $::env(CHECK_DEF)
 set reach 25.0
 
+# After a metal-only change the cells that it took are named in CHECK_SPARES_USED: their inputs
+# need only be driven, their groups are no longer whole, and the distance from a whole group is a
+# figure, no longer held to the reach.
+set used [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set file [open $::env(CHECK_SPARES_USED)]
+    foreach name [split [string trim [read $file]] \n] { dict set used $name 1 }
+    close $file
+}
+
 set failures 0
 proc fail {text} {
     global failures
@@ -94,6 +104,8 @@ proc driver {iterm} {
 
 set spare_area 0
 set spare_cells 0
+set used_cells {}
+set whole 0
 set points {}
 set boxes {}
 foreach group [lsort -integer [dict keys $groups]] {
@@ -103,6 +115,7 @@ foreach group [lsort -integer [dict keys $groups]] {
     set tied 0
     set ties {}
     set test_net ""
+    set taken {}
     lassign {inf inf -inf -inf} x0 y0 x1 y1
     foreach inst $cells {
         set master [[$inst getMaster] getName]
@@ -110,7 +123,7 @@ foreach group [lsort -integer [dict keys $groups]] {
         set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
         incr spare_cells
         lassign [centre $inst] x y
-        lappend points $x $y $group
+        if {[dict exists $used [$inst getName]]} { lappend taken [$inst getName] }
         set box [$inst getBBox]
         set x0 [expr {min($x0, [$box xMin])}]
         set y0 [expr {min($y0, [$box yMin])}]
@@ -121,6 +134,14 @@ foreach group [lsort -integer [dict keys $groups]] {
         }
         if {[regexp {^TIE} $master]} {
             lappend ties [$inst getName]
+            continue
+        }
+        if {[dict exists $used [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [lindex [driver $iterm] 2] eq "open"} {
+                    fail "input [$inst getName]/[[$iterm getMTerm] getName] of a used spare is open"
+                }
+            }
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -153,7 +174,16 @@ foreach group [lsort -integer [dict keys $groups]] {
             incr tied
         }
     }
-    lappend boxes $group [list $x0 $y0 $x1 $y1]
+    if {[llength $taken]} {
+        lappend used_cells {*}$taken
+    } else {
+        incr whole
+        lappend boxes $group [list $x0 $y0 $x1 $y1]
+        foreach inst $cells {
+            lassign [centre $inst] x y
+            lappend points $x $y $group
+        }
+    }
 
     # content against what a group must hold
     set missing {}
@@ -173,9 +203,14 @@ foreach group [lsort -integer [dict keys $groups]] {
         set test_net "none"
     }
     set listed [lmap {master number} [lsort -stride 2 $masters] {format "%d %s" $number [string map {_ASAP7_75t ""} $master]}]
-    puts [format "check_spares: %s at (%s, %s): %d cells (%s), %d inputs tied to %s, gate SE on %s" \
+    puts [format "check_spares: %s at (%s, %s): %d cells (%s), %d inputs tied to %s, gate SE on %s%s" \
         $name [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]] [llength $cells] [join $listed ", "] \
-        $tied [join $ties " and "] $test_net]
+        $tied [join $ties " and "] $test_net [expr {[llength $taken] ? ", [llength $taken] used ([join $taken { }])" : ""}]]
+}
+set missing_used [lmap name [dict keys $used] {expr {$name in $used_cells ? [continue] : $name}}]
+if {[llength $missing_used]} { fail "used spares not found in the groups: $missing_used" }
+if {[dict size $used]} {
+    puts "check_spares: [llength $used_cells] cells used, $whole of [dict size $groups] groups left whole"
 }
 set other_area [expr {$cell_area - $spare_area}]
 puts [format "check_spares: %d groups, %d cells, %.2f um2, %.2f%% of the %.2f um2 of the other cells" [dict size $groups] \
@@ -258,10 +293,10 @@ if {$distance < 0} {
     fail "$def has no row sites"
     exit 1
 }
-set text [format "the farthest row site is %s um from a group, at (%s, %s) in %s, nearest spare_g%s" \
-    [um $distance] [um $x] [um $y] $row $group]
+set text [format "the farthest row site is %s um from a %sgroup, at (%s, %s) in %s, nearest spare_g%s" \
+    [um $distance] [expr {[dict size $used] ? "whole " : ""}] [um $x] [um $y] $row $group]
 puts "check_spares: $text"
-if {$distance > $reach * $dbu} {
+if {$distance > $reach * $dbu && ![dict size $used]} {
     fail "$text, more than $reach um"
 }
 
@@ -269,4 +304,8 @@ if {$failures} {
     puts "FAIL check_spares: $def has [expr {$failures == 1 ? "one fault" : "$failures faults"}]"
     exit 1
 }
-puts "PASS check_spares: [dict size $groups] groups in $def, every row site within $reach um of one"
+if {[dict size $used]} {
+    puts "PASS check_spares: [dict size $groups] groups in $def, $whole whole, [llength $used_cells] used cells driven"
+} else {
+    puts "PASS check_spares: [dict size $groups] groups in $def, every row site within $reach um of one"
+}
