@@ -198,3 +198,4 @@ include signoff.mk
 include eco/mask_cost.mk
 include eco/ignored_write.mk
 include eco/ignored_write_checks.mk
+include eco/ignored_write_bench.mk

@@ -1,13 +1,13 @@
-# the README's test command: the function checks, the project's own tests, the ECO's patched bench on
-# its patched RTL, and the flow through placement with its checks; each step is a make target, and a
-# failed step does not stop the rest
+# the README's test command: the function checks, the project's own tests, the ECOs' patched benches
+# on their patched RTL, and the flow through placement with its checks; each step is a make target,
+# and a failed step does not stop the rest
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 TEST_STEPS := test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test \
     test-gates gates-test test-xprop prove-mutants prove-mutants-test compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test mask-cost-bench \
+    compare-liberty-strict-test mask-cost-bench ignored-write-bench \
     place check-floorplan check-floorplan-test equivalence early
 
 .PHONY: test test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test test-xprop \
