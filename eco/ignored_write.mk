@@ -228,9 +228,12 @@ ignored-write-spares-test: $(IW_FINAL_DEF)
 # the picture of the change's cells and wires
 .PHONY: ignored-write-picture
 
+IW_PICTURE = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/picture_metal_eco.py $(IW_START_DEF) $(IW_FINAL_DEF) \
+    $(IW_BUILD)/change_cells.txt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
 ignored-write-picture: $(IW_START_DEF) $(IW_FINAL_DEF)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/picture_metal_eco.py $(IW_START_DEF) $(IW_FINAL_DEF) \
-	    $(IW_BUILD)/change_cells.txt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(IW_BUILD)/ignored_write.png
+	$(IW_PICTURE) $(IW_BUILD)/ignored_write.png
+	$(IW_PICTURE) $(IW_BUILD)/ignored_write_layout.png --whole
 
 # a copy whose new wire is raised to M4 must fail sign-off's frozen check on M4
 .PHONY: ignored-write-frozen-test
@@ -261,16 +264,23 @@ ignored-write-checks-test: check-frozen-build-1.2-test ignored-write-held-wires-
     ignored-write-spares-test ignored-write-frozen-test
 
 # the mutants of sign-off's draws that fall in the lines of this change's RTL patch, over the seeds
-# of the record (runs/release-1.3.rst); each draw is a sign-off run of the mutants check alone
+# of the record (runs/release-1.3.rst); each draw is a sign-off run of the mutants check alone, on a
+# copy of the patched sources of its own, so that draws can run side by side and a rebuild of the
+# copy does not disturb them. Every draw runs; the target fails where one could not be read or a
+# mutant in the patch's lines survived.
 IW_MUTANT_SEEDS ?= 0
 IW_MUTANT_RUNS := build/signoff/ignored_write_mutants
+IW_MUTANT_SRC = $(IW_BUILD)/mutants_src_$(firstword $(IW_MUTANT_SEEDS))
 
 ignored-write-mutants: $(IW_SRC)/design.json
 	@mkdir -p $(IW_MUTANT_RUNS)
+	rm -rf $(IW_MUTANT_SRC) && cp -r $(IW_SRC) $(IW_MUTANT_SRC)
+	python3 scripts/eco_design.py design.json $(IW_MUTANT_SRC) $(IW_MUTANT_SRC)/design.json
 	@for seed in $(IW_MUTANT_SEEDS); do \
 	    seed_args=$$([ $$seed -eq 0 ] || echo "--seed $$seed"); \
-	    signoff run $(IW_CONFIG) --only mutants $$seed_args -j 4 --out $(IW_MUTANT_RUNS)/seed$$seed > $(IW_MUTANT_RUNS)/seed$$seed.log 2>&1 \
-	        || { tail -5 $(IW_MUTANT_RUNS)/seed$$seed.log; exit 1; }; \
+	    signoff run $(IW_CONFIG) --only mutants $$seed_args -D copy=$(IW_MUTANT_SRC) -j 4 --out $(IW_MUTANT_RUNS)/seed$$seed \
+	        > $(IW_MUTANT_RUNS)/seed$$seed.log 2>&1; \
+	    echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +mutants' $(IW_MUTANT_RUNS)/seed$$seed.log)"; \
 	done
 	python3 scripts/eco_mutants.py eco/$(IW)/rtl.patch $(foreach seed,$(IW_MUTANT_SEEDS),seed$(seed)=$(IW_MUTANT_RUNS)/seed$(seed)/mutants/mutants.csv)
 

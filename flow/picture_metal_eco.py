@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from check_held_wires import covered, read_nets, shapes  # noqa: E402
 
 start_path, final_path, used_path, tech_path, png_path = sys.argv[1:6]
+whole = "--whole" in sys.argv[6:]
 platform = os.environ["PLATFORM_DIR"]
 margin = 6.0
 
@@ -67,6 +68,9 @@ for name, net in final.items():
 if box is None:
     sys.exit("picture_metal_eco: no new wires")
 window = box.enlarged(round(margin * units), round(margin * units))
+if whole:
+    die = [int(value) for value in re.search(r"^DIEAREA (.*?);", text, flags=re.M).group(1).replace("(", " ").replace(")", " ").split()]
+    window = db.Box(min(die[0::2]), min(die[1::2]), max(die[0::2]), max(die[1::2]))
 
 section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, flags=re.M | re.S).group(1)
 counts = dict.fromkeys(kinds, 0)
@@ -103,6 +107,6 @@ for name in kinds:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(db.DBox(window.left / units, window.bottom / units, window.right / units, window.top / units))
-view.save_image(png_path, 700, 1100)
+view.save_image(png_path, *((1100, 700) if whole else (700, 1100)))
 print(f"picture_metal_eco: {counts['used']} used spare cells, {counts['spare']} other spares, {counts['cell']} other cells "
       f"and {wire_count} new wire pieces in a window of {window.width() / units:.0f} by {window.height() / units:.0f} um, into {png_path}")

@@ -1,8 +1,10 @@
 include = "signoff/ningaui_sfe.limits.toml"
-design = "build/ignored_write/src/design.json"
+design = "$copy/design.json"
 
-# the layout judged; a fault run names a damaged copy here
+# the patched copy and the layout judged; a fault run names a damaged layout here, and the mutant
+# draws a copy of their own, so that a rebuild of the copy does not pull it from under them
 [vars]
+copy = "build/ignored_write/src"
 final = "build/ignored_write/fill.def"
 
 [files]
