@@ -18,7 +18,9 @@ IW_CONFIG := signoff/$(DESIGN)_ignored_write.toml
 
 ignored-write-source: $(IW_SRC)/design.json
 
-$(IW_BUILD)/stamps/src: $(IW_PATCHES) $(ECO_SOURCES) design.json scripts/eco_design.py eco/$(IW).mk FORCE
+# The recipe below is part of the copy's input too, but this file also holds the later stages, so a
+# change to it does not rebuild the copy under a sign-off run that reads it.
+$(IW_BUILD)/stamps/src: $(IW_PATCHES) $(ECO_SOURCES) design.json scripts/eco_design.py FORCE
 	$(call stamp)
 
 # the cases are written again by the patched generator; release 1.1's files come out unchanged
@@ -279,7 +281,7 @@ ignored-write-mutants: $(IW_SRC)/design.json
 	@for seed in $(IW_MUTANT_SEEDS); do \
 	    seed_args=$$([ $$seed -eq 0 ] || echo "--seed $$seed"); \
 	    signoff run $(IW_CONFIG) --only mutants $$seed_args -D copy=$(IW_MUTANT_SRC) -j 4 --out $(IW_MUTANT_RUNS)/seed$$seed \
-	        > $(IW_MUTANT_RUNS)/seed$$seed.log 2>&1; \
+	        > $(IW_MUTANT_RUNS)/seed$$seed.log 2>&1 || true; \
 	    echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +mutants' $(IW_MUTANT_RUNS)/seed$$seed.log)"; \
 	done
 	python3 scripts/eco_mutants.py eco/$(IW)/rtl.patch $(foreach seed,$(IW_MUTANT_SEEDS),seed$(seed)=$(IW_MUTANT_RUNS)/seed$(seed)/mutants/mutants.csv)
