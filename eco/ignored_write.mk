@@ -198,7 +198,7 @@ IW_NEW_SHAPES = python3 scripts/check_new_shapes.py $(IW_START_DEF) $(1) $(IW_RE
     $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top $(IW_TOP)
 
 ignored-write-new-shapes: $(IW_START_DEF) $(IW_FINAL_DEF)
-	$(call IW_NEW_SHAPES,$(IW_FINAL_DEF))
+	$(call IW_NEW_SHAPES,$(IW_FINAL_DEF)) --ports $(IW_BUILD)/port_paths.txt
 
 # one new M3 wire of a changed net moved into an opening of the abstract, and one raised to M4,
 # must each fail
