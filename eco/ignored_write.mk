@@ -268,8 +268,9 @@ ignored-write-checks-test: check-frozen-build-1.2-test ignored-write-held-wires-
 # the mutants of sign-off's draws that fall in the lines of this change's RTL patch, over the seeds
 # of the record (runs/release-1.3.rst); each draw is a sign-off run of the mutants check alone, on a
 # copy of the patched sources of its own, so that draws can run side by side and a rebuild of the
-# copy does not disturb them. Every draw runs; the target fails where one could not be read or a
-# mutant in the patch's lines survived.
+# copy does not disturb them. Every draw runs, and keeps only its log and mutants.csv, since its
+# folder holds about 300 MB of builds; the target fails where one could not be read or a mutant in
+# the patch's lines survived.
 IW_MUTANT_SEEDS ?= 0
 IW_MUTANT_RUNS := build/signoff/ignored_write_mutants
 IW_MUTANT_SRC = $(IW_BUILD)/mutants_src_$(firstword $(IW_MUTANT_SEEDS))
@@ -283,6 +284,7 @@ ignored-write-mutants: $(IW_SRC)/design.json
 	    signoff run $(IW_CONFIG) --only mutants $$seed_args -D copy=$(IW_MUTANT_SRC) -j 4 --out $(IW_MUTANT_RUNS)/seed$$seed \
 	        > $(IW_MUTANT_RUNS)/seed$$seed.log 2>&1 || true; \
 	    echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +mutants' $(IW_MUTANT_RUNS)/seed$$seed.log)"; \
+	    find $(IW_MUTANT_RUNS)/seed$$seed -mindepth 1 -not -path '*/mutants' -not -name mutants.csv -delete 2>/dev/null || true; \
 	done
 	python3 scripts/eco_mutants.py eco/$(IW)/rtl.patch $(foreach seed,$(IW_MUTANT_SEEDS),seed$(seed)=$(IW_MUTANT_RUNS)/seed$(seed)/mutants/mutants.csv)
 
