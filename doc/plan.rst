@@ -1000,8 +1000,8 @@ which is 0 whenever a read answers address 0x04, so an XOR2 takes the place
 of an OR.
 
 Release 1.2's netlist already carries most of the inputs. A search of its
-nets by their function over the registers (``flow/eco_taps.py``, 4,096 random
-states a net) found these, and sign-off's equivalence check proves the
+nets by their function over the registers (``make ignored-write-taps``, 4,096
+random states a net) found these, and sign-off's equivalence check proves the
 result:
 
 .. list-table::

@@ -50,6 +50,15 @@ $(IW_BUILD)/synth/$(DESIGN).v: $(IW_BUILD)/stamps/synth
 	SYNTH_GATED_UNITS="$(GATED_UNITS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) \
 	$(SYNTH_RUN) 2>&1 | tee $(IW_LOGS)/synth.log
 
+# the nets of release 1.2's netlist that carry the functions that the change takes (plan)
+IW_TAP_LIBS = $(foreach group,SIMPLE_RVT_TT_nldm_211120 AO_RVT_TT_nldm_211120 OA_RVT_TT_nldm_211120 INVBUF_RVT_TT_nldm_220122,\
+    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)
+
+.PHONY: ignored-write-taps
+
+ignored-write-taps: $(ECO_BUILD)/stamps/views
+	python3 flow/eco_taps.py $(ECO_BUILD)/views/$(DESIGN).v eco/$(IW)/taps.py $(IW_TAP_LIBS)
+
 # The ECO stage rewires spare cells of release 1.2's filled database as the mapping says, and adds,
 # removes, moves or resizes no cell; it stops where a spare flop would join a leaf that clocks a port
 # register or follow a flop on a port path.

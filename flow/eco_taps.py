@@ -140,7 +140,7 @@ def main():
     signatures = defaultdict(list)
     for net, (index, pin) in netlist.driver.items():
         cell, name, _ = netlist.cells[index]
-        if not name.startswith(options.scope) or cell.startswith(("SDFH", "DFFH", "ICG", "TIE")):
+        if not name.startswith(options.scope) or cell.startswith(("ICG", "TIE")):
             continue
         signatures[value(net)].append((net, cell, name))
 
