@@ -402,6 +402,87 @@ their fixes.
        changed lines, every one caught.
      - the ECO's mutant record (release-1.2)
 
+The task that defines release 1.3, an ``ERRORS`` flag at 0x04 as a
+metal-only change on release 1.2's spare cells, was read against the
+requirements, the released block and its ECO scripts before work began.
+Five serious faults and three lesser ones, M1 to M8, were found, and the
+task's text carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The abstract's obstructions leave a quarter to a half of M3 to M5
+       open. A new wire in an opening changes the LEF, and a top routed
+       against release 1.2's could short to it.
+     - serious
+     - The route blocks the openings of release 1.2's abstract on M1 to M3
+       around the new pins, so every new shape lies inside its obstructions.
+     - ``make ignored-write-new-shapes`` with its fault run (a wire in an
+       opening), ``make compare-abstract`` against release 1.2's and the
+       comparison of the two LEFs (``make ignored-write-lef-cmp``)
+   * - M2
+     - Release 1.2's route frees neighbours within about 5 um on M2 to M7,
+       so a freed net with an M5 segment, or a tie net rerouted after losing
+       branches, moves a wire on a layer that [frozen] keeps.
+     - serious
+     - The route's top layer is M3, no net is freed, and the nets that lose
+       pins only give up the wiring to them, never above M3.
+     - sign-off's ``frozen`` on V3 to M9, and a copy with one new wire raised
+       to M4 that fails it (``make ignored-write-frozen-test``)
+   * - M3
+     - Spare flops by the chain pins would join the leaf of the ``cfg_out``
+       registers and move the clock-to-output arcs, and one stitched behind a
+       ``cfg_out`` register reroutes a port-path net.
+     - serious
+     - No spare joins a leaf with a port register behind it, directly or
+       through clock gates, and a spare follows only a flop off every port
+       path; the ECO script stops otherwise.
+     - strict ``make compare-liberty`` and ``make check-insertion`` against
+       release 1.2's views at each corner (``make ignored-write-compare``)
+   * - M4
+     - A packet past 0xFF has already written 0xFF, and a 0x04 word that is
+       not last is followed by 0x05, so logic for either case is dead and its
+       mutants survive.
+     - serious
+     - The interface document states both facts; the patch decodes the clear
+       at the last word only and has no term for addresses past 0xFF.
+     - staged 0x01 and 0x02 words ahead of a last word at 0x03 and at 0x04
+       in the patched bench, and the mutant draws over the patch's lines
+   * - M5
+     - A stitched spare flop lengthens its chain by one and flips its
+       inversion, so compatibility does not hold in shift.
+     - serious
+     - Compatibility is stated for mode ``func`` with ``scan_en`` low; the
+       integration notes give each chain's length and inversion against
+       release 1.2's.
+     - ``make scan-shift`` on release 1.3's netlist
+   * - M6
+     - ``net_pins`` and the ``scan_en`` tree walk are copied between scripts.
+     - minor
+     - The new scripts take both from ``flow/eco_common.tcl``; the frozen
+       scripts of releases 1.1 and 1.2 keep their copies.
+     - the plan (Ignored-write ECO)
+   * - M7
+     - Release 1.2 missed its pin-capacitance bar with three tracks of room.
+     - minor
+     - The plan gives each new wire's distance from the nearest port net and
+       port-path net.
+     - the report of ``make ignored-write-new-shapes``
+   * - M8
+     - The held-wiring check holds only clock and port nets.
+     - minor
+     - For this change it holds every net off the changed list, and tie nets
+       may only lose branches.
+     - ``make ignored-write-held-wires`` with its fault runs (a moved
+       neighbour's wire, a new tie-net shape)
+
 Mutants
 -------
 
@@ -559,5 +640,21 @@ all mutants, 24 of 30: its survivors are the write-port clock gate of
 frame controller's flush, a line-buffer read enable stuck at 1, bit 0 of a
 pyramid step constant, and bit 5 of the padding cost 255 inverted in the cost
 unit. The last lies beside the patch, in a line that it moved but did not
-change: a padding beat that costs 223 instead of 255 leaves every seam of the
-bench as it is, and no test is written for it. None of the five is proved.
+change: a padding beat that costs 223 instead of 255 left every seam of
+release 1.2's bench as it was. Release 1.3's test patch adds the scenario
+``pad_cost`` to the framing run, a row cut one beat short while ``MASK_COST``
+is 0xDF over a masked beat, whose seam differs when the padding costs 223, so
+the mutant is now caught (``padding_bit5`` among the fault runs of ``make
+ignored-write-bench-test``). The frame also catches bits 6 and 7 inverted,
+but not bits 0 to 4, and only at 64 lanes. The other four are not proved.
+
+The mutants of release 1.3's patched RTL are drawn the same way. The default
+draw and 30 further draws (``--seed 1`` to ``29`` and ``31``, ``make
+ignored-write-mutants``) put 10 mutants in the lines that the RTL patch adds
+or changes, 8 of them different, and the patched testbench catches every one
+(``runs/release-1.3.rst`` lists them). Four further draws miss the bar for all
+mutants (seeds 14, 19, 22 and 28, 23 to 25 of 30). Their survivors lie in
+release 1.1's logic: clock-gate enables and test pins stuck, the frame and
+line-buffer counters, the pyramid's row step, the start generator's
+``launch``, a lane's distance and penalty bits and two of the backtrack's
+first values. None of them is tested or proved.

@@ -936,6 +936,65 @@ later metal-only changes. What changes for the top:
 The top takes release 1.2's views from ``build/mask_cost/views`` (``make
 mask-cost-views``), with the same files and names as release 1.1's.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``ERRORS`` (interface document, Register map) as a
+metal-only change on release 1.2's final database: 17 spare cells of two
+groups are rewired, and every cell, filler and wire above M3 stays as in
+release 1.2, so only the masks of M1 to M3 and of V1 and V2 change. What
+changes for the top:
+
+* The register. Address 0x04 now reads ``ERRORS``: bit 0 ``ignored_write``,
+  0 after a chain reset, the other bits 0. A write packet that names
+  ``STATUS``, ``FRAMES``, any address from 0x05 up or an address past 0xFF
+  sets it, and writing 1 to it as a packet's last word clears it. In mode
+  ``func`` with ``scan_en`` low, software that writes no register that ignores
+  writes sees release 1.2's block bit for bit.
+* The views. The abstract keeps release 1.2's size, notch and pins (``make
+  compare-abstract`` against release 1.2's). Its M3 obstruction is cut into
+  two more rectangles and leaves 0.18 um2 open that release 1.2 obstructed,
+  where wiring to pins that spare inputs gave up was taken off. No new shape
+  lies outside release 1.2's obstructions, so a top routed against release
+  1.2's abstract stays legal. Against release 1.2's Liberty views every arc
+  stays within 2 ps and no pin capacitance changes, at SS, TT and FF.
+* Clock insertion. The register mean and every SRAM clock pin stay within
+  0.1 ps of release 1.2's at each corner, so the top keeps its clock balance.
+* Scan. Two spare flops join chains 5 and 6, which grow from 1,059 to 1,060
+  flops and stop inverting, so the chip's scan patterns for those chains
+  change:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 21 21 21 21
+
+     * - chain
+       - flops, release 1.2
+       - inverting, release 1.2
+       - flops, release 1.3
+       - inverting, release 1.3
+     * - 0, 1, 3, 4
+       - 1,059
+       - yes
+       - 1,059
+       - yes
+     * - 2, 7
+       - 1,060
+       - no
+       - 1,060
+       - no
+     * - 5, 6
+       - 1,059
+       - yes
+       - 1,060
+       - no
+
+* Spare groups. Groups 34 and 35 are partly used, and 42 of the 44 groups
+  stay whole. The farthest row site from a whole group is 29.9 um.
+
+The top takes release 1.3's views from ``build/ignored_write/views`` (``make
+ignored-write-views``), with the same files and names as release 1.2's.
+
 What the figures rest on
 ------------------------
 

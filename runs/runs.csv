@@ -17,3 +17,6 @@ release-1.1,3d8fc79,make signoff and signoff --release (clean checkout; compare-
 record-mask-cost,d40df0e,sign-off of the ECO's configuration (whole with --record; the run before had no record row),36.5,0.0,7.1,0,0,7537
 release-1.2,1c2c8d6,make signoff + make mask-cost-signoff + signoff --release on both (clean checkout; compare-liberty and mask-cost-compare fail),36.5,0.0,7.1,0,0,7537
 eco-equiv,28d8cb6,ECO to GDS and sign-off (equiv failed on the 80 changed registers: the cones reused synthesis-netlist gates that repair had rebuilt),,,,0,0,
+iw-route,75caf20,metal-only ECO on release 1.2's filled DEF (rewire 17 spares, prune, route on M1 to M3 in three rounds; flow timer),22.6,0.0,7.3,0,0,7537
+record-ignored-write,1fa7ace,sign-off of release 1.3's configuration (whole with --record; gatesim lost two runs to a rebuild of the patched copy and passed apart),36.5,0.0,7.1,0,0,7537
+release-1.3,cc63c32,make signoff + make mask-cost-signoff + make ignored-write-signoff + signoff --release on all three (clean checkout; compare-liberty and mask-cost-compare fail on the earlier releases' misses),36.5,0.0,7.1,0,0,7537
