@@ -1037,9 +1037,9 @@ result:
 
 The change maps onto 15 gates and 2 flops of groups 35 (by the output queue)
 and 34 (south of the chain unit), as ``eco/ignored_write/mapping.tsv`` gives
-them. An AO22 with one pair left on its tie net is an AND2, and a gate with
-both pins of a pair on one net serves as the NOR2 or NAND2 of the other
-pair. The distance is from the cell to the nearest other pin of each net
+them. An AO22 with one pair left on its tie net is an AND2. Both pins of a pair on
+one net make that net a single term: the AOI22 gives ``~(H | ~staged & ~(P &
+address_ignored))`` and the OAI22 ``~(rst | errors_commit & errors_clear)``. The distance is from the cell to the nearest other pin of each net
 that it joins, from the ECO report:
 
 .. list-table::
