@@ -275,6 +275,11 @@ about 300 MB each, filled the disk, and the draws now keep only their logs
 and tables. Seeds 14, 19, 22 and 28 miss the bar for all mutants (23 to 25 of
 30) on survivors in release 1.1's logic, which the review table lists.
 
+CI (``.ci/run``) on a fresh clone of commit 648e698, whose code is that of
+the final commit, with an empty HOME: 23 steps passed and none failed in 28
+minutes, beside the release run's sign-off runs; the new step
+``ignored-write-bench`` took 355 s.
+
 What failed or was not checked
 ------------------------------
 
@@ -286,3 +291,9 @@ What failed or was not checked
 * The route's branch anchors and the joins after the route are the project's
   own method; the router's and the tool's wiring checks passed on the
   result, and sign-off's routing, DRC and LVS checks judge it.
+* The disk filled once during the release run, from the mutant draws' build
+  folders, and the first attempt of ``make ignored-write-signoff`` in the
+  clone failed on it; the run above is the second attempt, on the same
+  commit.
+* ``make ignored-write-bench-test`` (about 25 minutes) is not in CI, and the
+  four-copy chain's checks are not in sign-off's bench.
