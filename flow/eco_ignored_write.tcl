@@ -200,12 +200,13 @@ foreach inst [$block getInsts] {
 if {$kept != [dict size $start_cells]} { error "[expr {[dict size $start_cells] - $kept}] cells were removed" }
 
 # the chains stay within one flop of each other
-set lengths [lmap chain {0 1 2 3 4 5 6 7} {llength [chain_flops $block $chain]}]
+set chains [lmap chain {0 1 2 3 4 5 6 7} {chain_flops $block $chain}]
+set lengths [lmap members $chains {llength $members}]
 puts $report "chains: release 1.2 [join $lengths_before /], now [join $lengths /] flops"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { error "the chains differ by more than one flop" }
 set chain_report [open $out/scan_chains.rpt w]
 for {set chain 0} {$chain < 8} {incr chain} {
-    set members [chain_flops $block $chain]
+    set members [lindex $chains $chain]
     set length 0
     set last {}
     foreach member $members {

@@ -20,7 +20,9 @@ def main():
         name, layer, x, y = line.split()
         anchors[name] = (level(layer), int(x), int(y))
     branches = dict(line.rstrip("\n").split("\t") for line in open(branches_path) if line.strip())
-    scratch = open(scratch_path).read()
+    scratch = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", open(scratch_path).read(), flags=re.M | re.S)
+    if not scratch:
+        sys.exit("eco_join: the scratch route has no NETS section")
     text = open(def_in).read()
     match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, flags=re.M | re.S)
     if not match:
@@ -38,8 +40,7 @@ def main():
         if (layer, (ax, ay)) not in nodes:
             sys.exit(f"eco_join: the anchor of {name} is no vertex of its wiring")
         # the branch's nearest point on the anchor's layer, other than the vertex
-        nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", scratch, flags=re.M | re.S).group(1)
-        found = re.search(r"^\s*- " + re.escape(branch) + r" .*?;\s*$", nets, flags=re.M | re.S)
+        found = re.search(r"^\s*- " + re.escape(branch) + r" .*?;\s*$", scratch.group(1), flags=re.M | re.S)
         if not found:
             sys.exit(f"eco_join: the scratch route has no branch {branch}")
         # the held shapes that the branch owned in the scratch session are special wiring, with a width

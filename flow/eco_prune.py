@@ -116,9 +116,7 @@ def prune(name, lines, shapes, top):
                 continue
             if element.kind == "patch":
                 node = element.nodes()[0]
-                others = [other for other in alive if other != index and elements[other].kind != "patch"
-                          and (node in elements[other].nodes() or elements[other].covers(*node))]
-                if not others and not on_pin(node, kept_shapes):
+                if not degree(node) and not on_pin(node, kept_shapes):
                     alive.discard(index)
                     removed.append(element.line)
                     changed = True

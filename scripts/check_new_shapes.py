@@ -86,15 +86,19 @@ def uncovered(box, rects):
     return area
 
 
-def net_boxes(net, widths, vias, units):
-    wires, via_set, patches = shapes(net["routing"])
+def shape_boxes(wires, via_set, patches, widths, vias, units):
+    """wires with their width and end extension, vias with their metal enclosures, and patches"""
     boxes = []
     for layer, axis, track, low, high in wires:
+        if layer not in widths:
+            sys.exit(f"FAIL check_new_shapes: no width for {layer}")
         half = widths[layer] * units / 2
         boxes.append((layer, track - half, low - half, track + half, high + half) if axis == "x"
                      else (layer, low - half, track - half, high + half, track + half))
     for name_of, x, y in via_set:
-        for layer, a, b, c, d in vias.get(name_of, []):
+        if name_of not in vias:
+            sys.exit(f"FAIL check_new_shapes: no definition of via {name_of}")
+        for layer, a, b, c, d in vias[name_of]:
             boxes.append((layer, x + a * units, y + b * units, x + c * units, y + d * units))
     boxes.extend(patches)
     return boxes
@@ -108,7 +112,7 @@ def report_distances(options, final, new_boxes, widths, vias, units):
     for name, kind in kinds.items():
         if name not in final or not final[name]["routing"]:
             continue
-        for layer, x1, y1, x2, y2 in net_boxes(final[name], widths, vias, units):
+        for layer, x1, y1, x2, y2 in shape_boxes(*shapes(final[name]["routing"]), widths, vias, units):
             for bx in range(int(x1 // step), int(x2 // step) + 1):
                 for by in range(int(y1 // step), int(y2 // step) + 1):
                     bins.setdefault((layer, bx, by), []).append((name, kind, x1, y1, x2, y2))
@@ -152,26 +156,8 @@ def main():
             continue
         wires, via_set, patches = shapes(net["routing"])
         old_wires, old_vias, old_patches = shapes(start[name]["routing"]) if name in start and start[name]["routing"] else ([], set(), set())
-        boxes = []
-        for wire in wires:
-            if covered(wire, old_wires):
-                continue
-            layer, axis, track, low, high = wire
-            if layer not in widths:
-                sys.exit(f"FAIL check_new_shapes: no width for {layer}")
-            half = widths[layer] * units / 2
-            if axis == "x":
-                boxes.append((layer, track - half, low - half, track + half, high + half))
-            else:
-                boxes.append((layer, low - half, track - half, high + half, track + half))
-        for via in via_set - old_vias:
-            name_of, x, y = via
-            if name_of not in vias:
-                sys.exit(f"FAIL check_new_shapes: no definition of via {name_of}")
-            for layer, a, b, c, d in vias[name_of]:
-                boxes.append((layer, x + a * units, y + b * units, x + c * units, y + d * units))
-        for patch in patches - old_patches:
-            boxes.append(patch)
+        new_wires = [wire for wire in wires if not covered(wire, old_wires)]
+        boxes = shape_boxes(new_wires, via_set - old_vias, patches - old_patches, widths, vias, units)
         if boxes:
             new_boxes[name] = boxes
         for layer, x1, y1, x2, y2 in boxes:
