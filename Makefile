@@ -8,11 +8,19 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANES ?= 64
 PYTHON_EXE ?= python3
 PARAMETERS = LANES=$(LANES)
+# the functional clock's period in ps, which constraints/func.sdc reads: the 900 MHz grade's
+CLK_PERIOD_PS ?= 1111
+export CLK_PERIOD_PS
 ifndef RTL_FILES
 RTL_FILES := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
 include tools/tools.mk
+
+# the 900 MHz grade's sign-off configuration and design description; signoff/$(DESIGN).toml holds the
+# same layout to the 800 MHz part's limits
+SIGNOFF_CONFIG := signoff/$(DESIGN)_900.toml
+GRADE_DESIGN := design_900.json
 
 .PHONY: all FORCE
 
@@ -165,7 +173,7 @@ equivalence: $(BUILD)/placed.v
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee -a $(CURDIR)/$(LOGS)/equivalence.log
 
 early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 CHECK_FLOORPLAN = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
@@ -195,7 +203,3 @@ FORCE:
 include test.mk
 include formal/formal.mk
 include signoff.mk
-include eco/mask_cost.mk
-include eco/ignored_write.mk
-include eco/ignored_write_checks.mk
-include eco/ignored_write_bench.mk

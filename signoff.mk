@@ -377,7 +377,7 @@ hold-correlation: $(HANDOFF_DEF) $(BUILD)/eco.odb
 
 # testbench seams against the reference model
 model-agreement:
-	$(MAKE) -f tb/bench.mk bench BENCH_THREADS=$(CHECK_THREADS) BENCH_OUT=$(CHECKS)/bench
+	$(MAKE) -f tb/bench.mk bench BENCH_PERIOD=$(GRADE_PERIOD) BENCH_THREADS=$(CHECK_THREADS) BENCH_OUT=$(CHECKS)/bench
 
 # the whole sign-off: layout to GDS, the sign-off command, the views and the project's own scripts;
 # every step runs, and the target fails where any of them fails

@@ -1,13 +1,11 @@
-# the README's test command: the function checks, the project's own tests, the ECOs' patched benches
-# on their patched RTL, and the flow through placement with its checks; each step is a make target,
-# and a failed step does not stop the rest
-
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# the README's test command: the function checks, the project's own tests, and the flow through
+# placement with its checks, for the 900 MHz grade's configuration; each step is a make target, and a
+# failed step does not stop the rest
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 TEST_STEPS := test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test \
     test-gates gates-test test-xprop prove-mutants prove-mutants-test compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test mask-cost-bench ignored-write-bench \
+    compare-liberty-strict-test  \
     place check-floorplan check-floorplan-test equivalence early
 
 .PHONY: test test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test test-xprop \
@@ -16,6 +14,11 @@ TEST_STEPS := test-model test-function test-lanes test-chain4 test-units units-t
 test:
 	scripts/run_tests.sh $(TEST_STEPS)
 
+# the benches run at the grade's period, as sign-off's bench runs take it from the grade's design
+# description; tb/bench.mk's own default is the 800 MHz part's
+GRADE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
+GRADE_BENCH = $(MAKE) -f tb/bench.mk BENCH_PERIOD=$(GRADE_PERIOD)
+
 test-model:
 	python3 model/test_model.py
 
@@ -23,22 +26,22 @@ test-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
 
 test-lanes:
-	$(MAKE) -f tb/bench.mk lanes
+	$(GRADE_BENCH) lanes
 
 test-chain4:
-	$(MAKE) -f tb/bench.mk chain4
+	$(GRADE_BENCH) chain4
 
 test-units:
-	$(MAKE) -f tb/bench.mk units
+	$(GRADE_BENCH) units
 
 units-test:
-	$(MAKE) -f tb/bench.mk units-test
+	$(GRADE_BENCH) units-test
 
 test-collisions:
-	$(MAKE) -f tb/bench.mk collisions
+	$(GRADE_BENCH) collisions
 
 collisions-test:
-	$(MAKE) -f tb/bench.mk collisions-test
+	$(GRADE_BENCH) collisions-test
 
 test-xprop:
 	$(MAKE) -f tools/fourstate.mk xprop xprop-random
@@ -48,8 +51,8 @@ test-xprop:
 
 GATES_OUT := build/tb/gates
 GATES_RUNS := workload resets ingest_resets restart
-GATES_PERIOD := 1.25
-GATES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATES_PERIOD := $(GRADE_PERIOD)
+GATES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
 GATES_SOURCES := rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_64x64.sv tb/sfe_icg_model.sv $(RTL_FILES) \
     $(GATES_BENCH) tests/gates/sfe_gate_probe.sv tests/gates/sfe_gates_tb.sv
 GATES_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

@@ -1,7 +1,11 @@
 # times in ps, capacitance in fF
 
-# clock
-create_clock -name clk -period 1250 [get_ports clk]
+# clock: the period is the grade's, 1111 ps for the 900 MHz grade and 1250 ps for the 800 MHz part
+# (plan, Clock and constraints); the flow and each sign-off configuration set CLK_PERIOD_PS
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+    error "func.sdc: CLK_PERIOD_PS is not set to a period in ps"
+}
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

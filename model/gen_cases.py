@@ -328,7 +328,7 @@ def remove_stale(folder, keep):
             os.remove(os.path.join(folder, name))
 
 
-def write_cases(frames, scenarios):
+def write_cases(frames, scenarios, operations=None):
     frame_folder = os.path.join(CASES, "frames")
     scenario_folder = os.path.join(CASES, "scenarios")
     os.makedirs(frame_folder, exist_ok=True)
@@ -349,7 +349,7 @@ def write_cases(frames, scenarios):
         scenario_files.add(name + ".ctl")
 
         for lanes in sfe.LANE_OPTIONS:
-            results[name, lanes] = sfe.run_scenario(controls, frames, lanes)
+            results[name, lanes] = sfe.run_scenario(controls, frames, lanes, (operations or {}).get(name))
             expected = ["%04x" % word for result in results[name, lanes] for word in result.words]
             exp_name = "%s_L%d.exp" % (name, lanes)
             write_lines(os.path.join(scenario_folder, exp_name), expected)
@@ -367,6 +367,540 @@ def write_cases(frames, scenarios):
         scenario_files.add(name + ".sum")
     remove_stale(scenario_folder, scenario_files)
     return results
+
+
+# masked cost
+# The frames and plans of release 1.2 come from a seed of their own, so that every file above is
+# written as before.
+
+MASK_SEED = SEED + 2
+DECISION_FRAME = 18
+BEAT_FRAME = 19
+IMAGE_PAD_FRAME = 20
+CORRIDOR_PAD_FRAME = 21
+THRESHOLDS = (0, 1, 127, 128, 253, 254)
+DECISION_ROWS = (0,) + tuple(range(9, SIZE, 16))
+UNMAPPED = 0xFFFFFFFF
+MASK_A = 0xFF
+MASK_B = 0x00
+LATE_ROWS = 8
+
+
+def decision_valley():
+    return 4 + np.arange(SIZE) // 4
+
+
+def decision_frame(rng):
+    # A one-column valley of cost 0 between walls of 255, moving right every fourth row. On each
+    # decision row the valley pixel is masked and the pixel right of it costs the next threshold,
+    # so the seam steps aside there exactly when the masked cost is above that threshold.
+    shape = (SIZE, SIZE)
+    valley = decision_valley()
+    distance = np.arange(SIZE)[None, :] - valley[:, None]
+    cost = rng.integers(150, 230, shape)
+    cost = np.where(np.abs(distance) <= 6, rng.integers(80, 120, shape), cost)
+    cost = np.where(np.abs(distance) == 1, 255, cost)
+    cost = np.where(distance == 0, 0, cost)
+    mask = np.zeros(shape, dtype=np.int64)
+    for index, row in enumerate(DECISION_ROWS):
+        mask[row, valley[row]] = 1
+        cost[row, valley[row] + 1] = THRESHOLDS[index % len(THRESHOLDS)]
+    ya, yb = luma_for_cost(rng, cost)
+    return sfe.Frame(ya, yb, mask)
+
+
+def masked_margin(cost, mask, mask_cost):
+    return level2_margin(np.where(mask, mask_cost, cost))
+
+
+def balance_masked(cost, paths, margin, mask, mask_cost):
+    # as balance, with the masked pixels at mask_cost, which no nudge can move
+    first, second = paths
+    band = np.abs(np.arange(SIZE)[None, :] - first[:, None]) <= 6
+    cost = cost.copy()
+    row = 0
+    for _ in range(20000):
+        error = masked_margin(cost, mask, mask_cost) - margin
+        if error == 0:
+            return cost
+        if error > 32:
+            cost = np.where(band, np.minimum(cost + 1, 255), cost)
+            continue
+        step = -1 if error > 0 else 1
+        column = second[row]
+        if 0 <= cost[row, column] + step <= 255 and not mask[row, column]:
+            cost[row, column] += step
+        row = (row + 7) % SIZE
+    raise RuntimeError("the two valleys do not balance")
+
+
+def balanced_mask_frame(rng, left, right, mask, margin):
+    paths = (np.full(SIZE, left), np.full(SIZE, right))
+    cost = balance_masked(two_path_cost(rng, *paths), paths, margin, mask, MASK_B)
+    ya, yb = luma_for_cost(rng, cost)
+    return sfe.Frame(ya, yb, mask)
+
+
+def corridor_pad_frame(base, row):
+    # the short return's last two beats and the next return's first two are masked
+    mask = np.zeros((SIZE, SIZE), dtype=np.int64)
+    mask[row, 240:] = 1
+    mask[row + 1, 192:208] = 1
+    return sfe.Frame(base.ya, base.yb, mask)
+
+
+def make_mask_frames(frames):
+    rng = np.random.default_rng(MASK_SEED)
+    frames[DECISION_FRAME] = decision_frame(rng)
+
+    # f19: the level-2 search is decided by one unit on the left valley, whose first beat is
+    # masked, so a first beat costed with the previous frame's value moves the seam to the right
+    mask = np.zeros((SIZE, SIZE), dtype=np.int64)
+    mask[0, :16] = 1
+    frames[BEAT_FRAME] = balanced_mask_frame(rng, 4, 150, mask, 1)
+
+    # f20: the same with the right valley ahead by one unit and the end of row 255 masked, where
+    # the short image row is completed
+    mask = np.zeros((SIZE, SIZE), dtype=np.int64)
+    mask[SIZE - 1, 232:] = 1
+    frames[IMAGE_PAD_FRAME] = balanced_mask_frame(rng, 60, 250, mask, -1)
+
+    # f21: a valley along the right edge; the masked rows are set with the short corridor row
+    frames[CORRIDOR_PAD_FRAME] = valley_frame(rng, wander(rng, 251, 249, 254, 0.0), mask_rate=0)
+
+
+def mask_write(frame, value, dest=0, address=sfe.MASK_COST_ADDRESS, words=None, length=None):
+    words = words if words is not None else [value]
+    return ("write", frame, dest, address, len(words) if length is None else length, words)
+
+
+def collide_mask_plan():
+    # MASK_COST goes to A during each frame's search, and to B at an offset from the next first beat
+    steps = []
+    images = []
+    for frame, offset in enumerate(COLLISION_OFFSETS):
+        images.append(DECISION_FRAME)
+        steps += [("first", frame, offset, sfe.MASK_COST_ADDRESS, [MASK_B]), ("search", frame, MASK_A)]
+
+    # the frame before f19 copied A, so a late copy costs f19's first beat with A
+    images.append(BEAT_FRAME)
+    steps += [("first", 5, 0, sfe.MASK_COST_ADDRESS, [MASK_B]), ("search", 5, MASK_A)]
+
+    # only the last payload word counts: the word for 0x03 crosses at E0 - 1 but the packet ends at E0
+    images += [DECISION_FRAME] * 5
+    steps += [("first", 6, 1, 0x03, [MASK_B, UNMAPPED]), ("search", 6, MASK_A)]
+    steps += [("first", 7, 0, 0x02, [UNMAPPED, MASK_B, UNMAPPED]), ("search", 7, MASK_A)]
+    steps += [("first", 8, 0, 0x03, [MASK_B, UNMAPPED, UNMAPPED])]
+
+    # frame 9 copies B, and A is written once 100 of its corridor rows are in
+    steps += [("level0", 9, 100, MASK_A)]
+    return images, steps
+
+
+def mask_packets_plan():
+    images = [DECISION_FRAME] * 6
+    steps = [
+        mask_write(0, 0x00, words=[0x00, UNMAPPED]),
+        mask_write(1, 0x80, words=[0x80, 0x12345678, 0x9ABCDEF0]),
+        mask_write(2, 0x01, address=0x02, words=[UNMAPPED, 0x01, UNMAPPED]),
+        mask_write(3, 0xFE, words=[0xFE], length=2),
+        mask_write(4, 0xFE, address=0x01, words=[0x100, 0x100, 0xFFFFFFFE]),
+        mask_write(5, 0x12345600, dest=15),
+        mask_write(5, 0x80, dest=3),
+    ]
+    return images, steps
+
+
+def mask_resets_plan():
+    images = [DECISION_FRAME] * 4
+    steps = [
+        mask_write(0, 0x01), ("engine_reset", 0),
+        ("chain_reset", 1),
+        mask_write(2, 0x80), ("resets", 2),
+        mask_write(3, 0x00), ("engine_reset", 3),
+    ]
+    return images, steps
+
+
+def mask_values_plan():
+    values = (0, 1, 128, 254, 255, 1, 128)
+    images = [DECISION_FRAME] * 5 + [7, 8]
+    return images, [mask_write(frame, value) for frame, value in enumerate(values)]
+
+
+def flipped_steps(steps, index):
+    # the step made to land on the other side of its rule, or undone
+    kind, frame = steps[index][:2]
+    step = steps[index]
+    if kind == "first":
+        other = [(kind, frame, 1 if step[2] <= 0 else 0, step[3], step[4])]
+    elif kind == "write":
+        _, _, dest, address, length, words = step
+        taken = dest in (0, 15) and len(words) == length
+        other = [] if taken else [mask_write(frame, None, address=address, words=words)]
+    elif kind == "level0":
+        other = [mask_write(frame, step[3])]
+    elif kind == "engine_reset":
+        other = [step, mask_write(frame, MASK_A)]
+    elif kind == "resets":
+        other = [("engine_reset", frame)]
+    elif kind == "chain_reset":
+        other = []
+    else:
+        return None
+    return steps[:index] + other + steps[index + 1:]
+
+
+def mask_words(controls, frames, lanes, steps):
+    operations = sfe.mask_operations(steps, len(controls))
+    return [result.words for result in sfe.run_scenario(controls, frames, lanes, operations)]
+
+
+def frame_copies(steps, count):
+    engine = sfe.Engine(64)
+    copies = []
+    for operations in sfe.mask_operations(steps, count):
+        for operation in operations:
+            sfe.apply_operation(engine, operation)
+        copies.append(engine.mask_cost)
+    return copies
+
+
+def partial_words(frame, lanes, first_cost, later_cost, from_row=0, beat_cost=None):
+    # one frame with the corridor rows from from_row on costed with later_cost, or with the masked
+    # pixels of its first beat at beat_cost; the faults that these cases must show
+    corridor = sfe.ingress_cost(frame, mask_cost=first_cost)
+    corridor[from_row:] = sfe.ingress_cost(frame, mask_cost=later_cost)[from_row:]
+    image = sfe.ingress_cost(frame, mask_cost=first_cost)
+    if beat_cost is not None:
+        beat = np.asarray(frame.mask[0, :sfe.PIXELS_PER_BEAT], dtype=bool)
+        image[0, :sfe.PIXELS_PER_BEAT][beat] = beat_cost
+    return sfe.search_frame(image, lanes, corridor_cost=corridor).words
+
+
+def cleared_later(steps, index):
+    frame = steps[index][1]
+    return any(step[0] in ("chain_reset", "resets") and step[1] == frame for step in steps[index + 1:])
+
+
+def check_mask_plan(name, controls, frames, steps):
+    expected = mask_words(controls, frames, 64, steps)
+    for index, step in enumerate(steps):
+        if cleared_later(steps, index):
+            continue
+        other = flipped_steps(steps, index)
+        if other is not None and mask_words(controls, frames, 64, other) == expected:
+            raise RuntimeError("%s: the seams do not show step %s" % (name, sfe.mask_step_line(step)))
+
+    copies = frame_copies(steps, len(controls))
+    for step in steps:
+        if step[0] == "level0":
+            _, frame, returns, value = step
+            image = frames[controls[frame].image]
+            late = partial_words(image, 64, copies[frame], value & 0xFF, returns + LATE_ROWS)
+            if late == expected[frame]:
+                raise RuntimeError("%s: corridor rows costed with the new value give the same seam" % name)
+    for frame, item in enumerate(controls):
+        if item.image == BEAT_FRAME:
+            late = partial_words(frames[BEAT_FRAME], 64, copies[frame], copies[frame], beat_cost=copies[frame - 1])
+            if late == expected[frame]:
+                raise RuntimeError("%s: a first beat costed with the previous copy gives the same seam" % name)
+    return expected
+
+
+def distinct_values(name, controls, frames, steps, count):
+    seams = mask_words(controls, frames, 64, steps)[:count]
+    if len({tuple(words) for words in seams}) != count:
+        raise RuntimeError("%s: two masked costs give the same seam" % name)
+
+
+def pad_visible(controls, frames, index, steps):
+    clean = without_defects(controls, index)
+    return {lanes: mask_words(controls[:index + 1], frames, lanes, steps)[index]
+            != mask_words(clean[:index + 1], frames, lanes, steps)[index]
+            for lanes in sfe.LANE_OPTIONS}
+
+
+def make_mask_scenarios(frames):
+    plans = {
+        "collide_mask": collide_mask_plan(),
+        "mask_packets": mask_packets_plan(),
+        "mask_resets": mask_resets_plan(),
+        "mask_values": mask_values_plan(),
+    }
+    scenarios = {}
+    steps = {}
+    for name, (images, plan) in plans.items():
+        scenarios[name] = [control(image, 0) for image in images]
+        steps[name] = plan
+        check_mask_plan(name, scenarios[name], frames, plan)
+    distinct_values("mask_values", scenarios["mask_values"], frames, steps["mask_values"], 5)
+
+    # padding beats next to masked pixels: the missing pixels are masked too, so a block that
+    # costed the padding as masked would give the seams of the complete rows
+    base = frames[CORRIDOR_PAD_FRAME]
+    framing = [control(IMAGE_PAD_FRAME, 0, short_image=True),
+               control(CORRIDOR_PAD_FRAME, 0, short_corridor=True)]
+    plan = [mask_write(0, MASK_B)]
+    for row in range(100, SIZE - 1):
+        framing[1].defect_row = row
+        frames[CORRIDOR_PAD_FRAME] = corridor_pad_frame(base, row)
+        if pad_visible(framing, frames, 1, plan)[64]:
+            break
+    else:
+        raise RuntimeError("no short corridor row shows its padding")
+    if not pad_visible(framing, frames, 0, plan)[64]:
+        raise RuntimeError("the short image row does not show its padding")
+    scenarios["mask_framing"] = framing
+    steps["mask_framing"] = plan
+    return scenarios, steps
+
+
+def write_mask_plans(steps):
+    folder = os.path.join(CASES, "scenarios")
+    for name, plan in steps.items():
+        write_lines(os.path.join(folder, name + ".mask"), [sfe.mask_step_line(step) for step in plan])
+
+
+def mask_report(frames, scenarios, steps):
+    framing = scenarios["mask_framing"]
+    for index in range(2):
+        print("mask_framing frame %d padding changes the seam: %s"
+              % (index, pad_visible(framing, frames, index, steps["mask_framing"])))
+    print("mask_framing short corridor row %d" % framing[1].defect_row)
+    for name, plan in steps.items():
+        print("%s: masked cost of each frame %s" % (name, frame_copies(plan, len(scenarios[name]))))
+
+
+# padding at a masked cost other than 255
+# The missing beat of f22's short row is masked, so the frame ingested whole gives the seams of a
+# block that pads with the masked cost, or with 223, which is 255 with bit 5 inverted.
+
+PAD_SEED = SEED + 3
+PAD_FRAME = 22
+PAD_MASK_COST = 0xDF
+
+
+def make_pad_frame(frames):
+    rng = np.random.default_rng(PAD_SEED)
+    mask = np.zeros((SIZE, SIZE), dtype=np.int64)
+    mask[SIZE - 1, SIZE - sfe.PIXELS_PER_BEAT:] = 1
+    paths = (np.full(SIZE, 60), np.full(SIZE, 250))
+    cost = balance_masked(two_path_cost(rng, *paths), paths, -1, mask, PAD_MASK_COST)
+    ya, yb = luma_for_cost(rng, cost)
+    frames[PAD_FRAME] = sfe.Frame(ya, yb, mask)
+
+
+def make_pad_scenario(frames):
+    scenario = [control(PAD_FRAME, 0, short_image=True)]
+    plan = [mask_write(0, PAD_MASK_COST)]
+    if not pad_visible(scenario, frames, 0, plan)[64]:
+        raise RuntimeError("pad_cost: padding at the masked cost gives the same seam")
+    return {"pad_cost": scenario}, {"pad_cost": plan}
+
+
+# ERRORS
+# A step is a packet (dest, operation, address, length, words) or a reset of one copy, and each
+# file line gives the flags of every copy after the step. Words past the length belong to no packet.
+
+ERRORS_COPIES = {"packets": 1, "resets": 1, "column": 4}
+
+
+def packet(address, words, dest=0, operation=sfe.WRITE, length=None):
+    return ("packet", dest, operation, address, len(words) if length is None else length, list(words))
+
+
+def read(address, length, dest=0):
+    return packet(address, [0] * length, dest, 1)
+
+
+def clear(dest=0):
+    return packet(sfe.ERRORS_ADDRESS, [1], dest)
+
+
+def errors_packets_plan():
+    return [
+        # each class of address that ignores writes, each from a cleared flag
+        packet(0x01, [0xFFFFFFFF]), clear(),
+        packet(0x02, [0]),
+        packet(0x04, [0xFFFFFFFE]),
+        packet(0x04, [0xFFFFFFFF]),
+        packet(0x05, [0]), clear(),
+        packet(0xFF, [0]), clear(),
+        packet(0xFE, [0, 0, 0]), clear(),
+        packet(0x80, [1]),
+
+        # reads, with 0x04 as the first and as a middle word, set and clear
+        read(0x04, 1), read(0x03, 3), clear(),
+        read(0x03, 3), read(0x04, 3), read(0xFE, 3), read(0x01, 2),
+
+        # staged words ahead of the last one
+        packet(0x02, [0, 0x7E]),
+        packet(0x03, [0xFF, 1]),
+        packet(0x01, [0, 0, 0x5A]),
+        packet(0x02, [0, 0x41, 1]), clear(),
+        packet(0x02, [0, 0x40, 1]), clear(),
+        packet(0x00, [0, 0xFF, 0]), clear(),
+
+        # set and clear in one packet
+        packet(0x04, [1, 0]),
+        packet(0x04, [1, 0]), clear(),
+        packet(0x03, [0x33, 1, 0]),
+        packet(0x03, [0xFF, 1, 0]),
+
+        # abandoned and empty packets, and words that belong to no packet
+        packet(0x04, [], length=1),
+        packet(0x04, [1], length=2),
+        packet(0x03, [0x55], length=2),
+        packet(0x04, [], length=0),
+        packet(0x04, [1], length=0), clear(),
+        packet(0x05, [0], length=2),
+        packet(0x01, [0, 0], length=3),
+        packet(0x05, [], length=0),
+        packet(0x05, [0], length=0),
+
+        # other operations and destinations
+        # The read response names 0x05, since one for 0x04 would pass for the response to a check.
+        packet(0x05, [0], dest=15, operation=1),
+        packet(0x05, [0], operation=2),
+        packet(0x05, [0], operation=3),
+        packet(0x05, [0], dest=1),
+        packet(0xFF, [0], dest=14),
+        packet(0x02, [0], dest=15),
+        packet(0x04, [1], operation=3),
+        packet(0x04, [1], dest=3),
+        packet(0x04, [1], dest=15),
+    ]
+
+
+def errors_resets_plan():
+    return [
+        packet(0x05, [0]), ("engine_reset", 0), ("chain_reset", 0),
+        packet(0x01, [0]), ("resets", 0),
+        packet(0xFF, [0]), ("engine_reset", 0), clear(),
+    ]
+
+
+def errors_column_plan():
+    return [
+        packet(0x05, [0], dest=15),
+        clear(dest=2),
+        clear(dest=15),
+        packet(0x02, [0], dest=1),
+        packet(0xFF, [0], dest=3),
+        packet(0x05, [0], dest=14),
+        packet(0x05, [0], dest=15, operation=1),
+        ("chain_reset", 1),
+        ("engine_reset", 3),
+        packet(0x01, [0], dest=0),
+        packet(0x03, [0x10, 1], dest=15),
+        packet(0x04, [1, 0], dest=15),
+        packet(0x04, [1], dest=2, length=2),
+        ("resets", 0),
+    ]
+
+
+def reaching(dest, operation, copy):
+    # the destination with which a packet reaches a copy of the column, None once it is taken
+    if operation >= 2 or dest == sfe.BROADCAST:
+        return dest
+    return dest - copy if dest >= copy else None
+
+
+def apply_errors_step(engines, step):
+    kind = step[0]
+    if kind == "packet":
+        _, dest, operation, address, length, words = step
+        for copy, engine in enumerate(engines):
+            seen = reaching(dest, operation, copy)
+            if seen is not None:
+                engine.take_packet(seen, operation, address, length, words[:length])
+    else:
+        engine = engines[step[1]]
+        if kind in ("engine_reset", "resets"):
+            engine.engine_reset()
+        if kind in ("chain_reset", "resets"):
+            engine.chain_reset()
+
+
+def errors_flags(steps, copies):
+    engines = [sfe.Engine(64) for _ in range(copies)]
+    flags = []
+    for step in steps:
+        apply_errors_step(engines, step)
+        flags.append(sum(int(engine.ignored_write) << copy for copy, engine in enumerate(engines)))
+    return flags
+
+
+def errors_alternatives(step):
+    # the step undone, or read as a write in ways that a wrong decode could take it
+    kind = step[0]
+    if kind == "engine_reset":
+        return [("chain_reset", step[1])]
+    if kind == "chain_reset":
+        return [None]
+    if kind == "resets":
+        return [("engine_reset", step[1])]
+    _, dest, operation, address, length, words = step
+    sent = words[:length]
+    whole = (sent + [0] * sfe.MAX_PAYLOAD)[:max(length, 1)]
+    flipped = [word ^ 1 if address + index == sfe.ERRORS_ADDRESS else word for index, word in enumerate(whole)]
+    others = [None, packet(address, whole, sfe.BROADCAST), packet(address, flipped, sfe.BROADCAST)]
+    if sent:
+        others.append(packet(address, sent, sfe.BROADCAST))
+    writable = (sfe.CONTROL_ADDRESS, sfe.MASK_COST_ADDRESS, sfe.ERRORS_ADDRESS)
+    kept = []
+    for index, word in enumerate(whole):
+        if address + index not in writable:
+            break
+        kept.append(word)
+    if 0 < len(kept) < len(whole):
+        others.append(packet(address, kept, sfe.BROADCAST))
+    last = address + len(whole) - 1
+    if last <= sfe.LAST_ADDRESS:
+        others.append(packet(last, whole[-1:], sfe.BROADCAST))
+    return others
+
+
+def reads_errors(step):
+    if step[0] != "packet":
+        return False
+    _, dest, operation, address, length, _ = step
+    return dest == 0 and operation == 1 and address <= sfe.ERRORS_ADDRESS < address + length
+
+
+def check_errors_plan(name, steps, copies):
+    # a read of 0x04 is checked by the value that it returns, every other step by the flags after it
+    expected = errors_flags(steps, copies)
+    for index, step in enumerate(steps):
+        shown = reads_errors(step)
+        for other in errors_alternatives(step):
+            changed = steps[:index] + ([other] if other else [])
+            flags = errors_flags(changed, copies)
+            if (flags[-1] if flags else 0) != expected[index]:
+                shown = True
+        if not shown:
+            raise RuntimeError("%s: step %d (%s) does not show in ERRORS" % (name, index + 1, errors_line(step, 0)))
+    return expected
+
+
+def errors_line(step, flags):
+    if step[0] != "packet":
+        return "%s %d %x" % (step[0], step[1], flags)
+    _, dest, operation, address, length, words = step
+    return " ".join(["packet %d %d %02x %d %x" % (dest, operation, address, length, flags)]
+                    + ["%08x" % word for word in words])
+
+
+def write_errors_cases():
+    folder = os.path.join(CASES, "chain")
+    os.makedirs(folder, exist_ok=True)
+    plans = {"packets": errors_packets_plan(), "resets": errors_resets_plan(), "column": errors_column_plan()}
+    for name, steps in plans.items():
+        flags = check_errors_plan(name, steps, ERRORS_COPIES[name])
+        write_lines(os.path.join(folder, name + ".errors"), [errors_line(*pair) for pair in zip(steps, flags)])
+        print("%s.errors: %d steps, ERRORS of each copy after them %s"
+              % (name, len(steps), " ".join("%x" % flag for flag in flags)))
 
 
 # lane array rows for the unit test of tests/units
@@ -632,10 +1166,20 @@ def report(frames, scenarios, results):
 def main():
     frames = make_frames()
     scenarios = make_scenarios(frames)
-    results = write_cases(frames, scenarios)
+    make_mask_frames(frames)
+    mask_scenarios, mask_steps = make_mask_scenarios(frames)
+    make_pad_frame(frames)
+    pad_scenarios, pad_steps = make_pad_scenario(frames)
+    mask_scenarios.update(pad_scenarios)
+    mask_steps.update(pad_steps)
+    operations = {name: sfe.mask_operations(plan, len(mask_scenarios[name])) for name, plan in mask_steps.items()}
+    results = write_cases(frames, {**scenarios, **mask_scenarios}, operations)
     write_plans()
+    write_mask_plans(mask_steps)
     write_lane_rows()
+    write_errors_cases()
     report(frames, scenarios, results)
+    mask_report(frames, mask_scenarios, mask_steps)
     return 0
 
 

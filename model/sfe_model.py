@@ -11,9 +11,18 @@ PIXELS_PER_BEAT = 8
 LANE_OPTIONS = (48, 56, 64)
 LEVEL_WIDTHS = (256, 128, 64)
 MASKED_COST = 255
+PADDING_COST = 255
 ACC_MAX = 65535
 LEFT, CENTRE, RIGHT = 0, 1, 2
 END_OF_CONTROL = 0xFFFFFFFF
+
+# chain packets and registers
+WRITE = 0
+BROADCAST = 15
+MAX_PAYLOAD = 3
+LAST_ADDRESS = 0xFF
+CONTROL_ADDRESS = 0x00
+ERRORS_ADDRESS = 0x04
 
 # a value above any accumulator plus row cost, so an excluded neighbour never wins
 EXCLUDED = 1 << 24
@@ -21,19 +30,19 @@ EXCLUDED = 1 << 24
 
 # cost
 
-def pixel_cost(ya, yb, mask):
+def pixel_cost(ya, yb, mask, mask_cost=MASKED_COST):
     cost = np.minimum(np.abs(ya.astype(np.int64) - yb.astype(np.int64)), 255)
-    cost[np.asarray(mask, dtype=bool)] = MASKED_COST
+    cost[np.asarray(mask, dtype=bool)] = mask_cost
     return cost
 
 
-def ingress_cost(frame, short_image_row=None):
-    cost = pixel_cost(frame.ya, frame.yb, frame.mask)
+def ingress_cost(frame, short_image_row=None, mask_cost=MASKED_COST):
+    cost = pixel_cost(frame.ya, frame.yb, frame.mask, mask_cost)
 
-    # a row cut one beat short is completed with beats of cost 255
+    # a row cut one beat short is completed with beats of cost 255, whatever the mask
     if short_image_row is not None:
         last_beat = (BEATS_PER_ROW - 1) * PIXELS_PER_BEAT
-        cost[short_image_row, last_beat:] = MASKED_COST
+        cost[short_image_row, last_beat:] = PADDING_COST
     return cost
 
 
@@ -243,32 +252,71 @@ class Engine:
     def chain_reset(self):
         self.weight = 0
         self.clear_pending = False
+        self.mask_cost = MASKED_COST
+        self.ignored_write = False
 
     def write_control(self, weight, history_clear=False):
         self.weight = weight
         if history_clear:
             self.clear_pending = True
 
+    def write_mask_cost(self, cost):
+        assert 0 <= cost <= 0xFF
+        self.mask_cost = cost
+
+    def take_packet(self, dest, operation, address, length, words):
+        # dest is the destination with which the packet reaches this copy. Reads and forwarded,
+        # abandoned or empty packets write nothing.
+        if operation == WRITE and dest in (0, BROADCAST) and length > 0 and len(words) == length:
+            self.write_registers(address, words)
+
+    def write_registers(self, address, words):
+        assert 0 <= address <= LAST_ADDRESS and 1 <= len(words) <= MAX_PAYLOAD
+        registers = range(address, address + len(words))
+        for register, word in zip(registers, words):
+            if register == CONTROL_ADDRESS:
+                self.write_control(word & 0xF, bool(word >> 8 & 1))
+            elif register == MASK_COST_ADDRESS:
+                self.write_mask_cost(word & 0xFF)
+
+        writable = (CONTROL_ADDRESS, MASK_COST_ADDRESS, ERRORS_ADDRESS)
+        ignored = [register for register in registers if register not in writable]
+        clears = [register for register, word in zip(registers, words) if register == ERRORS_ADDRESS and word & 1]
+
+        # A packet past 0xff has written 0xff, and a word at 0x04 that is not the last is followed by
+        # one at 0x05, so neither case needs a rule of its own.
+        assert registers[-1] <= LAST_ADDRESS or LAST_ADDRESS in ignored
+        assert not clears or registers[-1] == ERRORS_ADDRESS or ERRORS_ADDRESS + 1 in ignored
+
+        # both apply with the last payload word, and a packet that does both leaves the flag set
+        if ignored:
+            self.ignored_write = True
+        elif clears:
+            self.ignored_write = False
+
     def run_frame(self, frame, short_image_row=None, short_corridor_row=None):
-        # copy and clear at the frame's first beat
+        # copy and clear at the frame's first beat; the corridor returns keep the frame's cost copy
         weight = self.weight
+        mask_cost = self.mask_cost
         if self.clear_pending:
             self.previous = None
             self.clear_pending = False
 
-        cost = ingress_cost(frame, short_image_row)
+        cost = ingress_cost(frame, short_image_row, mask_cost)
         result = search_frame(cost, self.lanes, weight, self.previous, short_corridor_row,
-                              corridor_cost=ingress_cost(frame))
+                              corridor_cost=ingress_cost(frame, mask_cost=mask_cost))
 
         # the level-2 seam becomes the history once its trace is complete
         self.previous = result.seams[2]
         return result
 
 
-def run_scenario(controls, frames, lanes):
+def run_scenario(controls, frames, lanes, operations=None):
     engine = Engine(lanes)
     results = []
-    for control in controls:
+    for index, control in enumerate(controls):
+        for operation in (operations[index] if operations else ()):
+            apply_operation(engine, operation)
         engine.write_control(control.weight, control.history_clear)
 
         # a long corridor row keeps its first LANES / 8 beats, so the lanes see no change
@@ -276,6 +324,99 @@ def run_scenario(controls, frames, lanes):
         short_corridor_row = control.defect_row if control.short_corridor else None
         results.append(engine.run_frame(frames[control.image], short_image_row, short_corridor_row))
     return results
+
+
+# MASK_COST writes of a scenario, one step a line in the order in which they are made
+
+MASK_COST_ADDRESS = 0x03
+MASK_STEP_KINDS = ("write", "first", "search", "level0", "engine_reset", "chain_reset", "resets")
+
+
+def read_mask_steps(path):
+    steps = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            kind = fields[0]
+            assert kind in MASK_STEP_KINDS, (path, line)
+            numbers = [int(field) for field in fields[1:3]]
+            if kind == "write":
+                numbers += [int(fields[3], 16), int(fields[4])]
+                steps.append((kind, *numbers, [int(word, 16) for word in fields[5:]]))
+            elif kind == "first":
+                numbers.append(int(fields[3], 16))
+                steps.append((kind, *numbers, [int(word, 16) for word in fields[4:]]))
+            elif kind == "search":
+                steps.append((kind, numbers[0], int(fields[2], 16)))
+            elif kind == "level0":
+                steps.append((kind, *numbers, int(fields[3], 16)))
+            else:
+                steps.append((kind, numbers[0]))
+    return steps
+
+
+def mask_step_line(step):
+    kind, frame = step[:2]
+    if kind == "write":
+        _, _, dest, address, length, words = step
+        return "write %d %d %02x %d %s" % (frame, dest, address, length, " ".join("%08x" % word for word in words))
+    if kind == "first":
+        _, _, offset, address, words = step
+        return "first %d %d %02x %s" % (frame, offset, address, " ".join("%08x" % word for word in words))
+    if kind == "search":
+        return "search %d %08x" % (frame, step[2])
+    if kind == "level0":
+        return "level0 %d %d %08x" % (frame, step[2], step[3])
+    return "%s %d" % (kind, frame)
+
+
+def packet_mask_cost(address, words):
+    index = MASK_COST_ADDRESS - address
+    return words[index] & 0xFF if 0 <= index < len(words) else None
+
+
+def mask_operations(steps, count):
+    # what each frame's copy sees: a write that changes MASK_COST at the edge of the first beat's
+    # transfer or before it applies to that frame, one that changes it later from the next frame
+    operations = [[] for _ in range(count)]
+
+    def at(frame, *operation):
+        if frame < count:
+            operations[frame].append(operation)
+
+    for step in steps:
+        kind, frame = step[:2]
+        if kind == "write":
+            _, _, dest, address, length, words = step
+            value = packet_mask_cost(address, words)
+            if dest in (0, 15) and len(words) == length and value is not None:
+                at(frame, "mask", value)
+        elif kind == "first":
+            _, _, offset, address, words = step
+            value = packet_mask_cost(address, words)
+            if value is not None:
+                at(frame if offset <= 0 else frame + 1, "mask", value)
+        elif kind == "search":
+            at(frame + 1, "mask", step[2] & 0xFF)
+        elif kind == "level0":
+            at(frame + 1, "mask", step[3] & 0xFF)
+        else:
+            if kind in ("engine_reset", "resets"):
+                at(frame, "engine_reset")
+            if kind in ("chain_reset", "resets"):
+                at(frame, "chain_reset")
+    return operations
+
+
+def apply_operation(engine, operation):
+    if operation[0] == "mask":
+        engine.write_mask_cost(operation[1])
+    elif operation[0] == "engine_reset":
+        engine.engine_reset()
+    else:
+        engine.chain_reset()
 
 
 # case files
@@ -334,7 +475,11 @@ def load_scenario(cases, name):
         if control.image not in frames:
             frames[control.image] = read_frame(
                 os.path.join(cases, "frames", "f%02d.hex" % control.image))
-    return controls, frames
+    mask_path = os.path.join(cases, "scenarios", name + ".mask")
+    operations = None
+    if os.path.exists(mask_path):
+        operations = mask_operations(read_mask_steps(mask_path), len(controls))
+    return controls, frames, operations
 
 
 # debug dump
@@ -416,10 +561,10 @@ def main(arguments=None):
         parser.error("%s is inside the repository" % options.out)
 
     if options.scenario:
-        controls, frames = load_scenario(options.cases, options.scenario)
+        controls, frames, operations = load_scenario(options.cases, options.scenario)
         if not 0 <= options.index < len(controls):
             parser.error("scenario %s has %d frames" % (options.scenario, len(controls)))
-        result = run_scenario(controls[:options.index + 1], frames, options.lanes)[-1]
+        result = run_scenario(controls[:options.index + 1], frames, options.lanes, operations)[-1]
     else:
         result = search_frame(ingress_cost(read_frame(options.frame)), options.lanes)
 

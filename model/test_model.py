@@ -1,5 +1,6 @@
 import os
 import sys
+import tempfile
 
 import numpy as np
 
@@ -128,6 +129,103 @@ def test_frame_lines():
     mask[0, 1] = 1
     line = sfe.frame_lines(sfe.Frame(ya, yb, mask))[0]
     assert line == "02ab00" + "0000" * 6 + "3412"
+
+
+def test_mask_operations():
+    lines = [
+        "write 0 0 03 2 00000010 ffffffff",
+        "write 0 0 03 2 00000020",
+        "write 0 3 03 1 00000030",
+        "first 1 0 02 ffffffff 00000040 ffffffff",
+        "first 2 1 03 00000050",
+        "search 2 00000060",
+        "level0 3 100 00000070",
+        "engine_reset 5",
+        "write 6 15 01 3 00000000 00000000 00000180",
+        "chain_reset 7",
+    ]
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "steps.mask")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        steps = sfe.read_mask_steps(path)
+    assert [sfe.mask_step_line(step) for step in steps] == lines
+
+    # the abandoned and the forwarded packets write nothing; offset 1 and later reach the next frame
+    assert sfe.mask_operations(steps, 8) == [
+        [("mask", 0x10)], [("mask", 0x40)], [], [("mask", 0x50), ("mask", 0x60)], [("mask", 0x70)],
+        [("engine_reset",)], [("mask", 0x80)], [("chain_reset",)]]
+
+    frame = sfe.Frame(np.zeros((256, 256)), np.full((256, 256), 9), np.ones((256, 256)))
+    engine = sfe.Engine(64)
+    for operation in sfe.mask_operations(steps, 8)[0]:
+        sfe.apply_operation(engine, operation)
+    assert engine.run_frame(frame).row_costs[0][0, 0] == 0x10
+    sfe.apply_operation(engine, ("engine_reset",))
+    assert engine.mask_cost == 0x10
+    sfe.apply_operation(engine, ("chain_reset",))
+    assert engine.mask_cost == 0xFF
+
+
+def test_ignored_write():
+    engine = sfe.Engine(64)
+    assert not engine.ignored_write
+
+    # every class of address that ignores writes, a clear with 1 and a write of 0
+    for address, length in ((0x01, 1), (0x02, 1), (0x05, 1), (0x80, 1), (0xFF, 1), (0xFE, 3), (0x00, 2)):
+        engine.take_packet(0, 0, sfe.ERRORS_ADDRESS, 1, [0xFFFFFFFE])
+        assert not engine.ignored_write
+        engine.take_packet(0, 0, address, length, [0] * length)
+        assert engine.ignored_write, address
+        engine.take_packet(0, 0, sfe.ERRORS_ADDRESS, 1, [0xFFFFFFFE])
+        assert engine.ignored_write
+        engine.take_packet(0, 0, sfe.ERRORS_ADDRESS, 1, [1])
+        assert not engine.ignored_write
+
+    # staged words that ignore writes win over a clear in the last word
+    engine.take_packet(15, 0, 0x02, 3, [0, 0x40, 1])
+    assert engine.ignored_write and engine.mask_cost == 0x40
+    engine.take_packet(0, 0, 0x03, 2, [0x41, 1])
+    assert not engine.ignored_write and engine.mask_cost == 0x41
+    engine.take_packet(0, 0, 0x04, 2, [1, 0])
+    assert engine.ignored_write
+
+    # reads, forwarded, reserved, abandoned and empty packets write nothing
+    for dest, operation, address, length, words in ((0, 1, 0x04, 1, [1]), (15, 1, 0x04, 1, [1]), (3, 0, 0x04, 1, [1]),
+                                                    (0, 2, 0x04, 1, [1]), (0, 3, 0x04, 1, [1]), (0, 0, 0x04, 2, [1]),
+                                                    (0, 0, 0x04, 0, [])):
+        engine.take_packet(dest, operation, address, length, words)
+        assert engine.ignored_write
+    engine.take_packet(0, 0, 0x04, 1, [1])
+    for dest, operation, address, length, words in ((0, 1, 0x05, 1, [0]), (15, 1, 0x05, 1, [0]), (1, 0, 0x05, 1, [0]),
+                                                    (0, 2, 0x05, 1, [0]), (0, 3, 0x05, 1, [0]), (0, 0, 0x05, 2, [0]),
+                                                    (0, 0, 0x05, 0, [])):
+        engine.take_packet(dest, operation, address, length, words)
+        assert not engine.ignored_write
+
+    # the chain reset clears the flag, the engine reset leaves it
+    engine.take_packet(0, 0, 0x05, 1, [0])
+    engine.engine_reset()
+    assert engine.ignored_write
+    engine.chain_reset()
+    assert not engine.ignored_write
+
+
+def test_last_word_clear():
+    # Over every packet, from either state: the flag is set by any address that ignores writes, and
+    # cleared only by bit 0 of a last word at 0x04.
+    for address in range(sfe.LAST_ADDRESS + 1):
+        for length in range(1, sfe.MAX_PAYLOAD + 1):
+            for bits in range(1 << length):
+                words = [bits >> index & 1 for index in range(length)]
+                registers = range(address, address + length)
+                ignored = any(register not in (0x00, 0x03, 0x04) for register in registers)
+                last_clears = registers[-1] == sfe.ERRORS_ADDRESS and words[-1] == 1
+                for before in (False, True):
+                    engine = sfe.Engine(64)
+                    engine.ignored_write = before
+                    engine.take_packet(0, 0, address, length, words)
+                    assert engine.ignored_write == (ignored or (before and not last_clears)), (address, words, before)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ gds = "build/ningaui_sfe/ningaui_sfe.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1250" }
 
 [[mode]]
 name = "shift"
