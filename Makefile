@@ -68,7 +68,7 @@ fill: $(BUILD)/fill.odb
 gds: $(BUILD)/$(DESIGN).gds
 
 $(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
-	$(call stamp,$(PARAMETERS) $(VT) $(UNITS) $(MACROS) $(GATED_UNITS) $(CLOCK_GATE) $(GATE_MIN_BITS))
+	$(call stamp,$(PARAMETERS) $(CLK_PERIOD_PS) $(VT) $(UNITS) $(MACROS) $(GATED_UNITS) $(CLOCK_GATE) $(GATE_MIN_BITS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	@mkdir -p $(@D) $(LOGS)
@@ -97,7 +97,7 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
 	$(FLOW_ENV) $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
 	$(call check_names,$(LOGS)/pdn.log)
 
-$(BUILD)/stamps/place: flow/setup.tcl flow/place.tcl flow/boundary_gates.tcl $(BUILD)/pdn.odb FORCE
+$(BUILD)/stamps/place: flow/setup.tcl flow/place.tcl flow/boundary_gates.tcl flow/spares.tcl $(BUILD)/pdn.odb FORCE
 	$(call stamp)
 
 $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $(BUILD)/stamps/place
@@ -105,9 +105,9 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $
 	$(call check_names,$(LOGS)/place.log)
 	cat $(BUILD)/placed_timing.rpt
 
-# the clock latency that the ECO stage trims to, from release 1.0
-LATENCY_MEAN := views/release-1.0/insertion.tsv
-LATENCY_SRAM := views/release-1.0/sram_clock.tsv
+# the clock latency that the ECO stage trims to, from release 1.3
+LATENCY_MEAN := views/release-1.3/insertion.tsv
+LATENCY_SRAM := views/release-1.3/sram_clock.tsv
 
 $(BUILD)/stamps/cts: flow/setup.tcl flow/cts.tcl flow/boundary_gates.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
 	$(call stamp)

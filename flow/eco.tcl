@@ -22,16 +22,13 @@ extract_parasitics -for_timing -ext_model_file $rules
 set report [open $out/eco.rpt w]
 report_state $report routed
 
-# the clock latency trimmed to release 1.0's on extracted wires, and the changed nets routed in place
+# the clock latency trimmed to release 1.3's on extracted wires, and the changed nets routed in place
 source flow/latency.tcl
 global_route -start_incremental
-# This tree is tighter than release 1.0's, so at the same mean its latest register comes 10 ps earlier:
-# the mean is set 5.5 ps above the release's, so that it and the views' longest tree path both stay
-# within 10 ps. A line buffer's clock gate scales from SS to FF faster than the release's buffered path
-# (0.57 against 0.64 of the SS delay), so at the release's SS arrival its pins come 13 ps early at FF;
-# they are set 12 ps later at SS, which stays within the 10 ps of the views' shortest tree path there.
-set mean_offset 5.5
-set sram_offsets {fakeregfile_64x64 12.0}
+# The grade's tree is trimmed to release 1.3's register mean and SRAM pin arrivals, so that the top
+# balances either part on the same figures.
+set mean_offset 0.0
+set sram_offsets {}
 lassign [trim_clock_latency $::env(LATENCY_MEAN) $::env(LATENCY_SRAM) SS func $mean_offset $sram_offsets] \
     lines added groups
 foreach line $lines { puts $report "latency: $line" }

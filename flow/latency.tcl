@@ -1,6 +1,6 @@
-# Clock latency against release 1.0: the top balances four copies on the mean insertion at the register
-# clock pins and on the clock tree paths of the views, so the ECO stage trims the routed tree to the
-# release's figures (views/release-1.0): a delay at the root for the register mean, and delay buffers in
+# Clock latency against the released part: the top balances four copies on the mean insertion at the
+# register clock pins and on the clock tree paths of the views, so the ECO stage trims the routed tree to
+# the reference release's figures: a delay at the root for the register mean, and delay buffers in
 # front of each SRAM gate for its pin's arrival. Both only add delay, so the tree and the SRAM spine are
 # built early enough for it.
 
@@ -41,6 +41,8 @@ proc register_mean {} {
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set inst [$pin instance]
         if {[get_property $inst is_macro] || [regexp {^ICG} [get_property $inst ref_name]]} continue
+        # spare flops hold their clock pin low until a change in metal uses them
+        if {[string match spare_* [get_full_name $inst]]} continue
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         incr count
     }

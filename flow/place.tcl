@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
 puts "place: $test_pins clock-gate test pins on scan_en"
 global_connect
 write_def $out/scan.def
+set_planned_latencies
 
 # the placer keeps cells out of the macros' halo
 set_macro_extension 1
@@ -129,6 +130,11 @@ source flow/boundary_gates.tcl
 puts "place: [rebuild_boundary_gates] boundary gates rebuilt"
 detailed_placement
 optimize_mirroring
+
+# spare groups for later metal changes, placed around the legal cells (plan, Spare cells)
+source flow/spares.tcl
+set spares [place_spare_groups]
+puts "place: [llength $spares] spare cells"
 check_placement -verbose
 global_connect
 

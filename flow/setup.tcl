@@ -51,6 +51,33 @@ proc load_constraints {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Before the clock tree, the clock reaches every register at once, but the tree taps the SRAM clock
+# pins and the clock gates ahead of the registers (plan, Clock tree). These are the leads of
+# release 1.3's routed layout at SS against its register mean (255.7 ps), so that placement times the
+# paths into the SRAMs and the gate enables as the tree will clock them.
+set planned_leads {
+    {*u_bank?.u_ram/clk *u_backptr.u_ram/clk}                       65
+    {*u_line?.u_ram/rclk *u_line?.u_ram/wclk}                        83
+    {*u_bank*.u_clock_gate.u_icg/CLK *u_backptr.u_clock_gate.u_icg/CLK} 115
+    {*u_line*.u_*_clock_gate.u_icg/CLK}                              130
+    {u_lane_clock_gate.u_icg/CLK}                                    150
+    {*clockgate*/CLK}                                                32
+}
+
+proc set_planned_latencies {} {
+    global planned_leads
+    # a latency set on a gate's clock pin reaches the registers behind it, so theirs is set apart
+    set_clock_latency 0 [all_registers -edge_triggered -clock_pins]
+    foreach {patterns lead} $planned_leads {
+        set pins [get_pins -quiet $patterns]
+        if {[llength $pins] == 0} {
+            error "planned clock lead: no pin matches $patterns"
+        }
+        set_clock_latency [expr {-$lead}] $pins
+        puts "planned clock lead $lead ps at [llength $pins] pins ($patterns)"
+    }
+}
+
 proc check_constraints {} {
     if {![check_setup -verbose]} {
         error "the constraints leave endpoints untimed, clocks missing or loops uncut"
