@@ -239,8 +239,7 @@ The ingress expects, in each phase:
 The cost of a pixel is ``|Ya - Yb|``. A pixel whose mask bit is set costs
 ``MASK_COST.cost`` instead (255 after a chain reset), in image beats and
 corridor returns alike. The beats with which the block completes a short row
-cost 255 whatever their mask bits. Release 1.1 has no ``MASK_COST``, and there
-a masked pixel costs 255.
+cost 255 whatever their mask bits.
 
 A beat that the phase does not expect is accepted, dropped and counted in
 ``STATUS.dropped``, and ``pix_tready`` stays high for it.
@@ -403,14 +402,13 @@ Register map
      - ``MASK_COST``
      - read, write
      - 7:0 ``cost``, the cost of a masked pixel (reset 0xFF). Other bits read
-       0. Release 1.1 reads 0 here and ignores writes.
+       0.
    * - 0x04
      - ``ERRORS``
      - read, write
      - 0 ``ignored_write``, set by a write that names a register which
        ignores writes (reset 0). Writing 1 clears it, writing 0 leaves it.
-       Other bits read 0. Releases 1.1 and 1.2 read 0 here and ignore
-       writes.
+       Other bits read 0.
    * - other
      - none
      - read
@@ -435,9 +433,8 @@ words and starts at an address of at most 0xFF, so a packet that runs past
 ends with the flag set. Writing 1 to ``ERRORS`` clears the flag only as a
 packet's last payload word, with no ignored address before it in the packet.
 
-In mode ``func`` with ``scan_en`` low, and with no write to a register that
-ignores writes, every output of release 1.3 equals that of release 1.2 at every
-port and cycle.
+In mode ``func`` the flag is seen only in bit 0 of a read of 0x04. No other
+register and no other output depends on it.
 
 The search reads ``weight`` through a copy that the block takes when it
 accepts a frame's first beat, so a write takes effect from the next frame. In
@@ -500,3 +497,10 @@ Requests that meet
        the value after the write
    * - a read response and a write are in the chain at once
      - the chain keeps their order, words are never reordered
+
+Revisions
+---------
+
+``MASK_COST`` is present from release 1.2 and ``ERRORS`` from release 1.3. In
+a release without one of them, its address reads 0 and ignores writes, and a
+release without ``MASK_COST`` costs a masked pixel 255.
