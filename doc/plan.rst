@@ -48,9 +48,9 @@ Cost and pyramid
 ----------------
 
 The cost of a level-0 pixel is ``C0 = min(255, |Ya - Yb|)``, or the frame's
-copy of ``MASK_COST.cost`` where its mask bit is set (0xFF after a chain reset,
-and 255 always in release 1.1). A pixel of a row that the block completes (see
-the interface document) has cost 255.
+copy of ``MASK_COST.cost`` where its mask bit is set (0xFF after a chain
+reset). A pixel of a row that the block completes (see the interface document)
+has cost 255.
 
 Level 1 (128 by 128) is made from level 0, and level 2 (64 by 64) from level
 1, by the same two passes. Both use the kernel 1-4-6-4-1 and round as
@@ -195,9 +195,10 @@ transfer while the logic behind it is in reset.
        contents are not cleared and are never read before they are written.
    * - ``cfg_rst_n`` alone
      - Clears the chain unit and the register file (``weight`` 0, no pending
-       ``history_clear``). A packet in progress is lost, and the unit
-       discards words until one with ``sop`` set. The engine keeps running,
-       and its next frame copies the reset values.
+       ``history_clear``, ``cost`` 0xFF, ``ignored_write`` 0). A packet in
+       progress is lost, and the unit discards words until one with ``sop``
+       set. The engine keeps running, and its next frame copies the reset
+       values.
    * - both
      - Both of the above. The order in which they end is free.
 
@@ -693,12 +694,12 @@ signoff-04.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.2 the block holds groups of spare cells across the whole L
-core, so that a later change can be made in metal alone. The ECO stage places
-them with ``place_spare_groups`` (``flow/spares.tcl``) once the fillers are
-out and the patch's cells are in, on sites that are still free, and routes
-their nets with the patch's. Every group holds the cells below, at the
-design's usual drive strengths and RVT, 3.03 um2 in all.
+The block holds groups of spare cells across the whole L core, so that a
+later change can be made in metal alone. The placement stage places them with
+``place_spare_groups`` (``flow/spares.tcl``) after detailed placement, on
+sites that are still free, and their tie nets and test pins are routed with
+every other net. Every group holds the cells below, at the design's usual
+drive strengths and RVT, 3.03 um2 in all.
 
 .. list-table::
    :header-rows: 1
@@ -732,11 +733,11 @@ design's usual drive strengths and RVT, 3.03 um2 in all.
 Outputs are left open. Cells are named ``spare_g<N>_<role>``
 (``spare_g12_flop0``, ``spare_g12_mux_inv``) and tie nets
 ``spare_g<N>_low0`` and ``spare_g<N>_low1``, so that the frozen comparison of
-the ECO's sign-off can leave out ``spare*``. The cells and the tie nets are
-dont-touch, and the cells are fixed once legal. Because the gate's test pin
-is on ``scan_en``, the ECO stage's test-pin check and the scan-shift check
-pass every spare gate, and the scan-shift check counts the spare flops apart
-from the chains.
+an ECO's sign-off can name them by one pattern (``spare*``). The cells and the
+tie nets are dont-touch, and the cells are fixed once legal. Because the
+gate's test pin is on ``scan_en``, the ECO stage's test-pin check and the
+scan-shift check pass every spare gate, and the scan-shift check counts the
+spare flops apart from the chains.
 
 Every row site must lie within 25 um of a spare cell, measured from the
 centre of the site to the centre of the nearest spare cell. Groups stand by
@@ -751,26 +752,29 @@ farthest such site. The 3 um between the 22 um planned and the 25 um checked
 cover a group's own size and its moves in legalization, in which only the new
 cells move and every other cell is locked.
 
-The groups go into a routed layout whose wires stay in place, so a cell may
-stand only where no other net's M2 runs within two pitches of its own M2 on
-the same track or ends that near it on the next track (the flops and the
-gate have M2 in their pins and obstructions), and where each of its pins is
-crossed by an M2 track that no other net uses within two pitches of the pin.
-A cell that fails is tried again at places up to 9.72 um along the row and 18
-rows away, nearest first, and the stage stops if a cell finds none. The gate
-stands beside the nearest sink of the ``scan_en`` tree and takes its net, so
-that the route draws its test pin as a short branch of that net. The route
-must also free the nets beside the spare cells, as it does beside the
-patch's, or its wires next to them can be left in violation.
+A cell may stand only where no other net's M2 runs within two pitches of its
+own M2 on the same track or ends that near it on the next track (the flops
+and the gate have M2 in their pins and obstructions), and where each of its
+pins is crossed by an M2 track that no other net uses within two pitches of
+the pin. A cell that fails is tried again at places up to 9.72 um along the
+row and 18 rows away, nearest first, and the stage stops if a cell finds
+none. The rule was written for release 1.2, whose ECO placed the groups into
+release 1.1's routed layout. At the placement stage it meets only the wiring
+of the power grid. The gate stands beside the nearest sink of the ``scan_en``
+tree and takes its net, so that the route draws its test pin as a short
+branch of that net.
 
-``make check-spares`` (the ECO's filled DEF, or ``SPARES_DEF``) reports every
-group and the farthest row site, and fails on a site beyond 25 um, an
-incomplete group, an input that is not on its group's tie cell or a gate
-whose test pin is off the ``scan_en`` tree.
-Its fault run (``make check-spares-test``) takes out the groups in the
-south-west corner, and moves one gate's test pin onto its tie net.
+``scripts/check_spares.tcl`` reports every group and the farthest row site of
+a DEF, and fails on a site beyond 25 um, an incomplete group, an input that
+is not on its group's tie cell or a gate whose test pin is off the
+``scan_en`` tree. In release 1.2 it ran as ``make check-spares`` on the ECO's
+filled DEF, and its fault run ``make check-spares-test`` took out the groups
+in the south-west corner, moved one gate's test pin onto its tie net and left
+one NAND input open. Both targets stood in ``eco/mask_cost.mk`` (ECO stages),
+and the grade's make has no target for the check yet.
 
-On release 1.1's ECO checkpoint (``make spares-trial``) the groups give:
+Placed on release 1.1's ECO checkpoint for release 1.2 (``make
+spares-trial``, ``scripts/spares_trial.tcl``), the groups gave:
 
 .. list-table::
    :header-rows: 1
@@ -784,9 +788,6 @@ On release 1.1's ECO checkpoint (``make spares-trial``) the groups give:
      - 880 cells, 133.44 um2, 1.81% of the 7,376 um2 of the other cells
    * - farthest row site
      - 19.60 um, at (60.29, 62.77) under the south edge of ``u_bank1``
-   * - places tried again for cells that routed wires blocked
-     - 2,010, after which a gate stands up to 17.4 um (median 1.7 um) from
-       the rest of its group and every other cell within 8.5 um of it
    * - leakage at SS
      - 1.38 uW (31 nW a group), against 1.602 mW for the block
    * - a spare clock pin (0.448 fF) on a register clock leaf, at SS
@@ -831,365 +832,281 @@ once, for the SRAM clock gates in the wrappers and the ``scan_en`` ports of
 the units that hold SRAMs, for the reason of power-01 and after the review
 rows C1 to C11.
 
-Masked-cost ECO
----------------
+ECO stages
+----------
 
-Release 1.2 adds ``MASK_COST`` (interface document, Register map) as an
-ECO on release 1.1's final database. The RTL, the scripts and the constraints
-that build release 1.1 stay as they are, and ``make gds`` still rebuilds its
-filled DEF byte for byte (``make check-frozen-build`` against
-``views/release-1.1/fill.def.sha256``). The RTL, model and testbench changes
-are patches in ``eco/mask_cost/`` that ``make mask-cost-source`` applies to a
-copy under ``build/mask_cost/src``. The ECO stage (``flow/eco_mask_cost.tcl``
-and the scripts that it names, ``make mask-cost-eco``) starts from
-``build/ningaui_sfe/fill.odb`` with the fillers taken out, and its result
-goes through the release's own fill, GDS and view stages.
+A change after hand-off is made as an ECO on the final checkpoint of the ECO
+stage (Repair and ECO), in one of two ways. A functional ECO copies new logic
+into the routed database, and a metal-only ECO rewires spare cells. In both,
+the sources and scripts that build the start database stay as they are, so
+that make still rebuilds its filled DEF byte for byte, and the RTL, model and
+testbench changes are patches that make applies to a copy of ``rtl/``,
+``tb/``, ``tests/`` and ``model/``. Each ECO has a sign-off configuration of
+its own with the block's limits, a ``[frozen]`` table against the start DEF
+and goals for the cells and nets that it changes. Release 1.2 was a functional
+ECO on release 1.1's database (commit 1c2c8d6, run release-1.2), and release
+1.3 a metal-only ECO on release 1.2's (commit cc63c32, run release-1.3).
 
-The cones that change
-~~~~~~~~~~~~~~~~~~~~~
+Functional ECO
+~~~~~~~~~~~~~~
 
-The patched RTL is synthesized with the release's script and settings. Its
-registers keep their names, so the registers that the patch changes are named
-in ``eco/mask_cost.mk`` and the new ones are found by name:
+The changed RTL is synthesized with the release's own script and settings.
+Synthesis keeps register names, so the registers whose next state the change
+alters are named in the make include, and new registers are found by name.
+``flow/eco_cones.py`` walks the fan-in cone of each back in the new netlist to
+registers, macros and ports. A gate whose output has the same structure over
+the same registers and ports as a gate of the start database's own netlist,
+drives and flavours aside, is reused in place of a copy, and the rest is
+copied. The cones are matched against the database's netlist and not the
+start's synthesis netlist, because repair and the ECO stage rebuild some gates
+under their old names. The layout tool's own netlist update is no substitute:
+on release 1.2 it changed the pins of 18,118 nets and took 8,456 scan flops
+back to the synthesized flops.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 14 50
+``flow/eco_mask_cost.tcl`` copies the cones, sweeps the old gates that then
+drive nothing, and legalizes the new cells into free sites while every old
+cell stays locked. A copied gate starts at the mean of the cells that it
+connects to, and a new register or gate at the mean of its own unit's cells,
+so that it stays by its unit's clock. New flops are scan flops of the
+design's drive. Each joins, behind the nearest old flop, one of the chains
+that have taken the fewest, so that the chains stay within one flop of one
+another. A new flop takes the nearest clock leaf of old registers that
+synthesis clocked alike, at most two new sinks a leaf, and a new clock gate
+takes the nearest leaf of the inferred gates, one gate a leaf. No new sink
+goes on a leaf that clocks a port register or on the SRAM spine, because the
+top sees their arrivals in the views.
 
-   * - registers
-     - bits
-     - change
-   * - ``u_chain.reg_mask_cost``
-     - 8, new
-     - ``MASK_COST.cost``, 0xFF on the chain reset, behind a clock gate of its own
-   * - ``u_chain.staged_mask_cost``, ``staged_mask_write``
-     - 9, new
-     - a 0x03 word that is not the packet's last, held until the last word
-   * - ``u_cost.frame_mask_cost``
-     - 8, new
-     - the frame's copy, loaded with the first beat's ``pb_*`` registers
-   * - ``u_cost.cb_cost``
-     - 64
-     - the copy in place of 255 on masked pixels
-   * - ``u_chain.queue_data`` bits 7:0 of both entries
-     - 16
-     - the read of address 0x03
+Each route (``flow/eco_route.tcl``) is a scratch session from the DEF in
+which every net but the changed ones, and the signal nets with a pin within
+5 um of a new cell, is made special with its wiring as special wires. The
+clock tree, the SRAM spine, the port nets and the nets of every port's path
+to its register are always held, and new wires keep off the tracks beside
+clock and port wires. A clock or ``scan_en`` net that only gained sinks keeps
+its wiring, and its new sinks join the nearest old sink on a branch net of
+its own. ``flow/eco_splice.py`` puts the routed wiring back into the DEF, and
+``flow/eco_route_check.tcl`` checks the whole route. Between the first and
+second route, ``flow/eco_mask_cost_repair.tcl`` resizes or buffers only the
+new cells and the nets whose pins changed, to the 5 ps hold margin. Nets that
+a check leaves open or in violation are routed again with room around them,
+up to four more rounds. ``flow/eco_finish.tcl`` checks the spliced route,
+times it on extracted wires and counts the cells added, removed, resized and
+moved, and the release's own fill, GDS and view stages follow.
 
-The fan-in cone of each changed register is walked back in the patched
-netlist to registers, macros and ports. A gate whose output has the same
-structure over the same registers and ports as a gate of the start netlist,
-drives and flavours aside, is reused from the database in place of a copy.
-The rest is copied, and the old cones' gates that then drive nothing are
-swept. Before the first ECO run this gave 576 cells to copy, 231 reused
-gates at the cones' edge and 419 cells to sweep, most of them in the cost
-unit, whose absolute differences synthesis rebuilt around the new
-multiplexer.
+The ``[frozen]`` table keeps the pins, pin order, outline, placement and clock
+tree. Its exceptions (the removed cells, the added registers, clock gates and
+clock buffers, and the spare groups that release 1.2 placed) are written from
+the start and final DEF by ``scripts/eco_frozen_except.py``, which checks them
+again before each sign-off run.
 
-Where the cells go
-~~~~~~~~~~~~~~~~~~
+Metal-only ECO
+~~~~~~~~~~~~~~
 
-Every old cell stays where it is, locked, while the new ones are legalized
-into free sites. A copied gate starts at the mean of the cells that it
-connects to, a new register or gate at the mean of those of its own unit, so
-that it stays by its unit's clock. The cost unit's cones go into the sites
-that the swept cones leave, beside the pixel ingress. The chain unit's new
-registers stand by the chain unit, and each register behind a new gate stands
-by that gate.
+A metal-only ECO maps the change onto spare cells (Spare cells) and adds,
+removes, moves or resizes no cell, so the base layers and every wire above the
+change's top layer stay as they were. The top layer is M3. M1 and M2 carry the
+pin access and the short wires within a group, M3 the runs between groups, and
+a clock branch joins its leaf at a sink's pin, below the tree's own M4 to M7
+wiring. ``flow/eco_taps.py`` finds the nets of the start netlist that carry
+the functions that the change needs, from 4,096 random states a net, and
+sign-off's equivalence check proves what is used. A mapping file names the net
+on each pin of each spare cell that the change uses.
 
-Clocks and scan
-~~~~~~~~~~~~~~~
+``flow/eco_ignored_write.tcl`` rewires the spares as the mapping says, with
+the shared walks of ``flow/eco_common.tcl`` (pins, the ``scan_en`` tree,
+chains and port paths). A spare flop joins a clock leaf and is cut into a
+chain as Spare cells describes. The script stops if the leaf clocks a port
+register, directly or through buffers and clock gates, if the flop ahead of a
+spare drives a port path, or if the chains end more than one flop apart.
+``flow/eco_prune.py`` takes the wiring to the pins that a net lost off piece
+by piece until every end lies on a kept pin, and never takes off wiring above
+M3. An end that is left open there is an anchor, which the net's branch must
+reach. A spare that its tie net reaches through wiring above M3 would leave
+that wiring with an open end, so another spare of its group takes its place.
 
-``frame_mask_cost`` and ``staged_mask_write`` take the nearest leaf of the
-old registers that synthesis clocked alike, at most two new sinks a leaf. The
-two new gates of ``reg_mask_cost`` and ``staged_mask_cost`` (their enables are
-new, so no old gate serves them) take the nearest leaf of the inferred gates,
-one gate a leaf and sized as the old gate there, since gates sit earlier in
-the tree by about their own delay. No new sink goes on a leaf that clocks a
-port register or on the SRAM spine, because the top sees their arrivals in
-the views. Each new sink moves next to the nearest sink of its leaf, so that
-its branch stays short.
+``flow/eco_openings.py`` lists where the start release's abstract leaves M1 to
+M3 open around the new pins. Each route round (``flow/eco_metal_route.tcl``)
+is a scratch session that holds every other net as special wires, blocks those
+openings and keeps room around port and clock wires. It routes the new nets
+whole and, for each net that gained pins, a branch to the nearest kept pin or
+to the net's anchor. ``flow/eco_splice.py`` puts the branches into their nets,
+``flow/eco_join.py`` joins each branch that ends at an anchor to the anchor's
+vertex, and ``flow/eco_route_check.tcl`` checks the whole. A kept pin that the
+router cannot reach, or whose way breaks a rule, is avoided in the next round.
+``flow/eco_metal_finish.tcl`` checks, times and counts the result and saves it
+as the release's filled database.
 
-The 25 new flops are scan flops of the design's drive. Each joins, behind
-the nearest old flop, one of the chains that have taken the fewest, so that
-the chains stay within one flop of one another. Every new gate's test pin is
-on the ``scan_en`` tree.
+The ``[frozen]`` table keeps the base layers, pins, pin order, outline,
+placement and clock tree, and every shape on V3 and above, with the spare
+flops that join a clock leaf as its only exceptions. Every new shape lies
+inside the start abstract's obstructions, so a top routed against that
+abstract stays clear of the block. The view writer's obstructions follow the
+routed shapes, so a change that takes wiring off cannot keep the LEF byte for
+byte.
 
-Routing
-~~~~~~~
-
-The router never sees the held nets as its own: each route is a scratch
-session from the DEF in which every net but the changed ones, and the
-signal nets with a pin within 5 um of a new cell, is made special with its
-wiring as special wires. The clock tree, the SRAM spine, the port nets and the
-nets of every port's path to its register are always held. A clock or
-scan-enable net that only gained sinks keeps its wiring, and its new sinks are
-joined to the nearest old sink on a branch net of its own, whose wiring is
-added to the held net's. The routed nets' wiring is spliced back into the
-patched DEF (``flow/eco_splice.py``). A check of the whole route follows, and
-nets that it leaves open or in violation are routed again, with room around
-them, up to four more rounds. ``scripts/check_held_wires.py`` then holds every
-clock and port net of the result to release 1.1's wiring, with branches only
-where a net gained sinks.
-
-The repair between the first and second route may resize or buffer only the
-new cells and the nets whose pins changed, on placement estimates, with the
-release's hold margin of 5 ps.
-
-Budget
+Checks
 ~~~~~~
 
-The budget, set from the cone analysis above and the spare groups' size
-(Spare cells) before the first sign-off run of the ECO, with room for the
-repair and the router:
+Each ECO's views are held to the start release's by ``make
+compare-abstract``, ``make compare-liberty`` (every arc within 2 ps, no pin
+capacitance changed) and ``make check-insertion`` (the register mean and
+every SRAM clock pin within 2 ps at each corner), with the release's views as
+reference. The ECOs' own checks are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 32 52 16
 
-   * - figure
-     - bound
-     - basis
-   * - ``cells_added``
-     - 1,700
-     - 603 patch cells, up to 200 repair cells, and 880 spare cells
-   * - ``cells_removed``
-     - 500
-     - 419 swept cells
-   * - ``cells_resized``, ``cells_moved``
-     - 0
-     - every old cell is locked
-   * - ``nets_rerouted``
-     - 3,000
-     - about 1,040 nets with other pins, and free nets that the router moves
+   * - script
+     - fails when
+     - ECO
+   * - ``scripts/check_held_wires.py``
+     - a clock, SRAM spine or port net lost or moved start wiring, or gained
+       wiring without gaining a sink. With ``--changed``, every net off the
+       list is held as well, and a tie net may only lose branches.
+     - both
+   * - ``scripts/check_new_shapes.py``
+     - a new shape lies above the top layer or outside the start abstract's
+       obstructions. It reports each changed net's nearest port-path wire.
+     - metal-only
+   * - ``scripts/compare_obstructions.py``
+     - an obstruction of the new abstract lies outside the start abstract's
+     - metal-only
+   * - ``scripts/compare_gds_layers.py``
+     - a GDS layer differs from the start release's and is not among the
+       allowed masks
+     - metal-only
+   * - ``scripts/eco_frozen_except.py``
+     - the ``[frozen]`` exceptions differ from those of the start and final
+       DEF
+     - functional
+   * - ``scripts/eco_mutants.py``
+     - a mutant of the sign-off draws in the RTL patch's lines survived, or a
+       draw could not be read
+     - both
 
-Ignored-write ECO
------------------
+``scripts/eco_design.py`` writes the design description of the patched copy,
+with every path inside it, for the bench and sign-off.
 
-Release 1.3 adds ``ERRORS.ignored_write`` (interface document, Register map)
-as a metal-only change on release 1.2's final database: spare cells of two
-groups are rewired, and no cell is added, removed, moved or resized, so the
-base layers and every wire above M3 stay as release 1.2 made them. The
-scripts that build releases 1.1 and 1.2 stay as they are. ``make gds`` and
-``make mask-cost-gds`` rebuild their filled DEFs byte for byte, held to
-``views/release-1.1`` and ``views/release-1.2`` by ``make check-frozen-build``
-and ``make check-frozen-build-1.2``. The RTL, model and testbench changes are
-patches in ``eco/ignored_write/`` that apply after release 1.2's to a copy
-under ``build/ignored_write/src``.
-
-The logic
-~~~~~~~~~
-
-The flag needs two registers: ``ignored_write`` itself and
-``staged_ignored``, which holds whether an earlier payload word of the packet
-named an ignoring register. With ``a`` for ``packet_address``, ``P`` for a
-payload word taken (``head_pop & word_payload``), ``H`` for a header taken
-and ``C`` for the last payload word of a write taken:
-
-* ``address_ignored = ~(a == 0x000 | a == 0x003 | a == 0x004)``
-* ``staged_ignored`` next: ``~H & (staged_ignored | P & address_ignored)``
-* ``ignored_write`` next: ``~rst & (C ? staged_next | ignored_write & ~(a == 0x004 & d0) : ignored_write)``,
-  where ``staged_next`` is the staged register's next state, which equals
-  ``staged_ignored | address_ignored`` whenever ``C`` holds, and ``d0`` is
-  bit 0 of the payload word
-* read data bit 0: ``forward_data[0] | ~head_sop & packet_answer & a == 0x004 & ignored_write``
-
-The decode uses the 9-bit address, so an address past 0xFF is ignored by the
-same term as 0x05 to 0xFF, with no term of its own. The clear is decoded at
-the last word only. The read term is disjoint from the old ``forward_data[0]``,
-which is 0 whenever a read answers address 0x04, so an XOR2 takes the place
-of an OR.
-
-Release 1.2's netlist already carries most of the inputs. A search of its
-nets by their function over the registers (``make ignored-write-taps``, 4,096
-random states a net) found these, and sign-off's equivalence check proves the
-result:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - net
-     - function
-   * - ``u_chain._0251_``
-     - ``a[8:4] == 0 & ~a[0]``
-   * - ``u_chain._0289_``
-     - ``a[1]``
-   * - ``u_chain._0013_``, ``_0014_``
-     - ``~a[2]``, ``~a[3]`` (the address flops' outputs)
-   * - ``u_chain.eco_0244_``
-     - ``a == 0x003``
-   * - ``u_chain._0236_``
-     - ``P``
-   * - ``u_chain._0235_``
-     - ``H``
-   * - ``u_chain._0286_``
-     - ``~rst & P``
-   * - ``u_chain._0255_``
-     - ``packet_write & packet_last``
-   * - ``net70``
-     - ``rst``, the chain reset
-   * - ``u_chain._0136_``
-     - ``~head_data[0]`` (the flop's output)
-   * - ``u_chain._0401_``
-     - ``~head_sop & packet_answer``
-   * - ``u_chain.eco_0519_``
-     - ``forward_data[0]``, cut ahead of ``queue_data[0]`` and ``[32]``
-
-The change maps onto 15 gates and 2 flops of groups 35 (by the output queue)
-and 34 (south of the chain unit), as ``eco/ignored_write/mapping.tsv`` gives
-them. An AO22 with one pair left on its tie net is an AND2. Both pins of a pair on
-one net make that net a single term: the AOI22 gives ``~(H | ~staged & ~(P &
-address_ignored))`` and the OAI22 ``~(rst | errors_commit & errors_clear)``. The distance is from the cell to the nearest other pin of each net
-that it joins, from the ECO report:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - spare cell
-     - function
-     - nets joined, distance
-   * - ``spare_g35_nand0``
-     - ``errors_upper_n = ~(_0251_ & ~a[3])``
-     - ``_0251_`` 14.3 um, ``_0014_`` 14.8 um
-   * - ``spare_g35_nor0``
-     - ``errors_zero_or_four`` (``a`` is 0 or 4)
-     - ``_0289_`` 14.9 um
-   * - ``spare_g35_inv0``
-     - ``errors_address_bit2 = a[2]``
-     - ``_0013_`` 14.6 um
-   * - ``spare_g35_nand1``
-     - ``errors_not_four``
-     - in the group
-   * - ``spare_g35_mux`` (AO22)
-     - ``errors_commit = ~rst & C``
-     - ``_0286_`` 12.9 um, ``_0255_`` 14.2 um
-   * - ``spare_g35_nor1``
-     - ``errors_read``, the read term
-     - ``errors_read_n`` 28.9 um
-   * - ``spare_g35_xor``
-     - ``errors_forward_data``
-     - ``eco_0519_`` at its cut end, the two queue flops 6.8 um
-   * - ``spare_g34_nor0``
-     - ``errors_ignored = address_ignored``
-     - ``eco_0244_`` 25.2 um, ``errors_zero_or_four`` 28.4 um
-   * - ``spare_g34_nand0``
-     - ``errors_take_n = ~(P & address_ignored)``
-     - ``_0236_`` 18.3 um
-   * - ``spare_g34_aoi``
-     - ``errors_staged_next``
-     - ``_0235_`` on both A pins, 19.4 um
-   * - ``spare_g34_flop0``
-     - ``staged_ignored``
-     - clock 1.7 um, scan 15.1 um
-   * - ``spare_g34_nor1``
-     - ``errors_clear = a == 0x004 & d0``
-     - ``_0136_`` 9.6 um, ``errors_not_four`` 29.7 um
-   * - ``spare_g34_oai``
-     - ``errors_keep = ~(rst | errors_commit & errors_clear)``
-     - ``net70`` on A1 and B1, 6.0 um
-   * - ``spare_g34_mux`` (AO22)
-     - ``errors_flag_next``
-     - in the group
-   * - ``spare_g34_flop2``
-     - ``ignored_write``
-     - clock 1.7 um, scan 19.3 um
-   * - ``spare_g34_inv0``
-     - ``errors_flag = ignored_write``
-     - in the group
-   * - ``spare_g34_nand1``
-     - ``errors_read_n = ~(_0401_ & ignored_write)``
-     - ``_0401_`` 16.3 um
-
-Groups 35 and 34 are the nearest to the chain unit, about 14 and 17 um from
-its centre. Group 30 stands by the chain pins among the port registers and is
-left alone. A spare flop's output is its QN, so ``staged_ignored`` is stored as
-it is and read inverted, and ``ignored_write`` takes an inverter.
-
-Clocks and scan
-~~~~~~~~~~~~~~~
-
-Both flops join ``clknet_leaf_79_clk``, a leaf of the free-running tree by
-the chain unit, with branches of about 12 um to its sink
-``u_frame_ctrl.stat_frames[15]``. Of the leaves within 12 um of group 34, only
-leaves 77 and 79 clock no port register, directly or behind clock gates. Leaf
-79 has the larger driver and load (33 registers on a BUFx12f, against 6 on a
-BUFx8), so two more sinks move its arrivals least. The chain unit's own
-gated leaves run only with their enables. Both test enables join
-``net1690`` of the ``scan_en`` tree, 0.4 um away.
-
-Every chain near the chain unit is chain 7, which already holds 1,060 flops.
-So that the chains stay within one flop of one another, the staged flop goes
-into chain 6 behind ``u_lane_array.g_lane[63].u_lane.acc[9]`` (30.7 um of scan
-wiring) and the flag into chain 5 behind
-``u_lane_array.g_lane[60].u_lane.row_cost[10]`` (57.2 um). Neither flop ahead
-of them drives a port path. Chains 5 and 6 grow from 1,059 to 1,060 flops,
-and their inversion changes (integration notes).
-
-The ECO script (``flow/eco_ignored_write.tcl``) stops if a leaf clocks a
-port register, directly or through buffers and clock gates, if the flop ahead
-of a spare drives a port path, or if the chains end more than one flop apart.
-
-Routing
+Results
 ~~~~~~~
 
-The route's top layer is M3. M1 and M2 carry the pin access and the short
-wires within a group, and M3 the vertical runs between the groups and the
-chain unit, which no wire of the change needs to leave. The clock branches
-join their leaf at a sink's pin, below the leaf's own M4 to M7 wiring, so
-every wire of the clock tree stays as it is. M4 and above are then frozen
-whole, and a net with wiring there is never rerouted.
-
-The nets that lost pins (the two groups' tie nets, ``eco_0519_`` and the two
-scan links) give up the wiring to those pins only (``flow/eco_prune.py``):
-pieces that end on a lost pin or on nothing are taken off until every end
-lies on a kept pin. Wiring above M3 is never taken off. ``eco_0519_`` keeps its
-M4 to M6 run to the queue flops, and its pruned end, a V3 via, is where the
-XOR's input joins it. The tie nets' M4 jumpers decided which flops of group
-34 are used: flops 0 and 2 leave no jumper with an open end.
-
-Each route is a scratch session from the pruned DEF (``flow/eco_metal_route.tcl``)
-that holds every other net as special wires. The 17 new nets are routed
-whole. Each of the 17 nets that gained pins keeps its wiring and takes a
-branch net from its new pins to the kept pin nearest them, or to the open end
-that its pruning left, marked by a cell made for the session only. A port
-net keeps three free tracks around its wires there, a wire of a port's path
-or of a clock one. Where release 1.2's abstract leaves M1 to M3 open around
-the new pins, the session blocks it, so every new shape lies inside release
-1.2's obstructions and a top routed against that abstract stays clear of
-it. The branches are spliced back into their nets, the open end is joined to
-its branch, and the whole is checked. A kept pin that the router cannot reach,
-or whose way breaks a rule, is avoided in the next round.
-
-Port paths
-~~~~~~~~~~
-
-No new shape lies within 2 um of a port's own net. Wires of port paths are
-nearer, since the chain unit's decode sits among the input paths to its head
-register: the closest new shapes are 0.026 um (the chain-5 scan link, end to
-end with ``net226``) to 0.054 um (two tracks) away on M2 and M3.
-``make ignored-write-new-shapes`` reports each changed net's nearest.
-
-Budget
-~~~~~~
+From the release runs (runs/release-1.2.rst and runs/release-1.3.rst), each
+against its start release:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 38 34
 
    * - figure
-     - bound
-     - basis
-   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
-     - 0
-     - a metal-only change
-   * - ``nets_rerouted``
-     - 45
-     - 17 new nets, 12 tapped nets, the clock leaf and the ``scan_en`` net,
-       two scan links, ``eco_0519_`` and 3 tie nets, and room for one more
-       mapping
+     - release 1.2, functional
+     - release 1.3, metal-only
+   * - the change
+     - 80 changed registers (``u_cost.cb_cost``, bits 7:0 of both
+       ``u_chain.queue_data`` entries), 25 new registers and 2 new clock
+       gates, with 592 cells copied, 250 gates reused, 440 swept and 104
+       repair cells
+     - 15 gates and 2 flops of spare groups 34 and 35
+   * - ``cells_added`` (goal)
+     - 1,603 (1,700), the 44 spare groups' 880 cells among them
+     - 0 (0)
+   * - ``cells_removed`` (goal)
+     - 440 (500)
+     - 0 (0)
+   * - ``cells_resized``, ``cells_moved`` (goal)
+     - 0, 0 (0)
+     - 0, 0 (0)
+   * - ``nets_rerouted`` (goal)
+     - 1,829 (3,000)
+     - 37 (45)
+   * - route
+     - two routes with the repair between, closed in the second check round
+     - closed in three rounds
+   * - masks renewed
+     - base layers and metal (not compared layer by layer)
+     - V1, M2, V2 and M3
+   * - setup at SS, hold at FF (``func``)
+     - +36.5 ps, +7.1 ps (release 1.1: +38.7 ps, +9.2 ps)
+     - +36.5 ps, +7.1 ps
+   * - power at SS on the workload
+     - 38.86 mW (release 1.1: 38.78 mW)
+     - 38.86 mW (+0.01%)
+   * - scan chains
+     - the 25 new flops three or four to a chain, 1,059 to 1,060 flops a
+       chain
+     - chains 5 and 6 from 1,059 to 1,060 flops
+   * - abstract and views against the start
+     - ``scan_in[1]`` setup and hold arcs moved by up to +4.31 and -4.15 ps
+       at SS, and 53 pin capacitances by up to 0.0038 fF (both bars missed)
+     - no arc moved by more than 2 ps and no pin capacitance changed. Eight
+       lines of M3 obstruction differ, all inside release 1.2's.
+   * - ECO run time at eight threads
+     - about 2 minutes to the checkpoint
+     - about 80 s to the filled database
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
 
-The scripts of this ECO take ``net_pins``, the ``scan_en`` tree walk and the
-chain walk from ``flow/eco_common.tcl``. ``flow/eco_mask_cost.tcl``,
-``flow/eco_mask_cost_repair.tcl`` and ``flow/spares.tcl`` keep their own
-copies, since they build release 1.2 and stay frozen.
+Release 1.2's two missed bars stood in ``signoff/pending`` as the row
+``mask-cost-compare``. They come from the coupling of the new wires with the
+held port paths, and the layouts tried with more room around the port wires
+did not remove them (runs/release-1.2.rst).
+
+Make targets
+~~~~~~~~~~~~
+
+The make targets and fault runs of these stages were the make includes below,
+at the release commits, with the patch sets in ``eco/mask_cost/`` and
+``eco/ignored_write/`` (``mapping.tsv`` for the spare mapping, ``taps.py``
+for the tapped functions) and the configurations
+``signoff/ningaui_sfe_mask_cost.toml`` and
+``signoff/ningaui_sfe_ignored_write.toml``. ``make release-rebuild
+RELEASE=1.2`` and ``RELEASE=1.3`` run them in a clone of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - make include
+     - targets
+     - fault runs
+   * - ``eco/mask_cost.mk`` (1c2c8d6)
+     - ``mask-cost-source``, ``-synth``, ``-place``, ``-eco``, ``-gds``,
+       ``-views``, ``-compare``, ``-except-check``, ``-signoff``,
+       ``-mutants``, ``check-frozen-build``, ``check-held-wires``,
+       ``check-spares``, ``spares-trial``
+     - ``mask-cost-checks-test``: a DEF with one cell moved, a clock wire
+       moved by one M2 track, spare groups taken out, a test pin on its tie
+       net and an open input
+   * - ``eco/mask_cost_bench.mk`` (1c2c8d6)
+     - ``mask-cost-bench``, 31 of 31
+     - ``mask-cost-bench-test``: release 1.1's RTL, six RTL faults, a
+       changed case file, a plan step that the seams do not show and the
+       model's copy rule one edge early
+   * - ``eco/ignored_write.mk`` (cc63c32)
+     - ``ignored-write-source``, ``-synth``, ``-wire``, ``-route``, ``-eco``,
+       ``-gds``, ``-views``, ``-compare``, ``-new-shapes``, ``-spares``,
+       ``-masks``, ``-signoff``, ``-mutants``
+     - ``ignored-write-checks-test``: with the next row's, a wire in an
+       opening of the abstract, a wire raised to M4 (which also fails
+       sign-off's frozen check) and an open input of an unused spare
+   * - ``eco/ignored_write_checks.mk`` (cc63c32)
+     - ``ignored-write-held-wires``, ``check-frozen-build-1.2``,
+       ``release-1.2-reference``
+     - ``check-frozen-build-1.2-test`` (a cell moved by one site) and
+       ``ignored-write-held-wires-test`` (a neighbour's M3 wire moved by one
+       track, a new tie-net wire)
+   * - ``eco/ignored_write_bench.mk`` (cc63c32)
+     - ``ignored-write-bench``, 32 of 32
+     - ``ignored-write-bench-test``: release 1.2's RTL, 13 RTL faults,
+       damaged case files, a plan step and a padding case that the results do
+       not show and the model's clear winning over a set (19 of 19)
+
+The taps search (``make ignored-write-taps``) was added after release 1.3, in
+commit 648e698. Commit 1f04118, the last that holds ``eco/``, keeps these
+files with small clean-ups that rebuild the same filled DEFs. The 900 MHz
+grade has no ECO yet, so a later ECO on its database writes its make include,
+patches and configuration from these files. Several scripts still name their
+release's files (``flow/eco_finish.tcl`` reads ``mask_cost_route2.def``, for
+example), and ``flow/eco_mask_cost.tcl``, ``flow/eco_mask_cost_repair.tcl``
+and ``flow/spares.tcl`` keep copies of their own of the walks in
+``flow/eco_common.tcl``.
