@@ -26,11 +26,11 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
     compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
-    compare-abstract compare-liberty model-agreement check-gating
+    compare-abstract compare-liberty model-agreement check-gating check-spares
 
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test check-insertion-strict-test check-gating-test
+    compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test
 
 # hand-off views
 
@@ -111,9 +111,9 @@ check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 # INSERTION_TOLERANCE_PS of INSERTION_REFERENCE, and where SRAM_REFERENCE names a table, each SRAM clock
 # pin within SRAM_TOLERANCE_PS of its arrival there.
 
-INSERTION_REFERENCE := views/release-1.0/insertion.tsv
+INSERTION_REFERENCE := views/release-1.3/insertion.tsv
 INSERTION_TOLERANCE_PS ?= 10
-SRAM_REFERENCE ?=
+SRAM_REFERENCE ?= views/release-1.3/sram_clock.tsv
 SRAM_TOLERANCE_PS ?= $(INSERTION_TOLERANCE_PS)
 INSERTION_RUN = CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(INSERTION_REFERENCE) \
     CHECK_TOLERANCE=$(INSERTION_TOLERANCE_PS) CHECK_SRAM_REFERENCE=$(SRAM_REFERENCE) CHECK_SRAM_TOLERANCE=$(SRAM_TOLERANCE_PS) \
@@ -194,6 +194,37 @@ check-gating-test: $(HANDOFF_DB) $(subst %,SS,$(GATING_SPEF))
 	    > $(CHECKS)/gating_untimed.log 2>&1
 	grep '^FAIL gating_slack: .* at u_lane_clock_gate.u_icg/ENA is not timed' $(CHECKS)/gating_untimed.log
 
+# spare groups: each one complete, its inputs tied and its gate's test pin on scan_en, and every row
+# site within reach of one
+
+SPARES_DEF ?= $(HANDOFF_DEF)
+SPARES_CHECKS = $(dir $(SPARES_DEF))checks/spares
+SPARES_RUN = $(CHECK_RUN) scripts/check_spares.tcl
+
+.PHONY: check-spares check-spares-test
+
+check-spares: $(SPARES_DEF)
+	CHECK_DEF=$< $(SPARES_RUN)
+
+# every group with a cell in the south-west 60 um square taken out, and then one gate's test pin
+# moved to its group's tie net and one NAND input left open
+check-spares-test: $(SPARES_DEF)
+	@mkdir -p $(SPARES_CHECKS)
+	awk 'NR == FNR { if ($$1 == "-" && $$2 ~ /^spare_g[0-9]+_/ && $$5 == "FIXED" && $$7 < 60000 && $$8 < 60000) { \
+	        split($$2, part, "_"); gone[part[2]] = 1 }; next } \
+	    /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$2 ~ /^spare_g/ { split($$2, part, "_"); if (part[2] in gone) next } \
+	    !inside { for (group in gone) gsub("\\( spare_" group "_[A-Za-z0-9_]+ [A-Za-z0-9]+ \\)", "") } \
+	    { print }' $< $< > $(SPARES_CHECKS)/groups_removed.def
+	! CHECK_DEF=$(SPARES_CHECKS)/groups_removed.def $(SPARES_RUN) > $(SPARES_CHECKS)/groups_removed.log 2>&1
+	grep '^FAIL check_spares: the farthest row site is .* more than' $(SPARES_CHECKS)/groups_removed.log
+	gate=$$(grep -m1 -o 'spare_g[0-9]*_gate ' $< | tr -d ' ') && group=$${gate%_gate} && \
+	sed -E -e "s/ \( $$gate SE \)//" -e "/^ *- $${group}_low0 / s/\$$/ ( $$gate SE )/" \
+	    -e "s/ \( $${group}_nand0 A \)//" $< > $(SPARES_CHECKS)/pins_moved.def
+	! CHECK_DEF=$(SPARES_CHECKS)/pins_moved.def $(SPARES_RUN) > $(SPARES_CHECKS)/pins_moved.log 2>&1
+	grep '^FAIL check_spares: test pin .* not on the scan_en tree' $(SPARES_CHECKS)/pins_moved.log
+	grep '^FAIL check_spares: input spare_g[0-9]*_nand0/A is open' $(SPARES_CHECKS)/pins_moved.log
+
 # scan shift through every chain, on the hand-off netlist unless another is named (placed.v, say)
 
 SHIFT_NETLIST ?= $(VIEWS)/$(DESIGN).v
@@ -272,9 +303,9 @@ release-reference: $(addprefix $(VIEWS)/,$(REFERENCE_VIEWS)) $(foreach corner,$(
 	done
 	tclsh scripts/insertion_reference.tcl $(CHECKS) "$(RELEASE_TEXT)" $(RELEASE_OUT)
 
-# views against those of release 1.0, which the repository keeps compressed; CURRENT_VIEWS names
+# views against those of release 1.3, which the repository keeps compressed; CURRENT_VIEWS names
 # another folder, such as the release's own
-RELEASE_VIEWS := views/release-1.0
+RELEASE_VIEWS := views/release-1.3
 CURRENT_VIEWS ?= $(VIEWS)
 RELEASE_CHECKS := $(CHECKS)/release
 view_file = $(or $(wildcard $(1)/$(2).gz),$(1)/$(2))
@@ -381,13 +412,17 @@ model-agreement:
 
 # the whole sign-off: layout to GDS, the sign-off command, the views and the project's own scripts;
 # every step runs, and the target fails where any of them fails
-SIGNOFF_STEPS := gds signoff-run views check-vt check-utilization check-insertion scan-shift compare-views \
-    compare-abstract compare-liberty model-agreement test-xprop
+SIGNOFF_STEPS := gds signoff-run signoff-run-800 views check-vt check-utilization check-insertion check-gating \
+    check-spares scan-shift compare-views compare-abstract compare-liberty model-agreement test-xprop
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-run-800
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_STEPS)
 
 signoff-run: $(BUILD)/$(DESIGN).gds
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+# the same layout against the 800 MHz part's limits
+signoff-run-800: $(BUILD)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j 8
