@@ -203,3 +203,4 @@ FORCE:
 include test.mk
 include formal/formal.mk
 include signoff.mk
+include release.mk
