@@ -6,8 +6,10 @@ frame. It forms a per-pixel cost from the two warped luma images, builds a
 three-level cost pyramid, and runs a dynamic program from the coarsest level
 to the finest, each finer search held to a corridor around the seam of the
 level above. The seam leaves the block as one (row, column) word per image
-row. The block is hardened once, in ASAP7 at 800 MHz, and the chip places four
-copies in an abutted column, one per camera overlap.
+row. The block is hardened in ASAP7, as an 800 MHz part (releases 1.0 to
+1.3) and a 900 MHz grade (release 2.0) with the same outline, pins and
+function, and the chip places four copies in an abutted column, one per
+camera overlap.
 
 The ports, packets, request words and the register map are specified in the
 interface document. This document gives the function, the frame schedule,
@@ -27,7 +29,8 @@ is timed flat in the block's own sign-off.
    * - item
      - value
    * - clock
-     - ``clk``, 1.25 ns in mode ``func``, 10 ns in mode ``shift``
+     - ``clk``, 1.111 ns in mode ``func`` for the 900 MHz grade and 1.25 ns
+       for the 800 MHz part, 10 ns in mode ``shift``
    * - engine reset
      - ``rst_n``, active low, synchronous, resets everything but the chain
    * - chain reset
@@ -375,6 +378,185 @@ check bars a synthesized netlist over 100,000 cells. That ceiling is twice the
 estimate on purpose, because synthesis settings alone move the count by about
 half.
 
+The 900 MHz grade
+-----------------
+
+Release 2.0 is the same block closed at a 1.111 ns period, for a chip that
+runs the pixel clock at 900 MHz and places the same four-copy column. It has
+release 1.3's function, outline, pins, layers, SRAMs and ``LANES = 64``, so
+either part drops into the column. Release 1.3 stays the 800 MHz part. The
+main flow builds the grade from the sources, and the same layout is signed
+off against both parts' limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - 800 MHz part (releases 1.0 to 1.3)
+     - 900 MHz grade (release 2.0)
+   * - configuration
+     - ``signoff/ningaui_sfe.toml``, ``design.json``
+     - ``signoff/ningaui_sfe_900.toml``, ``design_900.json``
+   * - ``clk`` in ``func``, in ``shift``
+     - 1.25 ns, 10 ns
+     - 1.111 ns, 10 ns
+   * - uncertainty, derates, corners
+     - 40 ps setup, 10 ps hold, 5%, setup at SS, hold at FF and SS
+     - the same
+   * - port budgets in ``func``
+     - ``pix_`` 500, ``cfg_`` 440, ``seam_`` 625, ``req_`` 680 ps
+     - the same in ps
+   * - power at SS on the workload
+     - 38.86 mW (release 1.3)
+     - at most 44.0 mW
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func.sdc`` takes the period from ``CLK_PERIOD_PS``, which the
+Makefile sets to 1111 for the flow and each configuration sets for its own
+mode ``func`` (1111 and 1250). The file stops when the variable is missing.
+Everything else in it is unchanged, because the wires and flip-flops outside
+the block do not get faster: the port budgets stay in ps, counted from the
+mean clock arrival at the registers. The time left inside the block for a
+port path is the period less the setup uncertainty and the budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - interface
+     - budget
+     - left at 1.25 ns
+     - left at 1.111 ns
+   * - ``pix_``
+     - 500 ps
+     - 710 ps
+     - 571 ps
+   * - ``cfg_in_``, ``cfg_out_``, resets, ``scan_``
+     - 440 ps
+     - 770 ps
+     - 631 ps
+   * - ``seam_``
+     - 625 ps
+     - 585 ps
+     - 446 ps
+   * - ``req_``
+     - 680 ps
+     - 530 ps
+     - 391 ps
+
+An output has that time for clock-to-output, the port buffer and the wire to
+the pin, and an input for the wire, the port buffer and the skid register's
+setup. The port registers stay on the balanced tree next to their pins. An
+early leaf for them would give an output more time at SS, but sign-off holds
+port registers within 5% of the period or 30 ps of the mean at every corner,
+and with a minimum output delay of 0 a lead of more than about 40 ps at SS
+fails output hold at FF. ``constraints/shift.sdc`` is unchanged.
+
+Placement with the tree's leads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and placement time the design with ideal clocks, but the tree taps
+the SRAM clock pins and the clock gates ahead of the registers. An SRAM's
+read data then leaves early, and the enables of its gate and of every
+register gate must settle earlier. Placement therefore sets these leads as
+ideal latencies (``set_planned_latencies`` in ``flow/setup.tcl``), taken
+from release 1.3's routed tree at SS against its register mean of 255.7 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - clock pins
+     - release 1.3 at SS
+     - lead set
+   * - bank and backpointer SRAMs (``u_bank0`` to ``u_bank4``, ``u_backptr``)
+     - 182 to 196 ps
+     - 65 ps
+   * - line-buffer SRAMs, both ports
+     - 170 to 175 ps
+     - 83 ps
+   * - the gates of the bank and backpointer SRAMs
+     - 136 to 145 ps
+     - 115 ps
+   * - the gates of the line buffers
+     - 123 to 130 ps
+     - 130 ps
+   * - the lane array's gate (``u_lane_clock_gate``)
+     - 105.5 ps
+     - 150 ps
+   * - the register gates that synthesis infers
+     - 217 to 230 ps
+     - 32 ps
+
+A latency set on a gate's clock pin would reach the registers behind it, so
+every register clock pin gets a latency of 0 of its own, after the placement
+stage has swapped each flop for its scan flop. Set before the swap, the new
+flops took their gate's lead instead (``runs/place-900.rst``, trial P1). Routing starts only from a placement with a
+setup slack of at least 0 ps at SS with these leads in, because release 1.0
+lost 14 to 42 ps between placement and route.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.25 ns the routed block had 36.5 ps of setup slack, so the grade needs
+about 103 ps more on its worst paths. Release 1.3's RTL synthesized at 1.25
+ns and placed at 1.111 ns misses by 24.5 ps, on 31 input paths of the pixel
+ingress (``pix_tvalid`` to the skid buffer's load enables), with the lane
+array at +37.6 ps. Synthesized at the grade's period, the same RTL places at
++54.5 ps, which leaves the row-update loop as the worst path of the
+block. That path runs from a lane's accumulator through the three
+comparisons of the neighbour minimum, the window and realignment selects and
+the 16-bit addition of the row cost to the saturated accumulator of a lane
+two columns over. Synthesis built the addition as a ripple of full adders
+and majority gates: about 350 ps of the path's 981 ps.
+
+The loop stays one cycle, since level-1 rows stream at one per cycle, and
+skew cannot help it: with no corridor move the centre neighbour launches and
+captures at one register, and lane paths run both ways. The addition in
+``sfe_lane`` is therefore written as a parallel-prefix adder. Bit
+generate and propagate terms pass four levels of the recursive dot operator
+(the Sklansky form), whose structure is that of *Appendix A, VHDL Module
+Description Code*, sections A.1.3 (Adder/Subtractor) and A.1.4 (Dot
+Procedure). Each sum bit is its propagate term against the group carry below
+it, and the saturation takes the top group carry, so neither waits for a
+full sum. The registers of the lane are unchanged, so the equivalence check
+against the folded RTL covers the edit. With it the design places at
++88.3 ps and routes at +35.8 ps by the flow's timer, where the ripple gave
++54.5 ps and +20.3 ps (``runs/place-900.rst``). Comparisons written as a tree of
+greater and equal terms were tried next. They placed 35 ps worse with 3,554
+more cells, because synthesis rebuilt the tree with more and slower cells than
+its own comparator, and were not kept.
+
+No register stage was added. The chain's three-cycle forwarding and the
+configuration copy three cycles after a frame's first beat, which the
+testbench counts, are unchanged, and the seam latency is that of release 1.3.
+No useful skew is used: the tree is balanced, and the ECO stage trims it to
+release 1.3's register mean and SRAM pin arrivals. Threshold voltage follows
+synthesis and repair, which mix LVT, RVT and SLVT cells with the SLVT share
+held to 32% by ``make check-vt``.
+
+Power
+~~~~~
+
+Of release 1.3's 38.86 mW at SS on the workload, 28.5 mW is the SRAMs' stated
+power, which does not depend on the clock. The other 10.36 mW scales with
+the clock to 11.66 mW, and lower thresholds and larger drives may add a third
+to that, so the grade's bar is 44.0 mW. Sign-off takes the activity from the
+bench at the period of the configuration's design description, so
+``design_900.json`` gives 1.111 ns.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.3 are rebuilt from their release commits by ``make
+release-rebuild RELEASE=1.0`` (and 1.1, 1.2, 1.3), each with its own flow,
+make targets and limits file, in a clone under ``build/releases``. No lock
+stands beside such a clone, so sign-off's lock check has nothing to judge
+there.
+
 Floorplan
 ---------
 
@@ -501,6 +683,11 @@ corner the mean insertion delay at the register clock pins, and ``clk``'s
 minimum and maximum clock-tree-path values in the Liberty views, stay within
 10 ps of release 1.0's (SS: registers 196 to 273 ps; views 129 to 149 ps and
 240 to 259 ps).
+The 900 MHz grade keeps release 1.3's view in the same way: the ECO stage
+trims its tree to release 1.3's register mean and SRAM pin arrivals
+(``views/release-1.3``), ``make check-insertion`` holds the mean and every
+SRAM clock pin within 10 ps of them at each corner, and ``make
+compare-liberty`` holds the views' clock tree paths within 10 ps.
 
 Every clock gate is the kit's integrated gate: ``ICGx2`` in the RTL and in
 synthesis, sized by the layout, except that the SRAM gates are fixed at
@@ -652,8 +839,8 @@ Repair and ECO
 
 Placement, the clock tree and routing each repair timing on their own
 estimates, and routing ends with global routes without overflow and a
-detailed route. The ECO stage first trims the clock latency to release 1.0's
-(Clock tree) and routes its delay buffers in place, and then repairs the last
+detailed route. The ECO stage first trims the clock latency to the reference
+release's (release 1.3's for the grade, Clock tree) and routes its delay buffers in place, and then repairs the last
 setup, hold, slew and capacitance violations on extracted parasitics, routes the changed nets in
 place, and saves a checkpoint of its own, from which fill, the GDS and the
 views are written. A later metal-only or functional ECO starts from that
