@@ -426,3 +426,23 @@ signoff-run: $(BUILD)/$(DESIGN).gds
 # the same layout against the 800 MHz part's limits
 signoff-run-800: $(BUILD)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j 8
+
+# the ten worst setup endpoints at SS of a sign-off run, for the run records; the fault run points it at
+# a run folder without parasitics
+ENDPOINTS_RUN ?= build/signoff/$(DESIGN)_900
+ENDPOINTS_SCRIPT = CLK_PERIOD_PS=$(CLK_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_RUN) scripts/worst_endpoints.tcl
+
+.PHONY: worst-endpoints worst-endpoints-test
+
+worst-endpoints:
+	@mkdir -p $(CHECKS)
+	ENDPOINTS_RUN=$(ENDPOINTS_RUN) $(ENDPOINTS_SCRIPT) > $(CHECKS)/worst_endpoints.log 2>&1 \
+	    || (tail -5 $(CHECKS)/worst_endpoints.log; false)
+	sed -n '/^rank /,$$p' $(CHECKS)/worst_endpoints.log
+
+worst-endpoints-test:
+	@mkdir -p $(CHECKS)/endpoints_test/layout
+	test -f $(ENDPOINTS_RUN)/layout/final.odb
+	ln -sf $(abspath $(ENDPOINTS_RUN)/layout/final.odb) $(CHECKS)/endpoints_test/layout/final.odb
+	! ENDPOINTS_RUN=$(CHECKS)/endpoints_test $(ENDPOINTS_SCRIPT) > $(CHECKS)/endpoints_test.log 2>&1
+	grep 'worst_endpoints: no .*SS.spef' $(CHECKS)/endpoints_test.log
