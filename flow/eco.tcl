@@ -118,6 +118,7 @@ close $table
 # mean insertion at the register clock pins on extracted wires, which the top balances on
 set report [open $out/eco.rpt a]
 puts $report [format "register clock mean %.1f ps" [register_mean]]
+report_unit_slack $report
 close $report
 report_clock_latency -digits 1 >> $out/eco.rpt
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/eco.rpt

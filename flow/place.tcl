@@ -145,18 +145,7 @@ write_verilog $out/placed.v
 set report [open $out/placed_timing.rpt w]
 puts $report "worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total negative slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 puts $report "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-puts $report [format "%-14s %10s %10s" unit worst_ps failing]
-foreach unit {u_pixel_in u_cost u_pyramid u_bank_store u_lane_array u_backtrack u_chain u_frame_ctrl} {
-    set ends [get_pins -quiet [list "$unit.*/D" "$unit.*/*_in" "$unit.*/*_in\[*\]"]]
-    if {[llength $ends] == 0} continue
-    set worst {}
-    set failing 0
-    foreach path [find_timing_paths -to $ends -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        incr failing
-    }
-    set path [lindex [find_timing_paths -to $ends -path_delay max] 0]
-    puts $report [format "%-14s %10.1f %10d" $unit [get_property $path slack] $failing]
-}
+report_unit_slack $report
 
 # cells by threshold voltage
 set flavours {}

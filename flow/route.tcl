@@ -24,6 +24,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set report [open $out/route_timing.rpt w]
 puts $report "worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total negative slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 puts $report "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+report_unit_slack $report
 close $report
 report_clock_latency -digits 1 >> $out/route_timing.rpt
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/route_timing.rpt

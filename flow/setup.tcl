@@ -78,6 +78,19 @@ proc set_planned_latencies {} {
     }
 }
 
+# worst setup slack by unit, with the count of failing endpoints
+proc report_unit_slack {report} {
+    puts $report [format "%-14s %10s %10s" unit worst_ps failing]
+    foreach unit {u_pixel_in u_cost u_pyramid u_bank_store u_lane_array u_backtrack u_chain u_frame_ctrl} {
+        set ends [get_pins -quiet [list "$unit.*/D" "$unit.*/*_in" "$unit.*/*_in\[*\]"]]
+        if {[llength $ends] == 0} continue
+        set failing [llength [find_timing_paths -to $ends -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0]]
+        set path [lindex [find_timing_paths -to $ends -path_delay max] 0]
+        puts $report [format "%-14s %10.1f %10d" $unit [get_property $path slack] $failing]
+    }
+}
+
 proc check_constraints {} {
     if {![check_setup -verbose]} {
         error "the constraints leave endpoints untimed, clocks missing or loops uncut"
