@@ -32,3 +32,13 @@ ECO_ROUTE_CHECK := tools/eco_route_check.tcl
 
 # the pins that the router found no way into, from a route's log: $(call ROUTER_UNREACHED_PINS,LOG)
 ROUTER_UNREACHED_PINS = grep -o 'No access point for [^ ]*' $(1) | awk '{print $$5}'
+
+# equivalence of the folded RTL with a release's routed netlist, which no synthesis of this RTL wrote,
+# so the job takes no stages as hints
+FOLD_EQUIV_JOB = tools/eqcheck/fold.yaml
+
+# a proved difference; the checker's other codes (no answer, a refused input) prove nothing
+EQUIV_DIFFERENT := 1
+
+# one line from a run's report: verdict, points compared, state bits, differences, time
+EQUIV_SUMMARY = python3 tools/eqcheck/summary.py
