@@ -1,0 +1,59 @@
+ifndef FOLD_EQUIVALENCE_MK
+FOLD_EQUIVALENCE_MK := $(lastword $(MAKEFILE_LIST))
+
+# on its own, the include takes the design, its sources and libraries and the tool variables from
+# the Makefile
+ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
+include Makefile
+endif
+
+# release 1.3 as built and routed: the patched copy's views in the release rebuild
+FOLD_NETLIST ?= build/releases/1.3/build/ignored_write/views/$(DESIGN).v
+FOLD_OUT = $(realpath build)/fold_equivalence
+
+# faults: an AND2 of the chain unit made an OR2, and the NAND that reads ERRORS given the flag's
+# complement in place of the flag
+FOLD_FAULTS := and_to_or nand_input
+FOLD_EDIT_and_to_or := s/^ AND2x2_ASAP7_75t_R \\u_chain\._0588_ / OR2x2_ASAP7_75t_R \\u_chain._0588_ /
+FOLD_EDIT_nand_input := / spare_g34_nand1 (/,/;$$/ s/\.B(errors_flag)/.B(errors_flag_n)/
+
+.PHONY: fold-equivalence fold-equivalence-test
+
+# A run's folder holds the word-level reference of rtl/, the netlist without its scan outputs and
+# the job. The checker refuses paths through the build link, so the folder is the real one.
+define fold_inputs
+test -n "$(realpath build)"
+test -f $(FOLD_NETLIST) || { echo "no netlist $(FOLD_NETLIST): rebuild release 1.3 or set FOLD_NETLIST"; exit 1; }
+rm -rf $(1) && mkdir -p $(1)/in
+$(EQUIV_REFERENCE) -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 || { cat $(1)/reference.log; exit 1; }
+$(EQUIV_NETLIST) $(FOLD_NETLIST) $(1)/in/netlist.v scan_out
+sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
+    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(FOLD_EQUIV_JOB) > $(1)/job.yaml
+endef
+
+fold-equivalence:
+	$(call fold_inputs,$(FOLD_OUT)/pass)
+	cd $(FOLD_OUT)/pass && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
+	$(EQUIV_SUMMARY) $(FOLD_OUT)/pass/report.json
+
+# each fault changes exactly one line of the netlist, and the checker must prove a difference
+define fold_fault
+$(call fold_inputs,$(FOLD_OUT)/$(1))
+sed -e '$(FOLD_EDIT_$(1))' $(FOLD_OUT)/$(1)/in/netlist.v > $(FOLD_OUT)/$(1)/in/faulty.v
+test "$$(diff $(FOLD_OUT)/$(1)/in/netlist.v $(FOLD_OUT)/$(1)/in/faulty.v | grep -c '^>')" -eq 1
+mv $(FOLD_OUT)/$(1)/in/faulty.v $(FOLD_OUT)/$(1)/in/netlist.v
+status=0; ( cd $(FOLD_OUT)/$(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
+read=0; summary=$$($(EQUIV_SUMMARY) $(FOLD_OUT)/$(1)/report.json 2>&1) || read=1; \
+if [ $$status -eq $(EQUIV_DIFFERENT) ] && [ $$read -eq 0 ]; then echo "PASS fold-equivalence-test $(1): $$summary"; \
+else echo "FAIL fold-equivalence-test $(1): exit $$status, $$summary"; fi | tee -a $(FOLD_OUT)/faults.log
+
+endef
+
+fold-equivalence-test:
+	@test -n "$(realpath build)" && rm -f $(FOLD_OUT)/faults.log
+	$(foreach fault,$(FOLD_FAULTS),$(call fold_fault,$(fault)))
+	@passed=$$(grep -c '^PASS ' $(FOLD_OUT)/faults.log || true); \
+	echo "fold-equivalence-test: $$passed passed, $$(( $(words $(FOLD_FAULTS)) - passed )) failed"; \
+	[ $$passed -eq $(words $(FOLD_FAULTS)) ]
+
+endif
