@@ -48,7 +48,7 @@ FAULTS_STEPS := chain:packets resets:resets chain4:column
 
 FAULTS_RUNS := $(shell python3 -c 'import json; print(len(json.load(open("$(FAULTS_DESIGN)"))["bench"]["plusargs"]))')
 
-.PHONY: bench-faults bench-faults-runs
+.PHONY: bench-faults bench-faults-runs bench-faults-test
 
 # The folder of one run holds its own copy of rtl/, the locked tb/, tests/ and model/ through links,
 # and the grade's design description as design.json, which tb/bench.mk and the bench read from
@@ -75,7 +75,7 @@ cd $(1) && $(MAKE) --no-print-directory -k -f tb/bench.mk BENCH_OUT=out BENCH_TH
 rm -rf $(1)/out/bench $(1)/out/chain4
 endef
 
-faults_failing = grep -E '^FAIL (bench|chain4)' $(1)/out/results.log \
+faults_failing = { grep -E '^FAIL (bench|chain4)' $(1)/out/results.log || true; } \
     | sed -E -e 's/^FAIL bench \+test=([^ ]*).*/\1/' -e 's/^FAIL chain4 seed ([0-9]+).*/chain4-\1/' | LC_ALL=C sort | xargs
 
 # the unpatched RTL passes every run and plays each file of ERRORS steps whole
@@ -137,3 +137,23 @@ bench-faults:
 	passed=$$(grep -c '^PASS ' $(FAULTS_OUT)/results.log || true); failed=$$(( expected - passed )); \
 	echo "bench-faults: $$passed passed, $$failed failed"; \
 	[ $$passed -eq $$expected ]
+
+# The runs' own check on two bad patches: a blank line that no run can see must be reported as not
+# caught, and first_word.patch with its hunk three lines early must be refused.
+FAULTS_TEST_OUT := $(FAULTS_OUT)_test
+
+bench-faults-test:
+	rm -rf $(FAULTS_TEST_OUT) && mkdir -p $(FAULTS_TEST_OUT)/patches $(FAULTS_TEST_OUT)/rtl
+	sed '3a\\' rtl/sfe_chain.sv > $(FAULTS_TEST_OUT)/rtl/sfe_chain.sv
+	{ echo "a blank line"; echo; diff -u -L a/rtl/sfe_chain.sv -L b/rtl/sfe_chain.sv rtl/sfe_chain.sv \
+	    $(FAULTS_TEST_OUT)/rtl/sfe_chain.sv || true; } > $(FAULTS_TEST_OUT)/patches/blank_line.patch
+	awk '/^@@ / { split($$2, old, ","); split($$3, new, ","); \
+	    $$2 = "-" (substr(old[1], 2) - 3) "," old[2]; $$3 = "+" (substr(new[1], 2) - 3) "," new[2] } { print }' \
+	    $(FAULTS_DIR)/first_word.patch > $(FAULTS_TEST_OUT)/patches/moved_hunk.patch
+	! $(MAKE) --no-print-directory -f $(FAULTS_MK) bench-faults FAULTS_DIR=$(FAULTS_TEST_OUT)/patches \
+	    FAULTS="blank_line moved_hunk" FAULTS_OUT=$(FAULTS_TEST_OUT)/runs FAULT_blank_line=chain:step:packets:1 \
+	    FAULT_moved_hunk="$(FAULT_first_word)" > $(FAULTS_TEST_OUT)/runs.log 2>&1
+	grep '^PASS bench-faults none' $(FAULTS_TEST_OUT)/runs.log
+	grep '^FAIL bench-faults blank_line not caught as chain:step:packets:1 ' $(FAULTS_TEST_OUT)/runs.log
+	grep '^FAIL bench-faults moved_hunk: no result' $(FAULTS_TEST_OUT)/runs.log
+	grep 'offset 3 lines' $(FAULTS_TEST_OUT)/runs/make.log
