@@ -2,6 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FAULTS_MK := $(lastword $(MAKEFILE_LIST))
+
+bench-faults:
+
 FAULTS_DIR := $(patsubst %/,%,$(dir $(FAULTS_MK)))
 FAULTS_OUT ?= build/faults
 FAULTS_JOBS ?= 4

@@ -5,6 +5,7 @@ FOLD_EQUIVALENCE_MK := $(lastword $(MAKEFILE_LIST))
 # the Makefile
 ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
 include Makefile
+.DEFAULT_GOAL := fold-equivalence
 endif
 
 # release 1.3 as built and routed: the patched copy's views in the release rebuild
