@@ -204,3 +204,5 @@ include test.mk
 include formal/formal.mk
 include signoff.mk
 include release.mk
+include tests/faults/faults.mk
+include tests/faults/fold_equivalence.mk

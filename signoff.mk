@@ -318,7 +318,7 @@ compare-abstract: $(RELEASE_LEF) $(CURRENT_LEF)
 	tclsh scripts/compare_abstract.tcl $(RELEASE_LEF) $(CURRENT_LEF)
 
 # The damaged abstracts are copies of the release's own, which passes against itself, so each one
-# fails on its damage alone.
+# fails on its damage alone: a pin moved, an M3 obstruction and an implant by the notch.
 compare-abstract-test: $(RELEASE_LEF)
 	@mkdir -p $(RELEASE_CHECKS)
 	tclsh scripts/compare_abstract.tcl $< $< | tail -1
@@ -330,6 +330,11 @@ compare-abstract-test: $(RELEASE_LEF)
 	    > $(RELEASE_CHECKS)/obstruction_added.lef
 	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/obstruction_added.lef > $(RELEASE_CHECKS)/obstruction_added.log
 	grep 'FAIL compare_abstract: M3 obstruction .* nearer than' $(RELEASE_CHECKS)/obstruction_added.log
+	gzip -dc $< | sed '/^  OBS/a\    LAYER LVTN ;\n      RECT 167.000 96.500 167.100 96.600 ;' \
+	    > $(RELEASE_CHECKS)/implant_added.lef
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/implant_added.lef > $(RELEASE_CHECKS)/implant_added.log
+	grep 'FAIL compare_abstract: LVTN obstruction .* nearer than the release.s .* on any VTN layer' \
+	    $(RELEASE_CHECKS)/implant_added.log
 
 # One report for each corner, with every arc that moves by more than 2 ps. The clock tree paths are
 # held to LIBERTY_TOLERANCE_PS, and with LIBERTY_STRICT set every arc as well, and every pin's capacitance

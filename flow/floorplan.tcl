@@ -71,6 +71,19 @@ foreach level {1 2 3 4 5 6 7 8 9} {
     odb::dbObstruction_create $block $layer [um $notch_x] [um $notch_y] [um $width] [um $height]
 }
 
+# The top routes for either part around the notch, so the signal wires keep release 1.3's clearance to
+# it on every layer. The abstract check measures the clearance from the smallest notch that the targets
+# allow, whose corner lies at (168.422, 97.798); each band reaches 0.05 um beyond the release's nearest
+# obstruction of its layer. The views drop the bands with the notch blockages.
+set notch_target_x 168.422
+set notch_target_y 97.798
+set release_clearances {M2 2.164 M3 1.625 M4 0.958 M5 0.947 M6 0.998 M7 0.987}
+foreach {name clearance} $release_clearances {
+    set band [expr {$clearance + 0.05}]
+    odb::dbObstruction_create $block [[$db getTech] findLayer $name] [um [expr {$notch_target_x - $band}]] \
+        [um [expr {$notch_target_y - $band}]] [um $width] [um $height]
+}
+
 # line buffers in one column against the west edge, by the pixel pins, pins facing east. Side by
 # side, each had a channel of its own, and the nets that the channels' cells share could cross the
 # macros only on M6, where they overflowed. place_macro moves a macro up to the next M4 track for

@@ -231,30 +231,56 @@ set current_layers [lsort [dict keys $current_obstructions]]
 if {$release_layers ne $current_layers} {
     fail "obstructions on [join $current_layers {, }], the release's on [join $release_layers {, }]"
 }
-puts [format "  %-6s %10s %10s %18s %18s" layer shapes release "nearest the notch" "release's nearest"]
-foreach layer $current_layers {
+# A cell by the notch may take any threshold voltage, so the implant layers keep the release's clearance
+# as a group, N and P apart: the nearest implant of any flavour against the release's nearest.
+proc clearance_group {layer} {
+    if {[regexp {^S?L?R?VT([NP])$} $layer -> type]} { return "VT$type" }
+    return $layer
+}
+
+proc nearest_box {abstract boxes} {
+    global corner
     set nearest ""
-    foreach box [dict get $current_obstructions $layer] {
+    foreach box $boxes {
         set distance [notch_distance $corner $box]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-            set nearest_box $box
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $box]
         }
     }
+    return $nearest
+}
+
+puts [format "  %-6s %10s %10s %18s %18s" layer shapes release "nearest the notch" "release's nearest"]
+set groups {}
+foreach layer $current_layers {
+    lassign [nearest_box $current [dict get $current_obstructions $layer]] nearest box
     set count [llength [dict get $current_obstructions $layer]]
+    set group [clearance_group $layer]
+    if {![dict exists $groups $group] || $nearest < [lindex [dict get $groups $group] 0]} {
+        dict set groups $group [list $nearest $box $layer]
+    }
     if {![dict exists $release_obstructions $layer]} {
         puts [format "  %-6s %10d %10s %18s %18s" $layer $count - [microns $current $nearest] -]
         continue
     }
-    set release_nearest [tcl::mathfunc::min {*}[lmap box [dict get $release_obstructions $layer] {
-        notch_distance $corner $box
-    }]]
+    set release_nearest [lindex [nearest_box $release [dict get $release_obstructions $layer]] 0]
     puts [format "  %-6s %10d %10d %18s %18s" $layer $count [llength [dict get $release_obstructions $layer]] \
         [microns $current $nearest] [microns $release $release_nearest]]
+}
+dict for {group entry} $groups {
+    lassign $entry nearest box layer
+    set release_boxes {}
+    foreach release_layer $release_layers {
+        if {[clearance_group $release_layer] eq $group} {
+            lappend release_boxes {*}[dict get $release_obstructions $release_layer]
+        }
+    }
+    if {![llength $release_boxes]} continue
+    set release_nearest [lindex [nearest_box $release $release_boxes] 0]
     if {$nearest < $release_nearest} {
-        fail [format "%s obstruction at (%s) is %s um from the notch, nearer than the release's %s um" $layer \
-            [join [lmap value $nearest_box {microns $current $value}]] [microns $current $nearest] \
-            [microns $release $release_nearest]]
+        fail [format "%s obstruction at (%s) is %s um from the notch, nearer than the release's %s um%s" $layer \
+            [join [lmap value $box {microns $current $value}]] [microns $current $nearest] \
+            [microns $release $release_nearest] [expr {$group ne $layer ? " on any $group layer" : ""}]]
     }
 }
 
