@@ -9,8 +9,11 @@ chain on its south and north edges. The notch in the north-east corner of each
 copy is left to the top, which puts that channel's camera-receive controller
 there.
 
-Release 1.1 gates the SRAM clocks and most registers' clocks for power, with
-the same outline, pins and function; the section "Release 1.1" gives what
+The block comes as an 800 MHz part (releases 1.0 to 1.3) and a 900 MHz grade
+(release 2.0) with the same outline, pins and function; the section "The 900
+MHz grade" gives what changes for the top. Release 1.1 gates the SRAM clocks
+and most registers' clocks for power, with the same outline, pins and
+function; the section "Release 1.1" gives what
 changed for the top, with its figures from signoff-06 (commit fa1d02a). The
 other sections give release 1.0's figures where they name its runs.
 Coordinates and pin positions in this document were read from the layout
@@ -1005,3 +1008,53 @@ what the typical Liberty views give. Every figure on an SRAM path (SRAM setup
 and hold, the SRAM clock pins' lead) and every power and drop figure is
 therefore an estimate. The SPEF and every Liberty view come from one
 extraction, whose RC corner all three process corners share.
+
+The 900 MHz grade
+-----------------
+
+Release 2.0 is the block closed at 1.111 ns, for a chip whose pixel clock runs
+at 900 MHz. It is laid out afresh from the folded sources, with release 1.3's
+function, outline, notch, pins, layers and SRAMs, so either part drops into
+the same column; a chip at 800 MHz may take either. ``make views`` writes the
+grade's hand-off folder as for the earlier releases, and its views are
+released apart from release 1.3's (``views/release-1.3``). The figures below
+come from the release layout's views (run release-2.0).
+
+What stays the same for the top:
+
+* The abstract: ``SIZE``, notch and all 286 pins equal release 1.3's, and on
+  every metal layer and both implant groups the obstructions keep at least
+  release 1.3's clearance to the notch (``make compare-abstract``). The
+  floorplan blocks M2 to M7 in a band around the notch as wide as release
+  1.3's clearance on each layer.
+* The clock balance: the ECO stage trims the tree to release 1.3's register
+  mean (set 2 ps above it) and to each SRAM clock pin's arrival. ``make
+  check-insertion`` holds the mean and every SRAM pin within 10 ps of release
+  1.3's at each corner and mode, and ``make compare-liberty`` the views'
+  clock tree paths, which move by at most 2.3 ps at SS, TT and FF.
+* The port budgets in ps, the modes and the constraints of each mode, with
+  ``clk`` at 1.111 ns in ``func``.
+
+What the top re-times:
+
+* The boundary arcs. Of 568 arcs, 552 at SS (543 at TT, 529 at FF) move by
+  more than 2 ps against release 1.3's views, most of them earlier: the
+  grade's paths are faster everywhere, and ``clk``'s minimum period falls
+  from 1,227 ps to 1,071 ps at SS. The reports of ``make compare-liberty``
+  (``build/ningaui_sfe/checks/release/liberty_*.rpt``) list every arc with
+  its change.
+* Pin capacitances. 284 pins change, 32 of them by more than 1 fF. The
+  largest are inputs whose first buffer the repair placed away from the pin,
+  so that the top's driver sees the wire: ``seam_tready`` 7.6 fF (0.7 fF in
+  release 1.3), and at the east edge the outputs ``seam_tlast`` and
+  ``seam_tdata[7]``, ``[13]`` near 3.3 fF (0.1 to 0.2 fF). ``scan_en``
+  falls from 8.1 to 2.4 fF.
+* Flat timing at the chip's period: the block's own paths are signed off at
+  1.111 ns and at 1.25 ns (``signoff/ningaui_sfe.toml`` on the same layout),
+  and the views' arcs hold for either period.
+
+From release 2.0 the comparison targets take release 1.3's views by default
+(``RELEASE_VIEWS``, ``INSERTION_REFERENCE`` and ``SRAM_REFERENCE`` name
+``views/release-1.3``). The sections above give the comparisons as releases
+1.1 to 1.3 ran them at their own commits, which ``make release-rebuild``
+repeats.

@@ -22,7 +22,8 @@ Ports
      - in
      - 1
      - west
-     - clock, 1.25 ns in mode ``func``, 10 ns in mode ``shift``
+     - clock, 1.111 ns in mode ``func`` for the 900 MHz grade and 1.25 ns
+       for the 800 MHz part, 10 ns in mode ``shift``
    * - ``rst_n``
      - in
      - 1

@@ -523,12 +523,24 @@ Description Code*, sections A.1.3 (Adder/Subtractor) and A.1.4 (Dot
 Procedure). Each sum bit is its propagate term against the group carry below
 it, and the saturation takes the top group carry, so neither waits for a
 full sum. The registers of the lane are unchanged, so the equivalence check
-against the folded RTL covers the edit. With it the design places at
-+88.3 ps and routes at +35.8 ps by the flow's timer, where the ripple gave
-+54.5 ps and +20.3 ps (``runs/place-900.rst``). Comparisons written as a tree of
+against the folded RTL covers the edit. With it the design placed at
++88.3 ps and routed at +35.8 ps by the flow's timer, where the ripple gave
++54.5 ps and +20.3 ps, and sign-off's timing read +52.6 ps against +30.1 ps
+(``runs/place-900.rst``, ``runs/route-900.rst``). A placed figure moves by
+tens of picoseconds with small changes elsewhere: the notch bands below
+took the same netlist's placed slack to +46.5 ps while its routed slack rose
+to +40.4 ps, so the edit is judged on the routed and signed-off figures. Comparisons written as a tree of
 greater and equal terms were tried next. They placed 35 ps worse with 3,554
 more cells, because synthesis rebuilt the tree with more and slower cells than
 its own comparator, and were not kept.
+
+The first routed layout with the adder missed two comparisons with release
+1.3's views. Its abstract had M2 wiring 1.866 um from the notch, where release
+1.3 keeps 2.164 um, so the floorplan now blocks each signal layer from M2 to
+M7 in a band around the notch as wide as release 1.3's clearance on that
+layer, plus 0.05 um. And its tree, tighter than release 1.3's at the same
+mean, brought the views' longest falling tree path at SS 10.9 ps earlier,
+so the ECO stage sets the register mean 2 ps above release 1.3's.
 
 No register stage was added. The chain's three-cycle forwarding and the
 configuration copy three cycles after a frame's first beat, which the

@@ -24,10 +24,10 @@ FOLD_EDIT_nand_input := / spare_g34_nand1 (/,/;$$/ s/\.B(errors_flag)/.B(errors_
 # the job. The checker refuses paths through the build link, so the folder is the real one.
 define fold_inputs
 test -n "$(realpath build)"
-test -f $(FOLD_NETLIST) || { echo "no netlist $(FOLD_NETLIST): rebuild release 1.3 or set FOLD_NETLIST"; exit 1; }
+test -f $(or $(2),$(FOLD_NETLIST)) || { echo "no netlist $(or $(2),$(FOLD_NETLIST)): rebuild release 1.3 or set FOLD_NETLIST"; exit 1; }
 rm -rf $(1) && mkdir -p $(1)/in
-$(EQUIV_REFERENCE) -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 || { cat $(1)/reference.log; exit 1; }
-$(EQUIV_NETLIST) $(FOLD_NETLIST) $(1)/in/netlist.v scan_out
+$(EQUIV_REFERENCE) -o $(1)/in/reference.v $(or $(3),$(RTL_FILES)) > $(1)/reference.log 2>&1 || { cat $(1)/reference.log; exit 1; }
+$(EQUIV_NETLIST) $(or $(2),$(FOLD_NETLIST)) $(1)/in/netlist.v scan_out
 sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
     -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(FOLD_EQUIV_JOB) > $(1)/job.yaml
 endef
@@ -56,5 +56,33 @@ fold-equivalence-test:
 	@passed=$$(grep -c '^PASS ' $(FOLD_OUT)/faults.log || true); \
 	echo "fold-equivalence-test: $$passed passed, $$(( $(words $(FOLD_FAULTS)) - passed )) failed"; \
 	[ $$passed -eq $(words $(FOLD_FAULTS)) ]
+
+# The grade's placed netlist against the folded sources as the fold left them (commit f2025a3), before
+# any timing edit: every unit whose registers are unchanged must prove equal. The fault run turns the
+# chain unit's first AND2 into an OR2; the lane array's first one was tried and left the checker without
+# an answer after 1,237 s, since its difference does not reach a port within the search.
+FOLD_COMMIT := f2025a3
+GRADE_NETLIST ?= $(BUILD)/placed.v
+FOLDED_RTL = $(FOLD_OUT)/folded/src
+
+.PHONY: grade-equivalence grade-equivalence-test
+
+$(FOLDED_RTL)/rtl: FORCE
+	rm -rf $(FOLDED_RTL) && mkdir -p $(FOLDED_RTL)
+	git archive $(FOLD_COMMIT) rtl | tar -x -C $(FOLDED_RTL)
+
+grade-equivalence: $(GRADE_NETLIST) $(FOLDED_RTL)/rtl
+	$(call fold_inputs,$(FOLD_OUT)/grade,$(GRADE_NETLIST),$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
+	cd $(FOLD_OUT)/grade && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
+	$(EQUIV_SUMMARY) $(FOLD_OUT)/grade/report.json
+
+grade-equivalence-test: $(GRADE_NETLIST) $(FOLDED_RTL)/rtl
+	$(call fold_inputs,$(FOLD_OUT)/grade_fault,$(GRADE_NETLIST),$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
+	sed -e '0,/^ AND2x2_ASAP7_75t_[A-Z]* \\u_chain\./ s/^ AND2x2\(_ASAP7_75t_[A-Z]* \\u_chain\.\)/ OR2x2\1/' \
+	    $(FOLD_OUT)/grade_fault/in/netlist.v > $(FOLD_OUT)/grade_fault/in/faulty.v
+	test "$$(diff $(FOLD_OUT)/grade_fault/in/netlist.v $(FOLD_OUT)/grade_fault/in/faulty.v | grep -c '^>')" -eq 1
+	mv $(FOLD_OUT)/grade_fault/in/faulty.v $(FOLD_OUT)/grade_fault/in/netlist.v
+	status=0; ( cd $(FOLD_OUT)/grade_fault && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
+	test $$status -eq $(EQUIV_DIFFERENT) && $(EQUIV_SUMMARY) $(FOLD_OUT)/grade_fault/report.json
 
 endif
