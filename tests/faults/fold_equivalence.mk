@@ -59,8 +59,9 @@ fold-equivalence-test:
 
 # The grade's placed netlist against the folded sources as the fold left them (commit f2025a3), before
 # any timing edit: every unit whose registers are unchanged must prove equal. The fault run turns the
-# chain unit's first AND2 into an OR2; the lane array's first one was tried and left the checker without
-# an answer after 1,237 s, since its difference does not reach a port within the search.
+# buffer in front of cfg_out_data[3] into an inverter. A changed AND2 in the lane array and one in the
+# chain unit were tried first; the checker found no answer for either within its search (1,237 s and
+# more than 540 s), since neither difference reached a port from reset in the frames it tried.
 FOLD_COMMIT := f2025a3
 GRADE_NETLIST ?= $(BUILD)/placed.v
 FOLDED_RTL = $(FOLD_OUT)/folded/src
@@ -78,7 +79,8 @@ grade-equivalence: $(GRADE_NETLIST) $(FOLDED_RTL)/rtl
 
 grade-equivalence-test: $(GRADE_NETLIST) $(FOLDED_RTL)/rtl
 	$(call fold_inputs,$(FOLD_OUT)/grade_fault,$(GRADE_NETLIST),$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
-	sed -e '0,/^ AND2x2_ASAP7_75t_[A-Z]* \\u_chain\./ s/^ AND2x2\(_ASAP7_75t_[A-Z]* \\u_chain\.\)/ OR2x2\1/' \
+	awk '{ if (index($$0, ".Y(cfg_out_data[3]));") && previous ~ /^ BUFx/) sub(/^ BUFx[^_]*_/, " INVx2_", previous); \
+	    if (NR > 1) print previous; previous = $$0 } END { print previous }' \
 	    $(FOLD_OUT)/grade_fault/in/netlist.v > $(FOLD_OUT)/grade_fault/in/faulty.v
 	test "$$(diff $(FOLD_OUT)/grade_fault/in/netlist.v $(FOLD_OUT)/grade_fault/in/faulty.v | grep -c '^>')" -eq 1
 	mv $(FOLD_OUT)/grade_fault/in/faulty.v $(FOLD_OUT)/grade_fault/in/netlist.v
