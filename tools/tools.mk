@@ -7,9 +7,6 @@ PNR_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
-# one run of a testbench: $(call SIM_BENCH,FILE_LIST,TOP,PLUSARGS); a failed $error or assertion exits 1
-SIM_BENCH_THREADS ?= 4
-SIM_BENCH = $(SIM_TOOL) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(SIM_BENCH_THREADS) $(3)
 
 # synthesis reads its settings from SYNTH_* in the environment
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
