@@ -415,22 +415,24 @@ hold-correlation: $(HANDOFF_DEF) $(BUILD)/eco.odb
 model-agreement:
 	$(MAKE) -f tb/bench.mk bench BENCH_PERIOD=$(GRADE_PERIOD) BENCH_THREADS=$(CHECK_THREADS) BENCH_OUT=$(CHECKS)/bench
 
-# the whole sign-off: layout to GDS, the sign-off command, the views and the project's own scripts;
-# every step runs, and the target fails where any of them fails
+# the whole sign-off and the release command: layout to GDS, the sign-off command on both
+# configurations, the views and the project's own scripts; every step runs, and the target fails where
+# any of them fails
 SIGNOFF_STEPS := gds signoff-run signoff-run-800 views check-vt check-utilization check-insertion check-gating \
-    check-spares scan-shift compare-views compare-abstract compare-liberty model-agreement test-xprop
+    check-spares scan-shift compare-views compare-abstract compare-liberty grade-equivalence model-agreement test-xprop
 
 .PHONY: signoff signoff-run signoff-run-800
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_STEPS)
 
+# Both runs hold the release bars (--release), so that nothing may be open and the figures keep to
+# runs/signoff.csv; the second holds the same layout to the 800 MHz part's limits.
 signoff-run: $(BUILD)/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) --release -j 8
 
-# the same layout against the 800 MHz part's limits
 signoff-run-800: $(BUILD)/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml -j 8
+	signoff run signoff/$(DESIGN).toml --release -j 8
 
 # the ten worst setup endpoints at SS of a sign-off run, for the run records; the fault run points it at
 # a run folder without parasitics

@@ -658,3 +658,105 @@ release 1.1's logic: clock-gate enables and test pins stuck, the frame and
 line-buffer counters, the pyramid's row step, the start generator's
 ``launch``, a lane's distance and penalty bits and two of the backtrack's
 first values. None of them is tested or proved.
+
+Release 2.0: the 900 MHz grade
+------------------------------
+
+The task that defines release 2.0, the same block at 1.111 ns with release
+1.3's function folded into the sources, was read against the requirements,
+the released block, its run records and the sign-off command's rules before
+work began. Four serious faults and four lesser ones, N1 to N8, were found,
+and the task's text carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - An early clock leaf for the port registers, to give a ``req_``
+       output more of its 391 ps, fails sign-off's spread of port registers
+       about the mean (5% of the period or 30 ps) and output hold at FF.
+     - serious
+     - The port registers stay on the balanced tree next to their pins, and
+       the 391 ps pays for clock-to-output, the port buffer and the wire.
+     - ``signoff run --only timing`` on the first routed layout
+       (``runs/route-900.rst``, R1): 0 of 456 port registers outside the spread
+       (10.3 ps at SS against 55.6 ps), output hold at FF +55.3 ps
+       (``cfg_out_data[26]``), ``req_`` outputs +156 ps and ``req_tready``
+       +73 ps at SS; on the release layout 0 of 458, 9.3 ps, +55.2 ps and
+       +92 ps
+   * - N2
+     - A placement within 5% of the period sent to the clock tree routes near
+       -70 to -100 ps, since routing lost 14 to 42 ps in release 1.0 and ideal
+       clocks leave out the SRAM and gate-enable leads.
+     - serious
+     - Routing starts at a placed setup slack of at least 0 ps at SS with the
+       planned leads set as latencies.
+     - ``runs/place-900.rst`` and ``runs/route-900.rst``: R1 placed at +54.5
+       ps, routed at +20.3 ps and +20.3 ps after the ECO stage by the
+       flow's timer, +30.1 ps at sign-off; by unit in the record
+   * - N3
+     - Useful skew cannot help the row-update loop, and outside it the latest
+       register already arrives at 269 ps of 350, each picosecond costing
+       about 0.63 ps of hold at FF.
+     - serious
+     - The loop's gain comes from its structure (a parallel-prefix adder); no
+       skew is used, and the tree is trimmed to release 1.3's mean.
+     - the worst loop paths' clock arrivals (``make worst-endpoints``): on
+       the release layout a lane's own path (lane 47, ``acc[0]`` to
+       ``acc[8]``) sees 7.5 ps of skew after the common part's pessimism is
+       given back, its two registers on two gates below one leaf buffer, and
+       paths to a lane two columns over 19 to 24 ps; ``make check-insertion``:
+       registers 208 to 267 ps at SS, mean within 1 ps of release 1.3's;
+       hold in ``shift`` at FF +9.2 ps
+   * - N4
+     - Scaling all 38.86 mW with the clock gives a bar of 48.1 mW, though
+       28.5 mW of it is the SRAMs' stated power, which the clock does not
+       change.
+     - serious
+     - The bar is 44.0 mW (plan, The 900 MHz grade, Power), with the activity
+       of the bench at 1.111 ns.
+     - sign-off's ``power`` on the release layout with ``design_900.json``:
+       39.91 mW on the release layout (run
+       record-900), of 44.0 mW; R1 39.89 mW
+   * - N5
+     - A release rebuilt beside a lock for another release fails the lock.
+     - lesser
+     - ``make release-rebuild`` clones the release commit under
+       ``build/releases``, where no lock stands beside it.
+     - ``make release-rebuild``: ``signoff lock`` in the clone prints
+       ``LOCK N/A: there is no ../shared, so nothing was compared``; release
+       1.3 rebuilt in run release-2.0
+   * - N6
+     - The locked bench counts the chain's three-cycle forwarding and the
+       configuration copy three cycles after a frame's first beat, so a stage
+       added on either path fails it.
+     - lesser
+     - No register stage is added anywhere; the one RTL edit is inside the
+       lane's addition.
+     - the locked bench on the grade's RTL and netlists (sign-off's
+       ``bench`` and ``gatesim``), and the equivalence of the grade's placed
+       netlist with the RTL (``make equivalence``) and of the folded RTL with
+       release 1.3's routed netlist (``make fold-equivalence``)
+   * - N7
+     - After the fold, ``make test`` would apply patches that the sources
+       already hold, name the 800 MHz configuration in its function and early
+       steps, and run the clock-gate probe at a fixed 1.25 ns.
+     - lesser
+     - The patched-bench steps are gone, ``SIGNOFF_CONFIG`` is the grade's,
+       and every bench step of ``make test`` takes the grade's period from
+       ``design_900.json``.
+     - ``make test`` in CI
+   * - N8
+     - Sign-off takes power activity from the bench at the design
+       description's period, so the grade's bar needs the grade's period
+       there.
+     - lesser
+     - ``design_900.json`` gives 1.111 ns; ``design.json`` keeps 1.25 ns for
+       the 800 MHz configuration.
+     - sign-off's ``design`` and ``power`` on ``signoff/ningaui_sfe_900.toml``

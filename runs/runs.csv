@@ -20,3 +20,12 @@ eco-equiv,28d8cb6,ECO to GDS and sign-off (equiv failed on the 80 changed regist
 iw-route,75caf20,metal-only ECO on release 1.2's filled DEF (rewire 17 spares, prune, route on M1 to M3 in three rounds; flow timer),22.6,0.0,7.3,0,0,7537
 record-ignored-write,1fa7ace,sign-off of release 1.3's configuration (whole with --record; gatesim lost two runs to a rebuild of the patched copy and passed apart),36.5,0.0,7.1,0,0,7537
 release-1.3,cc63c32,make signoff + make mask-cost-signoff + make ignored-write-signoff + signoff --release on all three (clean checkout; compare-liberty and mask-cost-compare fail on the earlier releases' misses),36.5,0.0,7.1,0,0,7537
+place-900-p0,76e4070,placement at 1.111 ns of release 1.3's RTL synthesized at 1.25 ns (trial),-24.5,-671.9,0.3,,,
+place-900-p2,76e4070,placement at 1.111 ns with the planned clock leads,54.5,0.0,11.5,,,
+place-900-p3,8a83bf4,placement with the parallel-prefix adder,88.3,0.0,7.1,,,
+t900a,76e4070,signoff --only timing on R1 (first routed layout at 1.111 ns),30.1,0.0,9.3,0,,
+record-900-r1,76e4070,sign-off of R1 (whole with --record; superseded),30.1,0.0,9.3,0,0,7539
+record-900-r2,8a83bf4,sign-off of R2 (whole with --record; compare-abstract and compare-liberty failed on it),52.6,0.0,9.1,0,0,7668
+p5,22d18fd,signoff --only timing on R3,54.1,0.0,9.2,0,,
+record-900,22d18fd,sign-off of R3 on the grade's configuration (whole with --record),54.1,0.0,9.2,0,0,7650
+record-800,22d18fd,sign-off of R3 on the 800 MHz configuration (whole with --record),193.1,0.0,9.2,0,0,7650
