@@ -62,9 +62,14 @@ FAULT_TEXT_frame_last_held := watchdog: test workload
 
 # proofs, as harness:mutant; each harness names its .sby file in tests/survivors/formal
 SURVIVOR_PROOFS := lane_launch:lane_fetch_launch lane_launch:lane_coarse_launch backtrack:trace_init_space \
-    frame_last:frame_last_corridor
+    frame_last:frame_last_corridor frame_last:frame_last_row lane_idle:lane_idle line_idle:line_idle line_read:line_read \
+    pyramid:h2_row_free pyramid:lines_reset_lost
 # mutants that change an output, one for each harness: each proof must end in a counterexample
-SURVIVOR_PROOF_FAULTS := lane_launch:lane_fetch_set backtrack:sequence_base frame_last:row_last_stuck
+SURVIVOR_PROOF_FAULTS := lane_launch:lane_fetch_set backtrack:sequence_base frame_last:row_last_stuck \
+    lane_idle:lane_reset_off line_idle:line_write_free line_read:line_read_late pyramid:line0_write_low \
+    pyramid:lines_reset_kept
+# the lane harness's assumptions still let a level-0 row be updated
+SURVIVOR_COVERS := lane_idle:lane_reach
 
 SURVIVORS_PROOF_SOURCES := tests/survivors/prove.py formal/mutate.py $(wildcard tests/survivors/formal/*) \
     $(wildcard formal/*.sv) $(SURVIVORS_RTL)
@@ -163,3 +168,4 @@ survivors-proofs: $(SURVIVORS_PROOF_SOURCES)
 survivors-proof-faults: $(SURVIVORS_PROOF_SOURCES)
 	@mkdir -p $(SURVIVORS_OUT)/formal
 	$(call survivors_proof,$(SURVIVOR_PROOF_FAULTS),FAIL,survivors-test,counterexample found)
+	$(call survivors_proof,$(SURVIVOR_COVERS),PASS,survivors-test,cover reached)

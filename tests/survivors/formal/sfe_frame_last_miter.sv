@@ -259,6 +259,51 @@ module sfe_frame_last_miter (
 
   `include "relation.svh"
 
+`ifdef FRAME_LAST_ROW
+  // the last bank write, and with it store_done, comes after the frame's last beat
+  always_comb begin
+    if (store_done) begin
+      assume (original_control.phase == 3'd4);
+    end
+  end
+`endif
+
+  // reachable states of the original copy, as the ingress proofs hold them
+  localparam logic [2:0] WAITING = 3'd2;
+  localparam logic [2:0] INGEST = 3'd3;
+  localparam logic [2:0] FLUSH = 3'd4;
+
+  logic [2:0] phase;
+  logic       first_ahead;
+
+  assign phase = original_control.phase;
+  assign first_ahead = (original_pb_valid && original_pb_first) || (original_cb_valid && original_cb_first);
+
+  always_comb begin
+    if (started) begin
+      assert (!(original_pb_valid && original_pb_first && original_pb_corridor));
+      assert (!original_cb_first || (original_cb_valid && !original_cb_corridor));
+      assert (!original_cb_corridor || original_cb_valid);
+      assert (!original_frame_wanted || phase == WAITING);
+      assert (!(phase == INGEST || phase == FLUSH) || !original_lines_to_search);
+      assert (!original_pixel_in.padding || original_pixel_in.phase != 2'd0);
+      assert (!(original_pb_valid && original_pb_first) || !(original_cb_valid && original_cb_first));
+      assert (!first_ahead || (phase == WAITING && original_pixel_in.phase == 2'd1));
+      assert (!original_pixel_in.padding || !original_pixel_in.row_count[8]);
+      assert (!original_pixel_in.row_count[8] || original_pixel_in.row_count[7:0] == 8'd0);
+      assert (!(original_pixel_in.phase == 2'd1 && !original_pixel_in.row_count[8]) || phase == INGEST
+              || (phase == WAITING && first_ahead));
+      assert (!(original_pb_valid && !original_pb_first && !original_pb_corridor) || phase == INGEST
+              || (phase == WAITING && first_ahead));
+      assert (!(original_cb_valid && !original_cb_first && !original_cb_corridor) || phase == INGEST);
+      assert (!original_corridor_start || phase == 3'd7 || phase == 3'd0);
+      assert (!original_control.go_pending || phase >= 3'd5);
+      assert (!(phase == INGEST) || (original_pixel_in.phase == 2'd1 && !original_pixel_in.row_count[8])
+              || (original_pb_valid && original_pb_frame_last && !original_pb_corridor)
+              || (original_cb_valid && original_cb_frame_last && !original_cb_corridor));
+    end
+  end
+
   // every output of the three units, but the frame-end flag of a corridor beat, which only the
   // sequencer reads, and only for image beats
   always_comb begin
@@ -282,7 +327,11 @@ module sfe_frame_last_miter (
       assert (original_cb_corridor == mutant_cb_corridor);
       assert (original_cb_first == mutant_cb_first);
       assert (original_cb_row_last == mutant_cb_row_last);
+`ifdef FRAME_LAST_ROW
+      assert (original_cb_frame_last == mutant_cb_frame_last || original_cb_row == 8'd255);
+`else
       assert (original_cb_frame_last == mutant_cb_frame_last || original_cb_corridor);
+`endif
       assert (original_cb_row == mutant_cb_row);
       assert (original_cb_beat == mutant_cb_beat);
       assert (original_cb_cost == mutant_cb_cost);
@@ -295,7 +344,11 @@ module sfe_frame_last_miter (
       assert (original_weight == mutant_weight);
       assert (original_previous_valid == mutant_previous_valid);
       assert (original_stat_frames == mutant_stat_frames);
+`ifdef FRAME_LAST_ROW
+      assert (mutant_lane_clock_enable || !original_lane_clock_enable);
+`else
       assert (original_lane_clock_enable == mutant_lane_clock_enable);
+`endif
     end
   end
 
