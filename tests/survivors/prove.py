@@ -131,6 +131,16 @@ def line0_write_low(rtl):
     replace(rtl, "pyramid", "line_wr_en[0] = h1_valid & h1_high & ~h1_row[0];", "line_wr_en[0] = h1_valid & ~h1_row[0];")
 
 
+# not equivalent: the level-2 output word is one past the word read
+def v2_out_next(rtl):
+    replace(rtl, "pyramid", "      v2_out_word <= v2_word;\n", "      v2_out_word <= v2_word + 3'd1;\n")
+
+
+# at the fourth read's arrival the mutant holds the row and word of the third, which are the same
+V2_FOURTH = ("!(original.v2_arrive && original.v2_step == 2'd3)"
+             " || (mutant.v2_out_row == original.v2_row && mutant.v2_out_word == original.v2_word)")
+
+
 # the mutant copy keeps the line buffers after a reset only while both sides leave them idle
 LINES_HELD = ("mutant_control.lines_to_search && !original_control.lines_to_search && original_control.phase <= 3'd2"
               " && !original.h1_valid && !original.window0_flush && original.read2_left == 2'd0 && !original.h2_valid"
@@ -181,12 +191,17 @@ MUTANTS.update({
     "lane_fetch_set": ("lane_start", lane_fetch_set, "none", []),
     "lane_idle": ("lane_idle", lambda rtl: None, None, []),
     "h2_row_free": ("pyramid", h2_row_free, {"h2_row": "!original.h2_valid"}, []),
-    "h2_row_inverted": ("pyramid", h2_row_inverted, {"h2_row": "!original.h2_valid"}, []),
-    "v2_out_step2": ("pyramid", v2_out_step2, {"v2_out_row": "!original.v2_valid", "v2_out_word": "!original.v2_valid"}, []),
+    "h2_row_inverted": ("pyramid", h2_row_inverted, {"h2_row": "!original.h2_valid"},
+                        ["!original.fire1 || mutant.h2_row == original.window1_row"]),
+    "v2_out_step2": ("pyramid", v2_out_step2, {"v2_out_row": "!original.v2_valid", "v2_out_word": "!original.v2_valid"},
+                     [V2_FOURTH]),
     "lines_reset_lost": ("pyramid_lines", lines_reset_lost, {"{copy}_control.lines_to_search": LINES_HELD}, []),
     "lines_reset_kept": ("pyramid_lines", lines_reset_kept, {"{copy}_control.lines_to_search": "gone"}, []),
     "line0_write_low": ("pyramid", line0_write_low, "none", []),
-    "v2_out_inverted": ("pyramid", v2_out_inverted, {"v2_out_row": "!original.v2_valid", "v2_out_word": "!original.v2_valid"}, []),
+    "v2_out_next": ("pyramid", v2_out_next, {"v2_out_row": "!original.v2_valid", "v2_out_word": "!original.v2_valid"},
+                    [V2_FOURTH]),
+    "v2_out_inverted": ("pyramid", v2_out_inverted, {"v2_out_row": "!original.v2_valid", "v2_out_word": "!original.v2_valid"},
+                        [V2_FOURTH]),
     "lane_reset_off": ("lane_idle", lane_reset_off, None, []),
     "line_idle": ("line_idle", lambda rtl: None, None, []),
     "lane_reach": ("lane_idle", lambda rtl: None, None, []),

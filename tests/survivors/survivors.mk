@@ -63,22 +63,33 @@ FAULT_TEXT_frame_last_held := watchdog: test workload
 # proofs, as harness:mutant; each harness names its .sby file in tests/survivors/formal
 SURVIVOR_PROOFS := lane_launch:lane_fetch_launch lane_launch:lane_coarse_launch backtrack:trace_init_space \
     frame_last:frame_last_corridor frame_last:frame_last_row lane_idle:lane_idle line_idle:line_idle line_read:line_read \
-    pyramid:h2_row_free pyramid:lines_reset_lost
+    pyramid:h2_row_free pyramid:lines_reset_lost pyramid:h2_row_inverted pyramid:v2_out_step2 pyramid:v2_out_inverted
 # mutants that change an output, one for each harness: each proof must end in a counterexample
 SURVIVOR_PROOF_FAULTS := lane_launch:lane_fetch_set backtrack:sequence_base frame_last:row_last_stuck \
     lane_idle:lane_reset_off line_idle:line_write_free line_read:line_read_late pyramid:line0_write_low \
     pyramid:lines_reset_kept
+# the schedule's harness sees a wrong level-2 word only through induction, since a level-2 word lies deeper
+# than a bounded check reaches: that proof must end undecided
+SURVIVOR_PROOF_UNDECIDED := pyramid:v2_out_next
 # the lane harness's assumptions still let a level-0 row be updated
 SURVIVOR_COVERS := lane_idle:lane_reach
 
 SURVIVORS_PROOF_SOURCES := tests/survivors/prove.py formal/mutate.py $(wildcard tests/survivors/formal/*) \
     $(wildcard formal/*.sv) $(SURVIVORS_RTL)
 
-.PHONY: test-survivors survivors-test survivors-runs survivors-proofs survivors-fault-runs survivors-proof-faults
+# runs of the locked bench in which the probe checks the proofs' assumptions at the block's own signals
+SURVIVOR_PROBE_RUNS := workload handshake restart framing resets ingest_resets early
+SURVIVOR_PROBE_ARGS_handshake := +seed=1
+# a pyramid whose store_done also follows its level-2 words, which breaks the assumption of frame_last_row
+SURVIVOR_PROBE_FAULT_FILE := rtl/sfe_pyramid.sv
+SURVIVOR_PROBE_FAULT_EDIT := s/      store_done <= write_done;/      store_done <= write_done | l2_valid;/
 
-test-survivors: survivors-runs survivors-proofs
+.PHONY: test-survivors survivors-test survivors-runs survivors-proofs survivors-probe survivors-fault-runs \
+    survivors-proof-faults survivors-probe-fault
 
-survivors-test: survivors-fault-runs survivors-proof-faults
+test-survivors: survivors-runs survivors-probe survivors-proofs
+
+survivors-test: survivors-fault-runs survivors-probe-fault survivors-proof-faults
 
 # builds: the survivors' bench on the RTL and on each mutant, and the locked bench on a mutant
 $(SURVIVORS_OUT)/rtl/sim: $(SURVIVORS_MODELS) $(SURVIVORS_RTL) $(SURVIVORS_BENCH) $(SURVIVORS_DESIGN)
@@ -143,6 +154,45 @@ survivors-fault-runs: $(SURVIVOR_FAULTS:%=$(SURVIVORS_OUT)/mutant/%/sim) \
 	$(foreach mutant,$(SURVIVOR_LOCKED_FAULTS),$(call survivors_fault,$(mutant),locked,)) \
 	exit $$failed
 
+# the probe: the locked bench whole, with the checks of tests/survivors/sfe_survivors_probe.sv beside it
+SURVIVORS_PROBE_SOURCES := $(SURVIVORS_MODELS) $(SURVIVORS_RTL) $(SURVIVORS_LOCKED_BENCH) tests/survivors/sfe_survivors_probe.sv
+
+$(SURVIVORS_OUT)/probe/sim: $(SURVIVORS_PROBE_SOURCES) $(SURVIVORS_DESIGN)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(SURVIVORS_FLAGS) --top-module sfe_survivors_probe -Mdir $(@D) $(SURVIVORS_PROBE_SOURCES) -o sim \
+	    > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; false)
+
+$(SURVIVORS_OUT)/probe-fault/sim: $(SURVIVORS_PROBE_SOURCES)
+	@mkdir -p $(@D)
+	sed -e '$(SURVIVOR_PROBE_FAULT_EDIT)' $(SURVIVOR_PROBE_FAULT_FILE) > $(@D)/$(notdir $(SURVIVOR_PROBE_FAULT_FILE))
+	! cmp -s $(SURVIVOR_PROBE_FAULT_FILE) $(@D)/$(notdir $(SURVIVOR_PROBE_FAULT_FILE))
+	$(VERILATOR) $(SURVIVORS_FLAGS) --top-module sfe_survivors_probe -Mdir $(@D) \
+	    $(patsubst $(SURVIVOR_PROBE_FAULT_FILE),$(@D)/$(notdir $(SURVIVOR_PROBE_FAULT_FILE)),$(SURVIVORS_PROBE_SOURCES)) -o sim \
+	    > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; false)
+
+define survivors_probe_run
+log=$(SURVIVORS_OUT)/probe/$(1).log; \
+$(SURVIVORS_OUT)/probe/sim +test=$(1) $(SURVIVOR_PROBE_ARGS_$(1)) +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1; \
+if $(call survivors_passed,$$log) && grep -q '^probe: .* 0 failures$$' $$log; then \
+    echo "PASS survivors-probe $(1): $$(grep '^probe: ' $$log)"; \
+else \
+    echo "FAIL survivors-probe $(1) (see $$log)"; failed=1; \
+fi;
+endef
+
+survivors-probe: $(SURVIVORS_OUT)/probe/sim
+	@failed=0; $(foreach run,$(SURVIVOR_PROBE_RUNS),$(call survivors_probe_run,$(run))) exit $$failed
+
+# the probe must report the broken assumption
+survivors-probe-fault: $(SURVIVORS_OUT)/probe-fault/sim
+	@log=$(SURVIVORS_OUT)/probe-fault.log; \
+	$< +test=workload +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1; \
+	if grep -q '^ERROR probe .*store_done in phase 3' $$log && ! grep -q '^probe: .* 0 failures$$' $$log; then \
+	    echo "PASS survivors-test probe fault: $$(grep -m 1 '^ERROR probe' $$log)"; \
+	else \
+	    echo "FAIL survivors-test the probe did not report the early store_done (see $$log)"; exit 1; \
+	fi
+
 # a proof's mutant copy is written from the RTL in every run
 define survivors_proof
 	@failed=0; for proof in $(1); do \
@@ -168,4 +218,5 @@ survivors-proofs: $(SURVIVORS_PROOF_SOURCES)
 survivors-proof-faults: $(SURVIVORS_PROOF_SOURCES)
 	@mkdir -p $(SURVIVORS_OUT)/formal
 	$(call survivors_proof,$(SURVIVOR_PROOF_FAULTS),FAIL,survivors-test,counterexample found)
+	$(call survivors_proof,$(SURVIVOR_PROOF_UNDECIDED),UNKNOWN,survivors-test,induction counterexample found)
 	$(call survivors_proof,$(SURVIVOR_COVERS),PASS,survivors-test,cover reached)

@@ -280,6 +280,19 @@ module sfe_pyramid_miter (
     end
   end
 
+`ifdef SCHEDULE
+  // The pyramid's read schedule, which the probe run checks in every run of the locked bench: the fourth
+  // read of a level-2 word is never issued with a new word's first, a level-1 word never follows another
+  // in the next cycle, and every level-1 word but a row's first continues the row of the word before.
+  always_comb begin
+    if (!rst) begin
+      assume (!(original.read2_fire && original.read2_step == 2'd3));
+      assume (!(original.p1_valid && original.v1_valid));
+      assume (!(original.p1_valid && original.p1_word != 4'd0) || original.p1_row == original.window1_row);
+    end
+  end
+`endif
+
 `ifdef LINES_MUTANT
   // the backtrack and the lane array, which drive the search side, are idle between a frame's level-0
   // search and its next first beat, and after an engine reset
