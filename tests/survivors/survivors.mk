@@ -124,7 +124,7 @@ survivors_passed = [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1)" = "BENCH 
 
 define survivors_run
 log=$(SURVIVORS_OUT)/rtl/$(1).log; start=$$(date +%s); \
-$(SURVIVORS_OUT)/rtl/sim +test=$(1) $(SURVIVOR_ARGS_$(1)) +cases=$(SURVIVORS_CASES) +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1; \
+$(SURVIVORS_OUT)/rtl/sim +test=$(1) $(SURVIVOR_ARGS_$(1)) +cases=$(SURVIVORS_CASES) +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1 || true; \
 if $(call survivors_passed,$$log); then \
     echo "PASS survivors $(1): $$(grep -E '^test ' $$log) ($$(( $$(date +%s) - start )) s)"; \
 else \
@@ -139,7 +139,7 @@ survivors-runs: $(SURVIVORS_OUT)/rtl/sim
 define survivors_fault
 log=$(SURVIVORS_OUT)/$(2)/$(1).log; \
 $(SURVIVORS_OUT)/$(2)/$(1)/sim +test=$(FAULT_RUN_$(1)) $(SURVIVOR_ARGS_$(FAULT_RUN_$(1))) $(3) \
-    +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1; \
+    +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1 || true; \
 if ! $(call survivors_passed,$$log) && grep -q '^ERROR.*$(FAULT_TEXT_$(1))' $$log; then \
     echo "PASS survivors-test $(1) fails $(FAULT_RUN_$(1)): $$(grep -m 1 '^ERROR' $$log | cut -c 1-120)"; \
 else \
@@ -172,7 +172,7 @@ $(SURVIVORS_OUT)/probe-fault/sim: $(SURVIVORS_PROBE_SOURCES)
 
 define survivors_probe_run
 log=$(SURVIVORS_OUT)/probe/$(1).log; \
-$(SURVIVORS_OUT)/probe/sim +test=$(1) $(SURVIVOR_PROBE_ARGS_$(1)) +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1; \
+$(SURVIVORS_OUT)/probe/sim +test=$(1) $(SURVIVOR_PROBE_ARGS_$(1)) +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1 || true; \
 if $(call survivors_passed,$$log) && grep -q '^probe: .* 0 failures$$' $$log; then \
     echo "PASS survivors-probe $(1): $$(grep '^probe: ' $$log)"; \
 else \
@@ -186,7 +186,7 @@ survivors-probe: $(SURVIVORS_OUT)/probe/sim
 # the probe must report the broken assumption
 survivors-probe-fault: $(SURVIVORS_OUT)/probe-fault/sim
 	@log=$(SURVIVORS_OUT)/probe-fault.log; \
-	$< +test=workload +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1; \
+	$< +test=workload +period_ns=$(SURVIVORS_PERIOD) > $$log 2>&1 || true; \
 	if grep -q '^ERROR probe .*store_done in phase 3' $$log && ! grep -q '^probe: .* 0 failures$$' $$log; then \
 	    echo "PASS survivors-test probe fault: $$(grep -m 1 '^ERROR probe' $$log)"; \
 	else \
