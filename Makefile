@@ -206,3 +206,4 @@ include signoff.mk
 include release.mk
 include tests/faults/faults.mk
 include tests/faults/fold_equivalence.mk
+include tests/survivors/survivors.mk

@@ -1,11 +1,11 @@
-# the README's test command: the function checks, the project's own tests, and the flow through
-# placement with its checks, for the 900 MHz grade's configuration; each step is a make target, and a
-# failed step does not stop the rest
+# the README's test command: the function checks, the project's own tests, the survivor tests and
+# proofs, and the flow through placement with its checks, for the 900 MHz grade's configuration; each
+# step is a make target, and a failed step does not stop the rest
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 TEST_STEPS := test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test \
     test-gates gates-test test-xprop prove-mutants prove-mutants-test compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test  \
+    compare-liberty-strict-test test-survivors survivors-test \
     place check-floorplan check-floorplan-test equivalence early
 
 .PHONY: test test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test test-xprop \
