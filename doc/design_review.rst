@@ -712,7 +712,7 @@ and the task's text carries their fixes.
        ``acc[8]``) sees 7.5 ps of skew after the common part's pessimism is
        given back, its two registers on two gates below one leaf buffer, and
        paths to a lane two columns over 19 to 24 ps; ``make check-insertion``:
-       registers 208 to 267 ps at SS, mean within 1 ps of release 1.3's;
+       registers 206 to 269 ps at SS, mean within 1 ps of release 1.3's;
        hold in ``shift`` at FF +9.2 ps
    * - N4
      - Scaling all 38.86 mW with the clock gives a bar of 48.1 mW, though
@@ -760,3 +760,19 @@ and the task's text carries their fixes.
      - ``design_900.json`` gives 1.111 ns; ``design.json`` keeps 1.25 ns for
        the 800 MHz configuration.
      - sign-off's ``design`` and ``power`` on ``signoff/ningaui_sfe_900.toml``
+
+The 30 survivors of release 1.3's four further mutant draws (seeds 14, 19,
+22 and 28) in release 1.1's logic are answered in ``tests/survivors``
+(``make test-survivors``, with the fault runs of ``make survivors-test``):
+12 by runs of a bench of the block that fail on them at its ports (the
+lanes' distance and penalty bits, the backtrack's first values, the frame
+counter past 16, the bank queue under pixel gaps, the line-buffer hand-over
+at the flush, and two that locked runs already catch), 14 by proofs that
+they change no output of their unit (among them the clock-gate enables and
+test pins, the start generator's ``launch`` and the level-2 row register),
+and 4 are listed with their reasons: three pyramid schedule mutants, whose
+proofs rest on schedule facts that a probe checks in seven locked runs, and
+an extra ``u_line0`` write that an engine reset in the cycle of a beat
+exposes. Two of the proofs (the line buffers' read data) take the readers'
+timing from the RTL, not from a proof, and several rest on the probed
+assumptions rather than on proved invariants (``tests/survivors/README.rst``).

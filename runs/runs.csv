@@ -29,3 +29,4 @@ record-900-r2,8a83bf4,sign-off of R2 (whole with --record; compare-abstract and 
 p5,22d18fd,signoff --only timing on R3,54.1,0.0,9.2,0,,
 record-900,22d18fd,sign-off of R3 on the grade's configuration (whole with --record),54.1,0.0,9.2,0,0,7650
 record-800,22d18fd,sign-off of R3 on the 800 MHz configuration (whole with --record),193.1,0.0,9.2,0,0,7650
+release-2.0,d094a92,make signoff with --release on both configurations + make release-rebuild RELEASE=1.3 (clean checkout),54.1,0.0,9.2,0,0,7650
