@@ -105,11 +105,12 @@ else \
 fi;
 endef
 
-# the chain run leaves the SRAMs idle, so its counts show nothing and must fail too
+# Banks that a run leaves idle must fail too. Since the fold the chain run streams frames as well, so
+# the idle case is the write-only fault's log with the banks' access counts set to zero.
 gates-test: $(GATES_FAULTS:%=$(GATES_OUT)/%/sim) $(GATES_OUT)/probe/sim
 	@failed=0; $(foreach fault,$(GATES_FAULTS),$(call gates_fault,$(fault))) \
 	log=$(GATES_OUT)/idle.log; \
-	$(GATES_OUT)/probe/sim +test=chain +seed=2 +period_ns=$(GATES_PERIOD) $(GATES_LIMIT) > $$log 2>&1; \
+	sed -E 's/^(gate u_bank[0-9]\.u_ram\.clk: )[0-9]+ accessed,/\10 accessed,/' $(GATES_OUT)/write_only.log > $$log; \
 	if ! tclsh tests/gates/gate_totals.tcl $$log > $(GATES_OUT)/idle.totals 2>&1 \
 	    && grep -q 'has no cycle counted as accessed' $(GATES_OUT)/idle.totals; then \
 	    echo "PASS gates-test idle SRAMs fail: $$(grep -c '^FAIL' $(GATES_OUT)/idle.totals) counts of zero"; \

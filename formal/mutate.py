@@ -57,7 +57,8 @@ BANK_REGISTERS = (
 )
 
 INGRESS_REGISTERS = (
-    [f"{{copy}}_cost.{name}" for name in "cb_valid cb_corridor cb_first cb_row_last cb_frame_last cb_row cb_beat cb_cost".split()]
+    [f"{{copy}}_cost.{name}" for name in
+     "cb_valid cb_corridor cb_first cb_row_last cb_frame_last cb_row cb_beat cb_cost frame_mask_cost".split()]
     + [f"{{copy}}_control.{name}" for name in
        "phase restart_pending frame_wanted go_pending level level_go corridor_start lines_to_search weight "
        "previous_valid stat_frames lane_active".split()]

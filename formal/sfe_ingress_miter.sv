@@ -8,6 +8,7 @@ module sfe_ingress_miter (
   input logic [1:0]   pix_tuser,
 
   input logic         store_done,
+  input logic [7:0]   reg_mask_cost,
   input logic [3:0]   reg_weight,
   input logic         reg_clear_pending,
   input logic         request_idle,
@@ -26,6 +27,7 @@ module sfe_ingress_miter (
   logic [4:0]   pb_beat;
   logic [127:0] pb_pairs;
   logic [7:0]   pb_mask;
+  logic         frame_start;
   logic         original_frame_wanted;
   logic         original_corridor_start;
 
@@ -51,6 +53,7 @@ module sfe_ingress_miter (
     .pb_beat(pb_beat),
     .pb_pairs(pb_pairs),
     .pb_mask(pb_mask),
+    .frame_start(frame_start),
     .stat_dropped(),
     .stat_framing()
   );
@@ -109,6 +112,8 @@ module sfe_ingress_miter (
     .pb_beat(pb_beat),
     .pb_pairs(pb_pairs),
     .pb_mask(pb_mask),
+    .frame_start(frame_start),
+    .mask_cost(reg_mask_cost),
     .cb_valid(original_cb_valid),
     .cb_corridor(original_cb_corridor),
     .cb_first(original_cb_first),
@@ -158,6 +163,8 @@ module sfe_ingress_miter (
     .pb_beat(pb_beat),
     .pb_pairs(pb_pairs),
     .pb_mask(pb_mask),
+    .frame_start(frame_start),
+    .mask_cost(reg_mask_cost),
     .cb_valid(mutant_cb_valid),
     .cb_corridor(mutant_cb_corridor),
     .cb_first(mutant_cb_first),
