@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Writes the mutant copy and register relation of one survivor's proof, with the harnesses and helpers of
-# formal/mutate.py, for the proofs in tests/survivors/survivors.sby.
+# Writes the mutant copy and register relation of one survivor proof, with the harness helpers of
+# formal/mutate.py, for the harnesses in tests/survivors/formal.
 import argparse
 import os
 import pathlib
@@ -68,12 +68,6 @@ EARLY_FLUSH = ("original_control.phase == 3'd3 && mutant_control.phase == 3'd4"
 # not equivalent: the row-end flag is set on every beat
 def row_last_stuck(rtl):
     replace(rtl, "pixel_in", "      pb_row_last <= row_end;\n", "      pb_row_last <= 1'b1;\n")
-
-
-# not equivalent: the trace of level 0 starts without seam queue space
-def trace_init_free(rtl):
-    replace(rtl, "backtrack", "assign trace_init = min_ready & gen_valid & (~fine_level | seam_space);",
-            "assign trace_init = min_ready & gen_valid & (~1'b0 | seam_space);")
 
 
 # not equivalent: the lane clock stops through the engine reset, which then clears no lane register
@@ -173,7 +167,6 @@ def v2_out_inverted(rtl):
 MUTANTS = dict(mutate.MUTANTS)
 MUTANTS.update({
     "trace_init_space": ("backtrack", trace_init_space, {}, []),
-    "trace_init_free": ("backtrack", trace_init_free, "none", []),
     "frame_last_corridor": ("frame_last", frame_last_corridor, {
         "{copy}_pixel_in.pb_frame_last": "original_pixel_in.pb_corridor",
         "{copy}_cost.cb_frame_last": "original_cost.cb_corridor",

@@ -1,5 +1,4 @@
-# mutants that survived further draws of the function check: the runs that show each at the ports, the
-# proofs that it changes no output of its unit, and a fault run of each
+# survivors of the further mutant draws
 SURVIVORS_OUT ?= build/survivors
 SURVIVORS_DESIGN ?= design_900.json
 SURVIVORS_THREADS ?= 4
@@ -85,7 +84,7 @@ SURVIVOR_PROBE_FAULT_FILE := rtl/sfe_pyramid.sv
 SURVIVOR_PROBE_FAULT_EDIT := s/      store_done <= write_done;/      store_done <= write_done | l2_valid;/
 
 .PHONY: test-survivors survivors-test survivors-runs survivors-proofs survivors-probe survivors-fault-runs \
-    survivors-proof-faults survivors-probe-fault
+    survivors-proof-faults survivors-probe-fault survivors-locked
 
 test-survivors: survivors-runs survivors-probe survivors-proofs
 
@@ -192,6 +191,22 @@ survivors-probe-fault: $(SURVIVORS_OUT)/probe-fault/sim
 	else \
 	    echo "FAIL survivors-test the probe did not report the early store_done (see $$log)"; exit 1; \
 	fi
+
+# every mutant of mutants.mk against every run of the locked bench, as a list of the runs that fail; this
+# takes about 40 minutes and is no step of make test
+SURVIVORS_LOCKED_RUNS = $(call survivors_design,' '.join(a.replace(' ', ',') for a in d['bench']['plusargs']))
+
+survivors-locked: $(SURVIVOR_MUTANTS:%=$(SURVIVORS_OUT)/locked/%/sim)
+	@for mutant in $(SURVIVOR_MUTANTS); do \
+	    caught=; \
+	    for run in $(SURVIVORS_LOCKED_RUNS); do \
+	        log=$(SURVIVORS_OUT)/locked/$$mutant/$$(echo $$run | tr -d + | tr ,= --).log; \
+	        timeout 300 $(SURVIVORS_OUT)/locked/$$mutant/sim $$(echo $$run | tr , ' ') +period_ns=$(SURVIVORS_PERIOD) \
+	            > $$log 2>&1 || true; \
+	        $(call survivors_passed,$$log) || caught="$$caught $$(echo $$run | tr -d +)"; \
+	    done; \
+	    echo "$$mutant:$${caught:- survives every locked run}"; \
+	done
 
 # a proof's mutant copy is written from the RTL in every run
 define survivors_proof
