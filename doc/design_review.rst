@@ -730,7 +730,7 @@ and the task's text carries their fixes.
      - ``make release-rebuild`` clones the release commit under
        ``build/releases``, where no lock stands beside it.
      - ``make release-rebuild``: ``signoff lock`` in the clone prints
-       ``LOCK N/A: there is no ../shared, so nothing was compared``; release
+       ``LOCK N/A`` (no lock folder beside the clone); release
        1.3 rebuilt in run release-2.0
    * - N6
      - The locked bench counts the chain's three-cycle forwarding and the
@@ -764,15 +764,15 @@ and the task's text carries their fixes.
 The 30 survivors of release 1.3's four further mutant draws (seeds 14, 19,
 22 and 28) in release 1.1's logic are answered in ``tests/survivors``
 (``make test-survivors``, with the fault runs of ``make survivors-test``):
-12 by runs of a bench of the block that fail on them at its ports (the
+12 by runs that fail on them at the block's ports (a new bench for the
 lanes' distance and penalty bits, the backtrack's first values, the frame
-counter past 16, the bank queue under pixel gaps, the line-buffer hand-over
-at the flush, and two that locked runs already catch), 14 by proofs that
-they change no output of their unit (among them the clock-gate enables and
-test pins, the start generator's ``launch`` and the level-2 row register),
-and 4 are listed with their reasons: three pyramid schedule mutants, whose
-proofs rest on schedule facts that a probe checks in seven locked runs, and
-an extra ``u_line0`` write that an engine reset in the cycle of a beat
-exposes. Two of the proofs (the line buffers' read data) take the readers'
-timing from the RTL, not from a proof, and several rest on the probed
-assumptions rather than on proved invariants (``tests/survivors/README.rst``).
+counter past 16, the bank queue under pixel gaps and the line-buffer
+hand-over at the flush, and two that locked runs already catch), and 17 by
+proofs that they change no output of their unit (among them the clock-gate
+enables and test pins, the start generator's ``launch`` and the level-2 row
+register). One is listed with its reason: an extra ``u_line0`` write, which
+an engine reset in the cycle of a beat exposes. Three of the proofs rest on
+read-schedule facts and several on environment assumptions that a probe
+checks in seven locked runs rather than on proved invariants, and two (the
+line buffers' read data) take the readers' timing from the RTL, not from a
+proof (``tests/survivors/README.rst``).
