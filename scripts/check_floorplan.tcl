@@ -254,7 +254,10 @@ proc reaches_port {net port} {
     }
     return 0
 }
-set flops [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[regexp {^SDF} [[$inst getMaster] getName]] ? $inst : ""}}] ""]
+# spare flops stay off the chains until a change in metal uses them
+set flops [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : ""}
+}] ""]
 set on_chain {}
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
