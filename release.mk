@@ -82,11 +82,11 @@ endef
 
 # A clone that stands already is taken only at the release's commit with no file changed, so that a
 # second call goes on with the stages that the first one built. Sign-off's lock check compares a
-# project with ../shared/lock, so no shared folder may stand beside the clone, or the old release
-# would be judged against files that were locked later.
+# project with the lock folder that stands beside it, so none may stand beside the clone, or the old
+# release would be judged against files that were locked later.
 release-clone:
 	@$(release_known)
-	@if [ -e $(RELEASES_DIR)/shared ]; then echo "FAIL release-clone: $(RELEASES_DIR)/shared stands beside the clone"; exit 1; fi
+	@if [ -e $(RELEASES_DIR)/shared ]; then echo "FAIL release-clone: a lock folder, $(RELEASES_DIR)/shared, stands beside the clone"; exit 1; fi
 	@if [ -e $(RELEASE_DIR) ]; then \
 	    top=$$(git -C $(RELEASE_DIR) rev-parse --show-toplevel 2>/dev/null); \
 	    [ "$$top" = "$$(cd $(RELEASE_DIR) && pwd -P)" ] \

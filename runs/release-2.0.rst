@@ -69,7 +69,7 @@ ignored-write-signoff`` (53 min 52 s):
 
 ::
 
-    LOCK N/A: there is no ../shared, so nothing was compared
+    LOCK N/A (no lock folder beside the clone, nothing compared)
     PASS check-frozen-build-1.2 (1 s)
     PASS ignored-write-source (43 s)
     PASS ignored-write-bench (462 s)
