@@ -238,7 +238,7 @@ proc clearance_group {layer} {
     return $layer
 }
 
-proc nearest_box {abstract boxes} {
+proc nearest_box {boxes} {
     global corner
     set nearest ""
     foreach box $boxes {
@@ -253,7 +253,7 @@ proc nearest_box {abstract boxes} {
 puts [format "  %-6s %10s %10s %18s %18s" layer shapes release "nearest the notch" "release's nearest"]
 set groups {}
 foreach layer $current_layers {
-    lassign [nearest_box $current [dict get $current_obstructions $layer]] nearest box
+    lassign [nearest_box [dict get $current_obstructions $layer]] nearest box
     set count [llength [dict get $current_obstructions $layer]]
     set group [clearance_group $layer]
     if {![dict exists $groups $group] || $nearest < [lindex [dict get $groups $group] 0]} {
@@ -263,7 +263,7 @@ foreach layer $current_layers {
         puts [format "  %-6s %10d %10s %18s %18s" $layer $count - [microns $current $nearest] -]
         continue
     }
-    set release_nearest [lindex [nearest_box $release [dict get $release_obstructions $layer]] 0]
+    set release_nearest [lindex [nearest_box [dict get $release_obstructions $layer]] 0]
     puts [format "  %-6s %10d %10d %18s %18s" $layer $count [llength [dict get $release_obstructions $layer]] \
         [microns $current $nearest] [microns $release $release_nearest]]
 }
@@ -276,7 +276,7 @@ dict for {group entry} $groups {
         }
     }
     if {![llength $release_boxes]} continue
-    set release_nearest [lindex [nearest_box $release $release_boxes] 0]
+    set release_nearest [lindex [nearest_box $release_boxes] 0]
     if {$nearest < $release_nearest} {
         fail [format "%s obstruction at (%s) is %s um from the notch, nearer than the release's %s um%s" $layer \
             [join [lmap value $box {microns $current $value}]] [microns $current $nearest] \

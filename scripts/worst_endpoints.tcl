@@ -2,17 +2,8 @@
 # with the unit, the slack, the logic stages and the clock arrivals at both registers.
 set run $::env(ENDPOINTS_RUN)
 set count [expr {[info exists ::env(ENDPOINTS_COUNT)] ? $::env(ENDPOINTS_COUNT) : 10}]
-set platform $::env(PLATFORM_DIR)
-
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-    }
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source flow/setup.tcl
+read_kit_liberty
 read_db $run/layout/final.odb
 set spef $run/parasitics/SS.spef
 if {![file exists $spef]} {
@@ -30,7 +21,7 @@ proc unit_of {name} {
 }
 
 sta::redirect_string_begin
-report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -format full -digits 1
+report_checks -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 -format full -digits 1
 set text [sta::redirect_string_end]
 
 # one record a path: its ends, the cells that it passes (the launching register included), both clock

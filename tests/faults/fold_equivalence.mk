@@ -32,17 +32,27 @@ sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
     -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(FOLD_EQUIV_JOB) > $(1)/job.yaml
 endef
 
+# a run in its folder, which must end equivalent
+define fold_prove
+cd $(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
+$(EQUIV_SUMMARY) $(1)/report.json
+endef
+
+# a fault's netlist, faulty.v, must differ from the run's in exactly one line, and takes its place
+define fold_swap
+test "$$(diff $(1)/in/netlist.v $(1)/in/faulty.v | grep -c '^>')" -eq 1
+mv $(1)/in/faulty.v $(1)/in/netlist.v
+endef
+
 fold-equivalence:
 	$(call fold_inputs,$(FOLD_OUT)/pass)
-	cd $(FOLD_OUT)/pass && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
-	$(EQUIV_SUMMARY) $(FOLD_OUT)/pass/report.json
+	$(call fold_prove,$(FOLD_OUT)/pass)
 
 # each fault changes exactly one line of the netlist, and the checker must prove a difference
 define fold_fault
 $(call fold_inputs,$(FOLD_OUT)/$(1))
 sed -e '$(FOLD_EDIT_$(1))' $(FOLD_OUT)/$(1)/in/netlist.v > $(FOLD_OUT)/$(1)/in/faulty.v
-test "$$(diff $(FOLD_OUT)/$(1)/in/netlist.v $(FOLD_OUT)/$(1)/in/faulty.v | grep -c '^>')" -eq 1
-mv $(FOLD_OUT)/$(1)/in/faulty.v $(FOLD_OUT)/$(1)/in/netlist.v
+$(call fold_swap,$(FOLD_OUT)/$(1))
 status=0; ( cd $(FOLD_OUT)/$(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
 read=0; summary=$$($(EQUIV_SUMMARY) $(FOLD_OUT)/$(1)/report.json 2>&1) || read=1; \
 if [ $$status -eq $(EQUIV_DIFFERENT) ] && [ $$read -eq 0 ]; then echo "PASS fold-equivalence-test $(1): $$summary"; \
@@ -74,16 +84,14 @@ $(FOLDED_RTL)/rtl: FORCE
 
 grade-equivalence: $(GRADE_NETLIST) $(FOLDED_RTL)/rtl
 	$(call fold_inputs,$(FOLD_OUT)/grade,$(GRADE_NETLIST),$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
-	cd $(FOLD_OUT)/grade && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
-	$(EQUIV_SUMMARY) $(FOLD_OUT)/grade/report.json
+	$(call fold_prove,$(FOLD_OUT)/grade)
 
 grade-equivalence-test: $(GRADE_NETLIST) $(FOLDED_RTL)/rtl
 	$(call fold_inputs,$(FOLD_OUT)/grade_fault,$(GRADE_NETLIST),$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
 	awk '{ if (index($$0, ".Y(cfg_out_data[3]));") && previous ~ /^ BUFx/) sub(/^ BUFx[^_]*_/, " INVx2_", previous); \
 	    if (NR > 1) print previous; previous = $$0 } END { print previous }' \
 	    $(FOLD_OUT)/grade_fault/in/netlist.v > $(FOLD_OUT)/grade_fault/in/faulty.v
-	test "$$(diff $(FOLD_OUT)/grade_fault/in/netlist.v $(FOLD_OUT)/grade_fault/in/faulty.v | grep -c '^>')" -eq 1
-	mv $(FOLD_OUT)/grade_fault/in/faulty.v $(FOLD_OUT)/grade_fault/in/netlist.v
+	$(call fold_swap,$(FOLD_OUT)/grade_fault)
 	status=0; ( cd $(FOLD_OUT)/grade_fault && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
 	test $$status -eq $(EQUIV_DIFFERENT) && $(EQUIV_SUMMARY) $(FOLD_OUT)/grade_fault/report.json
 
