@@ -30,3 +30,5 @@ p5,22d18fd,signoff --only timing on R3,54.1,0.0,9.2,0,,
 record-900,22d18fd,sign-off of R3 on the grade's configuration (whole with --record),54.1,0.0,9.2,0,0,7650
 record-800,22d18fd,sign-off of R3 on the 800 MHz configuration (whole with --record),193.1,0.0,9.2,0,0,7650
 release-2.0,d094a92,make signoff with --release on both configurations + make release-rebuild RELEASE=1.3 (clean checkout),54.1,0.0,9.2,0,0,7650
+place-900-p1,76e4070,placement at 1.111 ns with the leads set before the scan swap (flow bug found by the path report),36.8,0.0,-122.9,,,
+place-900-p4,8a83bf4,placement with tree comparators as well (trial; not kept),53.2,0.0,3.0,,,
