@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 
 RELEASES_DIR := build/releases
-RELEASE_NAMES := 1.0 1.1 1.2 1.3
+RELEASE_NAMES := 1.0 1.1 1.2 1.3 2.0
 
 # each release's commit, its release target, the filled DEF that the target builds with its digest,
 # and the target's steps that failed in the release run (its open items)
@@ -34,6 +34,14 @@ RELEASE_1.3_TARGET := ignored-write-signoff
 RELEASE_1.3_DEF := build/ignored_write/fill.def
 RELEASE_1.3_DIGEST := 40d78bc132b182e8810311f35e852e56e4121d6892dc7a1753c64065357fe0a4
 RELEASE_1.3_OPEN :=
+
+# release 2.0, the 900 MHz grade: make signoff runs the sign-off command on the grade's and the 800 MHz
+# configurations with the project's checks (16 steps)
+RELEASE_2.0_COMMIT := d094a9214c2a69321c0ff4179d910fe74ae956db
+RELEASE_2.0_TARGET := signoff
+RELEASE_2.0_DEF := build/ningaui_sfe/fill.def
+RELEASE_2.0_DIGEST := 0a1769afd8a7339a88da8a9fe73f0a7fccdc87e0bbe7c9ce93a318eaee959385
+RELEASE_2.0_OPEN :=
 
 # The first steps of releases 1.2 and 1.3 check the previous release's filled DEF against its digest,
 # but no rule of theirs names that DEF, which the fill stage writes beside fill.odb. The release runs
