@@ -3,7 +3,15 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := ningaui_sfe
-BUILD := build/$(DESIGN)
+# the part: the L-shaped grade (ningaui_sfe) or the rectangular derivative (ningaui_sfe_rect), each with its
+# outline description and build folder
+PART ?= $(DESIGN)
+BUILD := build/$(PART)
+OUTLINE := outline/$(PART).json
+# every part is laid out from the grade's synthesized netlist, which the L's build folder holds; another
+# part's build folder takes a copy
+SYNTH_BUILD := build/$(DESIGN)
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANES ?= 64
 PYTHON_EXE ?= python3
@@ -57,7 +65,7 @@ check_names = ! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|keeps nothin
 
 .PHONY: synth floorplan pdn place cts route eco fill gds
 
-synth: $(BUILD)/synth/$(DESIGN).v
+synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb
@@ -67,27 +75,33 @@ eco: $(BUILD)/eco.odb
 fill: $(BUILD)/fill.odb
 gds: $(BUILD)/$(DESIGN).gds
 
-$(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+$(SYNTH_BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
 	$(call stamp,$(PARAMETERS) $(CLK_PERIOD_PS) $(VT) $(UNITS) $(MACROS) $(GATED_UNITS) $(CLOCK_GATE) $(GATE_MIN_BITS))
 
-$(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
-	@mkdir -p $(@D) $(LOGS)
+$(SYNTH_BUILD)/synth/$(DESIGN).v: $(SYNTH_BUILD)/stamps/synth
+	@mkdir -p $(@D) $(SYNTH_BUILD)/logs
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_VT="$(VT)" SYNTH_MACROS="$(MACROS)" SYNTH_UNITS="$(UNITS)" SYNTH_PARAMETERS="$(PARAMETERS)" \
 	SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$(RTL_FILES)" \
 	SYNTH_GATED_UNITS="$(GATED_UNITS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) \
-	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_BUILD)/logs/synth.log
 	cat $(@D)/units.rpt
 
-# the pins stand as release 1.0 placed them
-PIN_REFERENCE := views/release-1.0/$(DESIGN).lef.gz
+ifneq ($(BUILD),$(SYNTH_BUILD))
+$(SYNTH_NETLIST): $(SYNTH_BUILD)/synth/$(DESIGN).v
+	@mkdir -p $(@D) $(LOGS)
+	cp $< $@
+endif
 
-$(BUILD)/stamps/floorplan: flow/setup.tcl flow/floorplan.tcl constraints/func.sdc $(BUILD)/synth/$(DESIGN).v \
-    $(PIN_REFERENCE) FORCE
+# the abstract whose pins the description's pin plan starts from
+PIN_REFERENCE := $(shell python3 -c 'import json; print(json.load(open("$(OUTLINE)"))["pins"]["reference"])')
+
+$(BUILD)/stamps/floorplan: flow/setup.tcl flow/outline.tcl flow/floorplan.tcl constraints/func.sdc $(OUTLINE) \
+    $(SYNTH_NETLIST) $(PIN_REFERENCE) FORCE
 	$(call stamp)
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
-	$(FLOW_ENV) NETLIST=$(BUILD)/synth/$(DESIGN).v PIN_REFERENCE=$(PIN_REFERENCE) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	$(FLOW_ENV) NETLIST=$(SYNTH_NETLIST) OUTLINE=$(OUTLINE) PIN_REFERENCE=$(PIN_REFERENCE) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 	$(call check_names,$(LOGS)/floorplan.log)
 
 $(BUILD)/stamps/pdn: flow/setup.tcl flow/pdn.tcl $(BUILD)/floorplan.odb FORCE
@@ -97,11 +111,12 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
 	$(FLOW_ENV) $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
 	$(call check_names,$(LOGS)/pdn.log)
 
-$(BUILD)/stamps/place: flow/setup.tcl flow/place.tcl flow/boundary_gates.tcl flow/spares.tcl $(BUILD)/pdn.odb FORCE
+$(BUILD)/stamps/place: flow/setup.tcl flow/outline.tcl flow/place.tcl flow/input_buffers.tcl flow/boundary_gates.tcl \
+    flow/spares.tcl $(OUTLINE) $(BUILD)/pdn.odb FORCE
 	$(call stamp)
 
 $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $(BUILD)/stamps/place
-	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	$(FLOW_ENV) OUTLINE=$(OUTLINE) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	$(call check_names,$(LOGS)/place.log)
 	cat $(BUILD)/placed_timing.rpt
 
@@ -160,14 +175,14 @@ flow-checks: place check-floorplan check-floorplan-test equivalence early
 
 # equivalence of the placed netlist with the RTL, scan held off; the checker refuses paths
 # through the build link, so it runs in the real folder
-EQUIV_DIR = $(realpath build)/$(DESIGN)/equivalence
+EQUIV_DIR = $(realpath build)/$(PART)/equivalence
 EQUIV_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
 
 equivalence: $(BUILD)/placed.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
 	$(EQUIV_NETLIST) $(BUILD)/placed.v $(EQUIV_DIR)/in/netlist.v scan_out
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(SYNTH_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
 	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee -a $(CURDIR)/$(LOGS)/equivalence.log

@@ -24,15 +24,40 @@ foreach inst [$block getInsts] {
     }
 }
 
-# L outline, fixed at RTL freeze from the scan-inserted netlist at 54%:
-# a 1.6:1 box less a north-east notch of 0.3 of the width and 0.35 of the height
-set margin 1.08
-set row_height 0.270
-set site_width 0.054
-set width 238.896
-set height 149.310
-set notch_x 167.238
-set notch_y 96.930
+# outline from the part's description
+source flow/outline.tcl
+set outline [read_outline $::env(OUTLINE)]
+set part [dict get $outline part]
+set margin [dict get $outline margin]
+set row_height [dict get $outline row_height]
+set site_width [dict get $outline site_width]
+set width [dict get $outline width]
+set height [dict get $outline height]
+set notch [dict get $outline notch]
+if {$notch ne ""} {
+    set notch_x [dict get $notch x]
+    set notch_y [dict get $notch y]
+}
+
+# A part sized from the netlist must have the box that its utilization and aspect give: the core height
+# solved from (aspect h - 2m)(h - 2m) = area / utilization, rounded up to whole rows, and the width on
+# the site grid.
+set sizing [dict get $outline sizing]
+if {[dict get $sizing rule] eq "netlist"} {
+    set aspect [dict get $sizing aspect]
+    set core_target [expr {($cell_area + $macro_area) / [dict get $sizing utilization]}]
+    set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
+    set c [expr {4.0 * $margin * $margin - $core_target}]
+    set exact [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+    set sized_height [expr {ceil($exact / $row_height - 1e-6) * $row_height}]
+    set sized_width [expr {ceil($aspect * $sized_height / $site_width - 1e-6) * $site_width}]
+    puts [format "floorplan: %s sized at %.0f%%: height %.3f um (%.3f exact), width %.3f um" $part \
+        [expr {100 * [dict get $sizing utilization]}] $sized_height $exact $sized_width]
+    if {abs($sized_height - $height) > 1e-6 || abs($sized_width - $width) > 1e-6} {
+        error [format "the description's box %.3f x %.3f um is not the sized box %.3f x %.3f um" \
+            $width $height $sized_width $sized_height]
+    }
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
@@ -41,59 +66,75 @@ source $platform/openRoad/make_tracks.tcl
 load_constraints
 check_constraints
 
-set l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, box %.3f x %.3f um, notch from (%.3f, %.3f), L core %.1f um2, utilization %.1f%%" \
-    $cell_area $macro_area $width $height $notch_x $notch_y $l_area [expr {100 * ($cell_area + $macro_area) / $l_area}]]
+if {$notch ne ""} {
+    set l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+    puts [format "floorplan: cells %.1f um2, macros %.1f um2, box %.3f x %.3f um, notch from (%.3f, %.3f), L core %.1f um2, utilization %.1f%%" \
+        $cell_area $macro_area $width $height $notch_x $notch_y $l_area [expr {100 * ($cell_area + $macro_area) / $l_area}]]
+} else {
+    set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+    puts [format "floorplan: cells %.1f um2, macros %.1f um2, box %.3f x %.3f um, no notch, core %.1f um2, utilization %.1f%%" \
+        $cell_area $macro_area $width $height $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+}
 
-# notch: hard blockage for cells, rows and every metal layer
 proc um {value} {
     global dbu
     return [expr {round($value * $dbu)}]
 }
-# Cells keep 1.62 um (six rows) from the notch, more than the core margin, so that the abstract's implant layers
-# stay no nearer the notch than release 1.0's, whatever flavour a cell by the notch takes.
-set notch_keepout 1.62
-set cell_keepout [list [um [expr {$notch_x - $notch_keepout}]] [um [expr {$notch_y - $notch_keepout}]] [um $width] [um $height]]
-set blockage [odb::dbBlockage_create $block {*}$cell_keepout]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < [lindex $cell_keepout 1] || [$box xMax] <= [lindex $cell_keepout 0]} continue
-    set sites [expr {([lindex $cell_keepout 0] - [$box xMin]) / [um $site_width]}]
-    set name [$row getName]
-    set origin [$row getOrigin]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [um $site_width]
-}
-foreach level {1 2 3 4 5 6 7 8 9} {
-    set layer [[$db getTech] findLayer M$level]
-    odb::dbObstruction_create $block $layer [um $notch_x] [um $notch_y] [um $width] [um $height]
-}
 
-# The top routes for either part around the notch, so the signal wires keep release 1.3's clearance to
-# it on every layer. The abstract check measures the clearance from the smallest notch that the targets
-# allow, whose corner lies at (168.422, 97.798); each band reaches 0.05 um beyond the release's nearest
-# obstruction of its layer. The views drop the bands with the notch blockages.
-set notch_target_x 168.422
-set notch_target_y 97.798
-set release_clearances {M2 2.164 M3 1.625 M4 0.958 M5 0.947 M6 0.998 M7 0.987}
-foreach {name clearance} $release_clearances {
-    set band [expr {$clearance + 0.05}]
-    odb::dbObstruction_create $block [[$db getTech] findLayer $name] [um [expr {$notch_target_x - $band}]] \
-        [um [expr {$notch_target_y - $band}]] [um $width] [um $height]
+# notch: hard blockage for cells, rows and every metal layer
+if {$notch ne ""} {
+    # Cells keep six rows from the notch, more than the core margin, so that the abstract's implant layers
+    # stay no nearer the notch than release 1.0's, whatever flavour a cell by the notch takes.
+    set notch_keepout [dict get $notch cell_keepout]
+    set cell_keepout [list [um [expr {$notch_x - $notch_keepout}]] [um [expr {$notch_y - $notch_keepout}]] [um $width] [um $height]]
+    set blockage [odb::dbBlockage_create $block {*}$cell_keepout]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < [lindex $cell_keepout 1] || [$box xMax] <= [lindex $cell_keepout 0]} continue
+        set sites [expr {([lindex $cell_keepout 0] - [$box xMin]) / [um $site_width]}]
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [um $site_width]
+    }
+    foreach level {1 2 3 4 5 6 7 8 9} {
+        set layer [[$db getTech] findLayer M$level]
+        odb::dbObstruction_create $block $layer [um $notch_x] [um $notch_y] [um $width] [um $height]
+    }
+
+    # The top routes for either part around the notch, so the signal wires keep release 1.3's clearance to
+    # it on every layer. The abstract check measures the clearance from the smallest notch that the targets
+    # allow, the bands' corner; each band reaches a little beyond the release's nearest obstruction of its
+    # layer. The views drop the bands with the notch blockages.
+    set bands [dict get $outline notch_bands]
+    lassign [dict get $bands corner] notch_target_x notch_target_y
+    dict for {name clearance} [dict get $bands clearances] {
+        set band [expr {$clearance + [dict get $bands beyond]}]
+        odb::dbObstruction_create $block [[$db getTech] findLayer $name] [um [expr {$notch_target_x - $band}]] \
+            [um [expr {$notch_target_y - $band}]] [um $width] [um $height]
+    }
 }
 
 # line buffers in one column against the west edge, by the pixel pins, pins facing east. Side by
 # side, each had a channel of its own, and the nets that the channels' cells share could cross the
 # macros only on M6, where they overflowed. place_macro moves a macro up to the next M4 track for
 # its pins, so each one starts a track above where the one below it ended.
+# A part with an input strip keeps that many um of rows along the west edge for the inputs' first
+# buffers, and the column stands east of it.
+set macros [dict get $outline macros]
+set input_strip [dict get $outline input_strip]
+set line_x $margin
+if {$input_strip > 0} {
+    set line_x [expr {$margin + $input_strip}]
+}
 set line_width 8.36
-set line_gap 5.4
+set line_gap [dict get $macros line_gap]
 set y $margin
 foreach name {u_line0 u_line1 u_line2} {
     set inst [find_macro fakeregfile_64x64 "${name}\[./\]u_ram"]
-    place_macro -macro_name [$inst getName] -location [list $margin $y] -orientation MY
+    place_macro -macro_name [$inst getName] -location [list $line_x $y] -orientation MY
     set y [expr {double([[$inst getBBox] yMax]) / $dbu + 0.048}]
 }
 
@@ -101,14 +142,15 @@ foreach name {u_line0 u_line1 u_line2} {
 # line buffer faces the back of the first bank across a gap that opens south
 set ram_width 16.72
 set ram_height 84.0
-set channel 14.0
+set channel [dict get $macros channel]
 # one track below the core's top, since place_macro moves the pins up onto the M4 tracks
 set ram_y [expr {floor(($height - $margin - $ram_height - 0.048) / $row_height) * $row_height}]
 set pair_width [expr {2 * $ram_width + $channel}]
-set x [expr {$margin + $line_width + $line_gap}]
-set strip [expr {$notch_x - $margin - $x - 3 * $pair_width}]
+set x [expr {$line_x + $line_width + $line_gap}]
+set east_end [expr {$notch ne "" ? $notch_x - $margin : $width - $margin}]
+set strip [expr {$east_end - $x - 3 * $pair_width}]
 if {$strip < 8.0} {
-    error "the west leg is too narrow for three bank pairs: [format %.2f $strip] um left for the chain strip"
+    error "the macro row is too wide for the core: [format %.2f $strip] um left east of it for the chain"
 }
 foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
     place_macro -macro_name [[find_macro fakeram_256x128 "${west}\[./\]u_ram"] getName] \
@@ -120,7 +162,7 @@ foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
 
 # global placement keeps a strip along each bank's pin edge free, so that the router can reach the
 # pins past the channel's registers; the blockage is soft, since the rows' end taps lie in it
-set pin_strip 1.5
+set pin_strip [dict get $macros pin_strip]
 foreach inst [find_macros fakeram_256x128 {u_ram}] {
     set box [$inst getBBox]
     if {[$inst getOrient] eq "MY"} {
@@ -140,10 +182,10 @@ if {[llength $problems]} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.0 -halo_width_y 1.0
 
-# Pins stand where release 1.0 placed them, read from its abstract, so that the top sees the same pins.
-# That release put the chain pins at equal x on the south and north edges between backptr and the notch,
-# the pixel pins low on the west edge by the line buffers, the seam pins on the east edge below the notch,
-# and the rest on the west edge.
+# Pins come from the abstract that the description names. Release 1.0 put the chain pins at equal x on the
+# south and north edges between backptr and the notch, the pixel pins low on the west edge by the line
+# buffers, the seam pins on the east edge below the notch, and the rest on the west edge. A part with the
+# plan "edges" keeps each pin's edge, layer, size and order, and places them along its own box.
 proc reference_pins {path} {
     set file [open $path rb]
     zlib push gunzip $file
@@ -170,16 +212,109 @@ proc reference_pins {path} {
     }
     return $pins
 }
+
+# The west pins keep their order and the spacing within each group of neighbours, and the gaps between
+# groups shrink or grow alike, so that the first and last pins keep their distance from the corners.
+# Each group starts on a track of the same phase as before. East pins keep their height, and the chain
+# pins move east or west together.
+proc edge_pins {pins chain_x} {
+    global width height
+    set pitch 0.192
+    set reference_width 0.0
+    set reference_height 0.0
+    dict for {name shape} $pins {
+        lassign $shape layer x0 y0 x1 y1
+        set reference_width [expr {max($reference_width, $x1)}]
+        set reference_height [expr {max($reference_height, $y1)}]
+    }
+    set west {}
+    set placed {}
+    set chain_shift ""
+    foreach name [lsort -dictionary [dict keys $pins]] {
+        lassign [dict get $pins $name] layer x0 y0 x1 y1
+        if {$x0 == 0} {
+            lappend west [list $name [expr {($y0 + $y1) / 2.0}]]
+        } elseif {$x1 == $reference_width} {
+            dict set placed $name [list $layer [expr {$width - ($x1 - $x0)}] $y0 $width $y1]
+        } elseif {$y0 == 0 || $y1 == $reference_height} {
+            if {$chain_shift eq ""} {
+                set first [tcl::mathfunc::min {*}[lmap {n s} $pins {expr {[lindex $s 2] == 0 ? ([lindex $s 1] + [lindex $s 3]) / 2.0 : 1e9}}]]
+                set chain_shift [expr {$chain_x - $first}]
+            }
+            set top [expr {$y0 == 0 ? 0 : $height - ($y1 - $y0)}]
+            dict set placed $name [list $layer [expr {$x0 + $chain_shift}] $top [expr {$x1 + $chain_shift}] [expr {$top + $y1 - $y0}]]
+        } else {
+            error "pin $name is on no edge of the reference"
+        }
+    }
+
+    set west [lsort -real -index 1 $west]
+    set groups {}
+    set group {}
+    set last ""
+    foreach entry $west {
+        if {$last ne "" && [lindex $entry 1] - $last > $pitch + 0.001} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $entry
+        set last [lindex $entry 1]
+    }
+    lappend groups $group
+    set first_y [lindex $west 0 1]
+    set last_y [lindex $west end 1]
+    set gaps 0.0
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        set gaps [expr {$gaps + [lindex $groups $index 0 1] - [lindex $groups [expr {$index - 1}] end 1]}]
+    }
+    set span [expr {($height - ($reference_height - $last_y)) - $first_y}]
+    set scale [expr {($span - ($last_y - $first_y - $gaps)) / $gaps}]
+    set y $first_y
+    set previous ""
+    foreach group $groups {
+        set start [lindex $group 0 1]
+        if {$previous ne ""} {
+            set y [expr {$y + ($start - $previous) * $scale}]
+        }
+        set new_start [expr {$start + $pitch * round(($y - $start) / $pitch)}]
+        foreach entry $group {
+            lassign $entry name centre
+            lassign [dict get $pins $name] layer x0 y0 x1 y1
+            set shift [expr {$new_start - $start}]
+            dict set placed $name [list $layer $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+        }
+        set y [expr {$y + [lindex $group end 1] - $start}]
+        set previous [lindex $group end 1]
+    }
+
+    set lows [lsort -real [lmap {name shape} $placed {expr {[lindex $shape 1] == 0 ? [lindex $shape 2] : [continue]}}]]
+    foreach low $lows next [lrange $lows 1 end] {
+        if {$next ne "" && $next - $low < $pitch - 0.001} {
+            error "west pins at $low and $next are closer than one pin pitch"
+        }
+    }
+    if {[lindex $lows end] > $height - 1.0} {
+        error "the west pins reach [lindex $lows end] um, past the box"
+    }
+    return $placed
+}
+
+set pin_plan [dict get $outline pins]
 set pins [reference_pins $::env(PIN_REFERENCE)]
 set ports [lsort [lmap port [get_ports *] {get_name $port}]]
 if {[lsort [dict keys $pins]] ne $ports} {
     error "the pins of $::env(PIN_REFERENCE) are not the block's ports"
+}
+if {[dict get $pin_plan plan] eq "edges"} {
+    set pins [edge_pins $pins [dict get $pin_plan chain_x]]
+} elseif {[dict get $pin_plan plan] ne "reference"} {
+    error "unknown pin plan [dict get $pin_plan plan]"
 }
 dict for {name shape} $pins {
     lassign $shape layer x0 y0 x1 y1
     place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
         -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
-puts "floorplan: [dict size $pins] pins placed as in $::env(PIN_REFERENCE)"
+puts "floorplan: [dict size $pins] pins placed by plan [dict get $pin_plan plan] from $::env(PIN_REFERENCE)"
 
 save_checkpoint floorplan

@@ -7,6 +7,14 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out/congestion_placed.rpt -verbose
 estimate_parasitics -global_routing
+
+# slack on global-route wires, before repair
+set report [open $out/global_route_timing.rpt w]
+puts $report "worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total negative slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+puts $report "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+report_unit_slack $report
+close $report
+
 repair_timing -setup -hold -hold_margin 10
 source flow/boundary_gates.tcl
 puts "route: [rebuild_boundary_gates] boundary gates rebuilt"

@@ -1,0 +1,89 @@
+# The outline description of a part (outline/PART.json): box, core margin, notch or none, pin plan and
+# bands. read_outline returns it as a dict, objects as dicts and arrays as lists, with null as an empty
+# string and numbers as the text that the file gives them. It reads the JSON that the descriptions use
+# (objects, arrays, strings without escapes, numbers, true, false and null) and stops on anything else.
+
+proc outline_error {text position} {
+    error "outline description: $text at character $position"
+}
+
+proc outline_skip {text index} {
+    while {$index < [string length $text] && [string is space [string index $text $index]]} {
+        incr index
+    }
+    return $index
+}
+
+# one value from index on: the value and the index after it
+proc outline_value {text index} {
+    set index [outline_skip $text $index]
+    set char [string index $text $index]
+    switch -- $char {
+        "\{" {
+            set result [dict create]
+            set index [outline_skip $text [expr {$index + 1}]]
+            if {[string index $text $index] eq "\}"} { return [list $result [expr {$index + 1}]] }
+            while 1 {
+                lassign [outline_value $text $index] key index
+                set index [outline_skip $text $index]
+                if {[string index $text $index] ne ":"} { outline_error "':' expected" $index }
+                lassign [outline_value $text [expr {$index + 1}]] value index
+                if {[dict exists $result $key]} { outline_error "key '$key' given twice" $index }
+                dict set result $key $value
+                set index [outline_skip $text $index]
+                set char [string index $text $index]
+                incr index
+                if {$char eq "\}"} { return [list $result $index] }
+                if {$char ne ","} { outline_error "',' or '\}' expected" $index }
+            }
+        }
+        "\[" {
+            set result {}
+            set index [outline_skip $text [expr {$index + 1}]]
+            if {[string index $text $index] eq "\]"} { return [list $result [expr {$index + 1}]] }
+            while 1 {
+                lassign [outline_value $text $index] value index
+                lappend result $value
+                set index [outline_skip $text $index]
+                set char [string index $text $index]
+                incr index
+                if {$char eq "\]"} { return [list $result $index] }
+                if {$char ne ","} { outline_error "',' or '\]' expected" $index }
+            }
+        }
+        "\"" {
+            set end [string first "\"" $text [expr {$index + 1}]]
+            if {$end < 0} { outline_error "unterminated string" $index }
+            set value [string range $text [expr {$index + 1}] [expr {$end - 1}]]
+            if {[string first "\\" $value] >= 0} { outline_error "escape in a string" $index }
+            return [list $value [expr {$end + 1}]]
+        }
+        default {
+            if {[regexp {\A-?[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?} [string range $text $index end] number]} {
+                return [list $number [expr {$index + [string length $number]}]]
+            }
+            foreach {word value} {true 1 false 0 null {}} {
+                if {[string range $text $index [expr {$index + [string length $word] - 1}]] eq $word} {
+                    return [list $value [expr {$index + [string length $word]}]]
+                }
+            }
+            outline_error "value expected" $index
+        }
+    }
+}
+
+proc read_outline {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    lassign [outline_value $text 0] outline index
+    if {[outline_skip $text $index] != [string length $text]} {
+        outline_error "text after the description" $index
+    }
+    foreach key {part width height margin row_height site_width sizing notch pins notch_bands input_strip} {
+        if {![dict exists $outline $key]} {
+            error "outline description $path has no '$key'"
+        }
+    }
+    return $outline
+}
