@@ -42,9 +42,22 @@ global_connect
 write_def $out/scan.def
 set_planned_latencies
 
+# A part with an input strip keeps other cells out of it until the inputs' buffers stand there.
+source flow/outline.tcl
+set outline [read_outline $::env(OUTLINE)]
+set input_strip [dict get $outline input_strip]
+if {$input_strip > 0} {
+    set core [$block getCoreArea]
+    set strip_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+        [expr {[$core xMin] + round($input_strip * [$block getDbUnitsPerMicron])}] [$core yMax]]
+}
+
 # the placer keeps cells out of the macros' halo
 set_macro_extension 1
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+if {$input_strip > 0} {
+    odb::dbBlockage_destroy $strip_blockage
+}
 
 # buffers and tie cells that drive only this net, and the net, go
 proc remove_unloaded {net} {
@@ -122,6 +135,10 @@ check_constraints
 
 # a buffer at every port, then repair, scan_en and reset trees included
 buffer_ports
+if {$input_strip > 0} {
+    source flow/input_buffers.tcl
+    place_input_buffers
+}
 estimate_parasitics -placement
 set_max_fanout 32 [current_design]
 repair_design
