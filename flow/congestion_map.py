@@ -96,4 +96,5 @@ def main():
     print('congestion_map: %d overflowed gcell edges drawn in %s' % (count, png_path))
 
 
-main()
+if __name__ == '__main__':
+    main()

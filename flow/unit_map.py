@@ -1,0 +1,89 @@
+import re
+import sys
+
+import numpy
+
+from congestion_map import write_png
+
+# one colour a unit, by the first part of the cell's name
+UNITS = {
+    'u_pixel_in': (230, 160, 40), 'u_cost': (200, 90, 30), 'u_pyramid': (240, 210, 60),
+    'u_bank_store': (60, 170, 90), 'u_lane_array': (60, 120, 220), 'u_backtrack': (200, 60, 160),
+    'u_chain': (130, 60, 200), 'u_frame_ctrl': (40, 190, 190), 'spare': (0, 0, 0),
+}
+OTHER = (150, 150, 150)
+MACROS = {'fakeram_256x128': (16.72, 84.0), 'fakeregfile_64x64': (8.36, 28.0)}
+
+
+def read_def(path):
+    scale = 1000.0
+    die = None
+    cells = []
+    section = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith('UNITS DISTANCE MICRONS'):
+                scale = float(line.split()[3])
+            elif line.startswith('DIEAREA'):
+                points = [float(n) / scale for n in re.findall(r'-?\d+', line)]
+                die = (min(points[0::2]), min(points[1::2]), max(points[0::2]), max(points[1::2]))
+            elif line.startswith('COMPONENTS'):
+                section = True
+            elif line.startswith('END COMPONENTS'):
+                section = False
+            elif section:
+                found = re.match(r'\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)', line)
+                if found:
+                    name, master, x, y, orient = found.groups()
+                    cells.append((name.replace('\\', ''), master, float(x) / scale, float(y) / scale, orient))
+    if die is None:
+        sys.exit('unit_map: %s has no DIEAREA' % path)
+    return die, cells
+
+
+def overflowed(paths):
+    boxes = []
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                found = re.search(r'bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)', line)
+                if found:
+                    boxes.append(tuple(float(v) for v in found.groups()))
+    return boxes
+
+
+def main():
+    def_path, png_path = sys.argv[1:3]
+    die, cells = read_def(def_path)
+    pixel = 0.25
+    width = int(die[2] / pixel) + 1
+    height = int(die[3] / pixel) + 1
+    image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+
+    def fill(x0, y0, x1, y1, colour):
+        column0 = max(0, int(x0 / pixel))
+        column1 = min(width, max(column0 + 1, int(x1 / pixel)))
+        row0 = max(0, height - int(y1 / pixel))
+        row1 = min(height, max(row0 + 1, height - int(y0 / pixel)))
+        image[row0:row1, column0:column1] = colour
+
+    fill(die[0], die[1], die[2], die[3], (235, 235, 235))
+    for name, master, x, y, orient in cells:
+        if master in MACROS:
+            w, h = MACROS[master]
+            fill(x, y, x + w, y + h, (120, 120, 120))
+        elif not master.startswith(('TAPCELL', 'FILLER', 'DECAP')):
+            unit = name.split('.')[0].split('/')[0]
+            colour = UNITS.get('spare' if unit.startswith('spare_') else unit, OTHER)
+            fill(x, y, x + 0.3, y + 0.27, colour)
+    count = 0
+    for x0, y0, x1, y1 in overflowed(sys.argv[3:]):
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        fill(cx - 1.0, cy - 1.0, cx + 1.0, cy + 1.0, (255, 0, 0))
+        count += 1
+    write_png(png_path, image)
+    print('unit_map: %d cells, %d overflowed gcell edges, %s' % (len(cells), count, png_path))
+
+
+if __name__ == '__main__':
+    main()
