@@ -26,8 +26,8 @@ endif
 include tools/tools.mk
 
 # the 900 MHz grade's sign-off configuration and design description; signoff/$(DESIGN).toml holds the
-# same layout to the 800 MHz part's limits
-SIGNOFF_CONFIG := signoff/$(DESIGN)_900.toml
+# same layout to the 800 MHz part's limits, and another part has a configuration of its own name
+SIGNOFF_CONFIG := $(if $(filter $(DESIGN),$(PART)),signoff/$(DESIGN)_900.toml,signoff/$(PART).toml)
 GRADE_DESIGN := design_900.json
 
 .PHONY: all FORCE
@@ -120,9 +120,11 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $
 	$(call check_names,$(LOGS)/place.log)
 	cat $(BUILD)/placed_timing.rpt
 
-# the clock latency that the ECO stage trims to, from release 1.3
-LATENCY_MEAN := views/release-1.3/insertion.tsv
-LATENCY_SRAM := views/release-1.3/sram_clock.tsv
+# the clock latency that the ECO stage trims to: release 1.3's for the L, whose figures the grade keeps,
+# and the grade's own (release 2.0) for the derivative
+LATENCY_VIEWS := $(if $(filter $(DESIGN),$(PART)),views/release-1.3,views/release-2.0)
+LATENCY_MEAN := $(LATENCY_VIEWS)/insertion.tsv
+LATENCY_SRAM := $(LATENCY_VIEWS)/sram_clock.tsv
 
 $(BUILD)/stamps/cts: flow/setup.tcl flow/cts.tcl flow/boundary_gates.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
 	$(call stamp)
@@ -219,6 +221,7 @@ include test.mk
 include formal/formal.mk
 include signoff.mk
 include release.mk
+include rect.mk
 include tests/faults/faults.mk
 include tests/faults/fold_equivalence.mk
 include tests/survivors/survivors.mk

@@ -22,13 +22,14 @@ extract_parasitics -for_timing -ext_model_file $rules
 set report [open $out/eco.rpt w]
 report_state $report routed
 
-# the clock latency trimmed to release 1.3's on extracted wires, and the changed nets routed in place
+# the clock latency trimmed to the reference release's on extracted wires, and the changed nets routed in place
 source flow/latency.tcl
 global_route -start_incremental
-# The grade's tree is trimmed to release 1.3's register mean and SRAM pin arrivals, so that the top
-# balances either part on the same figures. Its registers spread less than release 1.3's, so at the
-# same mean its latest register falls 10.9 ps earlier at SS; the mean is set 2 ps above the release's,
-# so that it and the views' longest tree path both stay within 10 ps.
+# The L's tree is trimmed to release 1.3's register mean and SRAM pin arrivals, so that the top
+# balances either part on the same figures, and the derivative's to the L's own. The L's registers
+# spread less than release 1.3's, so at the same mean its latest register falls 10.9 ps earlier at SS;
+# the mean is set 2 ps above the release's, so that it and the views' longest tree path both stay
+# within 10 ps.
 set mean_offset 2.0
 set sram_offsets {}
 lassign [trim_clock_latency $::env(LATENCY_MEAN) $::env(LATENCY_SRAM) SS func $mean_offset $sram_offsets] \
