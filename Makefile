@@ -8,6 +8,11 @@ DESIGN := ningaui_sfe
 PART ?= $(DESIGN)
 BUILD := build/$(PART)
 OUTLINE := outline/$(PART).json
+# The fault runs of the outline checks hold a part's layout to the other part's description. The shape
+# words (notch or box, strip, the sizing rule) pick the faults that the part's own outline can show.
+OUTLINE_OTHER ?= outline/$(if $(filter $(DESIGN),$(PART)),$(DESIGN)_rect,$(DESIGN)).json
+OUTLINE_SHAPE := $(shell python3 -c 'import json; o = json.load(open("$(OUTLINE)")); \
+    print("notch" if o["notch"] else "box", "strip" if float(o["input_strip"]) > 0 else "", o["sizing"]["rule"])')
 # every part is laid out from the grade's synthesized netlist, which the L's build folder holds; another
 # part's build folder takes a copy
 SYNTH_BUILD := build/$(DESIGN)
@@ -190,22 +195,46 @@ equivalence: $(BUILD)/placed.v
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
+CHECK_SCAN_DEF ?= $(BUILD)/scan.def
+CHECK_PLACED_DEF ?= $(BUILD)/placed.def
 CHECK_FLOORPLAN = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/placed.def $(BUILD)/scan.def
-	CHECK_SCAN_DEF=$(BUILD)/scan.def CHECK_PLACED_DEF=$(BUILD)/placed.def $(CHECK_FLOORPLAN)
+check-floorplan: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
+	OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN)
 
-# the check must refuse a placement with a bank turned the wrong way and a cell in the notch, and
-# one whose notch blockages start one site (54 database units) further west
-check-floorplan-test: $(BUILD)/placed.def $(BUILD)/scan.def
+# The check must refuse a placement with a bank turned the wrong way and a flop moved (into the notch,
+# where there is one), and the placement under the other part's description. With a notch, it must refuse
+# notch blockages that start one site (54 database units) further west; without one, an M1 blockage in
+# the north-east corner; with an input strip, the first input buffer moved into the core.
+check-floorplan-test: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
 	sed -E -e '/u_bank1[.\/]u_ram / s/ N ;/ FN ;/' \
 	    -e '0,/SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED/ s/(SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 200000 130000 )/' \
-	    $(BUILD)/placed.def > $(BUILD)/damaged.def
-	! CHECK_SCAN_DEF=$(BUILD)/scan.def CHECK_PLACED_DEF=$(BUILD)/damaged.def $(CHECK_FLOORPLAN)
-	awk '/^ *- LAYER M[1-9] RECT/ { $$6 -= 54 } { print }' $(BUILD)/placed.def > $(BUILD)/notch_moved.def
-	! CHECK_SCAN_DEF=$(BUILD)/scan.def CHECK_PLACED_DEF=$(BUILD)/notch_moved.def $(CHECK_FLOORPLAN) \
+	    $(CHECK_PLACED_DEF) > $(BUILD)/damaged.def
+	! OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(BUILD)/damaged.def $(CHECK_FLOORPLAN)
+ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
+	awk '/^ *- LAYER M[1-9] RECT/ { $$6 -= 54 } { print }' $(CHECK_PLACED_DEF) > $(BUILD)/notch_moved.def
+	! OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(BUILD)/notch_moved.def $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/notch_moved.log 2>&1
 	grep '^FAIL outline of .*: notch' $(BUILD)/notch_moved.log
+else
+	awk '/^DIEAREA/ { x = $$7; y = $$8 } \
+	    /^BLOCKAGES [0-9]+ ;/ { $$2 += 1; print; printf "    - LAYER M1 RECT ( %d %d ) ( %d %d ) ;\n", x - 20000, y - 20000, x, y; next } \
+	    { print }' $(CHECK_PLACED_DEF) > $(BUILD)/corner_blocked.def
+	! OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(BUILD)/corner_blocked.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/corner_blocked.log 2>&1
+	grep '^FAIL outline of .*: M1 blockage .* but the part has no notch' $(BUILD)/corner_blocked.log
+endif
+ifneq ($(filter strip,$(OUTLINE_SHAPE)),)
+	sed -E '0,/^    - input[0-9]+ BUF/ s/^(    - input[0-9]+ BUF[^ ]+ .*\+ (FIXED|PLACED)) \( [0-9]+ [0-9]+ \)/\1 ( 100008 70200 )/' \
+	    $(CHECK_PLACED_DEF) > $(BUILD)/buffer_moved.def
+	! cmp -s $(CHECK_PLACED_DEF) $(BUILD)/buffer_moved.def
+	! OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(BUILD)/buffer_moved.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/buffer_moved.log 2>&1
+	grep '^FAIL input .* from its pin, more than' $(BUILD)/buffer_moved.log
+endif
+	! OUTLINE=$(OUTLINE_OTHER) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/other_outline.log 2>&1
+	grep '^FAIL outline of .*: die ' $(BUILD)/other_outline.log
 
 # layout pictures for run records
 

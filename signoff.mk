@@ -58,20 +58,30 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/%.sdc flow/views_setup.tcl f
 	@mkdir -p $(@D) $(CHECKS)/logs
 	VIEWS_DB=$(HANDOFF_DB) VIEWS_MODE=$* $(VIEWS_RUN) flow/views_sdc.tcl 2>&1 | tee $(CHECKS)/logs/views_sdc_$*.log
 
-# the abstract against the frozen outline, and its pin edges
+# the abstract against the part's outline, and its pin edges
 check-abstract: $(VIEWS)/$(DESIGN).lef
-	tclsh scripts/check_abstract.tcl $<
+	tclsh scripts/check_abstract.tcl $< $(OUTLINE)
 
-# A die one row taller, and a shape just inside the frozen notch's corner, where a notch of 30% by 35%
-# would still leave room for it.
+# A die one row taller, the abstract under the other part's description, and a shape just inside the
+# frozen notch's corner, where a notch of 30% by 35% would still leave room for it, or for a part
+# without a notch, a shape just east of the die.
 check-abstract-test: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(CHECKS)
 	awk '$$1 == "SIZE" { $$4 = sprintf("%.3f", $$4 + 0.27) } { print }' $< > $(CHECKS)/die_taller.lef
-	! tclsh scripts/check_abstract.tcl $(CHECKS)/die_taller.lef > $(CHECKS)/die_taller_abstract.log
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/die_taller.lef $(OUTLINE) > $(CHECKS)/die_taller_abstract.log
 	grep '^FAIL check_abstract: SIZE .* is not the frozen die' $(CHECKS)/die_taller_abstract.log
+	! tclsh scripts/check_abstract.tcl $< $(OUTLINE_OTHER) > $(CHECKS)/other_outline_abstract.log
+	grep '^FAIL check_abstract: SIZE .* is not the frozen die' $(CHECKS)/other_outline_abstract.log
+ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
 	sed '/^  OBS/a\    LAYER M3 ;\n      RECT 167.300 97.000 167.400 97.100 ;' $< > $(CHECKS)/notch_damaged.lef
-	! tclsh scripts/check_abstract.tcl $(CHECKS)/notch_damaged.lef > $(CHECKS)/notch_damaged.log
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/notch_damaged.lef $(OUTLINE) > $(CHECKS)/notch_damaged.log
 	grep '^FAIL check_abstract: M3 shape of OBS .* lies in the frozen notch' $(CHECKS)/notch_damaged.log
+else
+	awk '$$1 == "SIZE" { width = $$2 } { print } /^  OBS/ { print "    LAYER M3 ;"; \
+	    printf "      RECT %.3f 10.000 %.3f 10.100 ;\n", width + 0.1, width + 0.2 }' $< > $(CHECKS)/outside_damaged.lef
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/outside_damaged.lef $(OUTLINE) > $(CHECKS)/outside_damaged.log
+	grep '^FAIL check_abstract: M3 shape of OBS .* leaves the frozen die' $(CHECKS)/outside_damaged.log
+endif
 
 # nothing of the block in the notch of the GDS
 check-gds-notch: $(VIEWS)/$(DESIGN).gds
@@ -96,16 +106,30 @@ check-vt-test: $(VIEWS)/$(DESIGN).v
 
 # frozen outline, and utilization at the start and end of placement
 
-check-utilization: $(START_DEF) $(HANDOFF_DB)
-	CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl
+UTILIZATION_RUN = $(CHECK_RUN) scripts/check_utilization.tcl
 
-# a die one row (270 database units) taller than the frozen one
+check-utilization: $(START_DEF) $(HANDOFF_DB)
+	OUTLINE=$(OUTLINE) CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN)
+
+# A die one row (270 database units) taller than the frozen one, and the layout under the other part's
+# description. A part sized from its netlist must also refuse a start of placement with one more
+# 256x128 SRAM, whose area gives a larger box.
 check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 	@mkdir -p $(CHECKS)
 	awk '/^DIEAREA/ { $$8 += 270 } { print }' $(START_DEF) > $(CHECKS)/die_taller.def
-	! CHECK_START_DEF=$(CHECKS)/die_taller.def CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl \
+	! OUTLINE=$(OUTLINE) CHECK_START_DEF=$(CHECKS)/die_taller.def CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
 	    > $(CHECKS)/die_taller.log 2>&1
 	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/die_taller.log
+	! OUTLINE=$(OUTLINE_OTHER) CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
+	    > $(CHECKS)/other_outline_utilization.log 2>&1
+	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/other_outline_utilization.log
+ifneq ($(filter netlist,$(OUTLINE_SHAPE)),)
+	awk '/^COMPONENTS [0-9]+ ;/ { $$2 += 1; print; print "    - extra_ram fakeram_256x128 ;"; next } { print }' \
+	    $(START_DEF) > $(CHECKS)/sram_added.def
+	! OUTLINE=$(OUTLINE) CHECK_START_DEF=$(CHECKS)/sram_added.def CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
+	    > $(CHECKS)/sram_added.log 2>&1
+	grep '^FAIL check_utilization: .*the frozen box .* is not the sized box' $(CHECKS)/sram_added.log
+endif
 
 # Clock insertion and slew, one session per corner and mode. The register mean keeps within
 # INSERTION_TOLERANCE_PS of INSERTION_REFERENCE, and where SRAM_REFERENCE names a table, each SRAM clock

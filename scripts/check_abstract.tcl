@@ -2,11 +2,15 @@
 
 source [file join [file dirname [info script]] frozen_outline.tcl]
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: check_abstract.tcl ABSTRACT.lef"
+if {[llength $argv] != 2} {
+    puts stderr "usage: check_abstract.tcl ABSTRACT.lef OUTLINE.json"
     exit 2
 }
-set path [lindex $argv 0]
+lassign $argv path outline_path
+if {[catch {load_outline $outline_path} message]} {
+    puts "FAIL check_abstract: $message"
+    exit 2
+}
 if {[catch {open $path} file]} {
     puts "FAIL check_abstract: cannot read $path"
     exit 2
@@ -54,22 +58,24 @@ proc grid {value} {
     global units
     expr {round($value * $units)}
 }
-puts [format "check_abstract: %s: box %.3f by %.3f um, frozen %.3f by %.3f um, notch from (%.3f, %.3f)" \
-    $path $width $height $frozen_width $frozen_height $frozen_notch_x $frozen_notch_y]
+set notch_text "no notch"
+if {[has_notch]} {
+    set notch_text [format "notch from (%.3f, %.3f)" $frozen_notch_x $frozen_notch_y]
+}
+puts [format "check_abstract: %s: box %.3f by %.3f um, frozen %.3f by %.3f um, %s" \
+    $path $width $height $frozen_width $frozen_height $notch_text]
 if {[grid $width] != [grid $frozen_width] || [grid $height] != [grid $frozen_height]} {
     fail [format "SIZE %.3f by %.3f um is not the frozen die, %.3f by %.3f um" $width $height \
         $frozen_width $frozen_height]
 }
 
 # nothing on any layer in the frozen notch or outside the frozen die
-set notch_x [grid $frozen_notch_x]
-set notch_y [grid $frozen_notch_y]
 set layers {}
 set in_notch {}
 foreach shape $shapes {
     lassign $shape owner layer x0 y0 x1 y1
     dict lappend layers $layer $shape
-    if {[grid $x1] > $notch_x && [grid $y1] > $notch_y} {
+    if {[has_notch] && [grid $x1] > [grid $frozen_notch_x] && [grid $y1] > [grid $frozen_notch_y]} {
         dict incr in_notch $layer
         fail [format "%s shape of %s at (%.3f %.3f %.3f %.3f) lies in the frozen notch" $layer $owner $x0 $y0 $x1 $y1]
     }
@@ -79,7 +85,11 @@ foreach shape $shapes {
 }
 foreach layer [lsort -dictionary [dict keys $layers]] {
     set inside [expr {[dict exists $in_notch $layer] ? [dict get $in_notch $layer] : 0}]
-    puts [format "  %-5s %6d shapes, %d in the notch" $layer [llength [dict get $layers $layer]] $inside]
+    if {[has_notch]} {
+        puts [format "  %-5s %6d shapes, %d in the notch" $layer [llength [dict get $layers $layer]] $inside]
+    } else {
+        puts [format "  %-5s %6d shapes" $layer [llength [dict get $layers $layer]]]
+    }
 }
 
 # pin edges and supply layer
@@ -119,4 +129,4 @@ puts "  [dict size $pins] pins, $chain chain pairs at equal x"
 if {$failures} {
     exit 1
 }
-puts "PASS check_abstract: the frozen die, and every obstruction and pin within the frozen L"
+puts "PASS check_abstract: the frozen die, and every obstruction and pin within the frozen [expr {[has_notch] ? "L" : "box"}]"

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source scripts/frozen_outline.tcl
 read_kit_lef
+set description [load_outline $::env(OUTLINE)]
 
 set failures {}
 proc fail {text} {
@@ -12,13 +13,17 @@ proc um {value} {
     expr {$value / 1000.0}
 }
 
-# the layout against the frozen outline; the notch and keepout as the layout has them
+# the layout against the frozen outline; the notch and keepout as the layout has them, both empty
+# for a part without a notch
 proc outline {block path} {
     foreach problem [outline_problems $block] {
         fail "outline of $path: $problem"
     }
     set die [$block getDieArea]
     set core [$block getCoreArea]
+    if {![has_notch]} {
+        return [list $die $core "" ""]
+    }
     set notch [find_notch $block]
     if {$notch eq ""} {
         set notch [frozen_notch $block]
@@ -46,14 +51,14 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] is a flop without scan"
     }
 }
-set l_core [l_core_area $block]
+set l_core [core_area_less_notch $block]
 if {$l_core eq "" || $l_core <= 0} {
-    fail "the L core is unknown, so the utilization cannot be computed"
+    fail "the [core_name] is unknown, so the utilization cannot be computed"
 } else {
     set utilization [expr {100 * $used / $l_core}]
-    puts [format "utilization %.2f%% of an L core of %.1f um2" $utilization $l_core]
+    puts [format "utilization %.2f%% of %s %s of %.1f um2" $utilization [expr {[has_notch] ? "an" : "a"}] [core_name] $l_core]
     if {$utilization > 100} {
-        fail [format "utilization %.2f%% is more than the L core holds" $utilization]
+        fail [format "utilization %.2f%% is more than the %s holds" $utilization [core_name]]
     }
 }
 odb::dbChip_destroy [[ord::get_db] getChip]
@@ -64,55 +69,57 @@ set tech [[ord::get_db] getTech]
 lassign [outline $block $::env(CHECK_PLACED_DEF)] die core notch keepout
 
 # notch: no cell, row, pin or supply wire, and a blockage on every metal layer
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout]} {
-        fail "[$inst getName] lies in the notch"
-    }
-}
-foreach row [$block getRows] {
-    if {[overlaps [$row getBBox] $keepout]} {
-        fail "row [$row getName] enters the notch"
-    }
-}
-foreach level {1 2 3 4 5 6 7 8 9} {
-    set covered 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq "M$level" && [$box xMin] <= [lindex $notch 0] && [$box yMin] <= [lindex $notch 1]
-                && [$box xMax] >= [lindex $notch 2] && [$box yMax] >= [lindex $notch 3]} {
-            set covered 1
+if {[has_notch]} {
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout]} {
+            fail "[$inst getName] lies in the notch"
         }
     }
-    if {!$covered} {
-        fail "no M$level blockage covers the notch"
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] $keepout]} {
+            fail "row [$row getName] enters the notch"
+        }
     }
-}
-set cell_blocked 0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1]
-            && [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
-        set cell_blocked 1
+    foreach level {1 2 3 4 5 6 7 8 9} {
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq "M$level" && [$box xMin] <= [lindex $notch 0] && [$box yMin] <= [lindex $notch 1]
+                    && [$box xMax] >= [lindex $notch 2] && [$box yMax] >= [lindex $notch 3]} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            fail "no M$level blockage covers the notch"
+        }
     }
-}
-if {!$cell_blocked} {
-    fail "no placement blockage covers the notch"
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[overlaps $box $notch]} {
-                fail "supply wire of [$net getName] on [[$box getTechLayer] getName] enters the notch"
-                break
+    set cell_blocked 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1]
+                && [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
+            set cell_blocked 1
+        }
+    }
+    if {!$cell_blocked} {
+        fail "no placement blockage covers the notch"
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[overlaps $box $notch]} {
+                    fail "supply wire of [$net getName] on [[$box getTechLayer] getName] enters the notch"
+                    break
+                }
             }
         }
     }
 }
 
-# macros: three facing pairs of banks along the north edge of the west leg, line buffers in a column
-# against the west edge
-set channel 14.0
+# macros: three facing pairs of banks in a row along the north edge (of the west leg, where there is a
+# notch), line buffers in a column against the west edge or, where the part has one, the input strip
+set channel [dict get $description macros channel]
 set rams {}
 foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
     set pair {}
@@ -132,7 +139,7 @@ foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
         if {[$core yMax] - [$box yMax] > 1000 || [$box yMax] > [$core yMax]} {
             fail "$name does not stand on the north edge"
         }
-        if {[$box xMax] > [lindex $notch 0]} {
+        if {[has_notch] && [$box xMax] > [lindex $notch 0]} {
             fail "$name is not in the west leg"
         }
     }
@@ -143,6 +150,13 @@ foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
         }
     }
 }
+foreach west_ram [lrange $rams 0 end-1] east_ram [lrange $rams 1 end] {
+    if {[[$west_ram getBBox] xMax] > [[$east_ram getBBox] xMin]} {
+        fail "[$west_ram getName] is not west of [$east_ram getName]"
+    }
+}
+set strip_edge [expr {[$core xMin] + [to_dbu $block $frozen_input_strip]}]
+set column {}
 foreach name {u_line0 u_line1 u_line2} {
     set found [find_macros fakeregfile_64x64 "${name}\[./\]u_ram"]
     if {[llength $found] != 1} {
@@ -154,12 +168,18 @@ foreach name {u_line0 u_line1 u_line2} {
     if {[$inst getOrient] ne "MY"} {
         fail "$name is [$inst getOrient], not MY with its pins to the east"
     }
-    if {[$box xMin] - [$core xMin] > 1000} {
-        fail "$name does not stand against the west edge"
+    lappend column [$box xMin]
+    if {$frozen_input_strip > 0 && [$box xMin] < $strip_edge} {
+        fail "$name reaches into the input strip"
+    } elseif {[$box xMin] - $strip_edge > 1000} {
+        fail "$name does not stand against the [expr {$frozen_input_strip > 0 ? "input strip" : "west edge"}]"
     }
     if {[$box xMax] > [[[lindex $rams 0] getBBox] xMin]} {
         fail "$name is not west of the banks"
     }
+}
+if {[llength [lsort -unique $column]] > 1} {
+    fail "the line buffers stand at x [join [lmap x $column {um $x}] {, }] um, not in one column"
 }
 
 foreach problem [macro_problems] {
@@ -214,12 +234,58 @@ foreach bterm [$block getBTerms] {
         if {$partner eq "NULL" || ([[$partner getBBox] xMin] + [[$partner getBBox] xMax]) / 2 != $centre} {
             fail "pin $name has no partner on the north edge at the same x"
         }
-        if {$centre < $strip_west || $centre > [lindex $notch 0]} {
+        if {![has_notch]} {
+            if {$centre < $strip_west || $centre > [$core xMax]} {
+                fail "pin $name is not between backptr and the east end of the core"
+            }
+        } elseif {$centre < $strip_west || $centre > [lindex $notch 0]} {
             fail "pin $name is outside the strip between backptr and the notch"
         }
     }
-    if {[side $bterm] eq "east" && [$box yMax] > [lindex $notch 1]} {
+    if {[has_notch] && [side $bterm] eq "east" && [$box yMax] > [lindex $notch 1]} {
         fail "pin $name is on the notch's edge"
+    }
+}
+
+# Inputs of a part with an input strip: each one but clk drives exactly one buffer or register by its
+# pin. The distance is the gap between pin and cell, in x plus y. The rect's placement gives at most
+# 1.43 um; 3 um leaves room for legalization and still fails a buffer outside the 4.05 um strip.
+set input_reach 3.0
+if {$frozen_input_strip > 0} {
+    set inputs 0
+    set farthest 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+        incr inputs
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        set loads {}
+        if {$net ne "NULL"} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        }
+        if {[llength $loads] != 1} {
+            fail "input $name drives [llength $loads] pins, not one"
+            continue
+        }
+        set inst [[lindex $loads 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|SDF|DFF)} $master]} {
+            fail "input $name drives [$inst getName], a $master, not a buffer or register"
+            continue
+        }
+        set pin [$bterm getBBox]
+        set cell [$inst getBBox]
+        set dx [expr {max(0, [$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax])}]
+        set dy [expr {max(0, [$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax])}]
+        set distance [um [expr {$dx + $dy}]]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $input_reach} {
+            fail [format "input %s drives %s %.3f um from its pin, more than %.1f um" $name [$inst getName] $distance $input_reach]
+        }
+    }
+    puts [format "inputs: %d besides clk, the farthest load %.3f um from its pin" $inputs $farthest]
+    if {$inputs == 0} {
+        fail "the block has no inputs besides clk"
     }
 }
 

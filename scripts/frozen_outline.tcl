@@ -1,10 +1,35 @@
-# outline fixed at RTL freeze, in um
-set frozen_width 238.896
-set frozen_height 149.310
-set frozen_margin 1.08
-set frozen_notch_x 167.238
-set frozen_notch_y 96.930
-set frozen_l_core 31082.256
+source [file join [file dirname [info script]] .. flow outline.tcl]
+
+# the part's outline from its description, in um; the notch figures only for a part with a notch
+proc load_outline {path} {
+    global frozen_width frozen_height frozen_margin frozen_row_height frozen_site_width
+    global frozen_sizing frozen_input_strip described_notch frozen_notch_x frozen_notch_y frozen_l_core
+    set outline [read_outline $path]
+    set frozen_width [dict get $outline width]
+    set frozen_height [dict get $outline height]
+    set frozen_margin [dict get $outline margin]
+    set frozen_row_height [dict get $outline row_height]
+    set frozen_site_width [dict get $outline site_width]
+    set frozen_sizing [dict get $outline sizing]
+    set frozen_input_strip [dict get $outline input_strip]
+    set described_notch [dict get $outline notch]
+    if {$described_notch ne ""} {
+        set frozen_notch_x [dict get $described_notch x]
+        set frozen_notch_y [dict get $described_notch y]
+        set frozen_l_core [dict get $described_notch l_core]
+    }
+    return $outline
+}
+
+proc has_notch {} {
+    global described_notch
+    expr {$described_notch ne ""}
+}
+
+# the usable core's name in reports
+proc core_name {} {
+    expr {[has_notch] ? "L core" : "core"}
+}
 
 proc to_dbu {block value} {
     expr {round($value * [$block getDbUnitsPerMicron])}
@@ -19,12 +44,18 @@ proc box_text {block box} {
 
 proc frozen_notch {block} {
     global frozen_notch_x frozen_notch_y frozen_width frozen_height
+    if {![has_notch]} {
+        return ""
+    }
     list [to_dbu $block $frozen_notch_x] [to_dbu $block $frozen_notch_y] \
         [to_dbu $block $frozen_width] [to_dbu $block $frozen_height]
 }
 
 # the one M1 blockage over the frozen notch, or empty
 proc find_notch {block} {
+    if {![has_notch]} {
+        return ""
+    }
     lassign [frozen_notch $block] x0 y0 x1 y1
     set found {}
     foreach obstruction [$block getObstructions] {
@@ -40,16 +71,40 @@ proc find_notch {block} {
     lindex $found 0
 }
 
-# core less the notch, in um2, or empty without a notch
-proc l_core_area {block} {
-    set notch [find_notch $block]
-    if {$notch eq ""} {
-        return ""
+# Every notch blockage that the floorplan makes reaches the die's north-east corner, so a part
+# without a notch must have no obstruction or hard placement blockage there.
+proc corner_blockages {block} {
+    set die [$block getDieArea]
+    set found {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+            lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
-    lassign $notch x0 y0 x1 y1
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+            lappend found [list placement [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $found
+}
+
+# core less the notch, in um2; empty where a notch is described but has no single M1 blockage
+proc core_area_less_notch {block} {
     set core [$block getCoreArea]
     set dbu [$block getDbUnitsPerMicron]
-    expr {([$core dx] * [$core dy] - ($x1 - $x0) * ($y1 - $y0)) / double($dbu) / $dbu}
+    set area [expr {double([$core dx]) * [$core dy]}]
+    if {[has_notch]} {
+        set notch [find_notch $block]
+        if {$notch eq ""} {
+            return ""
+        }
+        lassign $notch x0 y0 x1 y1
+        set area [expr {$area - double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    expr {$area / $dbu / $dbu}
 }
 
 # Every edge is compared in database units, so a move of one grid step fails. The L core is held
@@ -74,6 +129,14 @@ proc outline_problems {block} {
         lappend problems "core [box_text $block $core_box], frozen [box_text $block $frozen_core]"
     }
 
+    if {![has_notch]} {
+        foreach found [corner_blockages $block] {
+            lappend problems "[lindex $found 0] blockage [box_text $block [lrange $found 1 end]] in the north-east\
+                corner, but the part has no notch"
+        }
+        return $problems
+    }
+
     set notch [find_notch $block]
     if {$notch eq ""} {
         lappend problems "no single M1 blockage over the notch [box_text $block [frozen_notch $block]]"
@@ -81,9 +144,26 @@ proc outline_problems {block} {
         lappend problems "notch [box_text $block $notch], frozen [box_text $block [frozen_notch $block]]"
     }
 
-    set l_core [l_core_area $block]
+    set l_core [core_area_less_notch $block]
     if {$l_core ne "" && abs($l_core - $frozen_l_core) > 0.001} {
         lappend problems [format "L core %.3f um2, frozen %.3f um2" $l_core $frozen_l_core]
     }
     return $problems
+}
+
+# The box that a part sized from its netlist must have, from the area of its cells and macros at the
+# start of placement: the die height h solves (aspect h - 2m)(h - 2m) = area / utilization and is
+# rounded up to whole rows, and the width aspect h is rounded up to the site grid. Returns the
+# width, the height and the unrounded height, in um.
+proc sized_box {area} {
+    global frozen_sizing frozen_margin frozen_row_height frozen_site_width
+    set aspect [dict get $frozen_sizing aspect]
+    set core [expr {$area / [dict get $frozen_sizing utilization]}]
+    set margin $frozen_margin
+    set half_sum [expr {$margin * (1.0 + $aspect)}]
+    set exact [expr {($half_sum + sqrt($half_sum * $half_sum - $aspect * (4.0 * $margin * $margin - $core))) / $aspect}]
+    set rows [expr {int(ceil($exact / $frozen_row_height - 1e-6))}]
+    set height [expr {$rows * $frozen_row_height}]
+    set sites [expr {int(ceil($aspect * $height / $frozen_site_width - 1e-6))}]
+    list [expr {$sites * $frozen_site_width}] $height $exact
 }
