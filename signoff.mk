@@ -83,16 +83,27 @@ else
 	grep '^FAIL check_abstract: M3 shape of OBS .* leaves the frozen die' $(CHECKS)/outside_damaged.log
 endif
 
-# nothing of the block in the notch of the GDS
+# nothing of the block in the notch of the GDS, or outside the box of a part without a notch
 check-gds-notch: $(VIEWS)/$(DESIGN).gds
-	$(PYTHON_EXE) scripts/check_gds_notch.py $<
+	$(PYTHON_EXE) scripts/check_gds_notch.py $< $(OUTLINE)
 
 check-gds-notch-test: $(VIEWS)/$(DESIGN).gds
 	@mkdir -p $(CHECKS)
+ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	    layout.top_cell().shapes(layout.layer(30, 0)).insert(db.DBox(200, 120, 201, 121)); layout.write(sys.argv[2])' \
 	    $< $(CHECKS)/notch_damaged.gds
-	! $(PYTHON_EXE) scripts/check_gds_notch.py $(CHECKS)/notch_damaged.gds
+	! $(PYTHON_EXE) scripts/check_gds_notch.py $(CHECKS)/notch_damaged.gds $(OUTLINE)
+else
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    top = layout.top_cell(); box = top.dbbox(); \
+	    top.shapes(layout.layer(30, 0)).insert(db.DBox(box.right + 1, 10, box.right + 2, 11)); layout.write(sys.argv[2])' \
+	    $< $(CHECKS)/outside_damaged.gds
+	! $(PYTHON_EXE) scripts/check_gds_notch.py $(CHECKS)/outside_damaged.gds $(OUTLINE) > $(CHECKS)/outside_damaged_gds.log
+	grep '^FAIL check_gds_notch: layer 30/0 reaches outside the box' $(CHECKS)/outside_damaged_gds.log
+endif
+	! $(PYTHON_EXE) scripts/check_gds_notch.py $< $(OUTLINE_OTHER) > $(CHECKS)/other_outline_gds.log
+	grep "^FAIL check_gds_notch: the cell's box .* is not the description's" $(CHECKS)/other_outline_gds.log
 
 # threshold voltage mix
 
@@ -339,26 +350,39 @@ RELEASE_LIB = $(call view_file,$(RELEASE_VIEWS),$(DESIGN)_$(1).lib)
 CURRENT_LIB = $(call view_file,$(CURRENT_VIEWS),$(DESIGN)_$(1).lib)
 
 compare-abstract: $(RELEASE_LEF) $(CURRENT_LEF)
-	tclsh scripts/compare_abstract.tcl $(RELEASE_LEF) $(CURRENT_LEF)
+	tclsh scripts/compare_abstract.tcl $(RELEASE_LEF) $(CURRENT_LEF) $(OUTLINE)
 
 # The damaged abstracts are copies of the release's own, which passes against itself, so each one
-# fails on its damage alone: a pin moved, an M3 obstruction and an implant by the notch.
+# fails on its damage alone: a pin moved, and an M3 obstruction and an implant by the notch or, for a
+# part without a notch, an M3 obstruction east of the die. The release's abstract also fails under the
+# other part's description.
 compare-abstract-test: $(RELEASE_LEF)
 	@mkdir -p $(RELEASE_CHECKS)
-	tclsh scripts/compare_abstract.tcl $< $< | tail -1
-	gzip -dc $< | awk '/^  PIN clk$$/ {pin = 1} /^  END clk$$/ {pin = 0} \
+	tclsh scripts/compare_abstract.tcl $< $< $(OUTLINE) | tail -1
+	gzip -dcf $< | awk '/^  PIN clk$$/ {pin = 1} /^  END clk$$/ {pin = 0} \
 	    pin && $$1 == "RECT" {$$3 += 0.192; $$5 += 0.192} {print}' > $(RELEASE_CHECKS)/pin_moved.lef
-	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/pin_moved.lef > $(RELEASE_CHECKS)/pin_moved.log
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/pin_moved.lef $(OUTLINE) > $(RELEASE_CHECKS)/pin_moved.log
 	grep "FAIL compare_abstract: pin clk has other shapes" $(RELEASE_CHECKS)/pin_moved.log
-	gzip -dc $< | sed '/^  OBS/a\    LAYER M3 ;\n      RECT 168.400 120.000 168.410 121.000 ;' \
+ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
+	gzip -dcf $< | sed '/^  OBS/a\    LAYER M3 ;\n      RECT 168.400 120.000 168.410 121.000 ;' \
 	    > $(RELEASE_CHECKS)/obstruction_added.lef
-	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/obstruction_added.lef > $(RELEASE_CHECKS)/obstruction_added.log
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/obstruction_added.lef $(OUTLINE) \
+	    > $(RELEASE_CHECKS)/obstruction_added.log
 	grep 'FAIL compare_abstract: M3 obstruction .* nearer than' $(RELEASE_CHECKS)/obstruction_added.log
-	gzip -dc $< | sed '/^  OBS/a\    LAYER LVTN ;\n      RECT 167.000 96.500 167.100 96.600 ;' \
+	gzip -dcf $< | sed '/^  OBS/a\    LAYER LVTN ;\n      RECT 167.000 96.500 167.100 96.600 ;' \
 	    > $(RELEASE_CHECKS)/implant_added.lef
-	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/implant_added.lef > $(RELEASE_CHECKS)/implant_added.log
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/implant_added.lef $(OUTLINE) > $(RELEASE_CHECKS)/implant_added.log
 	grep 'FAIL compare_abstract: LVTN obstruction .* nearer than the release.s .* on any VTN layer' \
 	    $(RELEASE_CHECKS)/implant_added.log
+else
+	gzip -dcf $< | awk '$$1 == "SIZE" { width = $$2 } { print } /^  OBS/ { print "    LAYER M3 ;"; \
+	    printf "      RECT %.3f 10.000 %.3f 10.100 ;\n", width + 0.1, width + 0.2 }' > $(RELEASE_CHECKS)/obstruction_outside.lef
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/obstruction_outside.lef $(OUTLINE) \
+	    > $(RELEASE_CHECKS)/obstruction_outside.log
+	grep 'FAIL compare_abstract: M3 obstruction at .* leaves the die' $(RELEASE_CHECKS)/obstruction_outside.log
+endif
+	! tclsh scripts/compare_abstract.tcl $< $< $(OUTLINE_OTHER) > $(RELEASE_CHECKS)/other_outline.log
+	grep "FAIL compare_abstract: SIZE .* is not the description's" $(RELEASE_CHECKS)/other_outline.log
 
 # One report for each corner, with every arc that moves by more than 2 ps. The clock tree paths are
 # held to LIBERTY_TOLERANCE_PS, and with LIBERTY_STRICT set every arc as well, and every pin's capacitance

@@ -262,8 +262,10 @@ the bounding box, as in the DEF. ``make check-gds-notch`` checks the smallest
 notch that the targets allow, from (168.422, 97.798). ``make check-abstract``
 holds the LEF to the frozen outline: its ``SIZE`` must be the frozen die, and
 no shape on any layer may reach into the frozen notch, from (167.238,
-96.930), or leave the die. It reads these figures from
-``scripts/frozen_outline.tcl``, as the floorplan and utilization checks do.
+96.930), or leave the die. It reads these figures from the part's outline
+description (``outline/ningaui_sfe.json``), as the floorplan, utilization and
+GDS checks and the abstract comparison do. For a part without a notch, the
+same checks hold every shape within the box instead.
 The notch as built was also found free in the GDS by a query of the views of
 commit 6993671.
 

@@ -1,11 +1,9 @@
 #!/usr/bin/env tclsh
 
-set notch_width_share 0.30
-set notch_height_share 0.35
-set share_tolerance 0.005
+source [file join [file dirname [info script]] .. flow outline.tcl]
 
-if {[llength $argv] != 2} {
-    puts stderr "usage: compare_abstract.tcl RELEASE.lef\[.gz\] CURRENT.lef\[.gz\]"
+if {[llength $argv] != 3} {
+    puts stderr "usage: compare_abstract.tcl RELEASE.lef\[.gz\] CURRENT.lef\[.gz\] OUTLINE.json"
     exit 2
 }
 set failures 0
@@ -13,6 +11,18 @@ proc fail {text} {
     global failures
     incr failures
     puts "FAIL compare_abstract: $text"
+}
+
+# the part's box, and the shares of the smallest notch that the targets allow
+if {[catch {read_outline [lindex $argv 2]} outline]} {
+    puts "FAIL compare_abstract: $outline"
+    exit 2
+}
+set notch [dict get $outline notch]
+if {$notch ne ""} {
+    set notch_width_share [dict get $notch width_share]
+    set notch_height_share [dict get $notch height_share]
+    set share_tolerance [dict get $notch share_tolerance]
 }
 
 # Coordinates are kept in database units, so that pins compare exactly. A line that the reader
@@ -156,16 +166,26 @@ if {[dict get $release width] != [dict get $current width] || [dict get $release
     fail [format "SIZE %s is not %s by %s um" $size [microns $release [dict get $release width]] \
         [microns $release [dict get $release height]]]
 }
-set corner [notch_corner $current]
-lassign $corner notch_x notch_y
-if {$corner ne [notch_corner $release]} {
-    lassign [notch_corner $release] release_x release_y
-    fail [format "the notch from (%s, %s) is not the release's, from (%s, %s)" [microns $current $notch_x] \
-        [microns $current $notch_y] [microns $release $release_x] [microns $release $release_y]]
+set units [dict get $current units]
+if {round([dict get $outline width] * $units) != [dict get $current width]
+        || round([dict get $outline height] * $units) != [dict get $current height]} {
+    fail [format "SIZE %s is not the description's %.3f by %.3f um" $size [dict get $outline width] \
+        [dict get $outline height]]
 }
 set width [dict get $current width]
 set height [dict get $current height]
-puts [format "  SIZE %s, notch from (%s, %s) at least" $size [microns $current $notch_x] [microns $current $notch_y]]
+if {$notch ne ""} {
+    set corner [notch_corner $current]
+    lassign $corner notch_x notch_y
+    if {$corner ne [notch_corner $release]} {
+        lassign [notch_corner $release] release_x release_y
+        fail [format "the notch from (%s, %s) is not the release's, from (%s, %s)" [microns $current $notch_x] \
+            [microns $current $notch_y] [microns $release $release_x] [microns $release $release_y]]
+    }
+    puts [format "  SIZE %s, notch from (%s, %s) at least" $size [microns $current $notch_x] [microns $current $notch_y]]
+} else {
+    puts "  SIZE $size, no notch"
+}
 
 # pins
 set release_pins [dict get $release pins]
@@ -199,7 +219,7 @@ dict for {name pin} $current_pins {
 }
 puts "  [dict size $current_pins] pins, [dict size $release_pins] in the release, $moved with other shapes"
 
-# every shape inside the L
+# every shape inside the die, and outside any notch
 set boxes {}
 dict for {name pin} $current_pins {
     foreach shape [dict get $pin shapes] {
@@ -214,7 +234,7 @@ dict for {layer layer_boxes} [dict get $current obstructions] {
 foreach box $boxes {
     lassign $box owner layer x0 y0 x1 y1
     set where [join [lmap value [lrange $box 2 end] {microns $current $value}]]
-    if {$x1 > $notch_x && $y1 > $notch_y} {
+    if {$notch ne "" && $x1 > $notch_x && $y1 > $notch_y} {
         fail "$layer $owner at ($where) lies in the notch"
     }
     if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
@@ -231,6 +251,20 @@ set current_layers [lsort [dict keys $current_obstructions]]
 if {$release_layers ne $current_layers} {
     fail "obstructions on [join $current_layers {, }], the release's on [join $release_layers {, }]"
 }
+if {$notch eq ""} {
+    puts [format "  %-6s %10s %10s" layer shapes release]
+    foreach layer $current_layers {
+        set count [llength [dict get $current_obstructions $layer]]
+        set release_count [expr {[dict exists $release_obstructions $layer] ? [llength [dict get $release_obstructions $layer]] : "-"}]
+        puts [format "  %-6s %10d %10s" $layer $count $release_count]
+    }
+    if {$failures} {
+        exit 1
+    }
+    puts "PASS compare_abstract: the same outline and pins as the release"
+    exit 0
+}
+
 # A cell by the notch may take any threshold voltage, so the implant layers keep the release's clearance
 # as a group, N and P apart: the nearest implant of any flavour against the release's nearest.
 proc clearance_group {layer} {
