@@ -20,21 +20,23 @@ AGREEMENT_LOGS := $(CORNERS:%=$(CHECKS)/compare/model.%.log)
 VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
 
 .PHONY: views signoff-checks signoff-checks-test check-abstract check-abstract-test check-vt check-vt-test \
+    check-chain-abutment check-chain-abutment-test \
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
     compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
     compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
-    compare-abstract compare-liberty model-agreement check-gating check-spares
+    compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment
 
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test
+    compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test \
+    check-chain-abutment-test
 
 # hand-off views
 
-views: $(VIEW_FILES) $(VIEW_REPORTS) check-abstract check-gds-notch compare-views
+views: $(VIEW_FILES) $(VIEW_REPORTS) check-abstract check-chain-abutment check-gds-notch compare-views
 
 $(VIEWS)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
@@ -82,6 +84,26 @@ else
 	! tclsh scripts/check_abstract.tcl $(CHECKS)/outside_damaged.lef $(OUTLINE) > $(CHECKS)/outside_damaged.log
 	grep '^FAIL check_abstract: M3 shape of OBS .* leaves the frozen die' $(CHECKS)/outside_damaged.log
 endif
+
+# the chain pins of the abstract, which must meet those of the instance above and below
+check-chain-abutment: $(VIEWS)/$(DESIGN).lef
+	tclsh scripts/check_chain_abutment.tcl $<
+
+# one chain pin moved east by one M5 track, and another on M7 instead of M5
+check-chain-abutment-test: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(CHECKS)
+	awk '/^  PIN cfg_out_data\[3\]$$/ { pin = 1 } /^  END cfg_out_data\[3\]$$/ { pin = 0 } \
+	    pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048) } { print }' \
+	    $< > $(CHECKS)/chain_moved.lef
+	! cmp -s $< $(CHECKS)/chain_moved.lef
+	! tclsh scripts/check_chain_abutment.tcl $(CHECKS)/chain_moved.lef > $(CHECKS)/chain_moved.log
+	grep '^FAIL check_chain_abutment: pin cfg_in_data\[3\] is centred at x .* its partner cfg_out_data\[3\]' \
+	    $(CHECKS)/chain_moved.log
+	awk '/^  PIN cfg_in_valid$$/ { pin = 1 } /^  END cfg_in_valid$$/ { pin = 0 } \
+	    pin && $$1 == "LAYER" && $$2 == "M5" { $$2 = "M7" } { print }' $< > $(CHECKS)/chain_layer.lef
+	! cmp -s $< $(CHECKS)/chain_layer.lef
+	! tclsh scripts/check_chain_abutment.tcl $(CHECKS)/chain_layer.lef > $(CHECKS)/chain_layer.log
+	grep '^FAIL check_chain_abutment: pin cfg_in_valid is on M7, its partner cfg_out_valid on M5' $(CHECKS)/chain_layer.log
 
 # nothing of the block in the notch of the GDS, or outside the box of a part without a notch
 check-gds-notch: $(VIEWS)/$(DESIGN).gds

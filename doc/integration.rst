@@ -277,6 +277,11 @@ edge, on M4. The south edge of a copy faces the copy below or its notch, and
 the north edge the copy above, so neither can carry other pins. The ports and
 their budgets are specified in the interface document.
 
+``make check-chain-abutment`` holds the LEF abstract to the column: each
+``cfg_in_*`` pin on the south edge has its ``cfg_out_*`` partner on the north
+edge at the same x, on the same layer and of the same width, and no other pin
+touches either edge.
+
 .. list-table::
    :header-rows: 1
 
