@@ -10,6 +10,9 @@ CHECKS := $(BUILD)/checks
 CORNERS := SS TT FF
 MODES := func shift
 CHECK_THREADS := 4
+# The L's views miss the input capacitance limit (integration notes, Pins), so only the other parts run
+# that check among their sign-off steps.
+INPUT_CAPACITANCE_STEP := $(if $(filter $(DESIGN),$(PART)),,check-input-capacitance)
 
 CHECK_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) VIEWS_OUT=$(VIEWS)
 CHECK_RUN = $(CHECK_ENV) openroad -threads $(CHECK_THREADS) -no_splash -exit
@@ -20,19 +23,20 @@ AGREEMENT_LOGS := $(CORNERS:%=$(CHECKS)/compare/model.%.log)
 VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
 
 .PHONY: views signoff-checks signoff-checks-test check-abstract check-abstract-test check-vt check-vt-test \
-    check-chain-abutment check-chain-abutment-test \
+    check-chain-abutment check-chain-abutment-test check-input-capacitance check-input-capacitance-test \
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
     compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
     compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
-    compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment
+    compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment \
+    $(INPUT_CAPACITANCE_STEP)
 
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
     compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test \
-    check-chain-abutment-test
+    check-chain-abutment-test check-input-capacitance-test
 
 # hand-off views
 
@@ -163,6 +167,28 @@ ifneq ($(filter netlist,$(OUTLINE_SHAPE)),)
 	    > $(CHECKS)/sram_added.log 2>&1
 	grep '^FAIL check_utilization: .*the frozen box .* is not the sized box' $(CHECKS)/sram_added.log
 endif
+
+# input pin capacitance of the slow view; clk and scan_en are listed, not held to the limit
+INPUT_VIEW ?= $(VIEWS)/$(DESIGN)_SS.lib
+
+check-input-capacitance: $(INPUT_VIEW)
+	python3 scripts/check_input_capacitance.py $<
+
+# cfg_in_valid raised to 2.5 fF, which the view itself keeps under the limit, and then given a value that
+# is no number
+check-input-capacitance-test: $(INPUT_VIEW)
+	@mkdir -p $(CHECKS)
+	-python3 scripts/check_input_capacitance.py $< > $(CHECKS)/input_capacitance.log
+	grep -q '^check_input_capacitance: .* inputs, limit' $(CHECKS)/input_capacitance.log
+	! grep '^FAIL check_input_capacitance: cfg_in_valid ' $(CHECKS)/input_capacitance.log
+	gzip -dcf $< | awk '/pin\("cfg_in_valid"\)/ { pin = 1 } pin && $$1 == "capacitance" { $$3 = "2.5000;"; pin = 0 } { print }' \
+	    > $(CHECKS)/capacitance_raised.lib
+	! python3 scripts/check_input_capacitance.py $(CHECKS)/capacitance_raised.lib > $(CHECKS)/capacitance_raised.log
+	grep '^FAIL check_input_capacitance: cfg_in_valid capacitance 2.5000 fF, more than 2.0 fF' $(CHECKS)/capacitance_raised.log
+	gzip -dcf $< | awk '/pin\("cfg_in_valid"\)/ { pin = 1 } pin && $$1 == "capacitance" { $$3 = "unknown;"; pin = 0 } { print }' \
+	    > $(CHECKS)/capacitance_unread.lib
+	! python3 scripts/check_input_capacitance.py $(CHECKS)/capacitance_unread.lib > $(CHECKS)/capacitance_unread.log
+	grep '^FAIL check_input_capacitance: .* input cfg_in_valid capacitance: .* is not a number' $(CHECKS)/capacitance_unread.log
 
 # Clock insertion and slew, one session per corner and mode. The register mean keeps within
 # INSERTION_TOLERANCE_PS of INSERTION_REFERENCE, and where SRAM_REFERENCE names a table, each SRAM clock
@@ -489,7 +515,8 @@ model-agreement:
 # configurations, the views and the project's own scripts; every step runs, and the target fails where
 # any of them fails
 SIGNOFF_STEPS := gds signoff-run signoff-run-800 views check-vt check-utilization check-insertion check-gating \
-    check-spares scan-shift compare-views compare-abstract compare-liberty grade-equivalence model-agreement test-xprop
+    check-spares scan-shift compare-views compare-abstract compare-liberty grade-equivalence model-agreement test-xprop \
+    $(INPUT_CAPACITANCE_STEP)
 
 .PHONY: signoff signoff-run signoff-run-800
 
