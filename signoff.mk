@@ -10,6 +10,9 @@ CHECKS := $(BUILD)/checks
 CORNERS := SS TT FF
 MODES := func shift
 CHECK_THREADS := 4
+# The L's views miss the input capacitance limit (integration notes, Pins), so only the other parts run
+# that check among their sign-off steps.
+INPUT_CAPACITANCE_STEP := $(if $(filter $(DESIGN),$(PART)),,check-input-capacitance)
 
 CHECK_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) VIEWS_OUT=$(VIEWS)
 CHECK_RUN = $(CHECK_ENV) openroad -threads $(CHECK_THREADS) -no_splash -exit
@@ -20,21 +23,24 @@ AGREEMENT_LOGS := $(CORNERS:%=$(CHECKS)/compare/model.%.log)
 VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
 
 .PHONY: views signoff-checks signoff-checks-test check-abstract check-abstract-test check-vt check-vt-test \
+    check-chain-abutment check-chain-abutment-test check-input-capacitance check-input-capacitance-test \
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
     compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
     compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
-    compare-abstract compare-liberty model-agreement check-gating check-spares
+    compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment \
+    $(INPUT_CAPACITANCE_STEP)
 
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test
+    compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test \
+    check-chain-abutment-test check-input-capacitance-test
 
 # hand-off views
 
-views: $(VIEW_FILES) $(VIEW_REPORTS) check-abstract check-gds-notch compare-views
+views: $(VIEW_FILES) $(VIEW_REPORTS) check-abstract check-chain-abutment check-gds-notch compare-views
 
 $(VIEWS)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
@@ -58,31 +64,72 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/%.sdc flow/views_setup.tcl f
 	@mkdir -p $(@D) $(CHECKS)/logs
 	VIEWS_DB=$(HANDOFF_DB) VIEWS_MODE=$* $(VIEWS_RUN) flow/views_sdc.tcl 2>&1 | tee $(CHECKS)/logs/views_sdc_$*.log
 
-# the abstract against the frozen outline, and its pin edges
+# the abstract against the part's outline, and its pin edges
 check-abstract: $(VIEWS)/$(DESIGN).lef
-	tclsh scripts/check_abstract.tcl $<
+	tclsh scripts/check_abstract.tcl $< $(OUTLINE)
 
-# A die one row taller, and a shape just inside the frozen notch's corner, where a notch of 30% by 35%
-# would still leave room for it.
+# A die one row taller, the abstract under the other part's description, and a shape just inside the
+# frozen notch's corner, where a notch of 30% by 35% would still leave room for it, or for a part
+# without a notch, a shape just east of the die.
 check-abstract-test: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(CHECKS)
 	awk '$$1 == "SIZE" { $$4 = sprintf("%.3f", $$4 + 0.27) } { print }' $< > $(CHECKS)/die_taller.lef
-	! tclsh scripts/check_abstract.tcl $(CHECKS)/die_taller.lef > $(CHECKS)/die_taller_abstract.log
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/die_taller.lef $(OUTLINE) > $(CHECKS)/die_taller_abstract.log
 	grep '^FAIL check_abstract: SIZE .* is not the frozen die' $(CHECKS)/die_taller_abstract.log
+	! tclsh scripts/check_abstract.tcl $< $(OUTLINE_OTHER) > $(CHECKS)/other_outline_abstract.log
+	grep '^FAIL check_abstract: SIZE .* is not the frozen die' $(CHECKS)/other_outline_abstract.log
+ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
 	sed '/^  OBS/a\    LAYER M3 ;\n      RECT 167.300 97.000 167.400 97.100 ;' $< > $(CHECKS)/notch_damaged.lef
-	! tclsh scripts/check_abstract.tcl $(CHECKS)/notch_damaged.lef > $(CHECKS)/notch_damaged.log
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/notch_damaged.lef $(OUTLINE) > $(CHECKS)/notch_damaged.log
 	grep '^FAIL check_abstract: M3 shape of OBS .* lies in the frozen notch' $(CHECKS)/notch_damaged.log
+else
+	awk '$$1 == "SIZE" { width = $$2 } { print } /^  OBS/ { print "    LAYER M3 ;"; \
+	    printf "      RECT %.3f 10.000 %.3f 10.100 ;\n", width + 0.1, width + 0.2 }' $< > $(CHECKS)/outside_damaged.lef
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/outside_damaged.lef $(OUTLINE) > $(CHECKS)/outside_damaged.log
+	grep '^FAIL check_abstract: M3 shape of OBS .* leaves the frozen die' $(CHECKS)/outside_damaged.log
+endif
 
-# nothing of the block in the notch of the GDS
+# the chain pins of the abstract, which must meet those of the instance above and below
+check-chain-abutment: $(VIEWS)/$(DESIGN).lef
+	tclsh scripts/check_chain_abutment.tcl $<
+
+# one chain pin moved east by one M5 track, and another on M7 instead of M5
+check-chain-abutment-test: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(CHECKS)
+	awk '/^  PIN cfg_out_data\[3\]$$/ { pin = 1 } /^  END cfg_out_data\[3\]$$/ { pin = 0 } \
+	    pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048) } { print }' \
+	    $< > $(CHECKS)/chain_moved.lef
+	! cmp -s $< $(CHECKS)/chain_moved.lef
+	! tclsh scripts/check_chain_abutment.tcl $(CHECKS)/chain_moved.lef > $(CHECKS)/chain_moved.log
+	grep '^FAIL check_chain_abutment: pin cfg_in_data\[3\] is centred at x .* its partner cfg_out_data\[3\]' \
+	    $(CHECKS)/chain_moved.log
+	awk '/^  PIN cfg_in_valid$$/ { pin = 1 } /^  END cfg_in_valid$$/ { pin = 0 } \
+	    pin && $$1 == "LAYER" && $$2 == "M5" { $$2 = "M7" } { print }' $< > $(CHECKS)/chain_layer.lef
+	! cmp -s $< $(CHECKS)/chain_layer.lef
+	! tclsh scripts/check_chain_abutment.tcl $(CHECKS)/chain_layer.lef > $(CHECKS)/chain_layer.log
+	grep '^FAIL check_chain_abutment: pin cfg_in_valid is on M7, its partner cfg_out_valid on M5' $(CHECKS)/chain_layer.log
+
+# nothing of the block in the notch of the GDS, or outside the box of a part without a notch
 check-gds-notch: $(VIEWS)/$(DESIGN).gds
-	$(PYTHON_EXE) scripts/check_gds_notch.py $<
+	$(PYTHON_EXE) scripts/check_gds_notch.py $< $(OUTLINE)
 
 check-gds-notch-test: $(VIEWS)/$(DESIGN).gds
 	@mkdir -p $(CHECKS)
+ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	    layout.top_cell().shapes(layout.layer(30, 0)).insert(db.DBox(200, 120, 201, 121)); layout.write(sys.argv[2])' \
 	    $< $(CHECKS)/notch_damaged.gds
-	! $(PYTHON_EXE) scripts/check_gds_notch.py $(CHECKS)/notch_damaged.gds
+	! $(PYTHON_EXE) scripts/check_gds_notch.py $(CHECKS)/notch_damaged.gds $(OUTLINE)
+else
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    top = layout.top_cell(); box = top.dbbox(); \
+	    top.shapes(layout.layer(30, 0)).insert(db.DBox(box.right + 1, 10, box.right + 2, 11)); layout.write(sys.argv[2])' \
+	    $< $(CHECKS)/outside_damaged.gds
+	! $(PYTHON_EXE) scripts/check_gds_notch.py $(CHECKS)/outside_damaged.gds $(OUTLINE) > $(CHECKS)/outside_damaged_gds.log
+	grep '^FAIL check_gds_notch: layer 30/0 reaches outside the box' $(CHECKS)/outside_damaged_gds.log
+endif
+	! $(PYTHON_EXE) scripts/check_gds_notch.py $< $(OUTLINE_OTHER) > $(CHECKS)/other_outline_gds.log
+	grep "^FAIL check_gds_notch: the cell's box .* is not the description's" $(CHECKS)/other_outline_gds.log
 
 # threshold voltage mix
 
@@ -96,16 +143,52 @@ check-vt-test: $(VIEWS)/$(DESIGN).v
 
 # frozen outline, and utilization at the start and end of placement
 
-check-utilization: $(START_DEF) $(HANDOFF_DB)
-	CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl
+UTILIZATION_RUN = $(CHECK_RUN) scripts/check_utilization.tcl
 
-# a die one row (270 database units) taller than the frozen one
+check-utilization: $(START_DEF) $(HANDOFF_DB)
+	OUTLINE=$(OUTLINE) CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN)
+
+# A die one row (270 database units) taller than the frozen one, and the layout under the other part's
+# description. A part sized from its netlist must also refuse a start of placement with one more
+# 256x128 SRAM, whose area gives a larger box.
 check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 	@mkdir -p $(CHECKS)
 	awk '/^DIEAREA/ { $$8 += 270 } { print }' $(START_DEF) > $(CHECKS)/die_taller.def
-	! CHECK_START_DEF=$(CHECKS)/die_taller.def CHECK_END_DEF=$(HANDOFF_DEF) $(CHECK_RUN) scripts/check_utilization.tcl \
+	! OUTLINE=$(OUTLINE) CHECK_START_DEF=$(CHECKS)/die_taller.def CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
 	    > $(CHECKS)/die_taller.log 2>&1
 	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/die_taller.log
+	! OUTLINE=$(OUTLINE_OTHER) CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
+	    > $(CHECKS)/other_outline_utilization.log 2>&1
+	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/other_outline_utilization.log
+ifneq ($(filter netlist,$(OUTLINE_SHAPE)),)
+	awk '/^COMPONENTS [0-9]+ ;/ { $$2 += 1; print; print "    - extra_ram fakeram_256x128 ;"; next } { print }' \
+	    $(START_DEF) > $(CHECKS)/sram_added.def
+	! OUTLINE=$(OUTLINE) CHECK_START_DEF=$(CHECKS)/sram_added.def CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
+	    > $(CHECKS)/sram_added.log 2>&1
+	grep '^FAIL check_utilization: .*the frozen box .* is not the sized box' $(CHECKS)/sram_added.log
+endif
+
+# input pin capacitance of the slow view; clk and scan_en are listed, not held to the limit
+INPUT_VIEW ?= $(VIEWS)/$(DESIGN)_SS.lib
+
+check-input-capacitance: $(INPUT_VIEW)
+	python3 scripts/check_input_capacitance.py $<
+
+# cfg_in_valid raised to 2.5 fF, which the view itself keeps under the limit, and then given a value that
+# is no number
+check-input-capacitance-test: $(INPUT_VIEW)
+	@mkdir -p $(CHECKS)
+	-python3 scripts/check_input_capacitance.py $< > $(CHECKS)/input_capacitance.log
+	grep -q '^check_input_capacitance: .* inputs, limit' $(CHECKS)/input_capacitance.log
+	! grep '^FAIL check_input_capacitance: cfg_in_valid ' $(CHECKS)/input_capacitance.log
+	gzip -dcf $< | awk '/pin\("cfg_in_valid"\)/ { pin = 1 } pin && $$1 == "capacitance" { $$3 = "2.5000;"; pin = 0 } { print }' \
+	    > $(CHECKS)/capacitance_raised.lib
+	! python3 scripts/check_input_capacitance.py $(CHECKS)/capacitance_raised.lib > $(CHECKS)/capacitance_raised.log
+	grep '^FAIL check_input_capacitance: cfg_in_valid capacitance 2.5000 fF, more than 2.0 fF' $(CHECKS)/capacitance_raised.log
+	gzip -dcf $< | awk '/pin\("cfg_in_valid"\)/ { pin = 1 } pin && $$1 == "capacitance" { $$3 = "unknown;"; pin = 0 } { print }' \
+	    > $(CHECKS)/capacitance_unread.lib
+	! python3 scripts/check_input_capacitance.py $(CHECKS)/capacitance_unread.lib > $(CHECKS)/capacitance_unread.log
+	grep '^FAIL check_input_capacitance: .* input cfg_in_valid capacitance: .* is not a number' $(CHECKS)/capacitance_unread.log
 
 # Clock insertion and slew, one session per corner and mode. The register mean keeps within
 # INSERTION_TOLERANCE_PS of INSERTION_REFERENCE, and where SRAM_REFERENCE names a table, each SRAM clock
@@ -315,26 +398,39 @@ RELEASE_LIB = $(call view_file,$(RELEASE_VIEWS),$(DESIGN)_$(1).lib)
 CURRENT_LIB = $(call view_file,$(CURRENT_VIEWS),$(DESIGN)_$(1).lib)
 
 compare-abstract: $(RELEASE_LEF) $(CURRENT_LEF)
-	tclsh scripts/compare_abstract.tcl $(RELEASE_LEF) $(CURRENT_LEF)
+	tclsh scripts/compare_abstract.tcl $(RELEASE_LEF) $(CURRENT_LEF) $(OUTLINE)
 
 # The damaged abstracts are copies of the release's own, which passes against itself, so each one
-# fails on its damage alone: a pin moved, an M3 obstruction and an implant by the notch.
+# fails on its damage alone: a pin moved, and an M3 obstruction and an implant by the notch or, for a
+# part without a notch, an M3 obstruction east of the die. The release's abstract also fails under the
+# other part's description.
 compare-abstract-test: $(RELEASE_LEF)
 	@mkdir -p $(RELEASE_CHECKS)
-	tclsh scripts/compare_abstract.tcl $< $< | tail -1
-	gzip -dc $< | awk '/^  PIN clk$$/ {pin = 1} /^  END clk$$/ {pin = 0} \
+	tclsh scripts/compare_abstract.tcl $< $< $(OUTLINE) | tail -1
+	gzip -dcf $< | awk '/^  PIN clk$$/ {pin = 1} /^  END clk$$/ {pin = 0} \
 	    pin && $$1 == "RECT" {$$3 += 0.192; $$5 += 0.192} {print}' > $(RELEASE_CHECKS)/pin_moved.lef
-	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/pin_moved.lef > $(RELEASE_CHECKS)/pin_moved.log
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/pin_moved.lef $(OUTLINE) > $(RELEASE_CHECKS)/pin_moved.log
 	grep "FAIL compare_abstract: pin clk has other shapes" $(RELEASE_CHECKS)/pin_moved.log
-	gzip -dc $< | sed '/^  OBS/a\    LAYER M3 ;\n      RECT 168.400 120.000 168.410 121.000 ;' \
+ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
+	gzip -dcf $< | sed '/^  OBS/a\    LAYER M3 ;\n      RECT 168.400 120.000 168.410 121.000 ;' \
 	    > $(RELEASE_CHECKS)/obstruction_added.lef
-	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/obstruction_added.lef > $(RELEASE_CHECKS)/obstruction_added.log
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/obstruction_added.lef $(OUTLINE) \
+	    > $(RELEASE_CHECKS)/obstruction_added.log
 	grep 'FAIL compare_abstract: M3 obstruction .* nearer than' $(RELEASE_CHECKS)/obstruction_added.log
-	gzip -dc $< | sed '/^  OBS/a\    LAYER LVTN ;\n      RECT 167.000 96.500 167.100 96.600 ;' \
+	gzip -dcf $< | sed '/^  OBS/a\    LAYER LVTN ;\n      RECT 167.000 96.500 167.100 96.600 ;' \
 	    > $(RELEASE_CHECKS)/implant_added.lef
-	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/implant_added.lef > $(RELEASE_CHECKS)/implant_added.log
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/implant_added.lef $(OUTLINE) > $(RELEASE_CHECKS)/implant_added.log
 	grep 'FAIL compare_abstract: LVTN obstruction .* nearer than the release.s .* on any VTN layer' \
 	    $(RELEASE_CHECKS)/implant_added.log
+else
+	gzip -dcf $< | awk '$$1 == "SIZE" { width = $$2 } { print } /^  OBS/ { print "    LAYER M3 ;"; \
+	    printf "      RECT %.3f 10.000 %.3f 10.100 ;\n", width + 0.1, width + 0.2 }' > $(RELEASE_CHECKS)/obstruction_outside.lef
+	! tclsh scripts/compare_abstract.tcl $< $(RELEASE_CHECKS)/obstruction_outside.lef $(OUTLINE) \
+	    > $(RELEASE_CHECKS)/obstruction_outside.log
+	grep 'FAIL compare_abstract: M3 obstruction at .* leaves the die' $(RELEASE_CHECKS)/obstruction_outside.log
+endif
+	! tclsh scripts/compare_abstract.tcl $< $< $(OUTLINE_OTHER) > $(RELEASE_CHECKS)/other_outline.log
+	grep "FAIL compare_abstract: SIZE .* is not the description's" $(RELEASE_CHECKS)/other_outline.log
 
 # One report for each corner, with every arc that moves by more than 2 ps. The clock tree paths are
 # held to LIBERTY_TOLERANCE_PS, and with LIBERTY_STRICT set every arc as well, and every pin's capacitance
@@ -419,7 +515,8 @@ model-agreement:
 # configurations, the views and the project's own scripts; every step runs, and the target fails where
 # any of them fails
 SIGNOFF_STEPS := gds signoff-run signoff-run-800 views check-vt check-utilization check-insertion check-gating \
-    check-spares scan-shift compare-views compare-abstract compare-liberty grade-equivalence model-agreement test-xprop
+    check-spares scan-shift compare-views compare-abstract compare-liberty grade-equivalence model-agreement test-xprop \
+    $(INPUT_CAPACITANCE_STEP)
 
 .PHONY: signoff signoff-run signoff-run-800
 

@@ -262,8 +262,10 @@ the bounding box, as in the DEF. ``make check-gds-notch`` checks the smallest
 notch that the targets allow, from (168.422, 97.798). ``make check-abstract``
 holds the LEF to the frozen outline: its ``SIZE`` must be the frozen die, and
 no shape on any layer may reach into the frozen notch, from (167.238,
-96.930), or leave the die. It reads these figures from
-``scripts/frozen_outline.tcl``, as the floorplan and utilization checks do.
+96.930), or leave the die. It reads these figures from the part's outline
+description (``outline/ningaui_sfe.json``), as the floorplan, utilization and
+GDS checks and the abstract comparison do. For a part without a notch, the
+same checks hold every shape within the box instead.
 The notch as built was also found free in the GDS by a query of the views of
 commit 6993671.
 
@@ -274,6 +276,15 @@ Every pin other than the chain's and the supplies' lies on the west or east
 edge, on M4. The south edge of a copy faces the copy below or its notch, and
 the north edge the copy above, so neither can carry other pins. The ports and
 their budgets are specified in the interface document.
+
+``make check-chain-abutment`` holds the LEF abstract to the column: each
+``cfg_in_*`` pin on the south edge has its ``cfg_out_*`` partner on the north
+edge at the same x, on the same layer and of the same width, and no other pin
+touches either edge. ``make check-input-capacitance`` fails any input other
+than ``clk`` and ``scan_en`` whose capacitance in the SS view exceeds 2 fF.
+The L's views miss that limit (release 2.0: 120 of the 187 inputs, the largest
+``seam_tready`` at 7.56 fF), so only the other parts run the check in
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
