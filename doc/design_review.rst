@@ -776,3 +776,99 @@ read-schedule facts and several on environment assumptions that a probe
 checks in seven locked runs rather than on proved invariants, and two (the
 line buffers' read data) take the readers' timing from the RTL, not from a
 proof (``tests/survivors/README.rst``).
+
+Release 3.0: the rectangular derivative
+---------------------------------------
+
+The task that defines release 3.0, the grade's design laid out in a 1.6:1
+rectangle no larger than the L, was read against the requirements, the
+released block, its scripts, run records and views, and the sign-off
+command's rules before work began, with one question: what the job as
+planned would break, miss or make impossible to meet. Four serious faults
+and three lesser points, D1 to D7, were found, and the task's text carries
+their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The L's floorplan puts the line-buffer column against the west edge,
+       so no cell can stand nearer than about 10 um to the 141 pixel pins,
+       and release 1.3's SS view gives 142 of 189 inputs more than 2 fF.
+       Nothing measured the bar.
+     - serious
+     - A 4.05 um strip of rows along the west edge ahead of the column; each
+       input's first buffer moved to the row nearest its pin and held; a
+       check on the SS view that fails any input above 2 fF but ``clk`` and
+       ``scan_en``.
+     - ``make PART=ningaui_sfe_rect check-input-capacitance`` on the
+       derivative's view: every input at most 0.80 fF, ``scan_en`` 0.74 fF,
+       ``clk`` 3.02 fF; its fault run fails a view with ``cfg_in_valid``
+       raised above 2 fF and one that it cannot read; ``check-floorplan``
+       holds every input's buffer within 3 um of its pin (1.43 um at most)
+   * - D2
+     - The views' abstract and GDS notch checks accept only the L's size,
+       notch and east-pin x, the utilization and floorplan checks fail
+       without a notch, and ``make signoff`` compares with release 1.3's
+       views.
+     - serious
+     - Every outline check reads the part's description
+       (``outline/PART.json``); the derivative has its own step list, ``make
+       rect-signoff``, without the release 1.3 comparisons; its first whole
+       run records its figures before a release run.
+     - each check on both parts and, in its fault run, on the other part's
+       outline (``check-floorplan-test``, ``check-utilization-test``,
+       ``check-abstract-test``, ``check-gds-notch-test``,
+       ``compare-abstract-test``); the L's checks print the lines they
+       printed before; run record-rect (``--record``) before release-3.0
+   * - D3
+     - Placed slack can neither rank candidates nor gate routing: the same
+       netlist placed 42 ps apart, and the grade lost up to 36 ps from
+       placement to sign-off.
+     - serious
+     - Placed differences under 40 ps are ties decided at global route;
+       detailed routing starts at +36 ps placed; SLVT on the loop's cones is
+       the first repair.
+     - ``runs/place-rect.rst``: A +49.0 and B +47.1 ps placed, a tie,
+       decided at global route (A's loop +50.1 ps and no overflow against
+       +35.6 ps and 3 edges); ``runs/route-rect.rst``: A +33.3 ps routed,
+       +47.4 ps at sign-off; no repair was needed, and SLVT stays at 9.0%
+   * - D4
+     - Only eight hex digits of release 2.0's filled DEF were kept, the
+       release rebuild knew only releases 1.0 to 1.3, and nothing checked
+       that the L on main still builds release 2.0.
+     - serious
+     - Release 2.0's commit rebuilt at 8 threads before the floorplan stage
+       changed, its full digest and views kept in ``views/release-2.0``,
+       2.0 added to ``make release-rebuild``, and ``make l-digest``.
+     - the rebuild gave 0a1769af... (the release run's DEF);
+       ``make l-digest`` PASS after every flow change, with its fault run
+       (``make l-digest-test``: one component moved by one unit)
+   * - D5
+     - ``u_line2``'s pin edge may face the back of ``u_bank0`` across a
+       narrow gap, which overflowed in a similar arrangement before.
+     - lesser
+     - Judged at the first global route.
+     - ``runs/place-rect.rst``: no overflowed gcell along that edge in A
+       (5.4 um gap) or B (10.8 um)
+   * - D6
+     - CI placed only the L, and already took 51 minutes against its aim.
+     - lesser
+     - The derivative's floorplan, placement and their checks join CI, and
+       CI runs its independent steps side by side.
+     - ``make test`` (README, CI)
+   * - D7
+     - Locking power and insertion as goals was proposed.
+     - lesser
+     - Not taken: power is a bar of the job rather than a requirement, and
+       insertion is counted by the project's own script over all registers
+       and SRAM pins, which the sign-off figure does not.
+     - ``make PART=ningaui_sfe_rect check-insertion``: registers 210 to 269
+       ps at SS, gates from 87 ps, SRAM pins 166 to 193 ps; power 40.25 mW
+       (record-rect)

@@ -1069,3 +1069,72 @@ From release 2.0 the comparison targets take release 1.3's views by default
 ``views/release-1.3``). The sections above give the comparisons as releases
 1.1 to 1.3 ran them at their own commits, which ``make release-rebuild``
 repeats.
+
+The rectangular derivative
+--------------------------
+
+Release 3.0 is the grade laid out in a rectangle, for a column that needs no
+notch. It is the same module, ``ningaui_sfe``, with release 2.0's netlist,
+function, modes, constraints, port budgets, layers and SRAMs, so a chip uses
+one part or the other and never both. ``make PART=ningaui_sfe_rect views``
+writes its hand-off folder, ``build/ningaui_sfe_rect/views``, with the same
+files as the L's. The figures below come from the derivative's layout (run
+record-rect, commit 071e2f0).
+
+.. list-table:: Outline and column
+   :header-rows: 1
+
+   * - item
+     - the derivative
+     - the L grade
+   * - bounding box
+     - 222.048 by 138.780 um (4,112 sites by 514 rows), a rectangle
+     - 238.896 by 149.310 um less the notch
+   * - die area
+     - 30,816 um2
+     - 31,916 um2 of L in a 35,670 um2 box
+   * - column pitch
+     - 138.780 um, copy ``k`` at (0, 138.780 k)
+     - 149.310 um
+   * - column of four copies
+     - 222.048 by 555.120 um
+     - 238.896 by 597.240 um
+   * - chain pins
+     - x from 193.932 to 200.460 um, M5, 0.024 um wide, 0.5 um deep
+     - x from 158.412 to 164.940 um, M5, the same size
+   * - signal and supply layers
+     - M1 to M7, M8 and M9, supply pins on M9
+     - the same
+
+Each copy is placed in R0, with its south edge on the north edge of the copy
+below. Each ``cfg_in_`` pin on the south edge and its ``cfg_out_`` partner on
+the north edge stand at the same x, on M5 and of the same width, so the chain
+connects by abutment (``make PART=ningaui_sfe_rect check-chain-abutment``).
+No other pin is on the south or north edge, and the whole outline may hold
+the block's wiring, so the top routes nothing over it but on M8 and M9 where
+its own straps allow.
+
+Pins. Every pin has its L edge, layer, size and order. The 195 west pins run
+from y = 2.268 to 136.284 um, where the L's run to 146.844 um: groups of
+neighbouring pins keep their 0.192 um pitch, and the gaps between groups
+shrink, so a pin's height differs from the L's (``clk`` at 65.436 um against
+68.700 um). The 19 seam pins keep their heights on the east edge, at x =
+222.048 um. The LEF gives every position.
+
+Input pins. Each input but ``clk`` drives one buffer in the row nearest its
+pin, so the top sees a small and steady load: at most 0.80 fF at SS
+(``pix_tdata[132]``), ``scan_en`` 0.74 fF and ``clk`` 3.02 fF, where the L's
+inputs reach 7.56 fF (``seam_tready``). ``make PART=ningaui_sfe_rect
+check-input-capacitance`` holds every input but ``clk`` and ``scan_en`` to
+2 fF.
+
+Clock. The tree is trimmed to release 2.0's register mean (256.8 ps at SS,
+2 ps above it) and SRAM clock pin arrivals, so a top balances the
+derivative on the grade's figures.
+
+What differs from the L for the top:
+
+* The outline, the pitch and every pin's position.
+* The boundary arcs, which come from another layout. The views are the
+  derivative's own and are not compared with the L's or release 1.3's.
+* The pin capacitances, which are lower throughout.

@@ -569,6 +569,114 @@ make targets and limits file, in a clone under ``build/releases``. No lock
 stands beside such a clone, so sign-off's lock check has nothing to judge
 there.
 
+The rectangular derivative
+--------------------------
+
+Release 3.0 is the grade laid out in a rectangle, for a chip that places
+four copies in an abutted column beside its own camera-receive block, so
+its column needs no notch. The derivative has release 2.0's RTL, synthesized
+netlist, function, pins on each edge, port budgets, layers and SRAMs. Only
+the outline, the floorplan and the pin positions along the edges differ, and
+the L stays buildable from the same sources (``make l-digest`` rebuilds it
+to release 2.0's filled DEF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - the L grade (release 2.0)
+     - the derivative (release 3.0)
+   * - part, build folder
+     - ``ningaui_sfe``, ``build/ningaui_sfe``
+     - ``ningaui_sfe_rect``, ``build/ningaui_sfe_rect``
+   * - configuration, limits
+     - ``signoff/ningaui_sfe_900.toml``
+     - ``signoff/ningaui_sfe_rect.toml``, die area at most 31,916 um2
+   * - outline description
+     - ``outline/ningaui_sfe.json``
+     - ``outline/ningaui_sfe_rect.json``
+   * - outline
+     - 238.896 x 149.310 um less the notch
+     - 222.048 x 138.780 um
+   * - input pin capacitance at SS
+     - up to 7.6 fF (``seam_tready``)
+     - at most 2 fF, ``clk`` and ``scan_en`` listed
+   * - sign-off steps
+     - ``make signoff``
+     - ``make rect-signoff``
+
+Outline description
+~~~~~~~~~~~~~~~~~~~
+
+Each part's outline is a description in ``outline/``: the box, the core
+margin, the sizing rule, the notch or none, the pin plan, the notch's
+keep-out bands, the input strip and the macro gaps. The floorplan stage and
+every check that knows the outline read it (floorplan, utilization,
+abstract, GDS notch and abstract comparison), so that no number of an
+outline is typed twice. ``PART`` selects the part, and its build folder and
+description follow.
+
+Sizing
+~~~~~~
+
+Utilization is counted as for the L: standard-cell and macro area over the
+core at the start of placement, from the scan-inserted netlist. With ``a``
+that area, ``m`` the 1.08 um margin and ``h`` the height, ``(1.6h - 2m)(h -
+2m) = a / 0.54`` is solved for ``h``, rounded up to whole rows, and the width
+is ``1.6h`` rounded up to the site grid. The grade's netlist gives ``a`` =
+7,084.3 + 9,129.1 = 16,213.4 um2, ``h`` = 138.743 um, and so a box of
+222.048 by 138.780 um (30,816 um2), which starts placement at 54.0%. The
+floorplan stage stops when the description's box is not the one that the
+netlist gives, and ``make check-utilization`` holds the layout to it.
+
+Floorplan
+~~~~~~~~~
+
+The first candidate keeps what closed the L. The six 256x128 macros stand
+upright along the north edge as the pairs (bank0, bank1), (bank2, bank3) and
+(bank4, backptr), the west one of each pair mirrored so that both pin edges
+face a 14 um channel that opens south. The three line buffers stand in one
+column at the west, 5.4 um from ``u_bank0``'s back, and a 4.05 um strip of
+rows lies between them and the west pins for the inputs' first buffers. The
+area that was the notch is the east end of the core at full height, about
+60 um wide east of ``u_backptr``. The placer puts the lane array there and
+along the south edge, and the bank store's realignment under the macro row
+(``runs/place-rect.rst``).
+
+Placed slack moved by 42 ps between two placements of the same netlist in
+the grade, so candidates within 40 ps of each other at placement are decided
+at global route by the loop's worst slack, overflow and the congestion map.
+Detailed routing starts at a placed slack of at least +36 ps at SS with the
+planned clock leads in. The RTL is closed, so SLVT on the loop's cones is the
+first repair, then placement and the tree.
+
+Pins
+~~~~
+
+The pin plan ``edges`` places release 2.0's pins along the new box with the
+same edges, layers, sizes and order. The west pins keep their order and the
+spacing within each group of neighbours, and the gaps between groups shrink
+by one factor, so that the first and last pins keep their distance from the
+corners of the 10.5 um shorter edge. Each group starts on an M4 track of the
+same phase as before. The seam pins keep their height on the east edge, and
+the chain pins move together to x = 193.932 um, so that each south pin and
+its north partner stay at equal x on M5. No other pin is on the south or
+north edge.
+
+Every input but ``clk`` drives one buffer that placement moves to the row
+nearest its pin and then holds (placed firm, neither resized nor bypassed by
+repair), so that the top sees a small and steady load. The west inputs'
+buffers stand in the strip, which global placement keeps free until then.
+
+Clock and ECO
+~~~~~~~~~~~~~
+
+The clock tree is built as in the L, with the SRAM clock pins tapped ahead of
+the registers and the port registers on the balanced tree. The ECO stage
+trims the tree to release 2.0's register mean and SRAM pin arrivals, the
+grade's own figures, as the L's is trimmed to release 1.3's.
+
 Floorplan
 ---------
 

@@ -32,3 +32,9 @@ record-800,22d18fd,sign-off of R3 on the 800 MHz configuration (whole with --rec
 release-2.0,d094a92,make signoff with --release on both configurations + make release-rebuild RELEASE=1.3 (clean checkout),54.1,0.0,9.2,0,0,7650
 place-900-p1,76e4070,placement at 1.111 ns with the leads set before the scan swap (flow bug found by the path report),36.8,0.0,-122.9,,,
 place-900-p4,8a83bf4,placement with tree comparators as well (trial; not kept),53.2,0.0,3.0,,,
+place-rect-a,caaf500,placement of the rectangular derivative candidate A (planned floorplan),49.0,0.0,6.3,,,
+place-rect-b,caaf500,placement of candidate B (line-buffer gap 10.8 um; global route left 3 edges overflowed),47.1,0.0,5.7,3,,
+route-rect-b,caaf500,candidate B routed (flow's timer; not carried on),32.9,0.0,9.1,3,0,
+route-rect-a,caaf500,candidate A routed (flow's timer; layout R1),33.3,0.0,9.0,0,0,
+rect-timing,071e2f0,signoff --only timing on R1 of the derivative,47.4,0.0,8.4,0,,
+record-rect,071e2f0,sign-off of R1 on the derivative's configuration (whole with --record),47.4,0.0,8.4,0,0,7731

@@ -25,3 +25,16 @@ ningaui_sfe_900,setup_slack_ns,0.054132
 ningaui_sfe_900,synth_cells,45631
 ningaui_sfe_900,timed_endpoints,46790
 ningaui_sfe_900,wire_length_um,412832
+ningaui_sfe_rect,bench_seam_cycles,2830
+ningaui_sfe_rect,cell_area_um2,7730.55
+ningaui_sfe_rect,core_area_um2,30041.1
+ningaui_sfe_rect,die_area_um2,30815.8
+ningaui_sfe_rect,excepted_endpoints,0
+ningaui_sfe_rect,exceptions,1
+ningaui_sfe_rect,hold_slack_ns,0.008365
+ningaui_sfe_rect,period_ns,1.111
+ningaui_sfe_rect,power_mw,40.2505
+ningaui_sfe_rect,setup_slack_ns,0.047443
+ningaui_sfe_rect,synth_cells,45631
+ningaui_sfe_rect,timed_endpoints,46790
+ningaui_sfe_rect,wire_length_um,424229
