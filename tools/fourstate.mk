@@ -6,6 +6,9 @@ FOURSTATE_DESIGN ?= design.json
 FOURSTATE_SEEDS ?= 1 2 3 4
 FOURSTATE_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 POPPY ?= poppy
+# the simulator takes every core unless it is told otherwise
+FOURSTATE_THREADS ?= 4
+POPPY_SIM = $(POPPY) sim --threads $(FOURSTATE_THREADS) --build-threads $(FOURSTATE_THREADS)
 
 .PHONY: xprop xprop-random FORCE
 
@@ -22,7 +25,7 @@ $(FOURSTATE_OUT)/files.f: $(FOURSTATE_DESIGN) tests/xprop/sfe_xprop_tb.sv FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 xprop: $(FOURSTATE_OUT)/files.f
-	@if $(POPPY) sim -nospecify -f $< --top sfe_xprop_tb --seed 1 > $(FOURSTATE_OUT)/xprop.log 2>&1 \
+	@if $(POPPY_SIM) -nospecify -f $< --top sfe_xprop_tb --seed 1 > $(FOURSTATE_OUT)/xprop.log 2>&1 \
 	    && grep -q '^BENCH PASS' $(FOURSTATE_OUT)/xprop.log; then \
 	    echo "PASS xprop"; \
 	else \
@@ -31,7 +34,7 @@ xprop: $(FOURSTATE_OUT)/files.f
 
 xprop-random: $(FOURSTATE_OUT)/files.f
 	@failed=0; for seed in $(FOURSTATE_SEEDS); do \
-	    if $(POPPY) sim -nospecify -f $< --top sfe_xprop_tb --seed $$seed --two-state=random:$$seed \
+	    if $(POPPY_SIM) -nospecify -f $< --top sfe_xprop_tb --seed $$seed --two-state=random:$$seed \
 	        --two-state-module ningaui_sfe > $(FOURSTATE_OUT)/random-$$seed.log 2>&1 \
 	        && grep -q '^BENCH PASS' $(FOURSTATE_OUT)/random-$$seed.log; then \
 	        echo "PASS xprop-random seed $$seed"; \
