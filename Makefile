@@ -187,8 +187,9 @@ equivalence: $(BUILD)/placed.v
 	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee -a $(CURDIR)/$(LOGS)/equivalence.log
 
+# the sign-off command takes every core unless it is given a count
 early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/placed.def
 
 CHECK_FLOORPLAN = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 

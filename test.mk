@@ -3,16 +3,42 @@
 # step is a make target, and a failed step does not stop the rest
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-TEST_STEPS := test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test \
-    test-gates gates-test test-xprop prove-mutants prove-mutants-test compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test test-survivors survivors-test \
-    place check-floorplan check-floorplan-test equivalence early
+# The lanes run side by side and the steps of a lane in order. Steps that write into one folder, or
+# read what another writes, share a lane. Every thread setting of a lane's steps gets the lane's count,
+# and the counts add up to at most the machine's 15 cores.
+TEST_CORES := 15
+TEST_LANES := proofs benches survivors function layout
+
+# each proof runs its base case and its induction at once
+TEST_LANE_proofs := survivors-proofs survivors-proof-faults
+TEST_THREADS_proofs := 2
+
+# a bench build spends most of its time in one thread before the compiler runs
+TEST_LANE_benches := test-lanes test-chain4 test-units units-test test-collisions collisions-test test-gates gates-test
+TEST_THREADS_benches := 2
+
+TEST_LANE_survivors := test-model test-xprop survivors-runs survivors-probe survivors-fault-runs survivors-probe-fault \
+    prove-mutants prove-mutants-test
+TEST_THREADS_survivors := 2
+
+# the function checks take the cores that the other lanes leave
+TEST_LANE_function := test-function
+TEST_THREADS_function := 5
+
+TEST_LANE_layout := place check-floorplan check-floorplan-test equivalence early compare-abstract-test \
+    compare-liberty-test compare-liberty-strict-test
+TEST_THREADS_layout := 4
+
+TEST_THREAD_SETTINGS := THREADS BENCH_THREADS SURVIVORS_THREADS FOURSTATE_THREADS
+TEST_THREADS := $(shell echo $$(( $(foreach lane,$(TEST_LANES),$(TEST_THREADS_$(lane)) +) 0 )))
 
 .PHONY: test test-model test-function test-lanes test-chain4 test-units units-test test-collisions collisions-test test-xprop \
     test-gates gates-test
 
 test:
-	scripts/run_tests.sh $(TEST_STEPS)
+	@test $(TEST_THREADS) -le $(TEST_CORES) || { echo "FAIL test: the lanes take $(TEST_THREADS) threads, over $(TEST_CORES)"; exit 1; }
+	@scripts/run_tests.sh $(foreach lane,$(TEST_LANES),--lane $(lane) \
+	    '$(foreach setting,$(TEST_THREAD_SETTINGS),$(setting)=$(TEST_THREADS_$(lane))) $(TEST_LANE_$(lane))')
 
 # the benches run at the grade's period, as sign-off's bench runs take it from the grade's design
 # description; tb/bench.mk's own default is the 800 MHz part's
@@ -23,7 +49,7 @@ test-model:
 	python3 model/test_model.py
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 
 test-lanes:
 	$(GRADE_BENCH) lanes
@@ -50,12 +76,13 @@ test-xprop:
 # use the SRAMs; the locked bench is reused whole under a probe top
 
 GATES_OUT := build/tb/gates
+BENCH_THREADS ?= 4
 GATES_RUNS := workload resets ingest_resets restart
 GATES_PERIOD := $(GRADE_PERIOD)
 GATES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
 GATES_SOURCES := rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_64x64.sv tb/sfe_icg_model.sv $(RTL_FILES) \
     $(GATES_BENCH) tests/gates/sfe_gate_probe.sv tests/gates/sfe_gates_tb.sv
-GATES_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+GATES_FLAGS := --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -Wno-INITIALDLY -Wno-ZERODLY --top-module sfe_gates_tb
 # the simulator stops at the first $error unless it is given a limit
 GATES_LIMIT := +verilator+error+limit+1000
