@@ -466,9 +466,9 @@ task's text carries their fixes.
    * - M6
      - ``net_pins`` and the ``scan_en`` tree walk are copied between scripts.
      - minor
-     - The new scripts take both from ``flow/eco_common.tcl``; the frozen
-       scripts of releases 1.1 and 1.2 keep their copies.
-     - the plan (Ignored-write ECO)
+     - Release 1.3's scripts take both from ``flow/eco_common.tcl`` (commit
+       cc63c32); the frozen scripts of releases 1.1 and 1.2 keep their copies.
+     - the plan (ECO stages, Metal-only ECO)
    * - M7
      - Release 1.2 missed its pin-capacitance bar with three tracks of room.
      - minor

@@ -1046,6 +1046,15 @@ and goals for the cells and nets that it changes. Release 1.2 was a functional
 ECO on release 1.1's database (commit 1c2c8d6, run release-1.2), and release
 1.3 a metal-only ECO on release 1.2's (commit cc63c32, run release-1.3).
 
+The ECO scripts and the ECOs' own checks that this section names are kept at
+those release commits, with their make targets, and not in the current
+sources, which keep only the flow's own ECO stage (Repair and ECO). At commit
+1c2c8d6, ``make mask-cost-signoff`` runs release 1.2's functional ECO and its
+sign-off, and at commit cc63c32, ``make ignored-write-signoff`` runs release
+1.3's metal-only ECO and its sign-off. ``make release-rebuild RELEASE=1.2``
+and ``RELEASE=1.3`` rebuild each release from its commit (Releases in the
+README). A later ECO on the grade's database starts from these scripts.
+
 Functional ECO
 ~~~~~~~~~~~~~~
 
