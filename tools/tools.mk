@@ -24,12 +24,6 @@ EQUIV_NETLIST = python3 tools/eqcheck/remove_ports.py
 EQUIV_JOB = tools/eqcheck/placed.yaml
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
-# the rule and wiring check of the ECO's spliced route
-ECO_ROUTE_CHECK := tools/eco_route_check.tcl
-
-# the pins that the router found no way into, from a route's log: $(call ROUTER_UNREACHED_PINS,LOG)
-ROUTER_UNREACHED_PINS = grep -o 'No access point for [^ ]*' $(1) | awk '{print $$5}'
-
 # equivalence of the folded RTL with a release's routed netlist, which no synthesis of this RTL wrote,
 # so the job takes no stages as hints
 FOLD_EQUIV_JOB = tools/eqcheck/fold.yaml
