@@ -23,11 +23,11 @@ TEST_THREADS_survivors := 2
 
 # the function checks take the cores that the other lanes leave
 TEST_LANE_function := test-function
-TEST_THREADS_function := 5
+TEST_THREADS_function := 6
 
 TEST_LANE_layout := place check-floorplan check-floorplan-test equivalence early compare-abstract-test \
     compare-liberty-test compare-liberty-strict-test
-TEST_THREADS_layout := 4
+TEST_THREADS_layout := 3
 
 TEST_THREAD_SETTINGS := THREADS BENCH_THREADS SURVIVORS_THREADS FOURSTATE_THREADS
 TEST_THREADS := $(shell echo $$(( $(foreach lane,$(TEST_LANES),$(TEST_THREADS_$(lane)) +) 0 )))
