@@ -101,9 +101,11 @@ passed=0
 failed=0
 failures=()
 for name in "${steps[@]}"; do
-    if [ "$(cat "$log_dir/$name.result" 2>/dev/null)" = PASS ]; then
+    result=$(cat "$log_dir/$name.result" 2>/dev/null)
+    if [ "$result" = PASS ]; then
         passed=$((passed + 1))
     else
+        [ -n "$result" ] || echo "FAIL $name (no result, see $log_dir/$name.log)"
         failed=$((failed + 1))
         failures+=("$name")
     fi
