@@ -1,5 +1,5 @@
 # the README's test command: the function checks, the project's own tests, the survivor tests and
-# proofs, and the flow through placement with its checks, for the 900 MHz grade's configuration; each
+# proofs, and the flow through placement with its checks for both parts; each
 # step is a make target, and a failed step does not stop the rest
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -25,8 +25,10 @@ TEST_THREADS_survivors := 2
 TEST_LANE_function := test-function
 TEST_THREADS_function := 6
 
-TEST_LANE_layout := place check-floorplan check-floorplan-test equivalence early compare-abstract-test \
-    compare-liberty-test compare-liberty-strict-test
+# the derivative is laid out from the L's synthesized netlist, so its steps follow the L's
+TEST_LANE_layout := place check-floorplan check-floorplan-test equivalence early rect-place rect-check-floorplan \
+    rect-check-floorplan-test rect-equivalence rect-early compare-abstract-test compare-liberty-test \
+    compare-liberty-strict-test
 TEST_THREADS_layout := 3
 
 TEST_THREAD_SETTINGS := THREADS BENCH_THREADS SURVIVORS_THREADS FOURSTATE_THREADS
