@@ -862,7 +862,9 @@ their fixes.
      - lesser
      - The derivative's floorplan, placement and their checks join CI, and
        CI runs its independent steps side by side.
-     - ``make test`` (README, CI)
+     - ``make test`` (``test.mk``, five lanes, 15 threads): from a fresh
+       clone of bdb7338, 32 steps passed in 21 minutes 18 seconds, the
+       derivative's five layout steps among them (254 s)
    * - D7
      - Locking power and insertion as goals was proposed.
      - lesser

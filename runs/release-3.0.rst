@@ -102,22 +102,7 @@ The project's checks, from their logs in ``build/test``:
 Ten worst setup endpoints
 -------------------------
 
-``make PART=ningaui_sfe_rect worst-endpoints ::
-
-    rank  unit           slack_ps  cells launch_ps capture_ps crpr_ps  endpoint (startpoint)
-    1     u_backtrack        47.4     27     268.2      218.1    23.0  u_backtrack.u_start_gen.change[1]$_DFFE_PP_ (u_backtrack.u_start_gen.coarse_byte[0]$_SDFFE_PP0P_)
-    2     u_lane_array       54.7     27     258.7      227.1    28.4  u_lane_array.g_lane[43].u_lane.acc[13]$_DFFE_PP_ (u_lane_array.g_lane[43].u_lane.acc[2]$_DFFE_PP_)
-    3     u_backtrack        58.4     26     268.2      218.2    23.0  u_backtrack.u_start_gen.change[0]$_DFFE_PP_ (u_backtrack.u_start_gen.coarse_byte[0]$_SDFFE_PP0P_)
-    4     u_lane_array       59.3     28     266.3      222.3    28.2  u_lane_array.g_lane[6].u_lane.acc[7]$_DFFE_PP_ (u_lane_array.g_lane[8].u_lane.acc[2]$_DFFE_PP_)
-    5     u_lane_array       59.4     28     258.7      227.1    28.4  u_lane_array.g_lane[43].u_lane.acc[14]$_DFFE_PP_ (u_lane_array.g_lane[43].u_lane.acc[2]$_DFFE_PP_)
-    6     u_lane_array       63.0     29     265.3      218.0    34.3  u_lane_array.g_lane[15].u_lane.acc[10]$_DFFE_PP_ (u_lane_array.g_lane[14].u_lane.acc[0]$_DFFE_PP_)
-    7     u_lane_array       65.0     27     258.7      219.6    34.2  u_lane_array.g_lane[45].u_lane.acc[13]$_DFFE_PP_ (u_lane_array.g_lane[43].u_lane.acc[2]$_DFFE_PP_)
-    8     u_backtrack        67.4     27     264.1      218.1    22.5  u_backtrack.min_index[2]$_DFF_P_ (u_backtrack.second_value[1][3]$_DFF_P_)
-    9     u_lane_array       67.8     24     271.2      218.4    23.0  u_lane_array.g_lane[42].u_lane.row_cost[10]$_DFFE_PP_ (u_lane_array.row_offset[3]$_DFFE_PP_)
-    10    u_lane_array       68.0     26     271.1      219.2    23.0  u_lane_array.g_lane[18].u_lane.row_cost[10]$_DFFE_PP_ (u_lane_array.row_offset[2]$_DFFE_PP_)
-
-Seven of the ten are the lane array's (the row-update loop's ``acc`` paths
-and the row offset's broadcast into ``row_cost``) and three the backtrack's._RUN=build/signoff/ningaui_sfe_rect``
+``make PART=ningaui_sfe_rect worst-endpoints ENDPOINTS_RUN=build/signoff/ningaui_sfe_rect``
 on the release run. The skew that a path sees is the launch less the capture
 and the common part's credit (``crpr_ps``):
 

@@ -38,3 +38,4 @@ route-rect-b,caaf500,candidate B routed (flow's timer; not carried on),32.9,0.0,
 route-rect-a,caaf500,candidate A routed (flow's timer; layout R1),33.3,0.0,9.0,0,0,
 rect-timing,071e2f0,signoff --only timing on R1 of the derivative,47.4,0.0,8.4,0,,
 record-rect,071e2f0,sign-off of R1 on the derivative's configuration (whole with --record),47.4,0.0,8.4,0,0,7731
+release-3.0,965e6ca,make l-digest + make rect-signoff with --release on the derivative (clean checkout),47.4,0.0,8.4,0,0,7731
