@@ -1078,8 +1078,14 @@ notch. It is the same module, ``ningaui_sfe``, with release 2.0's netlist,
 function, modes, constraints, port budgets, layers and SRAMs, so a chip uses
 one part or the other and never both. ``make PART=ningaui_sfe_rect views``
 writes its hand-off folder, ``build/ningaui_sfe_rect/views``, with the same
-files as the L's. The figures below come from the derivative's layout (run
-record-rect, commit 071e2f0).
+files as the L's; ``views/release-3.0`` keeps release 3.0's LEF, Liberty at
+SS, TT and FF, clock insertion tables and the filled DEF's digest. The
+figures below come from the derivative's layout (run record-rect, commit
+071e2f0), which the release run release-3.0 rebuilt byte for byte.
+
+Clock insertion at SS, for balancing the column (``views/release-3.0``):
+register mean 258.4 ps (197.3 ps at TT, 164.6 ps at FF), SRAM clock pins
+166 to 193 ps.
 
 .. list-table:: Outline and column
    :header-rows: 1
