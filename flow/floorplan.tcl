@@ -39,18 +39,11 @@ if {$notch ne ""} {
     set notch_y [dict get $notch y]
 }
 
-# A part sized from the netlist must have the box that its utilization and aspect give: the core height
-# solved from (aspect h - 2m)(h - 2m) = area / utilization, rounded up to whole rows, and the width on
-# the site grid.
+# A part sized from the netlist must have the box that its utilization and aspect give
+# (outline_sized_box).
 set sizing [dict get $outline sizing]
 if {[dict get $sizing rule] eq "netlist"} {
-    set aspect [dict get $sizing aspect]
-    set core_target [expr {($cell_area + $macro_area) / [dict get $sizing utilization]}]
-    set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-    set c [expr {4.0 * $margin * $margin - $core_target}]
-    set exact [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-    set sized_height [expr {ceil($exact / $row_height - 1e-6) * $row_height}]
-    set sized_width [expr {ceil($aspect * $sized_height / $site_width - 1e-6) * $site_width}]
+    lassign [outline_sized_box $outline [expr {$cell_area + $macro_area}]] sized_width sized_height exact
     puts [format "floorplan: %s sized at %.0f%%: height %.3f um (%.3f exact), width %.3f um" $part \
         [expr {100 * [dict get $sizing utilization]}] $sized_height $exact $sized_width]
     if {abs($sized_height - $height) > 1e-6 || abs($sized_width - $width) > 1e-6} {

@@ -87,3 +87,22 @@ proc read_outline {path} {
     }
     return $outline
 }
+
+# The box that a part sized from its netlist must have, from the area of its cells and macros at the
+# start of placement: the die height h solves (aspect h - 2m)(h - 2m) = area / utilization and is
+# rounded up to whole rows, and the width aspect h is rounded up to the site grid. Returns the
+# width, the height and the unrounded height, in um.
+proc outline_sized_box {outline area} {
+    set sizing [dict get $outline sizing]
+    set aspect [dict get $sizing aspect]
+    set margin [dict get $outline margin]
+    set row_height [dict get $outline row_height]
+    set site_width [dict get $outline site_width]
+    set core [expr {$area / [dict get $sizing utilization]}]
+    set half_sum [expr {$margin * (1.0 + $aspect)}]
+    set exact [expr {($half_sum + sqrt($half_sum * $half_sum - $aspect * (4.0 * $margin * $margin - $core))) / $aspect}]
+    set rows [expr {int(ceil($exact / $row_height - 1e-6))}]
+    set height [expr {$rows * $row_height}]
+    set sites [expr {int(ceil($aspect * $height / $site_width - 1e-6))}]
+    list [expr {$sites * $site_width}] $height $exact
+}

@@ -2,14 +2,14 @@ source [file join [file dirname [info script]] .. flow outline.tcl]
 
 # the part's outline from its description, in um; the notch figures only for a part with a notch
 proc load_outline {path} {
-    global frozen_width frozen_height frozen_margin frozen_row_height frozen_site_width
+    global frozen_width frozen_height frozen_margin
     global frozen_sizing frozen_input_strip described_notch frozen_notch_x frozen_notch_y frozen_l_core
+    global frozen_outline
     set outline [read_outline $path]
+    set frozen_outline $outline
     set frozen_width [dict get $outline width]
     set frozen_height [dict get $outline height]
     set frozen_margin [dict get $outline margin]
-    set frozen_row_height [dict get $outline row_height]
-    set frozen_site_width [dict get $outline site_width]
     set frozen_sizing [dict get $outline sizing]
     set frozen_input_strip [dict get $outline input_strip]
     set described_notch [dict get $outline notch]
@@ -151,19 +151,8 @@ proc outline_problems {block} {
     return $problems
 }
 
-# The box that a part sized from its netlist must have, from the area of its cells and macros at the
-# start of placement: the die height h solves (aspect h - 2m)(h - 2m) = area / utilization and is
-# rounded up to whole rows, and the width aspect h is rounded up to the site grid. Returns the
-# width, the height and the unrounded height, in um.
+# the box that the part's sizing rule gives for this area (outline_sized_box)
 proc sized_box {area} {
-    global frozen_sizing frozen_margin frozen_row_height frozen_site_width
-    set aspect [dict get $frozen_sizing aspect]
-    set core [expr {$area / [dict get $frozen_sizing utilization]}]
-    set margin $frozen_margin
-    set half_sum [expr {$margin * (1.0 + $aspect)}]
-    set exact [expr {($half_sum + sqrt($half_sum * $half_sum - $aspect * (4.0 * $margin * $margin - $core))) / $aspect}]
-    set rows [expr {int(ceil($exact / $frozen_row_height - 1e-6))}]
-    set height [expr {$rows * $frozen_row_height}]
-    set sites [expr {int(ceil($aspect * $height / $frozen_site_width - 1e-6))}]
-    list [expr {$sites * $frozen_site_width}] $height $exact
+    global frozen_outline
+    outline_sized_box $frozen_outline $area
 }
