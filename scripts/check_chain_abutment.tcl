@@ -1,17 +1,12 @@
 #!/usr/bin/env tclsh
 
+source [file join [file dirname [info script]] lef_abstract.tcl]
+
 if {[llength $argv] != 1} {
     puts stderr "usage: check_chain_abutment.tcl ABSTRACT.lef\[.gz\]"
     exit 2
 }
 set path [lindex $argv 0]
-if {[catch {open $path} file]} {
-    puts "FAIL check_chain_abutment: cannot read $path"
-    exit 2
-}
-if {[string match *.gz $path]} {
-    zlib push gunzip $file
-}
 set failures 0
 proc fail {text} {
     global failures
@@ -19,56 +14,34 @@ proc fail {text} {
     puts "FAIL check_chain_abutment: $text"
 }
 
-# pin shapes in database units; a shape outside a pin's PORT is not read
-set units ""
-set height ""
+# pin shapes in database units, each a layer and a box; a polygon is not read
+set abstract [read_abstract $path check_chain_abutment ""]
+set units [dict get $abstract units]
+set top [dict get $abstract height]
 set shapes {}
-set pin ""
-set layer ""
-set number 0
-while {[gets $file line] >= 0} {
-    incr number
-    set line [string trim $line]
-    if {[regexp {^DATABASE\s+MICRONS\s+(\d+)\s*;} $line -> units]} continue
-    if {[regexp {^SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} continue
-    if {[regexp {^PIN\s+(\S+)$} $line -> pin]} {
-        dict set shapes $pin {}
-        continue
+dict for {name pin} [dict get $abstract pins] {
+    dict set shapes $name {}
+    foreach shape [dict get $pin shapes] {
+        if {[lindex $shape 1] ne "RECT"} {
+            fail "$path: pin $name has a polygon, which this check does not read"
+            continue
+        }
+        dict lappend shapes $name [list [lindex $shape 0] {*}[lrange $shape 2 end]]
     }
-    if {[regexp {^OBS\M} $line]} {
-        set pin ""
-        continue
-    }
-    if {[regexp {^LAYER\s+(\S+)\s*;} $line -> layer]} continue
-    if {$pin ne "" && [regexp {^RECT\s+(?:MASK\s+\d+\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} \
-            $line -> x0 y0 x1 y1]} {
-        dict lappend shapes $pin [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
-            [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
-        continue
-    }
-    if {$pin ne "" && [regexp {^POLYGON\M} $line]} {
-        fail "$path line $number: pin $pin has a polygon, which this check does not read"
-    }
-}
-close $file
-if {$units eq "" || $height eq "" || ![dict size $shapes]} {
-    fail "$path has no DATABASE MICRONS, SIZE or pins"
-    exit 1
 }
 
-proc grid {value} {
+proc microns {value} {
     global units
-    expr {round($value * $units)}
+    expr {double($value) / $units}
 }
-set top [grid $height]
 
 # each pin's edge: south or north where a shape touches it
 set edges {}
 dict for {name pin_shapes} $shapes {
     foreach shape $pin_shapes {
         lassign $shape layer x0 y0 x1 y1
-        if {[grid $y0] == 0} { dict set edges $name south }
-        if {[grid $y1] == $top} { dict set edges $name north }
+        if {$y0 == 0} { dict set edges $name south }
+        if {$y1 == $top} { dict set edges $name north }
     }
 }
 
@@ -120,13 +93,13 @@ dict for {name pin_shapes} $shapes {
     if {$layer ne $other_layer} {
         fail "pin $name is on $layer, its partner $partner on $other_layer"
     }
-    if {[grid $x1] - [grid $x0] != [grid $other_x1] - [grid $other_x0]} {
-        fail [format "pin %s is %.3f um wide, its partner %s %.3f um" $name [expr {$x1 - $x0}] $partner \
-            [expr {$other_x1 - $other_x0}]]
+    if {$x1 - $x0 != $other_x1 - $other_x0} {
+        fail [format "pin %s is %.3f um wide, its partner %s %.3f um" $name [microns [expr {$x1 - $x0}]] $partner \
+            [microns [expr {$other_x1 - $other_x0}]]]
     }
-    if {[grid $x0] + [grid $x1] != [grid $other_x0] + [grid $other_x1]} {
-        fail [format "pin %s is centred at x %.3f um, its partner %s at %.3f um" $name [expr {($x0 + $x1) / 2.0}] \
-            $partner [expr {($other_x0 + $other_x1) / 2.0}]]
+    if {$x0 + $x1 != $other_x0 + $other_x1} {
+        fail [format "pin %s is centred at x %.3f um, its partner %s at %.3f um" $name \
+            [microns [expr {($x0 + $x1) / 2.0}]] $partner [microns [expr {($other_x0 + $other_x1) / 2.0}]]]
     }
     incr pairs
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
 
 source [file join [file dirname [info script]] .. flow outline.tcl]
+source [file join [file dirname [info script]] lef_abstract.tcl]
 
 if {[llength $argv] != 3} {
     puts stderr "usage: compare_abstract.tcl RELEASE.lef\[.gz\] CURRENT.lef\[.gz\] OUTLINE.json"
@@ -23,103 +24,6 @@ if {$notch ne ""} {
     set notch_width_share [dict get $notch width_share]
     set notch_height_share [dict get $notch height_share]
     set share_tolerance [dict get $notch share_tolerance]
-}
-
-# Coordinates are kept in database units, so that pins compare exactly. A line that the reader
-# does not know stops the comparison, since a shape in it would otherwise go unchecked.
-proc read_abstract {path} {
-    if {[catch {open $path} file]} {
-        puts "FAIL compare_abstract: cannot read $path"
-        exit 2
-    }
-    if {[string match *.gz $path]} {
-        zlib push gunzip $file
-    }
-    set units 1000
-    set macro ""
-    set width ""
-    set pins {}
-    set shapes {}
-    set obstructions {}
-    set owner ""
-    set layer ""
-    set number 0
-    while {[gets $file line] >= 0} {
-        incr number
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} continue
-        if {[regexp {^DATABASE\s+MICRONS\s+(\d+)\s*;} $line -> units]} continue
-        if {[regexp {^MACRO\s+(\S+)$} $line -> name]} {
-            if {$macro ne ""} {
-                puts "FAIL compare_abstract: $path holds more than one macro"
-                exit 2
-            }
-            set macro $name
-            continue
-        }
-        if {[regexp {^SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
-            set width [expr {round($width * $units)}]
-            set height [expr {round($height * $units)}]
-            continue
-        }
-        if {[regexp {^PIN\s+(\S+)$} $line -> owner]} {
-            dict set pins $owner [dict create direction "" use ""]
-            dict set shapes $owner {}
-            continue
-        }
-        if {[regexp {^OBS$} $line]} {
-            set owner OBS
-            continue
-        }
-        if {$owner ni {"" OBS} && [regexp {^(DIRECTION|USE)\s+(\S+)\s*;} $line -> field value]} {
-            dict set pins $owner [string tolower $field] $value
-            continue
-        }
-        if {[regexp {^LAYER\s+(\S+)\s*;} $line -> layer]} continue
-        set points {}
-        if {[regexp {^RECT\s+(?:MASK\s+\d+\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} \
-                $line -> x0 y0 x1 y1]} {
-            set kind RECT
-            set points [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
-        } elseif {[regexp {^POLYGON\s+(?:MASK\s+\d+\s+)?([-0-9. ]+);} $line -> points]} {
-            set kind POLYGON
-        }
-        if {[llength $points]} {
-            set points [lmap value $points {expr {round($value * $units)}}]
-            if {$owner eq ""} {
-                puts "FAIL compare_abstract: $path line $number: a shape outside a pin or OBS"
-                exit 2
-            } elseif {$owner eq "OBS"} {
-                dict lappend obstructions $layer [bounding_box $points]
-            } else {
-                dict lappend shapes $owner [list $layer $kind {*}$points]
-            }
-            continue
-        }
-        if {[regexp {^(VERSION|BUSBITCHARS|DIVIDERCHAR|UNITS|FOREIGN|CLASS|PORT|END)\M} $line]} continue
-        puts "FAIL compare_abstract: $path line $number is not read: $line"
-        exit 2
-    }
-    close $file
-    if {$macro eq "" || $width eq "" || ![dict size $pins]} {
-        puts "FAIL compare_abstract: $path has no macro, SIZE or pins"
-        exit 2
-    }
-    dict for {name pin_shapes} $shapes {
-        dict set pins $name shapes [lsort $pin_shapes]
-    }
-    return [dict create units $units macro $macro width $width height $height pins $pins obstructions $obstructions]
-}
-
-proc bounding_box {points} {
-    set xs {}
-    set ys {}
-    foreach {x y} $points {
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
-        [tcl::mathfunc::max {*}$ys]]
 }
 
 proc microns {abstract value} {
@@ -150,8 +54,8 @@ proc notch_distance {corner box} {
 }
 
 lassign $argv release_path current_path
-set release [read_abstract $release_path]
-set current [read_abstract $current_path]
+set release [read_abstract $release_path compare_abstract]
+set current [read_abstract $current_path compare_abstract]
 puts "compare_abstract: $current_path against $release_path"
 
 # macro and outline
