@@ -3,26 +3,19 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from compare_liberty import Unreadable, number, parse, unit_scale  # noqa: E402
+from compare_liberty import Unreadable, capacitance_attributes, load_unit_ff, number, only_cell, parse  # noqa: E402
 
 limit_ff = 2.0
 listed_pins = ("clk", "scan_en")
-capacitance_attributes = ("capacitance", "rise_capacitance", "fall_capacitance")
 
 
 def input_pins(path):
     library = parse(path)
-    load = library.attribute("capacitive_load_unit")
-    if not load or len(load) != 2:
-        raise Unreadable(f"{path} has no capacitive_load_unit")
-    load_ff = unit_scale(load[0] + load[1], {"ff": 1.0, "pf": 1e3}, path)
-    cells = library.children("cell")
-    if len(cells) != 1:
-        raise Unreadable(f"{path} holds {len(cells)} cells")
+    load_ff = load_unit_ff(library, path)
 
     # a bus gives its direction to pins that name none
     groups = []
-    for group in cells[0].groups:
+    for group in only_cell(library, path).groups:
         if group.name == "pin":
             groups.append((group, None))
         elif group.name in ("bus", "bundle"):

@@ -177,13 +177,24 @@ class Table:
         return sum(self.values[entry] * weight for entry, weight in corners)
 
 
-def read_view(path):
-    library = parse(path)
-    time_ps = unit_scale(library.attribute("time_unit", ""), {"ps": 1.0, "ns": 1e3, "us": 1e6}, path)
+def load_unit_ff(library, path):
     load = library.attribute("capacitive_load_unit")
     if not load or len(load) != 2:
         raise Unreadable(f"{path} has no capacitive_load_unit")
-    load_ff = unit_scale(load[0] + load[1], {"ff": 1.0, "pf": 1e3}, path)
+    return unit_scale(load[0] + load[1], {"ff": 1.0, "pf": 1e3}, path)
+
+
+def only_cell(library, path):
+    cells = library.children("cell")
+    if len(cells) != 1:
+        raise Unreadable(f"{path} holds {len(cells)} cells")
+    return cells[0]
+
+
+def read_view(path):
+    library = parse(path)
+    time_ps = unit_scale(library.attribute("time_unit", ""), {"ps": 1.0, "ns": 1e3, "us": 1e6}, path)
+    load_ff = load_unit_ff(library, path)
 
     templates = {"scalar": {}}
     for template in library.children("lu_table_template"):
@@ -192,11 +203,8 @@ def read_view(path):
                                    if template.attribute(name))
         templates[template.arguments[0]] = entry
 
-    cells = library.children("cell")
-    if len(cells) != 1:
-        raise Unreadable(f"{path} holds {len(cells)} cells")
     pin_groups = []
-    for group in cells[0].groups:
+    for group in only_cell(library, path).groups:
         if group.name == "pin":
             pin_groups.append(group)
         elif group.name in ("bus", "bundle"):
@@ -231,7 +239,7 @@ def read_view(path):
             arcs[key] = tables
     if not arcs:
         raise Unreadable(f"{path} has no timing arcs")
-    units = (library.attribute("time_unit"), tuple(load))
+    units = (library.attribute("time_unit"), tuple(library.attribute("capacitive_load_unit")))
     return pins, arcs, units
 
 
