@@ -48,6 +48,15 @@ else:
     print(f"check_gds_notch: {path}: cell {top.name}, box {box.width():.3f} by {box.height():.3f} um, "
           f"notch from ({notch.left:.3f}, {notch.bottom:.3f}) at least")
 
+
+def drawn_layers():
+    """every layer of the layout but the outline's, as its index and its layer info"""
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) != outline_layer:
+            yield index, info
+
+
 failures = 0
 if box.to_itype(layout.dbu) != described.to_itype(layout.dbu):
     failures += 1
@@ -56,10 +65,7 @@ if box.to_itype(layout.dbu) != described.to_itype(layout.dbu):
 if notch_description is None:
     inner = described.to_itype(layout.dbu)
     layers = 0
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if (info.layer, info.datatype) == outline_layer:
-            continue
+    for index, info in drawn_layers():
         layers += 1
         extent = top.bbox(index)
         outside = [text.position() for text in db.Texts(top.begin_shapes_rec(index)).each()
@@ -75,10 +81,7 @@ if notch_description is None:
     sys.exit(0)
 
 layers = 0
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if (info.layer, info.datatype) == outline_layer:
-        continue
+for index, info in drawn_layers():
     layers += 1
     shapes = top.begin_shapes_rec_overlapping(index, notch)
     inside = db.Region(shapes) & notch_region
