@@ -3,7 +3,7 @@ import sys
 
 import numpy
 
-from congestion_map import write_png
+from congestion_map import macro_size, write_png
 
 # one colour a unit, by the first part of the cell's name
 UNITS = {
@@ -12,7 +12,6 @@ UNITS = {
     'u_chain': (130, 60, 200), 'u_frame_ctrl': (40, 190, 190), 'spare': (0, 0, 0),
 }
 OTHER = (150, 150, 150)
-MACROS = {'fakeram_256x128': (16.72, 84.0), 'fakeregfile_64x64': (8.36, 28.0)}
 
 
 def read_def(path):
@@ -69,8 +68,8 @@ def main():
 
     fill(die[0], die[1], die[2], die[3], (235, 235, 235))
     for name, master, x, y, orient in cells:
-        if master in MACROS:
-            w, h = MACROS[master]
+        if master.startswith(('fakeram_', 'fakeregfile_')):
+            w, h = macro_size(master)
             fill(x, y, x + w, y + h, (120, 120, 120))
         elif not master.startswith(('TAPCELL', 'FILLER', 'DECAP')):
             unit = name.split('.')[0].split('/')[0]
