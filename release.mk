@@ -166,24 +166,22 @@ release-rebuild-test:
 	@grep '^FAIL release-outcome: no step summary' $(RELEASE_TEST)/outcome_cut.log
 	@echo "PASS release-rebuild-test: a wrong digest, other failed steps and a log without a summary are refused"
 
-# The L built from the present sources must give release 2.0's filled DEF byte for byte.
+# The L built from the present sources must give release 2.0's filled DEF byte for byte, by the
+# releases' digest check against the digest that views/release-2.0 keeps.
 L_DIGEST := views/release-2.0/fill.def.sha256
 L_DEF := build/$(DESIGN)/fill.def
-
-define l_digest_check
-digest=$$(sha256sum < $(1) | cut -c1-64); \
+define l_digest_expected
 expected=$$(awk '$$2 == "fill.def" {print $$1}' $(L_DIGEST)); \
-[ $${#expected} -eq 64 ] || { echo "FAIL l-digest: no digest of fill.def in $(L_DIGEST)"; exit 1; }; \
-if [ "$$digest" = "$$expected" ]; then echo "PASS l-digest: $(1) is release 2.0's filled DEF ($$digest)"; \
-else echo "FAIL l-digest: $(1) is $$digest, release 2.0's is $$expected"; exit 1; fi
+[ $${#expected} -eq 64 ] || { echo "FAIL l-digest: no digest of fill.def in $(L_DIGEST)"; exit 1; }
 endef
 
 .PHONY: l-digest l-digest-test
 
+l-digest l-digest-test: override RELEASE := 2.0
+
 l-digest:
 	$(MAKE) --no-print-directory PART=$(DESIGN) THREADS=$(THREADS) build/$(DESIGN)/fill.odb
-	@test -f $(L_DEF) || { echo "FAIL l-digest: no filled DEF at $(L_DEF)"; exit 1; }
-	@$(call l_digest_check,$(L_DEF))
+	@$(l_digest_expected); $(call release_digest_check,$(L_DEF),$$expected)
 
 # one component moved by one database unit
 l-digest-test:
@@ -193,6 +191,7 @@ l-digest-test:
 	    $$0 = substr($$0, 1, RSTART + 10) (x + 1) " " substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
 	    $(L_DEF) > $(RELEASE_TEST)/l_moved.def
 	@! cmp -s $(L_DEF) $(RELEASE_TEST)/l_moved.def
-	@! ( $(call l_digest_check,$(RELEASE_TEST)/l_moved.def) ) > $(RELEASE_TEST)/l_moved.log
-	@grep "^FAIL l-digest: .*l_moved.def is [0-9a-f]*, release 2.0's is " $(RELEASE_TEST)/l_moved.log
+	@! ( $(l_digest_expected); $(call release_digest_check,$(RELEASE_TEST)/l_moved.def,$$expected) ) \
+	    > $(RELEASE_TEST)/l_moved.log
+	@grep "^FAIL release-digest: .*l_moved.def is [0-9a-f]*, release 2.0's is [0-9a-f]\{64\}$$" $(RELEASE_TEST)/l_moved.log
 	@echo "PASS l-digest-test: a DEF with one component moved is refused"
