@@ -201,9 +201,11 @@ early: $(BUILD)/placed.def
 CHECK_SCAN_DEF ?= $(BUILD)/scan.def
 CHECK_PLACED_DEF ?= $(BUILD)/placed.def
 CHECK_FLOORPLAN = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+# the check on a placed DEF, under the part's description or the one given second
+check_floorplan_on = OUTLINE=$(or $(2),$(OUTLINE)) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(1) $(CHECK_FLOORPLAN)
 
 check-floorplan: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
-	OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN)
+	$(call check_floorplan_on,$(CHECK_PLACED_DEF))
 
 # The check must refuse a placement with a bank turned the wrong way and a flop moved (into the notch,
 # where there is one), and the placement under the other part's description. With a notch, it must refuse
@@ -213,17 +215,17 @@ check-floorplan-test: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
 	sed -E -e '/u_bank1[.\/]u_ram / s/ N ;/ FN ;/' \
 	    -e '0,/SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED/ s/(SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 200000 130000 )/' \
 	    $(CHECK_PLACED_DEF) > $(BUILD)/damaged.def
-	! OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(BUILD)/damaged.def $(CHECK_FLOORPLAN)
+	! $(call check_floorplan_on,$(BUILD)/damaged.def)
 ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
 	awk '/^ *- LAYER M[1-9] RECT/ { $$6 -= 54 } { print }' $(CHECK_PLACED_DEF) > $(BUILD)/notch_moved.def
-	! OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(BUILD)/notch_moved.def $(CHECK_FLOORPLAN) \
+	! $(call check_floorplan_on,$(BUILD)/notch_moved.def) \
 	    > $(BUILD)/notch_moved.log 2>&1
 	grep '^FAIL outline of .*: notch' $(BUILD)/notch_moved.log
 else
 	awk '/^DIEAREA/ { x = $$7; y = $$8 } \
 	    /^BLOCKAGES [0-9]+ ;/ { $$2 += 1; print; printf "    - LAYER M1 RECT ( %d %d ) ( %d %d ) ;\n", x - 20000, y - 20000, x, y; next } \
 	    { print }' $(CHECK_PLACED_DEF) > $(BUILD)/corner_blocked.def
-	! OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(BUILD)/corner_blocked.def $(CHECK_FLOORPLAN) \
+	! $(call check_floorplan_on,$(BUILD)/corner_blocked.def) \
 	    > $(BUILD)/corner_blocked.log 2>&1
 	grep '^FAIL outline of .*: M1 blockage .* but the part has no notch' $(BUILD)/corner_blocked.log
 endif
@@ -231,11 +233,11 @@ ifneq ($(filter strip,$(OUTLINE_SHAPE)),)
 	sed -E '0,/^    - input[0-9]+ BUF/ s/^(    - input[0-9]+ BUF[^ ]+ .*\+ (FIXED|PLACED)) \( [0-9]+ [0-9]+ \)/\1 ( 100008 70200 )/' \
 	    $(CHECK_PLACED_DEF) > $(BUILD)/buffer_moved.def
 	! cmp -s $(CHECK_PLACED_DEF) $(BUILD)/buffer_moved.def
-	! OUTLINE=$(OUTLINE) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(BUILD)/buffer_moved.def $(CHECK_FLOORPLAN) \
+	! $(call check_floorplan_on,$(BUILD)/buffer_moved.def) \
 	    > $(BUILD)/buffer_moved.log 2>&1
 	grep '^FAIL input .* from its pin, more than' $(BUILD)/buffer_moved.log
 endif
-	! OUTLINE=$(OUTLINE_OTHER) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN) \
+	! $(call check_floorplan_on,$(CHECK_PLACED_DEF),$(OUTLINE_OTHER)) \
 	    > $(BUILD)/other_outline.log 2>&1
 	grep '^FAIL outline of .*: die ' $(BUILD)/other_outline.log
 

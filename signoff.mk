@@ -143,10 +143,12 @@ check-vt-test: $(VIEWS)/$(DESIGN).v
 
 # frozen outline, and utilization at the start and end of placement
 
-UTILIZATION_RUN = $(CHECK_RUN) scripts/check_utilization.tcl
+# the check from a start-of-placement DEF, under the part's description or the one given second
+utilization_on = OUTLINE=$(or $(2),$(OUTLINE)) CHECK_START_DEF=$(1) CHECK_END_DEF=$(HANDOFF_DEF) \
+    $(CHECK_RUN) scripts/check_utilization.tcl
 
 check-utilization: $(START_DEF) $(HANDOFF_DB)
-	OUTLINE=$(OUTLINE) CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN)
+	$(call utilization_on,$(START_DEF))
 
 # A die one row (270 database units) taller than the frozen one, and the layout under the other part's
 # description. A part sized from its netlist must also refuse a start of placement with one more
@@ -154,16 +156,16 @@ check-utilization: $(START_DEF) $(HANDOFF_DB)
 check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 	@mkdir -p $(CHECKS)
 	awk '/^DIEAREA/ { $$8 += 270 } { print }' $(START_DEF) > $(CHECKS)/die_taller.def
-	! OUTLINE=$(OUTLINE) CHECK_START_DEF=$(CHECKS)/die_taller.def CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
+	! $(call utilization_on,$(CHECKS)/die_taller.def) \
 	    > $(CHECKS)/die_taller.log 2>&1
 	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/die_taller.log
-	! OUTLINE=$(OUTLINE_OTHER) CHECK_START_DEF=$(START_DEF) CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
+	! $(call utilization_on,$(START_DEF),$(OUTLINE_OTHER)) \
 	    > $(CHECKS)/other_outline_utilization.log 2>&1
 	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/other_outline_utilization.log
 ifneq ($(filter netlist,$(OUTLINE_SHAPE)),)
 	awk '/^COMPONENTS [0-9]+ ;/ { $$2 += 1; print; print "    - extra_ram fakeram_256x128 ;"; next } { print }' \
 	    $(START_DEF) > $(CHECKS)/sram_added.def
-	! OUTLINE=$(OUTLINE) CHECK_START_DEF=$(CHECKS)/sram_added.def CHECK_END_DEF=$(HANDOFF_DEF) $(UTILIZATION_RUN) \
+	! $(call utilization_on,$(CHECKS)/sram_added.def) \
 	    > $(CHECKS)/sram_added.log 2>&1
 	grep '^FAIL check_utilization: .*the frozen box .* is not the sized box' $(CHECKS)/sram_added.log
 endif
