@@ -3,19 +3,30 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := ningaui_sfe
-# the part: the L-shaped grade (ningaui_sfe) or the rectangular derivative (ningaui_sfe_rect), each with its
-# outline description and build folder
+# the part: the L-shaped grade (ningaui_sfe), the rectangular derivative (ningaui_sfe_rect) or the 64-bit
+# memory derivative (ningaui_sfe_ram64), each with its description and build folder
 PART ?= $(DESIGN)
 BUILD := build/$(PART)
 OUTLINE := outline/$(PART).json
-# The fault runs of the outline checks hold a part's layout to the other part's description. The shape
+GRADE_DESIGN := design_900.json
+# The part's description names its design description (the RTL files) and its macro set: each kit
+# master, its model and the macro instances inside the wrappers (flow/part.py, flow/outline.tcl).
+PART_DESIGN := $(shell python3 -c 'import json; print(json.load(open("$(OUTLINE)"))["design"])')
+MACROS := $(shell python3 -c 'import sys; sys.path.insert(0, "flow"); import part; print(" ".join(part.masters(part.load("$(OUTLINE)"))))')
+MACRO_MODELS := $(shell python3 -c 'import json; print(" ".join(e["model"] for e in json.load(open("$(OUTLINE)"))["macro_set"].values()))')
+# The fault runs of the outline checks hold a part's layout to another part's description (the L and the
+# memory derivative to the rectangle's, the rectangle to the L's). The shape
 # words (notch or box, strip, the sizing rule) pick the faults that the part's own outline can show.
-OUTLINE_OTHER ?= outline/$(if $(filter $(DESIGN),$(PART)),$(DESIGN)_rect,$(DESIGN)).json
+OUTLINE_OTHER ?= outline/$(if $(filter $(DESIGN)_rect,$(PART)),$(DESIGN),$(DESIGN)_rect).json
+# The fault runs of the checks that judge the macros hold a part's layout to another part's macro set:
+# the L and the rectangle to the memory derivative's, the memory derivative to the L's.
+MACRO_SET_OTHER ?= outline/$(if $(filter $(DESIGN)_ram64,$(PART)),$(DESIGN),$(DESIGN)_ram64).json
 OUTLINE_SHAPE := $(shell python3 -c 'import json; o = json.load(open("$(OUTLINE)")); \
     print("notch" if o["notch"] else "box", "strip" if float(o["input_strip"]) > 0 else "", o["sizing"]["rule"])')
-# every part is laid out from the grade's synthesized netlist, which the L's build folder holds; another
-# part's build folder takes a copy
-SYNTH_BUILD := build/$(DESIGN)
+# a part on the grade's RTL is laid out from the grade's synthesized netlist, which the L's build folder
+# holds, and another part's build folder takes a copy; a part with RTL of its own (the memory derivative)
+# is synthesized in its own build folder
+SYNTH_BUILD := $(if $(filter $(GRADE_DESIGN),$(PART_DESIGN)),build/$(DESIGN),$(BUILD))
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANES ?= 64
@@ -25,7 +36,7 @@ PARAMETERS = LANES=$(LANES)
 CLK_PERIOD_PS ?= 1111
 export CLK_PERIOD_PS
 ifndef RTL_FILES
-RTL_FILES := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell test -f $(PART_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(PART_DESIGN)"))["files"]))')
 endif
 
 include tools/tools.mk
@@ -33,7 +44,6 @@ include tools/tools.mk
 # the 900 MHz grade's sign-off configuration and design description; signoff/$(DESIGN).toml holds the
 # same layout to the 800 MHz part's limits, and another part has a configuration of its own name
 SIGNOFF_CONFIG := $(if $(filter $(DESIGN),$(PART)),signoff/$(DESIGN)_900.toml,signoff/$(PART).toml)
-GRADE_DESIGN := design_900.json
 
 .PHONY: all FORCE
 
@@ -41,7 +51,6 @@ all: place
 
 # implementation: synthesis, floorplan, power grid, placement, clock tree, routing, ECO, fill, GDS
 
-MACROS := fakeram_256x128 fakeregfile_64x64
 UNITS := sfe_pixel_in sfe_cost sfe_pyramid sfe_bank_store sfe_lane_array sfe_backtrack sfe_chain sfe_frame_ctrl
 # register clock gates: one for each enable of at least GATE_MIN_BITS bits in these units (plan, Clock tree)
 GATED_UNITS := u_bank_store u_pyramid u_backtrack u_chain u_lane_array
@@ -54,7 +63,7 @@ CELL_LIBS = $(foreach vt,$(VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_n
     SEQ_$(vt)_SS_nldm_220123.lib))
 MACRO_LIBS = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 
-FLOW_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS)
+FLOW_ENV = DESIGN=$(DESIGN) OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS)
 LOGS = $(BUILD)/logs
 
 # A stage runs again when the content of its inputs or settings changes, not their dates: its stamp

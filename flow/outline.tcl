@@ -80,12 +80,46 @@ proc read_outline {path} {
     if {[outline_skip $text $index] != [string length $text]} {
         outline_error "text after the description" $index
     }
-    foreach key {part width height margin row_height site_width sizing notch pins notch_bands input_strip} {
+    foreach key {part design macro_set width height margin row_height site_width sizing notch pins notch_bands input_strip} {
         if {![dict exists $outline $key]} {
             error "outline description $path has no '$key'"
         }
     }
+    dict for {role entry} [dict get $outline macro_set] {
+        foreach key {wrapper wrappers master model instances size clock_pins} {
+            if {![dict exists $entry $key]} {
+                error "outline description $path: macro set '$role' has no '$key'"
+            }
+        }
+    }
     return $outline
+}
+
+# The part's macro set: for each role (bank, line) the wrapper module, its instances in the top, the
+# kit master, its model, the macro instances inside each wrapper, the master's size in um and its
+# clock pins. Every script that names a macro master or instance takes it from here.
+proc macro_masters {outline} {
+    lmap {role entry} [dict get $outline macro_set] {dict get $entry master}
+}
+
+proc macro_entry {outline role} {
+    dict get $outline macro_set $role
+}
+
+# the macro instances of one wrapper instance, as regular expressions that match however the
+# hierarchy is spelled (a dot or a slash)
+proc macro_patterns {outline role wrapper} {
+    lmap inst [dict get $outline macro_set $role instances] {string cat $wrapper {[./]} $inst}
+}
+
+# how many macro clock pins the set has: wrappers times macros times clock pins
+proc macro_clock_pin_count {outline} {
+    set count 0
+    dict for {role entry} [dict get $outline macro_set] {
+        incr count [expr {[llength [dict get $entry wrappers]] * [llength [dict get $entry instances]] \
+            * [llength [dict get $entry clock_pins]]}]
+    }
+    return $count
 }
 
 # The box that a part sized from its netlist must have, from the area of its cells and macros at the

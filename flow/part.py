@@ -1,0 +1,42 @@
+"""The part's description (outline/PART.json) for the Python scripts: its macro set, which names each
+kit master, its model, the wrapper instances and the macro instances inside them."""
+
+import json
+
+
+def load(path):
+    with open(path) as file:
+        part = json.load(file)
+    for key in ("part", "design", "macro_set"):
+        if key not in part:
+            raise SystemExit(f"{path}: the part's description has no '{key}'")
+    for role, entry in part["macro_set"].items():
+        for key in ("wrapper", "wrappers", "master", "model", "instances", "size", "clock_pins"):
+            if key not in entry:
+                raise SystemExit(f"{path}: macro set '{role}' has no '{key}'")
+    return part
+
+
+def masters(part):
+    """The kit masters, banks first."""
+    return [entry["master"] for entry in part["macro_set"].values()]
+
+
+def macro_size(part, master):
+    """A master's width and height in um."""
+    for entry in part["macro_set"].values():
+        if entry["master"] == master:
+            return tuple(float(value) for value in entry["size"])
+    raise KeyError(f"{master} is not in the part's macro set")
+
+
+def macro_instances(part, role):
+    """The macro instances of a role as (wrapper, instance) pairs, in the description's order."""
+    entry = part["macro_set"][role]
+    return [(wrapper, inst) for wrapper in entry["wrappers"] for inst in entry["instances"]]
+
+
+def clock_pin_count(part):
+    """Wrappers times macros times clock pins over the set."""
+    return sum(len(entry["wrappers"]) * len(entry["instances"]) * len(entry["clock_pins"])
+               for entry in part["macro_set"].values())
