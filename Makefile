@@ -138,7 +138,11 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan.def &: $
 # and the grade's own (release 2.0) for the derivative
 LATENCY_VIEWS := $(if $(filter $(DESIGN),$(PART)),views/release-1.3,views/release-2.0)
 LATENCY_MEAN := $(LATENCY_VIEWS)/insertion.tsv
-LATENCY_SRAM := $(LATENCY_VIEWS)/sram_clock.tsv
+# a part with other macros in its wrappers takes the reference's arrival at each of them
+LATENCY_SRAM := $(if $(filter $(GRADE_DESIGN),$(PART_DESIGN)),$(LATENCY_VIEWS)/sram_clock.tsv,$(BUILD)/sram_clock_reference.tsv)
+
+$(BUILD)/sram_clock_reference.tsv: $(LATENCY_VIEWS)/sram_clock.tsv flow/sram_reference.py flow/part.py $(OUTLINE)
+	python3 flow/sram_reference.py $< $(OUTLINE) $@
 
 $(BUILD)/stamps/cts: flow/setup.tcl flow/cts.tcl flow/boundary_gates.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
 	$(call stamp)

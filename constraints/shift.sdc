@@ -19,7 +19,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the SRAM views are typical only, so their delays get twice the cell derate
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set sram_cells [get_lib_cells {*/fakeram_* */fakeregfile_*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

@@ -12,6 +12,7 @@ proc sram_clock_pins {inst} {
 
 set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set sram_gates {}
+set gate_pins [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [sram_clock_pins $inst] {
@@ -24,13 +25,20 @@ foreach inst [$block getInsts] {
         if {$gate eq ""} {
             error "[$inst getName]/[[$pin getMTerm] getName] is not driven by a clock gate"
         }
-        # a fixed size that drives the macro's 25 fF clock pin with a sharp edge, kept through repair
-        $gate swapMaster $sram_gate_master
-        set box [$pin getBBox]
-        $gate setLocation [$box xMin] [expr {[$box yMin] - 2 * $dbu}]
-        $gate setPlacementStatus PLACED
         lappend sram_gates [list $gate $inst $pin]
+        dict lappend gate_pins $gate $pin
     }
+}
+
+# A fixed size that drives the macro's 25 fF clock pin with a sharp edge, kept through repair. A gate
+# that clocks both halves of a bank stands midway between their pins, so that they share one leaf.
+dict for {gate pins} $gate_pins {
+    $gate swapMaster $sram_gate_master
+    set xs [lmap pin $pins {[$pin getBBox] xMin}]
+    set ys [lmap pin $pins {[$pin getBBox] yMin}]
+    set count [llength $pins]
+    $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count - 2 * $dbu}]
+    $gate setPlacementStatus PLACED
 }
 detailed_placement
 
@@ -93,7 +101,7 @@ set spine_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set report [open $out/cts_clock.rpt w]
 puts $report [format "register clock latency: mean %.1f ps, %.1f to %.1f ps" $mean \
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
-foreach macro {fakeram_256x128 fakeregfile_64x64} {
+foreach macro [macro_masters $description] {
     set entries [lmap entry $sram_gates {expr {[[[lindex $entry 1] getMaster] getName] eq $macro ? $entry : [continue]}}]
     set xs [lmap entry $entries {lindex [[lindex $entry 0] getLocation] 0}]
     set ys [lmap entry $entries {lindex [[lindex $entry 0] getLocation] 1}]
@@ -104,9 +112,13 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
     $net setSigType CLOCK
     [$spine findITerm A] connect $root_net
     [$spine findITerm Y] connect $net
+    set gates {}
     foreach entry $entries {
-        [[lindex $entry 0] findITerm CLK] connect $net
-        [lindex $entry 0] setDoNotTouch 1
+        if {[lindex $entry 0] ni $gates} { lappend gates [lindex $entry 0] }
+    }
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $net
+        $gate setDoNotTouch 1
     }
 }
 detailed_placement
@@ -166,14 +178,20 @@ foreach inst [$block getInsts] {
     }
     puts $report [format "%-34s %4d inputs, %4d buffers in front, %.2f each" [$inst getName] $inputs $cells [expr {double($cells) / max($inputs, 1)}]]
 }
-set rams [lsort -integer -index 1 [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [list $inst [[$inst getBBox] xMin]] : [continue]}
-}]]
-foreach {west east} $rams {
+# the bank macros by column, west to east; a column holds one macro or a bank's two halves
+set bank_master [dict get [macro_entry $description bank] master]
+set columns [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        dict lappend columns [[$inst getBBox] xMin] $inst
+    }
+}
+set columns [lmap x [lsort -integer [dict keys $columns]] {dict get $columns $x}]
+foreach {west east} $columns {
     set x0 [[[lindex $west 0] getBBox] xMax]
     set x1 [[[lindex $east 0] getBBox] xMin]
-    set y0 [[[lindex $west 0] getBBox] yMin]
-    set y1 [[[lindex $west 0] getBBox] yMax]
+    set y0 [tcl::mathfunc::min {*}[lmap inst $west {[$inst getBBox] yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap inst $west {[$inst getBBox] yMax}]]
     set used 0.0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue

@@ -122,43 +122,92 @@ set line_x $margin
 if {$input_strip > 0} {
     set line_x [expr {$margin + $input_strip}]
 }
-set line_width 8.36
+set lines [macro_entry $outline line]
+set line_width [lindex [dict get $lines size] 0]
 set line_gap [dict get $macros line_gap]
 set y $margin
-foreach name {u_line0 u_line1 u_line2} {
-    set inst [find_macro fakeregfile_64x64 "${name}\[./\]u_ram"]
+foreach name [dict get $lines wrappers] {
+    set inst [find_macro [dict get $lines master] [lindex [macro_patterns $outline line $name] 0]]
     place_macro -macro_name [$inst getName] -location [list $line_x $y] -orientation MY
     set y [expr {double([[$inst getBBox] yMax]) / $dbu + 0.048}]
 }
+set line_top $y
 
-# bank pairs along the north edge of the west leg, pins facing a channel between the two; the top
-# line buffer faces the back of the first bank across a gap that opens south
-set ram_width 16.72
-set ram_height 84.0
+# Bank pairs along the north edge of the west leg, pins facing a channel between the two; the top
+# line buffer faces the back of the first bank across a gap that opens south. A bank built from two
+# halves stacks them in its column, the low half south ("stacked"), or puts its high half in a row
+# along the north edge and its low half in a row along the south edge east of the line buffers,
+# turned so that the read data pins face the lanes between the rows ("rows").
+set banks [macro_entry $outline bank]
+set bank_master [dict get $banks master]
+lassign [dict get $banks size] ram_width ram_height
+set arrangement [expr {[dict exists $macros arrangement] ? [dict get $macros arrangement] : "row"}]
+set halves [dict get $banks instances]
 set channel [dict get $macros channel]
-# one track below the core's top, since place_macro moves the pins up onto the M4 tracks
-set ram_y [expr {floor(($height - $margin - $ram_height - 0.048) / $row_height) * $row_height}]
 set pair_width [expr {2 * $ram_width + $channel}]
-set x [expr {$line_x + $line_width + $line_gap}]
 set east_end [expr {$notch ne "" ? $notch_x - $margin : $width - $margin}]
-set strip [expr {$east_end - $x - 3 * $pair_width}]
+
+# one track below the core's top, since place_macro moves the pins up onto the M4 tracks
+proc row_below_top {macro_height} {
+    global margin row_height height
+    expr {floor(($height - $margin - $macro_height - 0.048) / $row_height) * $row_height}
+}
+
+# a row of pairs from x on, each placed at y; the orientations are those of the west and the east macro
+proc place_pairs {x y instances orientations} {
+    global bank_master outline ram_width channel pair_width
+    foreach {west east} [dict get [macro_entry $outline bank] wrappers] {west_inst east_inst} $instances {
+        place_macro -macro_name [[find_macro $bank_master [string cat $west {[./]} $west_inst]] getName] \
+            -location [list $x $y] -orientation [lindex $orientations 0]
+        place_macro -macro_name [[find_macro $bank_master [string cat $east {[./]} $east_inst]] getName] \
+            -location [list [expr {$x + $ram_width + $channel}] $y] -orientation [lindex $orientations 1]
+        set x [expr {$x + $pair_width}]
+    }
+    return $x
+}
+
+set x [expr {$line_x + $line_width + $line_gap}]
+switch -- $arrangement {
+    row {
+        set ram_y [row_below_top $ram_height]
+        set row_end [place_pairs $x $ram_y [lrepeat 6 [lindex $halves 0]] {MY R0}]
+    }
+    stacked {
+        lassign $halves low high
+        set low_y [row_below_top [expr {2 * $ram_height + 0.048}]]
+        place_pairs $x $low_y [lrepeat 6 $low] {MY R0}
+        set first_low [find_macro $bank_master [lindex [macro_patterns $outline bank [lindex [dict get $banks wrappers] 0]] 0]]
+        set high_y [expr {double([[$first_low getBBox] yMax]) / $dbu + 0.048}]
+        set row_end [place_pairs $x $high_y [lrepeat 6 $high] {MY R0}]
+    }
+    rows {
+        lassign $halves low high
+        set north_x $line_x
+        set north_y [row_below_top $ram_height]
+        if {$north_y < $line_top} {
+            error [format "the north bank row at %.2f um would stand on the line buffers, which end at %.2f um" $north_y $line_top]
+        }
+        set north_end [place_pairs $north_x $north_y [lrepeat 6 $high] {MY R0}]
+        set row_end [place_pairs $x $margin [lrepeat 6 $low] {R180 MX}]
+        set row_end [expr {max($north_end, $row_end)}]
+    }
+    default {
+        error "unknown macro arrangement $arrangement"
+    }
+}
+set strip [expr {$east_end - $row_end}]
+puts [format "floorplan: %s banks, chain column %.3f um wide east of them" $arrangement $strip]
 if {$strip < 8.0} {
     error "the macro row is too wide for the core: [format %.2f $strip] um left east of it for the chain"
-}
-foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
-    place_macro -macro_name [[find_macro fakeram_256x128 "${west}\[./\]u_ram"] getName] \
-        -location [list $x $ram_y] -orientation MY
-    place_macro -macro_name [[find_macro fakeram_256x128 "${east}\[./\]u_ram"] getName] \
-        -location [list [expr {$x + $ram_width + $channel}] $ram_y] -orientation R0
-    set x [expr {$x + $pair_width}]
 }
 
 # global placement keeps a strip along each bank's pin edge free, so that the router can reach the
 # pins past the channel's registers; the blockage is soft, since the rows' end taps lie in it
 set pin_strip [dict get $macros pin_strip]
-foreach inst [find_macros fakeram_256x128 {u_ram}] {
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "MY"} {
+    if {[$inst getOrient] in {MY R180}} {
         set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + [um $pin_strip]}] [$box yMax]]
     } else {
         set strip [list [expr {[$box xMin] - [um $pin_strip]}] [$box yMin] [$box xMin] [$box yMax]]

@@ -1,6 +1,10 @@
 import os
+import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(__file__))
+import part  # noqa: E402
 
 platform = os.environ["PLATFORM_DIR"]
 out = os.environ["FLOW_OUT"]
@@ -11,7 +15,7 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
     f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")
-] + [f"{platform}/lef/{macro}.lef" for macro in ("fakeram_256x128", "fakeregfile_64x64")]
+] + [f"{platform}/lef/{macro}.lef" for macro in part.masters(part.load(os.environ["OUTLINE"]))]
 lefdef.read_lef_with_def = False
 
 # The kit's settings draw the notch's placement blockage as a shape on an unmapped layer (31/0), which

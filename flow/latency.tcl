@@ -151,10 +151,24 @@ proc trim_clock_latency {mean_reference sram_reference corner mode mean_offset s
     lappend lines [format "register mean %.1f ps, about %.1f ps after %d root delay buffers, target %.1f ps" \
         $before $after [llength $buffers] $target]
 
-    # each SRAM pin, by delays in front of its gates; a line buffer's two gates share them
+    # Each SRAM pin, by delays in front of its gates. A line buffer's two gates share them, and so do the
+    # two halves of a bank, which one gate clocks.
+    set by_gates [dict create]
+    dict for {pin arrival} $arrivals {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+        dict lappend by_gates [lindex [split $pin /] 0] [get_property [get_property $driver instance] full_name]
+    }
     set by_macro [dict create]
     dict for {pin arrival} $arrivals {
-        dict lappend by_macro [lindex [split $pin /] 0] $pin
+        set macro [lindex [split $pin /] 0]
+        set shared [lsort -unique [dict get $by_gates $macro]]
+        dict for {other pins} $by_macro {
+            if {[lsort -unique [dict get $by_gates $other]] eq $shared} {
+                set macro $other
+                break
+            }
+        }
+        dict lappend by_macro $macro $pin
     }
     set index 0
     dict for {macro pins} $by_macro {

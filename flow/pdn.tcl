@@ -27,14 +27,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins run along M4 and meet M5 straps that cross them, three times as dense over the
 # banks as elsewhere
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells [dict get [macro_entry $description bank] master] -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.9
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
 # the line buffers stand in one column at the west edge and draw their 4.5 mW through the few core
 # straps there, so their grid has M5 straps twice as dense and M7 straps of its own every 2.7 um
-define_pdn_grid -name lines -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name lines -voltage_domains CORE -macro -cells [dict get [macro_entry $description line] master] -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid lines -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.45
 add_pdn_stripe -grid lines -layer M7 -width 0.544 -spacing 0.32 -pitch 2.7 -offset 0.4
 add_pdn_connect -grid lines -layers {M4 M5}

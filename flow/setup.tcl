@@ -3,21 +3,25 @@ set platform $::env(PLATFORM_DIR)
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
 
+# the part's description names the macro set
+source flow/outline.tcl
+set description [read_outline $::env(OUTLINE)]
+
 # kit views; a checkpoint carries its own LEF
 proc read_kit_lef {} {
-    global platform
+    global platform description
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    foreach macro [macro_masters $description] {
         read_lef $platform/lef/$macro.lef
     }
 }
 
 # slow corner for setup, fast corner for hold; the SRAMs have one typical view for both
 proc read_kit_liberty {} {
-    global platform
+    global platform description
     define_corners slow fast
     foreach {corner process} {slow SS fast FF} {
         foreach vt {LVT RVT SLVT} {
@@ -26,7 +30,7 @@ proc read_kit_liberty {} {
                 read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
             }
         }
-        foreach macro {fakeram_256x128 fakeregfile_64x64} {
+        foreach macro [macro_masters $description] {
             read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
         }
     }
@@ -55,9 +59,25 @@ proc load_constraints {} {
 # pins and the clock gates ahead of the registers (plan, Clock tree). These are the leads of
 # release 1.3's routed layout at SS against its register mean (255.7 ps), so that placement times the
 # paths into the SRAMs and the gate enables as the tree will clock them.
-set planned_leads {
-    {*u_bank?.u_ram/clk *u_backptr.u_ram/clk}                       65
-    {*u_line?.u_ram/rclk *u_line?.u_ram/wclk}                        83
+proc macro_clock_pins {role} {
+    global description
+    set entry [macro_entry $description $role]
+    set pins {}
+    foreach wrapper [dict get $entry wrappers] {
+        foreach inst [dict get $entry instances] {
+            foreach pin [dict get $entry clock_pins] {
+                lappend pins "*$wrapper.$inst/$pin"
+            }
+        }
+    }
+    return $pins
+}
+
+set planned_leads [list \
+    [macro_clock_pins bank]                                          65 \
+    [macro_clock_pins line]                                          83 \
+]
+lappend planned_leads {*}{
     {*u_bank*.u_clock_gate.u_icg/CLK *u_backptr.u_clock_gate.u_icg/CLK} 115
     {*u_line*.u_*_clock_gate.u_icg/CLK}                              130
     {u_lane_clock_gate.u_icg/CLK}                                    150

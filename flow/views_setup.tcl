@@ -3,14 +3,14 @@ set views $::env(VIEWS_OUT)
 
 # one corner's kit Liberty, with the typical SRAM views
 proc read_corner_liberty {corner} {
-    global platform
+    global platform description
     foreach vt {LVT RVT SLVT} {
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                        SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
         }
     }
-    foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    foreach macro [macro_masters $description] {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
 }
