@@ -166,32 +166,36 @@ release-rebuild-test:
 	@grep '^FAIL release-outcome: no step summary' $(RELEASE_TEST)/outcome_cut.log
 	@echo "PASS release-rebuild-test: a wrong digest, other failed steps and a log without a summary are refused"
 
-# The L built from the present sources must give release 2.0's filled DEF byte for byte, by the
-# releases' digest check against the digest that views/release-2.0 keeps.
-L_DIGEST := views/release-2.0/fill.def.sha256
-L_DEF := build/$(DESIGN)/fill.def
-define l_digest_expected
-expected=$$(awk '$$2 == "fill.def" {print $$1}' $(L_DIGEST)); \
-[ $${#expected} -eq 64 ] || { echo "FAIL l-digest: no digest of fill.def in $(L_DIGEST)"; exit 1; }
+# The L and the rectangle built from the present sources must give their releases' filled DEFs (2.0 and
+# 3.0) byte for byte, by the releases' digest check against the digest that each release's views keep.
+DIGEST_PART_l := $(DESIGN)
+DIGEST_PART_rect := $(DESIGN)_rect
+DIGEST_FILE_l := views/release-2.0/fill.def.sha256
+DIGEST_FILE_rect := views/release-3.0/fill.def.sha256
+digest_def = build/$(DIGEST_PART_$(1))/fill.def
+define digest_expected
+expected=$$(awk '$$2 == "fill.def" {print $$1}' $(DIGEST_FILE_$(1))); \
+[ $${#expected} -eq 64 ] || { echo "FAIL $(1)-digest: no digest of fill.def in $(DIGEST_FILE_$(1))"; exit 1; }
 endef
 
-.PHONY: l-digest l-digest-test
+.PHONY: l-digest l-digest-test rect-digest rect-digest-test
 
 l-digest l-digest-test: override RELEASE := 2.0
+rect-digest rect-digest-test: override RELEASE := 3.0
 
-l-digest:
-	$(MAKE) --no-print-directory PART=$(DESIGN) THREADS=$(THREADS) build/$(DESIGN)/fill.odb
-	@$(l_digest_expected); $(call release_digest_check,$(L_DEF),$$expected)
+l-digest rect-digest: %-digest:
+	$(MAKE) --no-print-directory PART=$(DIGEST_PART_$*) THREADS=$(THREADS) build/$(DIGEST_PART_$*)/fill.odb
+	@$(call digest_expected,$*); $(call release_digest_check,$(call digest_def,$*),$$expected)
 
 # one component moved by one database unit
-l-digest-test:
-	@test -f $(L_DEF) || { echo "FAIL l-digest-test: no filled DEF at $(L_DEF); run make l-digest first"; exit 1; }
+l-digest-test rect-digest-test: %-digest-test:
+	@test -f $(call digest_def,$*) || { echo "FAIL $*-digest-test: no filled DEF at $(call digest_def,$*); run make $*-digest first"; exit 1; }
 	@mkdir -p $(RELEASE_TEST)
 	@awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 11, RLENGTH - 12); \
 	    $$0 = substr($$0, 1, RSTART + 10) (x + 1) " " substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
-	    $(L_DEF) > $(RELEASE_TEST)/l_moved.def
-	@! cmp -s $(L_DEF) $(RELEASE_TEST)/l_moved.def
-	@! ( $(l_digest_expected); $(call release_digest_check,$(RELEASE_TEST)/l_moved.def,$$expected) ) \
-	    > $(RELEASE_TEST)/l_moved.log
-	@grep "^FAIL release-digest: .*l_moved.def is [0-9a-f]*, release 2.0's is [0-9a-f]\{64\}$$" $(RELEASE_TEST)/l_moved.log
-	@echo "PASS l-digest-test: a DEF with one component moved is refused"
+	    $(call digest_def,$*) > $(RELEASE_TEST)/$*_moved.def
+	@! cmp -s $(call digest_def,$*) $(RELEASE_TEST)/$*_moved.def
+	@! ( $(call digest_expected,$*); $(call release_digest_check,$(RELEASE_TEST)/$*_moved.def,$$expected) ) \
+	    > $(RELEASE_TEST)/$*_moved.log
+	@grep "^FAIL release-digest: .*$*_moved.def is [0-9a-f]*, release $(RELEASE)'s is [0-9a-f]\{64\}$$" $(RELEASE_TEST)/$*_moved.log
+	@echo "PASS $*-digest-test: a DEF with one component moved is refused"
