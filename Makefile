@@ -189,23 +189,38 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/stamps/gds
 
 # checks of the placed design, run in CI after the flow
 
-.PHONY: flow-checks equivalence early check-floorplan check-floorplan-test
+.PHONY: flow-checks equivalence equivalence-test early check-floorplan check-floorplan-test
 
-flow-checks: place check-floorplan check-floorplan-test equivalence early
+flow-checks: place check-floorplan check-floorplan-test equivalence equivalence-test early
 
 # equivalence of the placed netlist with the RTL, scan held off; the checker refuses paths
 # through the build link, so it runs in the real folder
 EQUIV_DIR = $(realpath build)/$(PART)/equivalence
 EQUIV_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
 
+define equivalence_inputs
+rm -rf $(1) && mkdir -p $(1)/in
+$(EQUIV_REFERENCE) -o $(1)/in/reference.v $(RTL_FILES) 2>&1 | tee $(2)
+$(EQUIV_NETLIST) $(BUILD)/placed.v $(1)/in/netlist.v scan_out
+cp -r $(SYNTH_BUILD)/synth/stages $(1)/in/stages
+sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
+    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(EQUIV_JOB) > $(1)/job.yaml
+endef
+
 equivalence: $(BUILD)/placed.v
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
-	$(EQUIV_NETLIST) $(BUILD)/placed.v $(EQUIV_DIR)/in/netlist.v scan_out
-	cp -r $(SYNTH_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
-	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	$(call equivalence_inputs,$(EQUIV_DIR),$(LOGS)/equivalence.log)
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee -a $(CURDIR)/$(LOGS)/equivalence.log
+
+# The checker must prove a difference once the buffer in front of cfg_out_data[3] is an inverter.
+equivalence-test: $(BUILD)/placed.v
+	$(call equivalence_inputs,$(EQUIV_DIR)_fault,$(LOGS)/equivalence_fault.log)
+	awk '{ if (index($$0, ".Y(cfg_out_data[3]));") && previous ~ /^ BUFx/) sub(/^ BUFx[^_]*_/, " INVx2_", previous); \
+	    if (NR > 1) print previous; previous = $$0 } END { print previous }' \
+	    $(EQUIV_DIR)_fault/in/netlist.v > $(EQUIV_DIR)_fault/in/faulty.v
+	test "$$(diff $(EQUIV_DIR)_fault/in/netlist.v $(EQUIV_DIR)_fault/in/faulty.v | grep -c '^>')" -eq 1
+	mv $(EQUIV_DIR)_fault/in/faulty.v $(EQUIV_DIR)_fault/in/netlist.v
+	status=0; ( cd $(EQUIV_DIR)_fault && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
+	test $$status -eq $(EQUIV_DIFFERENT) && $(EQUIV_SUMMARY) $(EQUIV_DIR)_fault/report.json
 
 # the sign-off command takes every core unless it is given a count
 early: $(BUILD)/placed.def
@@ -267,6 +282,7 @@ include formal/formal.mk
 include signoff.mk
 include release.mk
 include rect.mk
+include ram64.mk
 include tests/faults/faults.mk
 include tests/faults/fold_equivalence.mk
 include tests/survivors/survivors.mk

@@ -178,20 +178,20 @@ foreach inst [$block getInsts] {
     }
     puts $report [format "%-34s %4d inputs, %4d buffers in front, %.2f each" [$inst getName] $inputs $cells [expr {double($cells) / max($inputs, 1)}]]
 }
-# the bank macros by column, west to east; a column holds one macro or a bank's two halves
-set bank_master [dict get [macro_entry $description bank] master]
-set columns [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $bank_master} {
-        dict lappend columns [[$inst getBBox] xMin] $inst
+# each pair's channel, between a west and an east macro of the same half
+set banks [macro_entry $description bank]
+set pairs {}
+foreach {west east} [dict get $banks wrappers] {
+    foreach half [dict get $banks instances] {
+        lappend pairs [find_macro [dict get $banks master] [string cat $west {[./]} $half]] \
+            [find_macro [dict get $banks master] [string cat $east {[./]} $half]]
     }
 }
-set columns [lmap x [lsort -integer [dict keys $columns]] {dict get $columns $x}]
-foreach {west east} $columns {
-    set x0 [[[lindex $west 0] getBBox] xMax]
-    set x1 [[[lindex $east 0] getBBox] xMin]
-    set y0 [tcl::mathfunc::min {*}[lmap inst $west {[$inst getBBox] yMin}]]
-    set y1 [tcl::mathfunc::max {*}[lmap inst $west {[$inst getBBox] yMax}]]
+foreach {west east} $pairs {
+    set x0 [[$west getBBox] xMax]
+    set x1 [[$east getBBox] xMin]
+    set y0 [[$west getBBox] yMin]
+    set y1 [[$west getBBox] yMax]
     set used 0.0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -200,7 +200,7 @@ foreach {west east} $columns {
             set used [expr {$used + double([$box dx]) * [$box dy]}]
         }
     }
-    puts $report [format "channel between %s and %s: %.1f%% full" [[lindex $west 0] getName] [[lindex $east 0] getName] \
+    puts $report [format "channel between %s and %s: %.1f%% full" [$west getName] [$east getName] \
         [expr {100 * $used / (double($x1 - $x0) * ($y1 - $y0))}]]
 }
 close $report
