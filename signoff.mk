@@ -70,7 +70,8 @@ check-abstract: $(VIEWS)/$(DESIGN).lef
 
 # A die one row taller, the abstract under the other part's description, and a shape just inside the
 # frozen notch's corner, where a notch of 30% by 35% would still leave room for it, or for a part
-# without a notch, a shape just east of the die.
+# without a notch, a shape just east of the die. Then a west input moved 2 um off its edge, and a via
+# in the obstructions, which the reader does not take.
 check-abstract-test: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(CHECKS)
 	awk '$$1 == "SIZE" { $$4 = sprintf("%.3f", $$4 + 0.27) } { print }' $< > $(CHECKS)/die_taller.lef
@@ -88,6 +89,15 @@ else
 	! tclsh scripts/check_abstract.tcl $(CHECKS)/outside_damaged.lef $(OUTLINE) > $(CHECKS)/outside_damaged.log
 	grep '^FAIL check_abstract: M3 shape of OBS .* leaves the frozen die' $(CHECKS)/outside_damaged.log
 endif
+	awk '/^  PIN pix_tdata\[5\]$$/ { pin = 1 } /^  END pix_tdata\[5\]$$/ { pin = 0 } \
+	    pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 2); $$4 = sprintf("%.3f", $$4 + 2) } { print }' \
+	    $< > $(CHECKS)/pin_off_edge.lef
+	! cmp -s $< $(CHECKS)/pin_off_edge.lef
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/pin_off_edge.lef $(OUTLINE) > $(CHECKS)/pin_off_edge.log
+	grep '^FAIL check_abstract: pin pix_tdata\[5\] is on neither the west nor the east edge' $(CHECKS)/pin_off_edge.log
+	sed '/^  OBS/a\    VIA 20.000 20.000 VIA23 ;' $< > $(CHECKS)/via_unread.lef
+	! tclsh scripts/check_abstract.tcl $(CHECKS)/via_unread.lef $(OUTLINE) > $(CHECKS)/via_unread.log
+	grep '^FAIL check_abstract: .* line [0-9]* is not read: VIA ' $(CHECKS)/via_unread.log
 
 # the chain pins of the abstract, which must meet those of the instance above and below
 check-chain-abutment: $(VIEWS)/$(DESIGN).lef
