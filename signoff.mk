@@ -180,14 +180,16 @@ ifneq ($(filter netlist,$(OUTLINE_SHAPE)),)
 	grep '^FAIL check_utilization: .*the frozen box .* is not the sized box' $(CHECKS)/sram_added.log
 endif
 
-# input pin capacitance of the slow view; clk and scan_en are listed, not held to the limit
+# input pin capacitance of the slow view, the largest of each pin's capacitances and range bounds; clk and
+# scan_en are listed, not held to the limit
 INPUT_VIEW ?= $(VIEWS)/$(DESIGN)_SS.lib
 
 check-input-capacitance: $(INPUT_VIEW)
 	python3 scripts/check_input_capacitance.py $<
 
-# cfg_in_valid raised to 2.5 fF, which the view itself keeps under the limit, and then given a value that
-# is no number
+# cfg_in_valid, which the view itself keeps under the limit, raised to 2.5 fF in its capacitance and, in a
+# second copy, only in the upper bound of its rise_capacitance_range; then a capacitance that is no number
+# and a range with one bound
 check-input-capacitance-test: $(INPUT_VIEW)
 	@mkdir -p $(CHECKS)
 	-python3 scripts/check_input_capacitance.py $< > $(CHECKS)/input_capacitance.log
@@ -197,10 +199,23 @@ check-input-capacitance-test: $(INPUT_VIEW)
 	    > $(CHECKS)/capacitance_raised.lib
 	! python3 scripts/check_input_capacitance.py $(CHECKS)/capacitance_raised.lib > $(CHECKS)/capacitance_raised.log
 	grep '^FAIL check_input_capacitance: cfg_in_valid capacitance 2.5000 fF, more than 2.0 fF' $(CHECKS)/capacitance_raised.log
+	gzip -dcf $< | awk '/pin\("cfg_in_valid"\)/ { pin = 1 } \
+	    pin && $$1 == "rise_capacitance_range" { sub(/, *[-0-9.e]+\)/, ", 2.5000)"); pin = 0 } { print }' \
+	    > $(CHECKS)/range_raised.lib
+	grep -q 'rise_capacitance_range (.*, 2.5000);' $(CHECKS)/range_raised.lib
+	! python3 scripts/check_input_capacitance.py $(CHECKS)/range_raised.lib > $(CHECKS)/range_raised.log
+	grep '^FAIL check_input_capacitance: cfg_in_valid rise_capacitance_range high 2.5000 fF, more than 2.0 fF' \
+	    $(CHECKS)/range_raised.log
 	gzip -dcf $< | awk '/pin\("cfg_in_valid"\)/ { pin = 1 } pin && $$1 == "capacitance" { $$3 = "unknown;"; pin = 0 } { print }' \
 	    > $(CHECKS)/capacitance_unread.lib
 	! python3 scripts/check_input_capacitance.py $(CHECKS)/capacitance_unread.lib > $(CHECKS)/capacitance_unread.log
 	grep '^FAIL check_input_capacitance: .* input cfg_in_valid capacitance: .* is not a number' $(CHECKS)/capacitance_unread.log
+	gzip -dcf $< | awk '/pin\("cfg_in_valid"\)/ { pin = 1 } \
+	    pin && $$1 == "fall_capacitance_range" { sub(/, *[-0-9.e]+\)/, ")"); pin = 0 } { print }' \
+	    > $(CHECKS)/range_unread.lib
+	! python3 scripts/check_input_capacitance.py $(CHECKS)/range_unread.lib > $(CHECKS)/range_unread.log
+	grep '^FAIL check_input_capacitance: .* input cfg_in_valid fall_capacitance_range: .* is not a low and a high bound' \
+	    $(CHECKS)/range_unread.log
 
 # Clock insertion and slew, one session per corner and mode. The register mean keeps within
 # INSERTION_TOLERANCE_PS of INSERTION_REFERENCE, and where SRAM_REFERENCE names a table, each SRAM clock

@@ -281,10 +281,11 @@ their budgets are specified in the interface document.
 ``cfg_in_*`` pin on the south edge has its ``cfg_out_*`` partner on the north
 edge at the same x, on the same layer and of the same width, and no other pin
 touches either edge. ``make check-input-capacitance`` fails any input other
-than ``clk`` and ``scan_en`` whose capacitance in the SS view exceeds 2 fF.
-The L's views miss that limit (release 2.0: 120 of the 187 inputs, the largest
-``seam_tready`` at 7.56 fF), so only the other parts run the check in
-``make signoff``.
+than ``clk`` and ``scan_en`` whose capacitance in the SS view exceeds 2 fF,
+taking the largest of ``capacitance``, ``rise_capacitance``,
+``fall_capacitance`` and the bounds of their ranges. The L's views miss that
+limit (release 2.0: 120 of the 187 inputs, the largest ``seam_tready`` at
+7.56 fF), so only the other parts run the check in ``make signoff``.
 
 .. list-table::
    :header-rows: 1

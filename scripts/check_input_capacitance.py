@@ -3,7 +3,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from compare_liberty import Unreadable, capacitance_attributes, load_unit_ff, number, only_cell, parse  # noqa: E402
+from compare_liberty import Unreadable, load_unit_ff, only_cell, parse, pin_capacitances  # noqa: E402
 
 limit_ff = 2.0
 listed_pins = ("clk", "scan_en")
@@ -31,17 +31,19 @@ def input_pins(path):
             raise Unreadable(f"{path}: pin {name} has no direction")
         if direction != "input":
             continue
-        figures = {}
-        for attribute in capacitance_attributes:
-            if group.attribute(attribute) is not None:
-                try:
-                    figures[attribute] = number(group.attribute(attribute)) * load_ff
-                except Unreadable as error:
-                    raise Unreadable(f"{path}: input {name} {attribute}: {error}")
+        try:
+            figures = pin_capacitances(group, load_ff)
+        except Unreadable as error:
+            raise Unreadable(f"{path}: input {name} {error}")
         if not figures:
             raise Unreadable(f"{path}: input {name} has no capacitance")
         pins[name] = figures
     return pins
+
+
+def largest(figures):
+    """The largest of a pin's capacitances, range bounds included, with its attribute."""
+    return max(figures.items(), key=lambda item: item[1])
 
 
 def main():
@@ -65,20 +67,20 @@ def main():
             print(f"FAIL check_input_capacitance: {name} is not an input of the view")
             failures += 1
             continue
-        text = ", ".join(f"{attribute} {value:.4f} fF" for attribute, value in pins[name].items())
-        print(f"  {name} (not held to the limit): {text}")
+        attribute, value = largest(pins[name])
+        print(f"  {name} (not held to the limit): {attribute} {value:.4f} fF")
     others = sorted(name for name in pins if name not in listed_pins)
     if not others:
         print(f"FAIL check_input_capacitance: {arguments.view} has no inputs besides {' and '.join(listed_pins)}")
         return 1
     for name in others:
-        attribute, value = max(pins[name].items(), key=lambda item: item[1])
+        attribute, value = largest(pins[name])
         if value > limit_ff:
             print(f"FAIL check_input_capacitance: {name} {attribute} {value:.4f} fF, more than {limit_ff:.1f} fF")
             failures += 1
-    worst = max(others, key=lambda name: max(pins[name].values()))
-    print(f"  {failures} of {len(others)} other inputs over the limit, the largest {worst} "
-          f"{max(pins[worst].values()):.4f} fF")
+    worst = max(others, key=lambda name: largest(pins[name])[1])
+    attribute, value = largest(pins[worst])
+    print(f"  {failures} of {len(others)} other inputs over the limit, the largest {worst} {attribute} {value:.4f} fF")
 
     if failures:
         return 1

@@ -184,6 +184,30 @@ def load_unit_ff(library, path):
     return unit_scale(load[0] + load[1], {"ff": 1.0, "pf": 1e3}, path)
 
 
+def pin_capacitances(group, load_ff):
+    """A pin's capacitance attributes in fF, each range as its low and high bound."""
+    figures = {}
+    for attribute in capacitance_attributes:
+        if group.attribute(attribute) is not None:
+            try:
+                figures[attribute] = number(group.attribute(attribute)) * load_ff
+            except Unreadable as error:
+                raise Unreadable(f"{attribute}: {error}")
+    for attribute in capacitance_ranges:
+        bounds = group.attribute(attribute)
+        if bounds is None:
+            continue
+        if not isinstance(bounds, list) or len(bounds) != 2:
+            raise Unreadable(f"{attribute}: {bounds!r} is not a low and a high bound")
+        try:
+            low, high = (number(bound) * load_ff for bound in bounds)
+        except Unreadable as error:
+            raise Unreadable(f"{attribute}: {error}")
+        figures[attribute + " low"] = low
+        figures[attribute + " high"] = high
+    return figures
+
+
 def only_cell(library, path):
     cells = library.children("cell")
     if len(cells) != 1:
@@ -214,15 +238,10 @@ def read_view(path):
     arcs = {}
     for group in pin_groups:
         name = group.arguments[0]
-        capacitances = {}
-        for attribute in capacitance_attributes:
-            if group.attribute(attribute) is not None:
-                capacitances[attribute] = number(group.attribute(attribute)) * load_ff
-        for attribute in capacitance_ranges:
-            bounds = group.attribute(attribute)
-            if bounds:
-                capacitances[attribute + " low"] = number(bounds[0]) * load_ff
-                capacitances[attribute + " high"] = number(bounds[-1]) * load_ff
+        try:
+            capacitances = pin_capacitances(group, load_ff)
+        except Unreadable as error:
+            raise Unreadable(f"{path}: pin {name} {error}")
         pins[name] = {"direction": group.attribute("direction"), "capacitances": capacitances}
 
         for timing in group.children("timing"):
