@@ -256,6 +256,40 @@ endif
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
 
+# The overflowed gcell edges of the routing stage's two global routes, over the macros and the notch.
+# The router writes a report only for a route that ends with overflow, so a layout that routed without
+# any is drawn with CONGESTION_REPORTS empty.
+CONGESTION_REPORTS ?= $(BUILD)/congestion_placed.rpt $(BUILD)/congestion.rpt
+CONGESTION_TEST := $(BUILD)/congestion_test
+CONGESTION_ENTRY := violation type: %s congestion\n\tsrcs: net:a net:b\n\tcomment: capacity:8 usage:9 congestion:1\n\tbbox = (%s) - (%s) on Layer -\n
+
+.PHONY: congestion-map congestion-map-test
+
+congestion-map: $(BUILD)/route.odb
+	python3 flow/congestion_map.py --outline $(OUTLINE) $(BUILD)/route.def $(BUILD)/congestion.png $(CONGESTION_REPORTS)
+
+# A report of two violations is drawn; then a report that is missing, the same report with one box
+# line cut short, and the layout under another part's macro set are refused.
+congestion-map-test: $(BUILD)/route.odb
+	@mkdir -p $(CONGESTION_TEST)
+	printf '$(CONGESTION_ENTRY)' Horizontal '20.0000, 20.0000' '20.5700, 20.5700' Vertical '40.0000, 40.0000' '40.5700, 40.5700' \
+	    > $(CONGESTION_TEST)/overflow.rpt
+	python3 flow/congestion_map.py --outline $(OUTLINE) $(BUILD)/route.def $(CONGESTION_TEST)/overflow.png \
+	    $(CONGESTION_TEST)/overflow.rpt > $(CONGESTION_TEST)/overflow.log
+	grep '^congestion_map: 2 overflowed gcell edges drawn' $(CONGESTION_TEST)/overflow.log
+	rm -f $(CONGESTION_TEST)/missing.rpt
+	! python3 flow/congestion_map.py --outline $(OUTLINE) $(BUILD)/route.def $(CONGESTION_TEST)/missing.png \
+	    $(CONGESTION_TEST)/overflow.rpt $(CONGESTION_TEST)/missing.rpt > $(CONGESTION_TEST)/missing.log
+	grep '^FAIL congestion_map: cannot read .*/missing.rpt' $(CONGESTION_TEST)/missing.log
+	sed '8s/ - (.*) on Layer/ on Layer/' $(CONGESTION_TEST)/overflow.rpt > $(CONGESTION_TEST)/unread.rpt
+	! cmp -s $(CONGESTION_TEST)/overflow.rpt $(CONGESTION_TEST)/unread.rpt
+	! python3 flow/congestion_map.py --outline $(OUTLINE) $(BUILD)/route.def $(CONGESTION_TEST)/unread.png \
+	    $(CONGESTION_TEST)/unread.rpt > $(CONGESTION_TEST)/unread.log
+	grep '^FAIL congestion_map: .*/unread.rpt line 8 is not read' $(CONGESTION_TEST)/unread.log
+	! python3 flow/congestion_map.py --outline $(MACRO_SET_OTHER) $(BUILD)/route.def $(CONGESTION_TEST)/other.png \
+	    > $(CONGESTION_TEST)/other.log
+	grep '^FAIL congestion_map: macro .* is not in the macro set of ' $(CONGESTION_TEST)/other.log
+
 FORCE:
 
 include test.mk

@@ -1,9 +1,10 @@
+import argparse
 import re
 import sys
 
 import numpy
 
-from congestion_map import macro_size, write_png
+from congestion_map import Unreadable, load_part, macro_size, read_report, write_png
 
 # one colour a unit, by the first part of the cell's name
 UNITS = {
@@ -40,20 +41,23 @@ def read_def(path):
     return die, cells
 
 
-def overflowed(paths):
-    boxes = []
-    for path in paths:
-        with open(path) as text:
-            for line in text:
-                found = re.search(r'bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)', line)
-                if found:
-                    boxes.append(tuple(float(v) for v in found.groups()))
-    return boxes
-
-
 def main():
-    def_path, png_path = sys.argv[1:3]
-    die, cells = read_def(def_path)
+    parser = argparse.ArgumentParser(description="a placement's cells coloured by unit, and overflowed gcells")
+    parser.add_argument('--outline', metavar='PART.json', help="the part's description (default: $OUTLINE)")
+    parser.add_argument('def_path', metavar='DEF')
+    parser.add_argument('png_path', metavar='PNG')
+    parser.add_argument('reports', metavar='REPORT', nargs='*')
+    arguments = parser.parse_args()
+    die, cells = read_def(arguments.def_path)
+    try:
+        description = load_part(arguments.outline)
+        sizes = {master: macro_size(description, master) for _name, master, _x, _y, _orient in cells
+                 if master.startswith(('fakeram_', 'fakeregfile_'))}
+        boxes = [box for report in arguments.reports for box in read_report(report)]
+    except Unreadable as error:
+        print('FAIL unit_map: %s' % error)
+        return 1
+    png_path = arguments.png_path
     pixel = 0.25
     width = int(die[2] / pixel) + 1
     height = int(die[3] / pixel) + 1
@@ -68,21 +72,20 @@ def main():
 
     fill(die[0], die[1], die[2], die[3], (235, 235, 235))
     for name, master, x, y, orient in cells:
-        if master.startswith(('fakeram_', 'fakeregfile_')):
-            w, h = macro_size(master)
+        if master in sizes:
+            w, h = sizes[master]
             fill(x, y, x + w, y + h, (120, 120, 120))
         elif not master.startswith(('TAPCELL', 'FILLER', 'DECAP')):
             unit = name.split('.')[0].split('/')[0]
             colour = UNITS.get('spare' if unit.startswith('spare_') else unit, OTHER)
             fill(x, y, x + 0.3, y + 0.27, colour)
-    count = 0
-    for x0, y0, x1, y1 in overflowed(sys.argv[3:]):
+    for x0, y0, x1, y1 in boxes:
         cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
         fill(cx - 1.0, cy - 1.0, cx + 1.0, cy + 1.0, (255, 0, 0))
-        count += 1
     write_png(png_path, image)
-    print('unit_map: %d cells, %d overflowed gcell edges, %s' % (len(cells), count, png_path))
+    print('unit_map: %d cells, %d overflowed gcell edges, %s' % (len(cells), len(boxes), png_path))
+    return 0
 
 
 if __name__ == '__main__':
-    main()
+    sys.exit(main())

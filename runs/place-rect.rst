@@ -29,15 +29,16 @@ pin edge more room and moves the bank row 5.4 um east.
 Candidate A placed, cells coloured by unit: pixel ingress orange, cost unit
 brown, pyramid yellow, bank store green, lane array blue, backtrack magenta,
 chain violet, frame control cyan, spare cells black, macros grey. The
-pictures are drawn by ``flow/unit_map.py`` from each candidate's placed DEF
-and, for B, its global route's overflow report (red squares); ``python3
-flow/unit_map.py build/ningaui_sfe_rect/placed.def runs/place-rect-a.png``
-redraws A's byte for byte from the release run's placement. In both
-candidates the placer put the bank store's realignment under the macro row
-and spread the lane array over the east end at full height and along the
-south edge, rather than into the 52 um band under the channels, since the
-loop's wires are shortest where the lanes have room. The backtrack wraps
-round the lane array's east and south sides.
+pictures are drawn by ``flow/unit_map.py`` from each candidate's placed DEF,
+its description's macro sizes and, for B, its global route's overflow report
+(red squares); ``python3 flow/unit_map.py --outline
+outline/ningaui_sfe_rect.json build/ningaui_sfe_rect/placed.def
+runs/place-rect-a.png`` redraws A's byte for byte from the release run's
+placement. In both candidates the placer put the bank store's realignment
+under the macro row and spread the lane array over the east end at full
+height and along the south edge, rather than into the 52 um band under the
+channels, since the loop's wires are shortest where the lanes have room. The
+backtrack wraps round the lane array's east and south sides.
 
 .. image:: place-rect-b.png
    :width: 480
