@@ -558,6 +558,28 @@ signoff-run: $(BUILD)/$(DESIGN).gds
 signoff-run-800: $(BUILD)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml --release -j 8
 
+# slack by unit of a sign-off run, setup at SS and hold at FF with output and SRAM input hold, for the
+# run records; the fault run points it at a run folder without parasitics
+UNIT_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+UNIT_SCRIPT = CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(CHECK_RUN) scripts/unit_slack.tcl
+
+.PHONY: unit-slack unit-slack-test
+
+unit-slack:
+	@mkdir -p $(CHECKS)
+	for corner in SS FF; do \
+	    UNIT_RUN=$(UNIT_RUN) UNIT_CORNER=$$corner $(UNIT_SCRIPT) > $(CHECKS)/unit_slack.$$corner.log 2>&1 \
+	        || { tail -5 $(CHECKS)/unit_slack.$$corner.log; exit 1; }; \
+	    grep '^unit_slack' $(CHECKS)/unit_slack.$$corner.log; \
+	done
+
+unit-slack-test:
+	@mkdir -p $(CHECKS)/unit_slack_test/layout
+	test -f $(UNIT_RUN)/layout/final.def
+	ln -sf $(abspath $(UNIT_RUN)/layout/final.def) $(CHECKS)/unit_slack_test/layout/final.def
+	! UNIT_RUN=$(CHECKS)/unit_slack_test UNIT_CORNER=FF $(UNIT_SCRIPT) > $(CHECKS)/unit_slack_test.log 2>&1
+	grep 'unit_slack: no .*FF.spef' $(CHECKS)/unit_slack_test.log
+
 # the ten worst setup endpoints at SS of a sign-off run, for the run records; the fault run points it at
 # a run folder without parasitics
 ENDPOINTS_RUN ?= build/signoff/$(DESIGN)_900
