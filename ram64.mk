@@ -1,6 +1,6 @@
 # the 64-bit memory derivative: its sign-off and release command, each step a make target of the part's
 # build. Its abstract is compared with release 1.3's (the L's pins and notch clearance) and with release
-# 2.0's, whose place it takes; the clock insertion is its own, with no reference.
+# 2.0's outline and pins, whose place it takes; the clock insertion is its own, with no reference.
 
 RAM64 := $(DESIGN)_ram64
 RAM64_MAKE = $(MAKE) --no-print-directory PART=$(RAM64)
@@ -13,7 +13,7 @@ RAM64_STEPS := ram64-gds ram64-signoff-run ram64-views ram64-check-vt ram64-chec
     ram64-check-gating ram64-check-spares ram64-scan-shift ram64-check-input-capacitance ram64-check-chain-abutment \
     ram64-compare-abstract ram64-compare-abstract-2.0 ram64-equivalence
 
-.PHONY: ram64-signoff ram64-signoff-run ram64-check-insertion ram64-compare-abstract-2.0
+.PHONY: ram64-signoff ram64-signoff-run ram64-check-insertion ram64-compare-abstract-2.0 ram64-compare-abstract-2.0-test
 
 ram64-signoff:
 	scripts/run_tests.sh $(RAM64_STEPS)
@@ -25,8 +25,20 @@ ram64-signoff-run:
 ram64-check-insertion:
 	$(RAM64_MAKE) check-insertion INSERTION_REFERENCE= SRAM_REFERENCE=
 
+# release 2.0's outline and pins; the notch clearance is held to release 1.3's, which the L's bands keep
 ram64-compare-abstract-2.0:
-	$(RAM64_MAKE) compare-abstract RELEASE_VIEWS=views/release-2.0
+	COMPARE_CLEARANCE=0 $(RAM64_MAKE) compare-abstract RELEASE_VIEWS=views/release-2.0
 
 ram64-%:
 	$(RAM64_MAKE) $*
+
+# outline and pins alone must still refuse release 2.0's abstract with the clock pin moved one track
+RAM64_ABSTRACT_TEST := build/$(RAM64)/checks/release-2.0
+
+ram64-compare-abstract-2.0-test:
+	@mkdir -p $(RAM64_ABSTRACT_TEST)
+	gzip -dc views/release-2.0/$(DESIGN).lef.gz | awk '/^  PIN clk$$/ {pin = 1} /^  END clk$$/ {pin = 0} \
+	    pin && $$1 == "RECT" {$$3 += 0.192; $$5 += 0.192} {print}' > $(RAM64_ABSTRACT_TEST)/pin_moved.lef
+	! COMPARE_CLEARANCE=0 tclsh scripts/compare_abstract.tcl views/release-2.0/$(DESIGN).lef.gz \
+	    $(RAM64_ABSTRACT_TEST)/pin_moved.lef outline/$(RAM64).json > $(RAM64_ABSTRACT_TEST)/pin_moved.log
+	grep "FAIL compare_abstract: pin clk has other shapes" $(RAM64_ABSTRACT_TEST)/pin_moved.log

@@ -155,7 +155,9 @@ set current_layers [lsort [dict keys $current_obstructions]]
 if {$release_layers ne $current_layers} {
     fail "obstructions on [join $current_layers {, }], the release's on [join $release_layers {, }]"
 }
-if {$notch eq ""} {
+# COMPARE_CLEARANCE=0 compares outline and pins alone, for a release whose clearance is not the bar
+set clearance [expr {[info exists ::env(COMPARE_CLEARANCE)] ? $::env(COMPARE_CLEARANCE) : 1}]
+if {$notch eq "" || !$clearance} {
     puts [format "  %-6s %10s %10s" layer shapes release]
     foreach layer $current_layers {
         set count [llength [dict get $current_obstructions $layer]]
@@ -165,7 +167,7 @@ if {$notch eq ""} {
     if {$failures} {
         exit 1
     }
-    puts "PASS compare_abstract: the same outline and pins as the release"
+    puts "PASS compare_abstract: the same outline and pins as the release[expr {$notch ne "" ? ", notch clearance not compared" : ""}]"
     exit 0
 }
 
