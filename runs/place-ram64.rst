@@ -21,10 +21,10 @@ chain column of 9.148 um. The line-buffer gap stays 5.4 um.
 Candidates
 ----------
 
-A (``outline/ningaui_sfe_ram64.json``) stacks each bank's halves in the
+A (``outline/candidates/ningaui_sfe_ram64_a.json``) stacks each bank's halves in the
 column where its 256x128 stood, the low half south, both turned as the
 256x128 was, so that the pin edges of a pair face their channel.
-B (``outline/candidates/ningaui_sfe_ram64_b.json``) puts the six high halves
+B (``outline/ningaui_sfe_ram64.json``) puts the six high halves
 in a row along the north edge from the strip on (x = 5.13 to 143.25 um),
 above the line buffers, and the six low halves in a row along the south edge
 east of the line buffers (x = 18.89 to 157.01 um), turned (R180 and MX) so
@@ -38,7 +38,7 @@ brown, pyramid yellow, bank store green, lane array blue, backtrack magenta,
 chain violet, frame control cyan, spare cells black, macros grey. The
 pictures are drawn by ``flow/unit_map.py`` from each candidate's placed DEF
 (``python3 flow/unit_map.py --outline outline/ningaui_sfe_ram64.json
-build/ningaui_sfe_ram64/placed.def runs/place-ram64-a.png``). Neither
+build/ningaui_sfe_ram64/placed.def runs/place-ram64-b.png`` redraws B's). Neither
 global route left an overflowed edge, so neither picture shows any. In A the
 bank store fills the channels and the band under the columns, and the lane
 array takes the east half of the south leg, as in release 2.0.
@@ -147,23 +147,27 @@ the narrower channels cost nothing that the router could not clear.
 Global route and the choice
 ---------------------------
 
-On the three measures B is a little ahead: its lane array has 3.9 ps more on
-global-route wires, and its first routes overflow 31% fewer tracks, while
-both global routes end without overflow and so both congestion maps are
-empty. Both were routed to the end and run through sign-off timing
-(``runs/route-ram64.rst``): A +45.3 ps of setup at SS and +8.7 ps of hold at
-FF, B +44.5 and +8.2 ps, so the global-route lead did not survive routing.
+B is chosen. Its lane array, the loop's unit, has 3.9 ps more than A's on
+global-route wires (+30.3 against +26.4 ps), and its first routes overflow
+31% fewer tracks (5,306 against 7,686). Both global routes end without
+overflow, so neither congestion map shows an edge. The lead is small, and
+routing did not widen it: both layouts were routed to the end and timed by
+sign-off (``runs/route-ram64.rst``), A at +45.3 ps of setup at SS and +8.7
+ps of hold at FF, B at +44.5 and +8.2 ps.
 
-A is chosen, because B's tree breaks the plan's clocking while A's keeps it.
-With a bank's halves 63 um apart, B's one gate per bank stands in the lane
-band between the rows, and the tree stage clocks B's bank halves 10 to 22 ps
-after the register mean (230 to 242 ps), where A's arrive 30 to 38 ps ahead
-of it (200 to 209 ps), as release 2.0's did. The ECO stage only adds delay,
-so B's arrivals cannot be trimmed back to release 2.0's SRAM table (190 to
-194 ps), and the SRAM inputs' hold would rest on repair buffers rather than
-on the tree. A 3.9 ps lead on global-route wires, which routing did not
-keep, does not outweigh that.
+The tree stage's estimates first seemed to count against B. With a bank's
+halves 63 um apart, B's gate for each bank stands in the lane band between
+the rows, and on the stage's estimated wires its bank halves were clocked 10
+to 22 ps after the register mean, where A's were 30 to 38 ps ahead. On
+extracted wires this does not hold: at sign-off's SS parasitics B's bank
+halves arrive at 185 to 199 ps against a register mean of 255.0 ps, and A's
+at 180 to 191 ps against 255.9 ps, so both keep the plan's SRAM pins ahead
+of the registers, and the two halves of a bank differ by at most 3.2 ps in B
+and 1.6 ps in A.
 
-Not checked here: B's tree was not reworked (a spine per row, or the north
-row moved east over the south row to shorten the halves' branches), and no
-third arrangement was tried, because A met every gate with margin.
+B was routed at 4 threads for the comparison, and the same flow at 8
+threads gives the same placed and filled DEFs byte for byte, so that run is
+the layout carried on.
+
+Not checked here: no third arrangement was tried, because B met every gate
+with margin.
