@@ -5,6 +5,8 @@ FOURSTATE_OUT ?= build/xprop
 FOURSTATE_DESIGN ?= design.json
 FOURSTATE_SEEDS ?= 1 2 3 4
 FOURSTATE_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the macro models; a part with macros of its own gives their models
+FOURSTATE_MODELS ?= rtl/macros/*.sv
 POPPY ?= poppy
 # the simulator takes every core unless it is told otherwise
 FOURSTATE_THREADS ?= 4
@@ -16,7 +18,7 @@ POPPY_SIM = $(POPPY) sim --threads $(FOURSTATE_THREADS) --build-threads $(FOURST
 # with other paths (an empty kit path, say) never outlives them; every path in it must exist.
 $(FOURSTATE_OUT)/files.f: $(FOURSTATE_DESIGN) tests/xprop/sfe_xprop_tb.sv FORCE
 	mkdir -p $(FOURSTATE_OUT)
-	( echo $(FOURSTATE_CELLS); ls rtl/macros/*.sv; \
+	( echo $(FOURSTATE_CELLS); printf '%s\n' $(FOURSTATE_MODELS); \
 	  python3 -c "import json; print('\n'.join(json.load(open('$(FOURSTATE_DESIGN)'))['files']))"; \
 	  echo tests/xprop/sfe_xprop_tb.sv ) > $@.new
 	@missing=0; while read -r path; do \

@@ -28,6 +28,11 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 # so the job takes no stages as hints
 FOLD_EQUIV_JOB = tools/eqcheck/fold.yaml
 
+# equivalence of two bodies of one SRAM wrapper with the macro models in: one body at word level as the
+# reference, the other lowered to Yosys's gate cells, compared register by register from any common start
+WRAPPER_REFERENCE = $(SYNTH_TOOL) ref --top $(WRAPPER) $(addprefix --lib ,$(WRAPPER_LIBS))
+WRAPPER_EQUIV_JOB = tools/eqcheck/wrapper.yaml
+
 # a proved difference; the checker's other codes (no answer, a refused input) prove nothing
 EQUIV_DIFFERENT := 1
 
