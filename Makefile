@@ -266,3 +266,4 @@ include rect.mk
 include tests/faults/faults.mk
 include tests/faults/fold_equivalence.mk
 include tests/survivors/survivors.mk
+include tests/ram64/ram64.mk
