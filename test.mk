@@ -82,21 +82,25 @@ BENCH_THREADS ?= 4
 GATES_RUNS := workload resets ingest_resets restart
 GATES_PERIOD := $(GRADE_PERIOD)
 GATES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
-GATES_SOURCES := rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_64x64.sv tb/sfe_icg_model.sv $(RTL_FILES) \
+GATES_SOURCES := $(MACRO_MODELS) tb/sfe_icg_model.sv $(RTL_FILES) \
     $(GATES_BENCH) tests/gates/sfe_gate_probe.sv tests/gates/sfe_gates_tb.sv
 GATES_FLAGS := --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -Wno-INITIALDLY -Wno-ZERODLY --top-module sfe_gates_tb
 # the simulator stops at the first $error unless it is given a limit
 GATES_LIMIT := +verilator+error+limit+1000
 
+# one clock pin of every macro of a role in the part's macro set, as wrapper.instance.pin
+macro_pins = $(shell python3 -c 'import sys; sys.path.insert(0, "flow"); import part; \
+    print(" ".join(f"{wrapper}.{instance}.$(2)" for wrapper, instance in part.macro_instances(part.load("$(OUTLINE)"), "$(1)")))')
+
 # faults: the bank gate opened by writes alone, and the line buffers' read gate on the write enable
 GATES_FAULTS := write_only read_on_write
-GATES_FILE_write_only := rtl/sfe_sram_256x128.sv
+GATES_FILE_write_only := $(filter %/sfe_sram_256x128.sv,$(RTL_FILES))
 GATES_EDIT_write_only := s/\.enable(ce)/.enable(ce \& we)/
-GATES_PINS_write_only := $(foreach bank,0 1 2 3 4,u_bank$(bank).u_ram.clk) u_backptr.u_ram.clk
-GATES_FILE_read_on_write := rtl/sfe_sram_64x64_2p.sv
+GATES_PINS_write_only := $(call macro_pins,bank,clk)
+GATES_FILE_read_on_write := $(filter %/sfe_sram_64x64_2p.sv,$(RTL_FILES))
 GATES_EDIT_read_on_write := /u_read_clock_gate/,/);/ s/\.enable(rd_en)/.enable(wr_en)/
-GATES_PINS_read_on_write := $(foreach line,0 1 2,u_line$(line).u_ram.rclk)
+GATES_PINS_read_on_write := $(call macro_pins,line,rclk)
 
 $(GATES_OUT)/probe/sim: $(GATES_SOURCES) design.json
 	mkdir -p $(@D)
