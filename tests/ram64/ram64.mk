@@ -84,10 +84,12 @@ GRADE_MODELS := $(shell python3 -c 'import json; print(" ".join(e["model"] for e
 WRAPPER_OUT = $(realpath build)/$(PART)/wrapper_equivalence
 RAM64_WRAPPER_FILE := $(filter-out $(GRADE_RTL),$(RTL_FILES))
 
-# faults, each in one half: bit 64 written from bit 63, and bits 0 and 1 of the low half read crossed
-WRAPPER_FAULTS := high_write_bit low_read_bits
-WRAPPER_EDIT_high_write_bit := s/\.wd_in(wr_data\[127:64\])/.wd_in({wr_data[127:65], wr_data[63]})/
-WRAPPER_FIRST_high_write_bit := rd_data\[64\]
+# Faults, each in one half: bits 64 and 65 written crossed into the high half, and bits 0 and 1 read
+# crossed out of the low half. Bit 64 written from bit 63 was also proved different, but in 384 to
+# 1,101 s, since a memory column without a partner leaves the checker to search.
+WRAPPER_FAULTS := high_write_bits low_read_bits
+WRAPPER_EDIT_high_write_bits := s/\.wd_in(wr_data\[127:64\])/.wd_in({wr_data[127:66], wr_data[64], wr_data[65]})/
+WRAPPER_FIRST_high_write_bits := rd_data\[6[45]\]
 WRAPPER_EDIT_low_read_bits := s/\.rd_out(rd_data\[63:0\])/.rd_out({rd_data[63:2], rd_data[0], rd_data[1]})/
 WRAPPER_FIRST_low_read_bits := rd_data\[[01]\]
 
