@@ -320,3 +320,4 @@ include ram64.mk
 include tests/faults/faults.mk
 include tests/faults/fold_equivalence.mk
 include tests/survivors/survivors.mk
+include tests/ram64/ram64.mk
