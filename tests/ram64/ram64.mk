@@ -1,9 +1,6 @@
 # the 64-bit memory derivative: its own bench runs through the locked bench makefile, the check that
 # each build holds both halves of every bank, and the proof that its bank wrapper equals the grade's
 
-RAM64 := $(DESIGN)_ram64
-RAM64_MAKE = $(MAKE) --no-print-directory PART=$(RAM64)
-
 RAM64_TARGETS := ram64-test-lanes ram64-test-chain4 ram64-test-collisions ram64-test-xprop ram64-halves-test \
     ram64-wrapper-equivalence ram64-wrapper-equivalence-test
 
