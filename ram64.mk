@@ -12,7 +12,7 @@ RAM64_SIGNOFF_FLAGS ?= --release
 RAM64_STEPS := ram64-gds ram64-signoff-run ram64-views ram64-check-vt ram64-check-utilization ram64-check-insertion \
     ram64-check-gating ram64-check-spares ram64-scan-shift ram64-check-input-capacitance ram64-check-chain-abutment \
     ram64-compare-abstract ram64-compare-abstract-2.0 ram64-equivalence ram64-wrapper-equivalence ram64-test-lanes \
-    ram64-test-chain4 ram64-test-collisions ram64-test-xprop
+    ram64-test-chain4 ram64-test-collisions ram64-test-xprop ram64-halves-test
 
 .PHONY: ram64-signoff ram64-signoff-run ram64-check-insertion ram64-compare-abstract-2.0 ram64-compare-abstract-2.0-test
 

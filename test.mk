@@ -18,17 +18,19 @@ TEST_LANE_benches := test-lanes test-chain4 test-units units-test test-collision
 TEST_THREADS_benches := 2
 
 TEST_LANE_survivors := test-model test-xprop survivors-runs survivors-probe survivors-fault-runs survivors-probe-fault \
-    prove-mutants prove-mutants-test
+    prove-mutants prove-mutants-test ram64-wrapper-equivalence ram64-wrapper-equivalence-test
 TEST_THREADS_survivors := 2
 
 # the function checks take the cores that the other lanes leave
 TEST_LANE_function := test-function
 TEST_THREADS_function := 6
 
-# the derivative is laid out from the L's synthesized netlist, so its steps follow the L's
+# the rectangle is laid out from the L's synthesized netlist, so its steps follow the L's; the memory
+# derivative is synthesized from its own sources
 TEST_LANE_layout := place check-floorplan check-floorplan-test equivalence early rect-place rect-check-floorplan \
     rect-check-floorplan-test rect-equivalence rect-early compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test
+    compare-liberty-strict-test ram64-place ram64-check-floorplan ram64-check-floorplan-test ram64-equivalence \
+    ram64-equivalence-test ram64-early
 TEST_THREADS_layout := 3
 
 TEST_THREAD_SETTINGS := THREADS BENCH_THREADS SURVIVORS_THREADS FOURSTATE_THREADS
