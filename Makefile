@@ -209,9 +209,11 @@ early: $(BUILD)/placed.def
 
 CHECK_SCAN_DEF ?= $(BUILD)/scan.def
 CHECK_PLACED_DEF ?= $(BUILD)/placed.def
-CHECK_FLOORPLAN = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
-# the check on a placed DEF, under the part's description or the one given second
-check_floorplan_on = OUTLINE=$(or $(2),$(OUTLINE)) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(1) $(CHECK_FLOORPLAN)
+CHECK_FLOORPLAN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+# The check on a placed DEF, under the part's description or the one given second. The description
+# follows FLOW_ENV, which sets the part's own.
+check_floorplan_on = $(FLOW_ENV) OUTLINE=$(or $(2),$(OUTLINE)) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(1) \
+    $(CHECK_FLOORPLAN)
 
 check-floorplan: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
 	$(call check_floorplan_on,$(CHECK_PLACED_DEF))
