@@ -185,9 +185,9 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/stamps/gds
 
 # checks of the placed design, run in CI after the flow
 
-.PHONY: flow-checks equivalence early check-floorplan check-floorplan-test
+.PHONY: flow-checks equivalence early check-floorplan check-floorplan-test check-floorplan-macro-set-test
 
-flow-checks: place check-floorplan check-floorplan-test equivalence early
+flow-checks: place check-floorplan check-floorplan-test check-floorplan-macro-set-test equivalence early
 
 # equivalence of the placed netlist with the RTL, scan held off; the checker refuses paths
 # through the build link, so it runs in the real folder
@@ -214,6 +214,9 @@ CHECK_FLOORPLAN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_spl
 # follows FLOW_ENV, which sets the part's own.
 check_floorplan_on = $(FLOW_ENV) OUTLINE=$(or $(2),$(OUTLINE)) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(1) \
     $(CHECK_FLOORPLAN)
+# the first macro of the second bank wrapper (u_bank1's u_ram, or u_ram_low in the memory derivative)
+TURNED_BANK := $(shell python3 -c 'import json; bank = json.load(open("$(OUTLINE)"))["macro_set"]["bank"]; \
+    print(bank["wrappers"][1] + "[.\\/]" + bank["instances"][0])')
 
 check-floorplan: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
 	$(call check_floorplan_on,$(CHECK_PLACED_DEF))
@@ -223,10 +226,11 @@ check-floorplan: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
 # notch blockages that start one site (54 database units) further west; without one, an M1 blockage in
 # the north-east corner; with an input strip, the first input buffer moved into the core.
 check-floorplan-test: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
-	sed -E -e '/u_bank1[.\/]u_ram / s/ N ;/ FN ;/' \
+	sed -E -e '/$(TURNED_BANK) / s/ N ;/ FN ;/' \
 	    -e '0,/SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED/ s/(SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 200000 130000 )/' \
 	    $(CHECK_PLACED_DEF) > $(BUILD)/damaged.def
-	! $(call check_floorplan_on,$(BUILD)/damaged.def)
+	! $(call check_floorplan_on,$(BUILD)/damaged.def) > $(BUILD)/damaged.log 2>&1
+	grep '^FAIL .*$(TURNED_BANK) is MY, not R0' $(BUILD)/damaged.log
 ifneq ($(filter notch,$(OUTLINE_SHAPE)),)
 	awk '/^ *- LAYER M[1-9] RECT/ { $$6 -= 54 } { print }' $(CHECK_PLACED_DEF) > $(BUILD)/notch_moved.def
 	! $(call check_floorplan_on,$(BUILD)/notch_moved.def) \
@@ -251,6 +255,13 @@ endif
 	! $(call check_floorplan_on,$(CHECK_PLACED_DEF),$(OUTLINE_OTHER)) \
 	    > $(BUILD)/other_outline.log 2>&1
 	grep '^FAIL outline of .*: die ' $(BUILD)/other_outline.log
+
+# the placement under another part's macro set, whose banks it does not hold
+check-floorplan-macro-set-test: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
+	! $(call check_floorplan_on,$(CHECK_PLACED_DEF),$(MACRO_SET_OTHER)) \
+	    > $(BUILD)/other_macro_set.log 2>&1
+	grep '^FAIL expected one .* as .*, found 0' $(BUILD)/other_macro_set.log
+	grep "^FAIL macro .* is not in the part's macro set" $(BUILD)/other_macro_set.log
 
 # layout pictures for run records
 

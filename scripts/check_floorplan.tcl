@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source scripts/frozen_outline.tcl
+source scripts/macro_set.tcl
 read_kit_lef
 set description [load_outline $::env(OUTLINE)]
 
@@ -117,53 +118,58 @@ if {[has_notch]} {
     }
 }
 
-# macros: three facing pairs of banks in a row along the north edge (of the west leg, where there is a
-# notch), line buffers in a column against the west edge or, where the part has one, the input strip
+# Macros: three facing pairs of banks in a row along the north edge (of the west leg, where there is a
+# notch), line buffers in a column against the west edge or, where the part has one, the input strip.
+# A bank wrapper with several macros stacks them in its column in the description's order, the first
+# one south, and the northmost stands on the north edge. A missing macro is reported with the macro set
+# below.
 set channel [dict get $description macros channel]
-set rams {}
-foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
+set columns {}
+foreach {west east} [dict get $description macro_set bank wrappers] {
     set pair {}
     foreach name [list $west $east] orient {MY R0} {
-        set found [find_macros fakeram_256x128 "${name}\[./\]u_ram"]
-        if {[llength $found] != 1} {
-            fail "expected one fakeram_256x128 for $name, found [llength $found]"
-            continue
+        set stack [wrapper_macros $description bank $name]
+        if {![llength $stack]} continue
+        lappend pair $stack
+        lappend columns $stack
+        foreach inst $stack {
+            if {[$inst getOrient] ne $orient} {
+                fail "[$inst getName] is [$inst getOrient], not $orient"
+            }
+            if {[has_notch] && [[$inst getBBox] xMax] > [lindex $notch 0]} {
+                fail "[$inst getName] is not in the west leg"
+            }
         }
-        set inst [lindex $found 0]
-        lappend pair $inst
-        lappend rams $inst
-        if {[$inst getOrient] ne $orient} {
-            fail "$name is [$inst getOrient], not $orient"
+        foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+            if {[[$lower getBBox] xMin] != [[$upper getBBox] xMin]} {
+                fail "[$upper getName] is not in the column of [$lower getName]"
+            }
+            if {[[$lower getBBox] yMax] > [[$upper getBBox] yMin]} {
+                fail "[$upper getName] is not north of [$lower getName]"
+            }
         }
-        set box [$inst getBBox]
+        set box [[lindex $stack end] getBBox]
         if {[$core yMax] - [$box yMax] > 1000 || [$box yMax] > [$core yMax]} {
             fail "$name does not stand on the north edge"
         }
-        if {[has_notch] && [$box xMax] > [lindex $notch 0]} {
-            fail "$name is not in the west leg"
-        }
     }
     if {[llength $pair] == 2} {
-        set gap [um [expr {[[[lindex $pair 1] getBBox] xMin] - [[[lindex $pair 0] getBBox] xMax]}]]
+        set gap [um [expr {[[[lindex $pair 1 0] getBBox] xMin] - [[[lindex $pair 0 0] getBBox] xMax]}]]
         if {abs($gap - $channel) > 0.05} {
             fail "the channel between $west and $east is $gap um, not $channel"
         }
     }
 }
-foreach west_ram [lrange $rams 0 end-1] east_ram [lrange $rams 1 end] {
-    if {[[$west_ram getBBox] xMax] > [[$east_ram getBBox] xMin]} {
-        fail "[$west_ram getName] is not west of [$east_ram getName]"
+foreach west_column [lrange $columns 0 end-1] east_column [lrange $columns 1 end] {
+    if {[[[lindex $west_column 0] getBBox] xMax] > [[[lindex $east_column 0] getBBox] xMin]} {
+        fail "[[lindex $west_column 0] getName] is not west of [[lindex $east_column 0] getName]"
     }
 }
 set strip_edge [expr {[$core xMin] + [to_dbu $block $frozen_input_strip]}]
 set column {}
-foreach name {u_line0 u_line1 u_line2} {
-    set found [find_macros fakeregfile_64x64 "${name}\[./\]u_ram"]
-    if {[llength $found] != 1} {
-        fail "expected one fakeregfile_64x64 for $name, found [llength $found]"
-        continue
-    }
-    set inst [lindex $found 0]
+foreach name [dict get $description macro_set line wrappers] {
+    set inst [lindex [wrapper_macros $description line $name] 0]
+    if {$inst eq ""} continue
     set box [$inst getBBox]
     if {[$inst getOrient] ne "MY"} {
         fail "$name is [$inst getOrient], not MY with its pins to the east"
@@ -174,7 +180,7 @@ foreach name {u_line0 u_line1 u_line2} {
     } elseif {[$box xMin] - $strip_edge > 1000} {
         fail "$name does not stand against the [expr {$frozen_input_strip > 0 ? "input strip" : "west edge"}]"
     }
-    if {[$box xMax] > [[[lindex $rams 0] getBBox] xMin]} {
+    if {[llength $columns] && [$box xMax] > [[[lindex $columns 0 0] getBBox] xMin]} {
         fail "$name is not west of the banks"
     }
 }
@@ -182,6 +188,9 @@ if {[llength [lsort -unique $column]] > 1} {
     fail "the line buffers stand at x [join [lmap x $column {um $x}] {, }] um, not in one column"
 }
 
+foreach problem [macro_set_problems $description] {
+    fail $problem
+}
 foreach problem [macro_problems] {
     fail $problem
 }
@@ -196,7 +205,7 @@ proc side {bterm} {
     if {[$box yMax] == [$die yMax]} { return north }
     return inside
 }
-set backptr [find_macros fakeram_256x128 {u_backptr[./]u_ram}]
+set backptr [wrapper_macros $description bank [lindex [dict get $description macro_set bank wrappers] end]]
 set strip_west [expr {[llength $backptr] ? [[[lindex $backptr 0] getBBox] xMax] : 0}]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
