@@ -27,7 +27,8 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
     compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
-    compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test
+    compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test \
+    check-insertion-macro-set-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
     compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment \
@@ -36,7 +37,7 @@ signoff-checks: check-vt check-utilization check-insertion scan-shift compare-vi
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
     compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test \
-    check-chain-abutment-test check-input-capacitance-test
+    check-chain-abutment-test check-input-capacitance-test check-insertion-macro-set-test
 
 # hand-off views
 
@@ -200,9 +201,11 @@ INSERTION_REFERENCE := views/release-1.3/insertion.tsv
 INSERTION_TOLERANCE_PS ?= 10
 SRAM_REFERENCE ?= views/release-1.3/sram_clock_corners.tsv
 SRAM_TOLERANCE_PS ?= $(INSERTION_TOLERANCE_PS)
-INSERTION_RUN = CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(INSERTION_REFERENCE) \
-    CHECK_TOLERANCE=$(INSERTION_TOLERANCE_PS) CHECK_SRAM_REFERENCE=$(SRAM_REFERENCE) CHECK_SRAM_TOLERANCE=$(SRAM_TOLERANCE_PS) \
-    $(CHECK_RUN) scripts/check_insertion.tcl
+# the run under the part's description, or the one given first
+insertion_on = OUTLINE=$(or $(1),$(OUTLINE)) CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef \
+    CHECK_REFERENCE=$(INSERTION_REFERENCE) CHECK_TOLERANCE=$(INSERTION_TOLERANCE_PS) CHECK_SRAM_REFERENCE=$(SRAM_REFERENCE) \
+    CHECK_SRAM_TOLERANCE=$(SRAM_TOLERANCE_PS) $(CHECK_RUN) scripts/check_insertion.tcl
+INSERTION_RUN = $(call insertion_on)
 
 check-insertion: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
@@ -215,7 +218,7 @@ check-insertion: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 # a layout without a tree, an unreachable clock slew limit, and a reference mean 11 ps away
 check-insertion-test: $(TREELESS_DEF) $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
-	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(TREELESS_DEF) CHECK_SPEF= \
+	! OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(TREELESS_DEF) CHECK_SPEF= \
 	    $(CHECK_RUN) scripts/check_insertion.tcl
 	{ cat constraints/func.sdc; echo 'set_max_transition 1 -clock_path [get_clocks clk]'; } > $(CHECKS)/func_slew.sdc
 	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECKS)/func_slew.sdc $(INSERTION_RUN)
@@ -223,21 +226,33 @@ check-insertion-test: $(TREELESS_DEF) $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	awk '/^  register mean [0-9.]+ ps$$/ {printf "SS func %.1f\n", $$3 + 11}' $(CHECKS)/insertion_mean.log \
 	    > $(CHECKS)/insertion_far.tsv
 	test -s $(CHECKS)/insertion_far.tsv
-	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
+	! OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
 	    CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(CHECKS)/insertion_far.tsv $(CHECK_RUN) scripts/check_insertion.tcl
+
+# The layout under another part's macro set, which has another count of SRAM clock pins (12 in the L and
+# the rectangle, 18 in the memory derivative).
+SRAM_CLOCK_PINS = $(shell python3 -c 'import sys; sys.path.insert(0, "flow"); import part; \
+    print(part.clock_pin_count(part.load("$(1)")))')
+
+check-insertion-macro-set-test: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
+	@mkdir -p $(CHECKS)
+	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc $(call insertion_on,$(MACRO_SET_OTHER)) \
+	    > $(CHECKS)/insertion_macro_set.log 2>&1
+	grep '^FAIL check_insertion: $(call SRAM_CLOCK_PINS,$(OUTLINE)) SRAM clock pins on the clock network, the macro set of $(MACRO_SET_OTHER) has $(call SRAM_CLOCK_PINS,$(MACRO_SET_OTHER))$$' \
+	    $(CHECKS)/insertion_macro_set.log
 
 # The strict comparison at SS in mode func: references written from the layout's own figures pass at
 # 2 ps, and fail with one SRAM pin 3 ps off or the register mean 3 ps off.
-STRICT_INSERTION = CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
+STRICT_INSERTION = OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
     CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_TOLERANCE=2 $(CHECK_RUN) scripts/check_insertion.tcl
 
 check-insertion-strict-test: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
-	CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef \
-	    $(CHECK_RUN) scripts/check_insertion.tcl > $(CHECKS)/insertion_own.log 2>&1
+	OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
+	    CHECK_SPEF=$(VIEWS)/$(DESIGN).spef $(CHECK_RUN) scripts/check_insertion.tcl > $(CHECKS)/insertion_own.log 2>&1
 	awk '/^  register mean [0-9.]+ ps$$/ {print "SS func", $$3}' $(CHECKS)/insertion_own.log > $(CHECKS)/insertion_own.tsv
 	awk '/ ps ahead of the register mean$$/ {print "SS func", $$1, $$2}' $(CHECKS)/insertion_own.log > $(CHECKS)/sram_own.tsv
-	test $$(wc -l < $(CHECKS)/insertion_own.tsv) -eq 1 -a $$(wc -l < $(CHECKS)/sram_own.tsv) -eq 12
+	test $$(wc -l < $(CHECKS)/insertion_own.tsv) -eq 1 -a $$(wc -l < $(CHECKS)/sram_own.tsv) -eq $(call SRAM_CLOCK_PINS,$(OUTLINE))
 	CHECK_REFERENCE=$(CHECKS)/insertion_own.tsv CHECK_SRAM_REFERENCE=$(CHECKS)/sram_own.tsv $(STRICT_INSERTION) \
 	    > $(CHECKS)/insertion_strict.log 2>&1 || (grep FAIL $(CHECKS)/insertion_strict.log; false)
 	grep -E '^  (register mean .* reference|SRAM clock pins against)|^PASS' $(CHECKS)/insertion_strict.log

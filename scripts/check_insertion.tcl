@@ -1,4 +1,5 @@
 source flow/views_setup.tcl
+source scripts/macro_set.tcl
 read_kit_lef
 
 set corner $::env(CHECK_CORNER)
@@ -32,6 +33,21 @@ puts "check_insertion: $corner, mode $mode, $parasitics"
 
 set block [ord::get_db_block]
 
+# SRAM clock pins that the part's macro set names
+set description [read_outline $::env(OUTLINE)]
+set described_pins {}
+set clock_pins_of [dict create]
+foreach macro [described_macros $description] {
+    lassign $macro role wrapper inst master
+    set pins [dict get $description macro_set $role clock_pins]
+    dict set clock_pins_of $master $pins
+    foreach found [find_macros $master "${wrapper}\[./\]$inst"] {
+        foreach pin $pins {
+            dict set described_pins "[$found getName]/$pin" 1
+        }
+    }
+}
+
 # clock network from the port; each register sink is grouped by the clock gates ahead of it
 set tree_pins {}
 set sinks [dict create register {} gate {} sram {}]
@@ -62,11 +78,24 @@ while {[llength $nets]} {
             }
         } elseif {[[$inst getMaster] isBlock]} {
             dict lappend sinks sram $pin
+            if {![dict exists $described_pins $pin]} {
+                fail "SRAM clock pin [string map {\\ ""} $pin] is not a clock pin of the part's macro set"
+            }
+            dict unset described_pins $pin
         } else {
             dict lappend sinks register $pin
             dict lappend behind $gates $pin
         }
     }
+}
+
+foreach pin [dict keys $described_pins] {
+    fail "SRAM clock pin [string map {\\ ""} $pin] of the part's macro set is not on the clock network"
+}
+set sram_pins [llength [dict get $sinks sram]]
+if {$sram_pins != [macro_clock_pin_count $description]} {
+    fail "$sram_pins SRAM clock pins on the clock network, the macro set of $::env(OUTLINE) has\
+        [macro_clock_pin_count $description]"
 }
 
 # insertion delay at each sink
@@ -239,7 +268,8 @@ foreach inst [$block getInsts] {
     set longest 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} continue
+        set master [[$inst getMaster] getName]
+        if {[dict exists $clock_pins_of $master] && [[$iterm getMTerm] getName] in [dict get $clock_pins_of $master]} continue
         incr inputs
         set net [$iterm getNet]
         set depth 0
@@ -258,20 +288,28 @@ foreach inst [$block getInsts] {
     puts [format "  %-36s %6d %8d %8d" [string map {\\ ""} [$inst getName]] $inputs [dict size $cells] $longest]
 }
 
-# cell density in the bank channels
+# cell density in the bank channels; a bank is the box around its wrapper's macros
+proc bank_box {description wrapper} {
+    set stack [wrapper_macros $description bank $wrapper]
+    if {![llength $stack]} {
+        return {}
+    }
+    set boxes [lmap inst $stack {$inst getBBox}]
+    list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+}
 set dbu [$block getDbUnitsPerMicron]
-foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_backptr} {
-    set pair [list [find_macros fakeram_256x128 "${west}\[./\]u_ram"] [find_macros fakeram_256x128 "${east}\[./\]u_ram"]]
-    if {[llength [lindex $pair 0]] != 1 || [llength [lindex $pair 1]] != 1} {
-        fail "cannot find the banks $west and $east"
+foreach {west east} [dict get $description macro_set bank wrappers] {
+    set west_box [bank_box $description $west]
+    set east_box [bank_box $description $east]
+    if {![llength $west_box] || ![llength $east_box]} {
+        fail "cannot find the macros of the banks $west and $east"
         continue
     }
-    set west_box [[lindex $pair 0] getBBox]
-    set east_box [[lindex $pair 1] getBBox]
-    set x0 [$west_box xMax]
-    set x1 [$east_box xMin]
-    set y0 [expr {max([$west_box yMin], [$east_box yMin])}]
-    set y1 [expr {min([$west_box yMax], [$east_box yMax])}]
+    set x0 [lindex $west_box 2]
+    set x1 [lindex $east_box 0]
+    set y0 [expr {max([lindex $west_box 1], [lindex $east_box 1])}]
+    set y1 [expr {min([lindex $west_box 3], [lindex $east_box 3])}]
     set used 0.0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] in {BLOCK CORE_SPACER} || ![$inst isPlaced]} continue
