@@ -28,7 +28,7 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
     compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
     compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test \
-    check-insertion-macro-set-test
+    check-insertion-macro-set-test check-vt-macro-set-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
     compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment \
@@ -37,7 +37,8 @@ signoff-checks: check-vt check-utilization check-insertion scan-shift compare-vi
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
     compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test \
-    check-chain-abutment-test check-input-capacitance-test check-insertion-macro-set-test
+    check-chain-abutment-test check-input-capacitance-test check-insertion-macro-set-test \
+    check-vt-macro-set-test
 
 # hand-off views
 
@@ -135,12 +136,19 @@ endif
 # threshold voltage mix
 
 check-vt: $(VIEWS)/$(DESIGN).v
-	tclsh scripts/check_vt.tcl $<
+	tclsh scripts/check_vt.tcl $< $(OUTLINE)
 
 check-vt-test: $(VIEWS)/$(DESIGN).v
 	@mkdir -p $(CHECKS)
 	sed -E 's/^(\s*\w+_ASAP7_75t_)R(\s)/\1SL\2/' $< > $(CHECKS)/vt_damaged.v
-	! tclsh scripts/check_vt.tcl $(CHECKS)/vt_damaged.v
+	! tclsh scripts/check_vt.tcl $(CHECKS)/vt_damaged.v $(OUTLINE) > $(CHECKS)/vt_damaged.log
+	grep '^FAIL check_vt: SLVT is .* of cells, above' $(CHECKS)/vt_damaged.log
+
+# the netlist under another part's macro set
+check-vt-macro-set-test: $(VIEWS)/$(DESIGN).v
+	@mkdir -p $(CHECKS)
+	! tclsh scripts/check_vt.tcl $< $(MACRO_SET_OTHER) > $(CHECKS)/vt_macro_set.log
+	grep "^FAIL check_vt: 0 .* in .*, the macro set of $(MACRO_SET_OTHER) has [0-9]*" $(CHECKS)/vt_macro_set.log
 
 # frozen outline, and utilization at the start and end of placement
 

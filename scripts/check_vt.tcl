@@ -1,14 +1,23 @@
 #!/usr/bin/env tclsh
 
+source [file join [file dirname [info script]] .. flow outline.tcl]
+
 set limit 32.0
-set macros {fakeram_256x128 fakeregfile_64x64}
 set keywords {module endmodule input output inout wire assign supply0 supply1}
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: check_vt.tcl NETLIST.v|LAYOUT.def"
+if {[llength $argv] != 2} {
+    puts stderr "usage: check_vt.tcl NETLIST.v|LAYOUT.def PART.json"
     exit 2
 }
-set path [lindex $argv 0]
+lassign $argv path description_path
+
+# each macro master of the part and how many of it the description names
+set description [read_outline $description_path]
+set macros [dict create]
+dict for {role entry} [dict get $description macro_set] {
+    dict incr macros [dict get $entry master] [expr {[llength [dict get $entry wrappers]] * [llength [dict get $entry instances]]}]
+}
+
 if {[catch {open $path} file]} {
     puts "FAIL check_vt: cannot read $path"
     exit 2
@@ -38,8 +47,12 @@ close $file
 # taps, fill and decap left out
 set counts [dict create L 0 R 0 SL 0]
 set physical 0
+set found_macros [dict create]
 foreach master $masters {
-    if {$master in $macros} continue
+    if {[dict exists $macros $master]} {
+        dict incr found_macros $master
+        continue
+    }
     if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
         dict incr unknown $master
         continue
@@ -51,8 +64,19 @@ foreach master $masters {
     dict incr counts $flavour
 }
 
+set failed 0
+dict for {master count} $macros {
+    set found [expr {[dict exists $found_macros $master] ? [dict get $found_macros $master] : 0}]
+    if {$found != $count} {
+        puts "FAIL check_vt: $found $master in $path, the macro set of $description_path has $count"
+        set failed 1
+    }
+}
 if {[dict size $unknown]} {
     puts "FAIL check_vt: masters of no known threshold voltage: [dict keys $unknown]"
+    set failed 1
+}
+if {$failed} {
     exit 1
 }
 set cells [tcl::mathop::+ {*}[dict values $counts]]
