@@ -28,7 +28,7 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
     compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
     compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test \
-    check-insertion-macro-set-test check-vt-macro-set-test
+    check-insertion-macro-set-test check-vt-macro-set-test scan-shift-macro-set-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
     compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment \
@@ -38,7 +38,7 @@ signoff-checks-test: check-vt-test check-utilization-test check-insertion-test s
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
     compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test \
     check-chain-abutment-test check-input-capacitance-test check-insertion-macro-set-test \
-    check-vt-macro-set-test
+    check-vt-macro-set-test scan-shift-macro-set-test
 
 # hand-off views
 
@@ -336,7 +336,9 @@ check-spares-test: $(SPARES_DEF)
 # scan shift through every chain, on the hand-off netlist unless another is named (placed.v, say)
 
 SHIFT_NETLIST ?= $(VIEWS)/$(DESIGN).v
-SCAN_RUN = SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_RUN) scripts/scan_shift.tcl
+# the run under the part's description, or the one given first
+scan_shift_on = OUTLINE=$(or $(1),$(OUTLINE)) SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_RUN) scripts/scan_shift.tcl
+SCAN_RUN = $(call scan_shift_on)
 
 scan-shift: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 	SCAN_NETLIST=$< SCAN_WORK=$(CHECKS)/scan $(SCAN_RUN)
@@ -357,6 +359,14 @@ scan-shift-test: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 	sed "/^endmodule/i\\ SDFHx1_ASAP7_75t_R stray_flop (.CLK(clk), .D(1'b0), .SE(1'b0), .SI(1'b0));" $< > $(CHECKS)/scan_stray.v
 	! SCAN_NETLIST=$(CHECKS)/scan_stray.v SCAN_WORK=$(CHECKS)/scan_stray_test $(SCAN_RUN) > $(CHECKS)/scan_stray_test.log 2>&1
 	grep '^FAIL scan_shift: flops on no chain that are not spares (1): stray_flop' $(CHECKS)/scan_stray_test.log
+
+# the netlist under another part's macro set, whose models it does not instantiate
+scan-shift-macro-set-test: $(SHIFT_NETLIST) $(CHAIN_REPORT)
+	@mkdir -p $(CHECKS)
+	! SCAN_NETLIST=$< SCAN_WORK=$(CHECKS)/scan_macro_set_test $(call scan_shift_on,$(MACRO_SET_OTHER)) \
+	    > $(CHECKS)/scan_macro_set_test.log 2>&1
+	grep "^FAIL scan_shift: macro .* is not in the part's macro set" $(CHECKS)/scan_macro_set_test.log
+	grep '^FAIL scan_shift: expected one .* found 0' $(CHECKS)/scan_macro_set_test.log
 
 # Liberty views against the routed block
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source scripts/macro_set.tcl
 read_kit_lef
 
 set netlist $::env(SCAN_NETLIST)
@@ -11,6 +12,17 @@ suppress_message ORD 2011
 read_verilog $netlist
 link_design $design
 set block [ord::get_db_block]
+
+# The simulation takes the macros' models from the part's description, so the netlist must hold
+# exactly the macros that it names.
+set description [read_outline $::env(OUTLINE)]
+set problems [macro_set_problems $description]
+foreach problem $problems {
+    puts "FAIL scan_shift: $problem"
+}
+if {[llength $problems]} {
+    exit 1
+}
 
 # scan flops behind buffers and inverters
 proc chain_loads {net inversions} {
@@ -258,8 +270,8 @@ close $file
 exec tclsh scripts/cell_models.tcl $work/cells.v $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 
 set models $platform/verilog/stdcell
-set sources [list $work/netlist.v $work/cells.v $models/empty.v rtl/macros/fakeram_256x128.sv \
-    rtl/macros/fakeregfile_64x64.sv scripts/scan_shift_tb.sv]
+set sources [list $work/netlist.v $work/cells.v $models/empty.v \
+    {*}[lmap {role entry} [dict get $description macro_set] {dict get $entry model}] scripts/scan_shift_tb.sv]
 foreach group {AO INVBUF OA SIMPLE} {
     lappend sources {*}[glob $models/asap7sc7p5t_${group}_RVT_TT_*.v]
 }
