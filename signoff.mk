@@ -28,7 +28,8 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
     compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
     compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test \
-    check-insertion-macro-set-test check-vt-macro-set-test scan-shift-macro-set-test
+    check-insertion-macro-set-test check-vt-macro-set-test scan-shift-macro-set-test \
+    compare-views-macro-set-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
     compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment \
@@ -38,7 +39,7 @@ signoff-checks-test: check-vt-test check-utilization-test check-insertion-test s
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
     compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test \
     check-chain-abutment-test check-input-capacitance-test check-insertion-macro-set-test \
-    check-vt-macro-set-test scan-shift-macro-set-test
+    check-vt-macro-set-test scan-shift-macro-set-test compare-views-macro-set-test
 
 # hand-off views
 
@@ -370,7 +371,9 @@ scan-shift-macro-set-test: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 
 # Liberty views against the routed block
 
-COMPARE_RUN = COMPARE_SDC=$(CHECKS)/func_views.sdc $(CHECK_RUN) scripts/compare_views.tcl
+# the run under the part's description, or the one given first
+compare_on = OUTLINE=$(or $(1),$(OUTLINE)) COMPARE_SDC=$(CHECKS)/func_views.sdc $(CHECK_RUN) scripts/compare_views.tcl
+COMPARE_RUN = $(call compare_on)
 
 $(CHECKS)/compare/flat.%.arcs: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc scripts/compare_views.tcl
 	@mkdir -p $(@D)
@@ -403,6 +406,14 @@ compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(V
 	    > $(CHECKS)/compare_test/model.SS.log 2>&1
 	tail -3 $(CHECKS)/compare_test/model.SS.log
 	! $(call compare_passed,$(CHECKS)/compare_test/model.SS.log)
+
+# the routed block under another part's macro set
+compare-views-macro-set-test: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc
+	rm -rf $(CHECKS)/compare_macro_set && mkdir -p $(CHECKS)/compare_macro_set
+	! COMPARE_WORK=$(CHECKS)/compare_macro_set COMPARE_SIDE=flat COMPARE_CORNER=SS COMPARE_DEF=$(HANDOFF_DEF) \
+	    COMPARE_SPEF=$(VIEWS)/$(DESIGN).spef $(call compare_on,$(MACRO_SET_OTHER)) > $(CHECKS)/compare_macro_set/flat.SS.log 2>&1
+	grep "^FAIL compare_views: SS: macro .* is not in the part's macro set" $(CHECKS)/compare_macro_set/flat.SS.log
+	grep '^FAIL compare_views: SS: expected one .* found 0' $(CHECKS)/compare_macro_set/flat.SS.log
 
 # A release's LEF and Liberty views, less their first line (the writer's comment with its version), and its
 # clock insertion tables, written into RELEASE_OUT as the reference of the next release; RELEASE_TEXT

@@ -1,15 +1,32 @@
 source flow/views_setup.tcl
+source scripts/macro_set.tcl
 
 set corner $::env(COMPARE_CORNER)
 set side $::env(COMPARE_SIDE)
 set work $::env(COMPARE_WORK)
 set limit 5.0
+set description [read_outline $::env(OUTLINE)]
 
 # routed block, or its model in a shell
 if {$side eq "flat"} {
     read_kit_lef
     read_corner_liberty $corner
     read_def $::env(COMPARE_DEF)
+
+    # The block's arcs through the SRAMs are only as good as their timing views, so the block must hold
+    # exactly the part's macros, each with its Liberty.
+    set problems [macro_set_problems $description]
+    foreach master [macro_masters $description] {
+        if {![llength [get_lib_cells -quiet */$master]]} {
+            lappend problems "no Liberty view of $master is read"
+        }
+    }
+    if {[llength $problems]} {
+        foreach problem $problems {
+            puts "FAIL compare_views: $corner: $problem"
+        }
+        exit 1
+    }
     set ::clock_tree_built [clock_tree_built]
     read_sdc $::env(COMPARE_SDC)
     read_spef $::env(COMPARE_SPEF)
@@ -42,7 +59,7 @@ if {$side eq "flat"} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $views/$design.lef
     read_liberty $::env(COMPARE_LIB)
-    foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    foreach macro [macro_masters $description] {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
     read_verilog $work/context.v
