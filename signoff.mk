@@ -161,8 +161,8 @@ check-utilization: $(START_DEF) $(HANDOFF_DB)
 	$(call utilization_on,$(START_DEF))
 
 # A die one row (270 database units) taller than the frozen one, and the layout under the other part's
-# description. A part sized from its netlist must also refuse a start of placement with one more
-# 256x128 SRAM, whose area gives a larger box.
+# description. A part sized from its netlist must also refuse a start of placement with one more bank
+# macro, whose area gives a larger box.
 check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 	@mkdir -p $(CHECKS)
 	awk '/^DIEAREA/ { $$8 += 270 } { print }' $(START_DEF) > $(CHECKS)/die_taller.def
@@ -173,7 +173,7 @@ check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 	    > $(CHECKS)/other_outline_utilization.log 2>&1
 	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/other_outline_utilization.log
 ifneq ($(filter netlist,$(OUTLINE_SHAPE)),)
-	awk '/^COMPONENTS [0-9]+ ;/ { $$2 += 1; print; print "    - extra_ram fakeram_256x128 ;"; next } { print }' \
+	awk '/^COMPONENTS [0-9]+ ;/ { $$2 += 1; print; print "    - extra_ram $(firstword $(MACROS)) ;"; next } { print }' \
 	    $(START_DEF) > $(CHECKS)/sram_added.def
 	! $(call utilization_on,$(CHECKS)/sram_added.def) \
 	    > $(CHECKS)/sram_added.log 2>&1
