@@ -29,7 +29,7 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
     compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test \
     check-insertion-macro-set-test check-vt-macro-set-test scan-shift-macro-set-test \
-    compare-views-macro-set-test
+    compare-views-macro-set-test power-split power-split-macro-set-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
     compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment \
@@ -552,6 +552,22 @@ hold-correlation: $(HANDOFF_DEF) $(BUILD)/eco.odb
 	HOLD_CLOCK_CELL=HB1xp67_ASAP7_75t_R $(HOLD_RUN_SCRIPT) > $(CHECKS)/hold_correlation_edge.log 2>&1 \
 	    || (tail -5 $(CHECKS)/hold_correlation_edge.log; false)
 	grep '^hold_correlation' $(CHECKS)/hold_correlation_edge.log
+
+# Power by SRAM, register group and clock tree, from a sign-off run's folder (POWER_RUN) with the part's
+# limits; the SRAMs are the macros of the part's description.
+POWER_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
+
+power-split:
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_split.py $(POWER_RUN) $(POWER_LIMITS) $(OUTLINE) > $(CHECKS)/power_split.rst
+	sed -n '/^Power by part/,/^SRAMs/p' $(CHECKS)/power_split.rst
+
+# the run's netlist under another part's macro set
+power-split-macro-set-test:
+	@mkdir -p $(CHECKS)
+	! python3 scripts/power_split.py $(POWER_RUN) $(POWER_LIMITS) $(MACRO_SET_OTHER) > $(CHECKS)/power_macro_set.log 2>&1
+	grep '^power_split: [0-9]* macros are not in the macro set of $(MACRO_SET_OTHER)' $(CHECKS)/power_macro_set.log
 
 # testbench seams against the reference model
 model-agreement:

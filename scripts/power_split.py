@@ -11,17 +11,25 @@ bit's own output back: the enable is high when that term's other input is low. A
 of that shape, or is a clock gate's register, has no enable in the table ("-"). Bits behind a clock gate
 are counted with their gate.
 
-usage: power_split.py SIGNOFF_OUT LIMITS_TOML [--groups N] [--label TEXT]
+The SRAMs are the macros of the part's description (outline/PART.json), which must name every macro of
+the netlist and as many of each as the netlist holds.
+
+usage: power_split.py SIGNOFF_OUT LIMITS_TOML PART_JSON [--groups N] [--label TEXT]
 """
 
 import argparse
 import collections
 import math
+import pathlib
 import re
 import sys
 import tomllib
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
+import part as part_description
+
 FLOP = re.compile(r"^(SDF|DFF)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 
@@ -88,6 +96,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("limits")
+    parser.add_argument("part")
     parser.add_argument("--groups", type=int, default=25)
     parser.add_argument("--label", default="")
     args = parser.parse_args()
@@ -103,11 +112,31 @@ def main():
     if missing:
         fail(f"{len(missing)} netlist cells have no power row, such as {missing[0]}")
 
+    # the SRAMs: the description's macros, read ports by role
+    description = part_description.load(args.part)
+    macro_set = description["macro_set"]
+    ports_of = {macro_set["bank"]["master"]: [("ce_in", "read or write")],
+                macro_set["line"]["master"]: [("ren_in", "read"), ("wen_in", "write")]}
+    expected = collections.Counter()
+    for role in macro_set:
+        expected[macro_set[role]["master"]] += len(part_description.macro_instances(description, role))
+    found = collections.Counter(master for master, _ in cells.values() if master in expected)
+    foreign = sorted(f"{name} ({master})" for name, (master, _) in cells.items()
+                     if not STANDARD_CELL.search(master) and master not in expected)
+    if foreign:
+        fail(f"{len(foreign)} macros are not in the macro set of {args.part}, such as {foreign[0]}")
+    for master, count in expected.items():
+        if found[master] != count:
+            fail(f"{found[master]} {master} in the netlist, the macro set of {args.part} has {count}")
+    missing = [master for master in expected if master not in stated]
+    if missing:
+        fail(f"{args.limits} states no power for {', '.join(missing)}")
+
     drivers = {}
     loads = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
-            if pin in OUTPUT_PINS or master.startswith("fake") and pin.startswith(("rd_out", "rdata_out")):
+            if pin in OUTPUT_PINS or master in expected and pin.startswith(("rd_out", "rdata_out")):
                 drivers[net] = (name, pin)
             else:
                 loads[net].append((name, pin))
@@ -133,7 +162,7 @@ def main():
                 frontier.append((pins["Y"], gate))
             elif FLOP.match(master) and pin == "CLK":
                 gate_of[name] = gate
-            elif master.startswith("fake"):
+            elif master in expected:
                 gate_of[name] = gate
                 macro_pins.append((name, pin, gate))
 
@@ -202,16 +231,16 @@ def main():
     label = f" ({args.label})" if args.label else ""
     write(f"Power by part{label}")
     write("")
-    rams = sorted((name for name, (master, _) in cells.items() if master.startswith("fake")))
+    rams = sorted((name for name, (master, _) in cells.items() if master in expected))
     ram_instances = sum(mw(name) for name in rams)
     ram_stated = sum(stated[cells[name][0]] for name in rams)
     clock = sum(mw(name) for name in clock_cells)
     logic = sum(mw(name) for name, (master, _) in cells.items()
-                if not FLOP.match(master) and name not in clock_cells and not master.startswith("fake"))
+                if not FLOP.match(master) and name not in clock_cells and master not in expected)
     leakage = sum(row[3] for row in power.values()) * 1e3
     table = [
         ("power_mw (sign-off figure)", figures["power_mw"]),
-        ("nine SRAMs, total (macro_power_mw)", figures["macro_power_mw"]),
+        (f"{len(rams)} SRAMs, total (macro_power_mw)", figures["macro_power_mw"]),
         ("SRAMs: as stated in the requirements", ram_stated),
         ("SRAMs: from the views' pin energy, mostly clock pins (estimate)", ram_instances),
         ("sequential (sequential_power_mw)", figures["sequential_power_mw"]),
@@ -234,8 +263,7 @@ def main():
           "\n     - port\n     - enable high")
     for name in rams:
         master, pins = cells[name]
-        ports = [("ce_in", "read or write")] if master == "fakeram_256x128" else [("ren_in", "read"), ("wen_in", "write")]
-        for index, (pin, what) in enumerate(ports):
+        for index, (pin, what) in enumerate(ports_of[master]):
             key = f"{name}.{pin}"
             if key not in activity:
                 fail(f"no activity for {key}")
@@ -249,7 +277,7 @@ def main():
     write("")
     gates = sorted(name for name, (master, _) in cells.items() if master.startswith("ICG"))
     behind = collections.Counter(gate for name, gate in gate_of.items()
-                                 if gate and (FLOP.match(cells[name][0]) or cells[name][0].startswith("fake")))
+                                 if gate and (FLOP.match(cells[name][0]) or cells[name][0] in expected))
     def gate_row(names, title):
         duty = [activity[f"{name}.ENA"][1] for name in names if f"{name}.ENA" in activity]
         if len(duty) != len(names):
