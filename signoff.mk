@@ -27,7 +27,9 @@ VIEW_REPORTS := $(CORNERS:%=$(VIEWS)/$(DESIGN)_%_agreement.log)
     check-utilization check-utilization-test check-insertion check-insertion-test scan-shift scan-shift-test \
     compare-views compare-views-test model-agreement check-gds-notch check-gds-notch-test hold-correlation \
     compare-abstract compare-abstract-test compare-liberty compare-liberty-test release-reference \
-    compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test
+    compare-liberty-strict-test check-insertion-strict-test check-gating check-gating-test \
+    check-insertion-macro-set-test check-vt-macro-set-test scan-shift-macro-set-test \
+    compare-views-macro-set-test power-split power-split-macro-set-test
 
 signoff-checks: check-vt check-utilization check-insertion scan-shift compare-views check-abstract check-gds-notch \
     compare-abstract compare-liberty model-agreement check-gating check-spares check-chain-abutment \
@@ -36,7 +38,8 @@ signoff-checks: check-vt check-utilization check-insertion scan-shift compare-vi
 signoff-checks-test: check-vt-test check-utilization-test check-insertion-test scan-shift-test compare-views-test \
     check-abstract-test check-gds-notch-test compare-abstract-test compare-liberty-test \
     compare-liberty-strict-test check-insertion-strict-test check-gating-test check-spares-test \
-    check-chain-abutment-test check-input-capacitance-test
+    check-chain-abutment-test check-input-capacitance-test check-insertion-macro-set-test \
+    check-vt-macro-set-test scan-shift-macro-set-test compare-views-macro-set-test
 
 # hand-off views
 
@@ -144,12 +147,19 @@ endif
 # threshold voltage mix
 
 check-vt: $(VIEWS)/$(DESIGN).v
-	tclsh scripts/check_vt.tcl $<
+	tclsh scripts/check_vt.tcl $< $(OUTLINE)
 
 check-vt-test: $(VIEWS)/$(DESIGN).v
 	@mkdir -p $(CHECKS)
 	sed -E 's/^(\s*\w+_ASAP7_75t_)R(\s)/\1SL\2/' $< > $(CHECKS)/vt_damaged.v
-	! tclsh scripts/check_vt.tcl $(CHECKS)/vt_damaged.v
+	! tclsh scripts/check_vt.tcl $(CHECKS)/vt_damaged.v $(OUTLINE) > $(CHECKS)/vt_damaged.log
+	grep '^FAIL check_vt: SLVT is .* of cells, above' $(CHECKS)/vt_damaged.log
+
+# the netlist under another part's macro set
+check-vt-macro-set-test: $(VIEWS)/$(DESIGN).v
+	@mkdir -p $(CHECKS)
+	! tclsh scripts/check_vt.tcl $< $(MACRO_SET_OTHER) > $(CHECKS)/vt_macro_set.log
+	grep "^FAIL check_vt: 0 .* in .*, the macro set of $(MACRO_SET_OTHER) has [0-9]*" $(CHECKS)/vt_macro_set.log
 
 # frozen outline, and utilization at the start and end of placement
 
@@ -161,8 +171,8 @@ check-utilization: $(START_DEF) $(HANDOFF_DB)
 	$(call utilization_on,$(START_DEF))
 
 # A die one row (270 database units) taller than the frozen one, and the layout under the other part's
-# description. A part sized from its netlist must also refuse a start of placement with one more
-# 256x128 SRAM, whose area gives a larger box.
+# description. A part sized from its netlist must also refuse a start of placement with one more bank
+# macro, whose area gives a larger box.
 check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 	@mkdir -p $(CHECKS)
 	awk '/^DIEAREA/ { $$8 += 270 } { print }' $(START_DEF) > $(CHECKS)/die_taller.def
@@ -173,7 +183,7 @@ check-utilization-test: $(START_DEF) $(HANDOFF_DB)
 	    > $(CHECKS)/other_outline_utilization.log 2>&1
 	grep '^FAIL check_utilization: .*outline: die' $(CHECKS)/other_outline_utilization.log
 ifneq ($(filter netlist,$(OUTLINE_SHAPE)),)
-	awk '/^COMPONENTS [0-9]+ ;/ { $$2 += 1; print; print "    - extra_ram fakeram_256x128 ;"; next } { print }' \
+	awk '/^COMPONENTS [0-9]+ ;/ { $$2 += 1; print; print "    - extra_ram $(firstword $(MACROS)) ;"; next } { print }' \
 	    $(START_DEF) > $(CHECKS)/sram_added.def
 	! $(call utilization_on,$(CHECKS)/sram_added.def) \
 	    > $(CHECKS)/sram_added.log 2>&1
@@ -225,9 +235,11 @@ INSERTION_REFERENCE := views/release-1.3/insertion.tsv
 INSERTION_TOLERANCE_PS ?= 10
 SRAM_REFERENCE ?= views/release-1.3/sram_clock_corners.tsv
 SRAM_TOLERANCE_PS ?= $(INSERTION_TOLERANCE_PS)
-INSERTION_RUN = CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(INSERTION_REFERENCE) \
-    CHECK_TOLERANCE=$(INSERTION_TOLERANCE_PS) CHECK_SRAM_REFERENCE=$(SRAM_REFERENCE) CHECK_SRAM_TOLERANCE=$(SRAM_TOLERANCE_PS) \
-    $(CHECK_RUN) scripts/check_insertion.tcl
+# the run under the part's description, or the one given first
+insertion_on = OUTLINE=$(or $(1),$(OUTLINE)) CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef \
+    CHECK_REFERENCE=$(INSERTION_REFERENCE) CHECK_TOLERANCE=$(INSERTION_TOLERANCE_PS) CHECK_SRAM_REFERENCE=$(SRAM_REFERENCE) \
+    CHECK_SRAM_TOLERANCE=$(SRAM_TOLERANCE_PS) $(CHECK_RUN) scripts/check_insertion.tcl
+INSERTION_RUN = $(call insertion_on)
 
 check-insertion: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
@@ -240,7 +252,7 @@ check-insertion: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 # a layout without a tree, an unreachable clock slew limit, and a reference mean 11 ps away
 check-insertion-test: $(TREELESS_DEF) $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
-	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(TREELESS_DEF) CHECK_SPEF= \
+	! OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(TREELESS_DEF) CHECK_SPEF= \
 	    $(CHECK_RUN) scripts/check_insertion.tcl
 	{ cat constraints/func.sdc; echo 'set_max_transition 1 -clock_path [get_clocks clk]'; } > $(CHECKS)/func_slew.sdc
 	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECKS)/func_slew.sdc $(INSERTION_RUN)
@@ -248,21 +260,33 @@ check-insertion-test: $(TREELESS_DEF) $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	awk '/^  register mean [0-9.]+ ps$$/ {printf "SS func %.1f\n", $$3 + 11}' $(CHECKS)/insertion_mean.log \
 	    > $(CHECKS)/insertion_far.tsv
 	test -s $(CHECKS)/insertion_far.tsv
-	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
+	! OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
 	    CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(CHECKS)/insertion_far.tsv $(CHECK_RUN) scripts/check_insertion.tcl
+
+# The layout under another part's macro set, which has another count of SRAM clock pins (12 in the L and
+# the rectangle, 18 in the memory derivative).
+SRAM_CLOCK_PINS = $(shell python3 -c 'import sys; sys.path.insert(0, "flow"); import part; \
+    print(part.clock_pin_count(part.load("$(1)")))')
+
+check-insertion-macro-set-test: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
+	@mkdir -p $(CHECKS)
+	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc $(call insertion_on,$(MACRO_SET_OTHER)) \
+	    > $(CHECKS)/insertion_macro_set.log 2>&1
+	grep '^FAIL check_insertion: $(call SRAM_CLOCK_PINS,$(OUTLINE)) SRAM clock pins on the clock network, the macro set of $(MACRO_SET_OTHER) has $(call SRAM_CLOCK_PINS,$(MACRO_SET_OTHER))$$' \
+	    $(CHECKS)/insertion_macro_set.log
 
 # The strict comparison at SS in mode func: references written from the layout's own figures pass at
 # 2 ps, and fail with one SRAM pin 3 ps off or the register mean 3 ps off.
-STRICT_INSERTION = CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
+STRICT_INSERTION = OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
     CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_TOLERANCE=2 $(CHECK_RUN) scripts/check_insertion.tcl
 
 check-insertion-strict-test: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
-	CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(VIEWS)/$(DESIGN).spef \
-	    $(CHECK_RUN) scripts/check_insertion.tcl > $(CHECKS)/insertion_own.log 2>&1
+	OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
+	    CHECK_SPEF=$(VIEWS)/$(DESIGN).spef $(CHECK_RUN) scripts/check_insertion.tcl > $(CHECKS)/insertion_own.log 2>&1
 	awk '/^  register mean [0-9.]+ ps$$/ {print "SS func", $$3}' $(CHECKS)/insertion_own.log > $(CHECKS)/insertion_own.tsv
 	awk '/ ps ahead of the register mean$$/ {print "SS func", $$1, $$2}' $(CHECKS)/insertion_own.log > $(CHECKS)/sram_own.tsv
-	test $$(wc -l < $(CHECKS)/insertion_own.tsv) -eq 1 -a $$(wc -l < $(CHECKS)/sram_own.tsv) -eq 12
+	test $$(wc -l < $(CHECKS)/insertion_own.tsv) -eq 1 -a $$(wc -l < $(CHECKS)/sram_own.tsv) -eq $(call SRAM_CLOCK_PINS,$(OUTLINE))
 	CHECK_REFERENCE=$(CHECKS)/insertion_own.tsv CHECK_SRAM_REFERENCE=$(CHECKS)/sram_own.tsv $(STRICT_INSERTION) \
 	    > $(CHECKS)/insertion_strict.log 2>&1 || (grep FAIL $(CHECKS)/insertion_strict.log; false)
 	grep -E '^  (register mean .* reference|SRAM clock pins against)|^PASS' $(CHECKS)/insertion_strict.log
@@ -338,7 +362,9 @@ check-spares-test: $(SPARES_DEF)
 # scan shift through every chain, on the hand-off netlist unless another is named (placed.v, say)
 
 SHIFT_NETLIST ?= $(VIEWS)/$(DESIGN).v
-SCAN_RUN = SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_RUN) scripts/scan_shift.tcl
+# the run under the part's description, or the one given first
+scan_shift_on = OUTLINE=$(or $(1),$(OUTLINE)) SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_RUN) scripts/scan_shift.tcl
+SCAN_RUN = $(call scan_shift_on)
 
 scan-shift: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 	SCAN_NETLIST=$< SCAN_WORK=$(CHECKS)/scan $(SCAN_RUN)
@@ -360,9 +386,19 @@ scan-shift-test: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 	! SCAN_NETLIST=$(CHECKS)/scan_stray.v SCAN_WORK=$(CHECKS)/scan_stray_test $(SCAN_RUN) > $(CHECKS)/scan_stray_test.log 2>&1
 	grep '^FAIL scan_shift: flops on no chain that are not spares (1): stray_flop' $(CHECKS)/scan_stray_test.log
 
+# the netlist under another part's macro set, whose models it does not instantiate
+scan-shift-macro-set-test: $(SHIFT_NETLIST) $(CHAIN_REPORT)
+	@mkdir -p $(CHECKS)
+	! SCAN_NETLIST=$< SCAN_WORK=$(CHECKS)/scan_macro_set_test $(call scan_shift_on,$(MACRO_SET_OTHER)) \
+	    > $(CHECKS)/scan_macro_set_test.log 2>&1
+	grep "^FAIL scan_shift: macro .* is not in the part's macro set" $(CHECKS)/scan_macro_set_test.log
+	grep '^FAIL scan_shift: expected one .* found 0' $(CHECKS)/scan_macro_set_test.log
+
 # Liberty views against the routed block
 
-COMPARE_RUN = COMPARE_SDC=$(CHECKS)/func_views.sdc $(CHECK_RUN) scripts/compare_views.tcl
+# the run under the part's description, or the one given first
+compare_on = OUTLINE=$(or $(1),$(OUTLINE)) COMPARE_SDC=$(CHECKS)/func_views.sdc $(CHECK_RUN) scripts/compare_views.tcl
+COMPARE_RUN = $(call compare_on)
 
 $(CHECKS)/compare/flat.%.arcs: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc scripts/compare_views.tcl
 	@mkdir -p $(@D)
@@ -395,6 +431,14 @@ compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(V
 	    > $(CHECKS)/compare_test/model.SS.log 2>&1
 	tail -3 $(CHECKS)/compare_test/model.SS.log
 	! $(call compare_passed,$(CHECKS)/compare_test/model.SS.log)
+
+# the routed block under another part's macro set
+compare-views-macro-set-test: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc
+	rm -rf $(CHECKS)/compare_macro_set && mkdir -p $(CHECKS)/compare_macro_set
+	! COMPARE_WORK=$(CHECKS)/compare_macro_set COMPARE_SIDE=flat COMPARE_CORNER=SS COMPARE_DEF=$(HANDOFF_DEF) \
+	    COMPARE_SPEF=$(VIEWS)/$(DESIGN).spef $(call compare_on,$(MACRO_SET_OTHER)) > $(CHECKS)/compare_macro_set/flat.SS.log 2>&1
+	grep "^FAIL compare_views: SS: macro .* is not in the part's macro set" $(CHECKS)/compare_macro_set/flat.SS.log
+	grep '^FAIL compare_views: SS: expected one .* found 0' $(CHECKS)/compare_macro_set/flat.SS.log
 
 # A release's LEF and Liberty views, less their first line (the writer's comment with its version), and its
 # clock insertion tables, written into RELEASE_OUT as the reference of the next release; RELEASE_TEXT
@@ -533,6 +577,22 @@ hold-correlation: $(HANDOFF_DEF) $(BUILD)/eco.odb
 	HOLD_CLOCK_CELL=HB1xp67_ASAP7_75t_R $(HOLD_RUN_SCRIPT) > $(CHECKS)/hold_correlation_edge.log 2>&1 \
 	    || (tail -5 $(CHECKS)/hold_correlation_edge.log; false)
 	grep '^hold_correlation' $(CHECKS)/hold_correlation_edge.log
+
+# Power by SRAM, register group and clock tree, from a sign-off run's folder (POWER_RUN) with the part's
+# limits; the SRAMs are the macros of the part's description.
+POWER_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
+
+power-split:
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_split.py $(POWER_RUN) $(POWER_LIMITS) $(OUTLINE) > $(CHECKS)/power_split.rst
+	sed -n '/^Power by part/,/^SRAMs/p' $(CHECKS)/power_split.rst
+
+# the run's netlist under another part's macro set
+power-split-macro-set-test:
+	@mkdir -p $(CHECKS)
+	! python3 scripts/power_split.py $(POWER_RUN) $(POWER_LIMITS) $(MACRO_SET_OTHER) > $(CHECKS)/power_macro_set.log 2>&1
+	grep '^power_split: [0-9]* macros are not in the macro set of $(MACRO_SET_OTHER)' $(CHECKS)/power_macro_set.log
 
 # testbench seams against the reference model
 model-agreement:
