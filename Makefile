@@ -63,7 +63,11 @@ CELL_LIBS = $(foreach vt,$(VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_n
     SEQ_$(vt)_SS_nldm_220123.lib))
 MACRO_LIBS = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 
-FLOW_ENV = DESIGN=$(DESIGN) OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS)
+# LAYOUT_OUTLINE names the part whose kit views a script reads; a fault run that holds the layout to
+# another part's description sets OUTLINE alone
+FLOW_ENV = DESIGN=$(DESIGN) OUTLINE=$(OUTLINE) LAYOUT_OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) \
+    FLOW_THREADS=$(THREADS)
+export OUTLINE
 LOGS = $(BUILD)/logs
 
 # A stage runs again when the content of its inputs or settings changes, not their dates: its stamp
@@ -233,9 +237,10 @@ CHECK_FLOORPLAN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_spl
 # follows FLOW_ENV, which sets the part's own.
 check_floorplan_on = $(FLOW_ENV) OUTLINE=$(or $(2),$(OUTLINE)) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) CHECK_PLACED_DEF=$(1) \
     $(CHECK_FLOORPLAN)
-# the first macro of the second bank wrapper (u_bank1's u_ram, or u_ram_low in the memory derivative)
+# the last macro of the second bank wrapper (u_bank1's u_ram, or u_ram_high in the memory derivative),
+# which stands R0 in every arrangement
 TURNED_BANK := $(shell python3 -c 'import json; bank = json.load(open("$(OUTLINE)"))["macro_set"]["bank"]; \
-    print(bank["wrappers"][1] + "[.\\/]" + bank["instances"][0])')
+    print(bank["wrappers"][1] + "[.\\/]" + bank["instances"][-1])')
 
 check-floorplan: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
 	$(call check_floorplan_on,$(CHECK_PLACED_DEF))

@@ -14,7 +14,8 @@ CHECK_THREADS := 4
 # that check among their sign-off steps.
 INPUT_CAPACITANCE_STEP := $(if $(filter $(DESIGN),$(PART)),,check-input-capacitance)
 
-CHECK_ENV = DESIGN=$(DESIGN) OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) VIEWS_OUT=$(VIEWS)
+# the part's description comes from the environment (OUTLINE is exported), so that a run may name another
+CHECK_ENV = DESIGN=$(DESIGN) LAYOUT_OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) VIEWS_OUT=$(VIEWS)
 CHECK_RUN = $(CHECK_ENV) openroad -threads $(CHECK_THREADS) -no_splash -exit
 VIEWS_RUN = $(CHECK_ENV) $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit
 

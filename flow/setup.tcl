@@ -3,25 +3,27 @@ set platform $::env(PLATFORM_DIR)
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
 
-# the part's description names the macro set
+# The part's description names the macro set. The kit views are those of the layout's own macros, which
+# a check keeps when it holds the layout to another part's description.
 source flow/outline.tcl
 set description [read_outline $::env(OUTLINE)]
+set kit_description [expr {[info exists ::env(LAYOUT_OUTLINE)] ? [read_outline $::env(LAYOUT_OUTLINE)] : $description}]
 
 # kit views; a checkpoint carries its own LEF
 proc read_kit_lef {} {
-    global platform description
+    global platform kit_description
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    foreach macro [macro_masters $description] {
+    foreach macro [macro_masters $kit_description] {
         read_lef $platform/lef/$macro.lef
     }
 }
 
 # slow corner for setup, fast corner for hold; the SRAMs have one typical view for both
 proc read_kit_liberty {} {
-    global platform description
+    global platform kit_description
     define_corners slow fast
     foreach {corner process} {slow SS fast FF} {
         foreach vt {LVT RVT SLVT} {
@@ -30,7 +32,7 @@ proc read_kit_liberty {} {
                 read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
             }
         }
-        foreach macro [macro_masters $description] {
+        foreach macro [macro_masters $kit_description] {
             read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
         }
     }

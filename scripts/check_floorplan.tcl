@@ -121,48 +121,99 @@ if {[has_notch]} {
 # Macros: three facing pairs of banks in a row along the north edge (of the west leg, where there is a
 # notch), line buffers in a column against the west edge or, where the part has one, the input strip.
 # A bank wrapper with several macros stacks them in its column in the description's order, the first
-# one south, and the northmost stands on the north edge. A missing macro is reported with the macro set
-# below.
+# one south, and the northmost stands on the north edge ("stacked"), or puts its first macro in a row
+# along the south edge, turned R180 and MX, and its last in the row along the north edge ("rows"). A
+# missing macro is reported with the macro set below.
 set channel [dict get $description macros channel]
-set columns {}
-foreach {west east} [dict get $description macro_set bank wrappers] {
-    set pair {}
-    foreach name [list $west $east] orient {MY R0} {
-        set stack [wrapper_macros $description bank $name]
-        if {![llength $stack]} continue
-        lappend pair $stack
-        lappend columns $stack
-        foreach inst $stack {
-            if {[$inst getOrient] ne $orient} {
-                fail "[$inst getName] is [$inst getOrient], not $orient"
+set arrangement [expr {[dict exists $description macros arrangement] ? [dict get $description macros arrangement] : "row"}]
+if {$arrangement eq "rows"} {
+    set halves [dict get $description macro_set bank instances]
+    set columns {}
+    foreach half $halves index [lrange {0 1} 0 [expr {[llength $halves] - 1}]] {
+        set row {}
+        set orients [expr {$index == 0 && [llength $halves] > 1 ? {R180 MX} : {MY R0}}]
+        foreach {west east} [dict get $description macro_set bank wrappers] {
+            set pair {}
+            foreach name [list $west $east] orient $orients {
+                set inst ""
+                foreach candidate [wrapper_macros $description bank $name] {
+                    if {[string match "*$half" [$candidate getName]]} { set inst $candidate }
+                }
+                if {$inst eq ""} continue
+                lappend pair $inst
+                lappend row $inst
+                if {[$inst getOrient] ne $orient} {
+                    fail "[$inst getName] is [$inst getOrient], not $orient"
+                }
+                if {[has_notch] && [[$inst getBBox] xMax] > [lindex $notch 0]} {
+                    fail "[$inst getName] is not in the west leg"
+                }
+                set box [$inst getBBox]
+                if {$index == 0 && [llength $halves] > 1} {
+                    if {[$box yMin] - [$core yMin] > 1000 || [$box yMin] < [$core yMin]} {
+                        fail "[$inst getName] does not stand on the south edge"
+                    }
+                } elseif {[$core yMax] - [$box yMax] > 1000 || [$box yMax] > [$core yMax]} {
+                    fail "[$inst getName] does not stand on the north edge"
+                }
             }
-            if {[has_notch] && [[$inst getBBox] xMax] > [lindex $notch 0]} {
-                fail "[$inst getName] is not in the west leg"
+            if {[llength $pair] == 2} {
+                set gap [um [expr {[[[lindex $pair 1] getBBox] xMin] - [[[lindex $pair 0] getBBox] xMax]}]]
+                if {abs($gap - $channel) > 0.05} {
+                    fail "the channel between [[lindex $pair 0] getName] and [[lindex $pair 1] getName] is $gap um, not $channel"
+                }
             }
         }
-        foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
-            if {[[$lower getBBox] xMin] != [[$upper getBBox] xMin]} {
-                fail "[$upper getName] is not in the column of [$lower getName]"
-            }
-            if {[[$lower getBBox] yMax] > [[$upper getBBox] yMin]} {
-                fail "[$upper getName] is not north of [$lower getName]"
+        foreach west_inst [lrange $row 0 end-1] east_inst [lrange $row 1 end] {
+            if {[[$west_inst getBBox] xMax] > [[$east_inst getBBox] xMin]} {
+                fail "[$west_inst getName] is not west of [$east_inst getName]"
             }
         }
-        set box [[lindex $stack end] getBBox]
-        if {[$core yMax] - [$box yMax] > 1000 || [$box yMax] > [$core yMax]} {
-            fail "$name does not stand on the north edge"
+        if {$index == 0} {
+            set columns [lmap inst $row {list $inst}]
         }
     }
-    if {[llength $pair] == 2} {
-        set gap [um [expr {[[[lindex $pair 1 0] getBBox] xMin] - [[[lindex $pair 0 0] getBBox] xMax]}]]
-        if {abs($gap - $channel) > 0.05} {
-            fail "the channel between $west and $east is $gap um, not $channel"
+} else {
+    set columns {}
+    foreach {west east} [dict get $description macro_set bank wrappers] {
+        set pair {}
+        foreach name [list $west $east] orient {MY R0} {
+            set stack [wrapper_macros $description bank $name]
+            if {![llength $stack]} continue
+            lappend pair $stack
+            lappend columns $stack
+            foreach inst $stack {
+                if {[$inst getOrient] ne $orient} {
+                    fail "[$inst getName] is [$inst getOrient], not $orient"
+                }
+                if {[has_notch] && [[$inst getBBox] xMax] > [lindex $notch 0]} {
+                    fail "[$inst getName] is not in the west leg"
+                }
+            }
+            foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+                if {[[$lower getBBox] xMin] != [[$upper getBBox] xMin]} {
+                    fail "[$upper getName] is not in the column of [$lower getName]"
+                }
+                if {[[$lower getBBox] yMax] > [[$upper getBBox] yMin]} {
+                    fail "[$upper getName] is not north of [$lower getName]"
+                }
+            }
+            set box [[lindex $stack end] getBBox]
+            if {[$core yMax] - [$box yMax] > 1000 || [$box yMax] > [$core yMax]} {
+                fail "$name does not stand on the north edge"
+            }
+        }
+        if {[llength $pair] == 2} {
+            set gap [um [expr {[[[lindex $pair 1 0] getBBox] xMin] - [[[lindex $pair 0 0] getBBox] xMax]}]]
+            if {abs($gap - $channel) > 0.05} {
+                fail "the channel between $west and $east is $gap um, not $channel"
+            }
         }
     }
-}
-foreach west_column [lrange $columns 0 end-1] east_column [lrange $columns 1 end] {
-    if {[[[lindex $west_column 0] getBBox] xMax] > [[[lindex $east_column 0] getBBox] xMin]} {
-        fail "[[lindex $west_column 0] getName] is not west of [[lindex $east_column 0] getName]"
+    foreach west_column [lrange $columns 0 end-1] east_column [lrange $columns 1 end] {
+        if {[[[lindex $west_column 0] getBBox] xMax] > [[[lindex $east_column 0] getBBox] xMin]} {
+            fail "[[lindex $west_column 0] getName] is not west of [[lindex $east_column 0] getName]"
+        }
     }
 }
 set strip_edge [expr {[$core xMin] + [to_dbu $block $frozen_input_strip]}]
@@ -206,7 +257,7 @@ proc side {bterm} {
     return inside
 }
 set backptr [wrapper_macros $description bank [lindex [dict get $description macro_set bank wrappers] end]]
-set strip_west [expr {[llength $backptr] ? [[[lindex $backptr 0] getBBox] xMax] : 0}]
+set strip_west [expr {[llength $backptr] ? [tcl::mathfunc::max {*}[lmap inst $backptr {[$inst getBBox] xMax}]] : 0}]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set type [$bterm getSigType]
