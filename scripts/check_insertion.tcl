@@ -288,41 +288,39 @@ foreach inst [$block getInsts] {
     puts [format "  %-36s %6d %8d %8d" [string map {\\ ""} [$inst getName]] $inputs [dict size $cells] $longest]
 }
 
-# cell density in the bank channels; a bank is the box around its wrapper's macros
-proc bank_box {description wrapper} {
-    set stack [wrapper_macros $description bank $wrapper]
-    if {![llength $stack]} {
-        return {}
-    }
-    set boxes [lmap inst $stack {$inst getBBox}]
-    list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
-        [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-}
+# cell density in the bank channels, between the same macro of the two banks of a pair (each half of
+# a bank built from two)
 set dbu [$block getDbUnitsPerMicron]
+set halves [dict get $description macro_set bank instances]
 foreach {west east} [dict get $description macro_set bank wrappers] {
-    set west_box [bank_box $description $west]
-    set east_box [bank_box $description $east]
-    if {![llength $west_box] || ![llength $east_box]} {
+    set west_macros [wrapper_macros $description bank $west]
+    set east_macros [wrapper_macros $description bank $east]
+    if {![llength $west_macros] || ![llength $east_macros]} {
         fail "cannot find the macros of the banks $west and $east"
         continue
     }
-    set x0 [lindex $west_box 2]
-    set x1 [lindex $east_box 0]
-    set y0 [expr {max([lindex $west_box 1], [lindex $east_box 1])}]
-    set y1 [expr {min([lindex $west_box 3], [lindex $east_box 3])}]
-    set used 0.0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] in {BLOCK CORE_SPACER} || ![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
-        set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
-        if {$dx > 0 && $dy > 0} {
-            set used [expr {$used + double($dx) * $dy}]
+    foreach west_inst $west_macros east_inst $east_macros half $halves {
+        set west_box [$west_inst getBBox]
+        set east_box [$east_inst getBBox]
+        set x0 [$west_box xMax]
+        set x1 [$east_box xMin]
+        set y0 [expr {max([$west_box yMin], [$east_box yMin])}]
+        set y1 [expr {min([$west_box yMax], [$east_box yMax])}]
+        set used 0.0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] in {BLOCK CORE_SPACER} || ![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+            set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+            if {$dx > 0 && $dy > 0} {
+                set used [expr {$used + double($dx) * $dy}]
+            }
         }
+        set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+        set label [expr {[llength $halves] > 1 ? "$west-$east $half" : "$west-$east"}]
+        puts [format "  channel %s: %.2f x %.2f um, cells %.1f%% of its area" $label \
+            [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] [expr {100.0 * $used / $area}]]
     }
-    set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
-    puts [format "  channel %s-%s: %.2f x %.2f um, cells %.1f%% of its area" $west $east \
-        [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] [expr {100.0 * $used / $area}]]
 }
 
 if {[llength $failures]} {
