@@ -29,8 +29,8 @@ TEST_THREADS_function := 6
 # derivative is synthesized from its own sources
 TEST_LANE_layout := place check-floorplan check-floorplan-test equivalence early rect-place rect-check-floorplan \
     rect-check-floorplan-test rect-equivalence rect-early compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test ram64-place ram64-check-floorplan ram64-check-floorplan-test ram64-equivalence \
-    ram64-equivalence-test ram64-early
+    compare-liberty-strict-test check-floorplan-macro-set-test ram64-place ram64-check-floorplan \
+    ram64-check-floorplan-test ram64-check-floorplan-macro-set-test ram64-equivalence ram64-equivalence-test ram64-early
 TEST_THREADS_layout := 3
 
 TEST_THREAD_SETTINGS := THREADS BENCH_THREADS SURVIVORS_THREADS FOURSTATE_THREADS
