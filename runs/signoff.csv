@@ -25,6 +25,19 @@ ningaui_sfe_900,setup_slack_ns,0.054132
 ningaui_sfe_900,synth_cells,45631
 ningaui_sfe_900,timed_endpoints,46790
 ningaui_sfe_900,wire_length_um,412832
+ningaui_sfe_ram64,bench_seam_cycles,2830
+ningaui_sfe_ram64,cell_area_um2,7878.41
+ningaui_sfe_ram64,core_area_um2,34835.7
+ningaui_sfe_ram64,die_area_um2,35669.6
+ningaui_sfe_ram64,excepted_endpoints,0
+ningaui_sfe_ram64,exceptions,1
+ningaui_sfe_ram64,hold_slack_ns,0.008172
+ningaui_sfe_ram64,period_ns,1.111
+ningaui_sfe_ram64,power_mw,41.7463
+ningaui_sfe_ram64,setup_slack_ns,0.04453
+ningaui_sfe_ram64,synth_cells,46380
+ningaui_sfe_ram64,timed_endpoints,46910
+ningaui_sfe_ram64,wire_length_um,425081
 ningaui_sfe_rect,bench_seam_cycles,2830
 ningaui_sfe_rect,cell_area_um2,7730.55
 ningaui_sfe_rect,core_area_um2,30041.1
