@@ -39,3 +39,11 @@ route-rect-a,caaf500,candidate A routed (flow's timer; layout R1),33.3,0.0,9.0,0
 rect-timing,071e2f0,signoff --only timing on R1 of the derivative,47.4,0.0,8.4,0,,
 record-rect,071e2f0,sign-off of R1 on the derivative's configuration (whole with --record),47.4,0.0,8.4,0,0,7731
 release-3.0,965e6ca,make l-digest + make rect-signoff with --release on the derivative (clean checkout),47.4,0.0,8.4,0,0,7731
+place-ram64-a,77a5986,placement of the memory derivative candidate A (halves stacked; not carried on),61.7,0.0,2.9,0,,
+place-ram64-b,77a5986,placement of candidate B (rows of halves north and south),45.6,0.0,0.2,0,,
+route-ram64-a,77a5986,candidate A routed (flow's timer),27.4,0.0,8.9,0,0,
+route-ram64-b,77a5986,candidate B routed (flow's timer; the derivative's layout),30.5,0.0,8.9,0,0,
+ram64-timing-a,77a5986,signoff --only timing and layout on A,45.3,0.0,8.7,0,,
+ram64-timing-b,77a5986,signoff --only timing and layout on B,44.5,0.0,8.2,0,,
+record-ram64-a,7dba235,sign-off of A on the derivative's configuration (whole with --record; figures not kept),45.3,0.0,8.7,0,0,7686
+record-ram64,af50233,sign-off of B on the derivative's configuration (whole with --record),44.5,0.0,8.2,0,0,7878
