@@ -146,6 +146,7 @@ LATENCY_MEAN := $(LATENCY_VIEWS)/insertion.tsv
 LATENCY_SRAM := $(if $(filter $(GRADE_DESIGN),$(PART_DESIGN)),$(LATENCY_VIEWS)/sram_clock.tsv,$(BUILD)/sram_clock_reference.tsv)
 
 $(BUILD)/sram_clock_reference.tsv: $(LATENCY_VIEWS)/sram_clock.tsv flow/sram_reference.py flow/part.py $(OUTLINE)
+	@mkdir -p $(@D)
 	python3 flow/sram_reference.py $< $(OUTLINE) $@
 
 $(BUILD)/stamps/cts: flow/setup.tcl flow/cts.tcl flow/boundary_gates.tcl constraints/func.sdc $(BUILD)/placed.odb FORCE
