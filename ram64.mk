@@ -14,7 +14,8 @@ RAM64_STEPS := ram64-gds ram64-signoff-run ram64-views ram64-check-vt ram64-chec
     ram64-compare-abstract ram64-compare-abstract-2.0 ram64-equivalence ram64-wrapper-equivalence ram64-test-lanes \
     ram64-test-chain4 ram64-test-collisions ram64-test-xprop ram64-halves-test
 
-.PHONY: ram64-signoff ram64-signoff-run ram64-check-insertion ram64-compare-abstract-2.0 ram64-compare-abstract-2.0-test
+.PHONY: ram64-signoff ram64-signoff-run ram64-check-insertion ram64-check-insertion-test ram64-compare-abstract-2.0 \
+    ram64-compare-abstract-2.0-test
 
 ram64-signoff:
 	scripts/run_tests.sh $(RAM64_STEPS)
@@ -43,3 +44,7 @@ ram64-compare-abstract-2.0-test:
 	! COMPARE_CLEARANCE=0 tclsh scripts/compare_abstract.tcl views/release-2.0/$(DESIGN).lef.gz \
 	    $(RAM64_ABSTRACT_TEST)/pin_moved.lef outline/$(RAM64).json > $(RAM64_ABSTRACT_TEST)/pin_moved.log
 	grep "FAIL compare_abstract: pin clk has other shapes" $(RAM64_ABSTRACT_TEST)/pin_moved.log
+
+# the insertion check's fault runs, without the L's references
+ram64-check-insertion-test:
+	$(RAM64_MAKE) check-insertion-test INSERTION_REFERENCE= SRAM_REFERENCE=
