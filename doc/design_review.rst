@@ -874,3 +874,68 @@ their fixes.
      - ``make PART=ningaui_sfe_rect check-insertion``: registers 210 to 269
        ps at SS, gates from 87 ps, SRAM pins 166 to 193 ps; power 40.25 mW
        (record-rect)
+
+Release 4.0: the 64-bit memory derivative
+-----------------------------------------
+
+The task that defines release 4.0, the grade with each 256x128 SRAM built
+from two ``fakeram_256x64`` halves in the L outline with release 2.0's pins,
+was read against the requirements, the plan's section for the derivative and
+the kit's views of ``fakeram_256x64``, ``fakeram_256x128`` and
+``fakeregfile_64x64`` before work began. The macro area (9,129.12 um2), the
+L's box (35,669.56 um2), the SRAM power (28.5 mW) and the macros' equal
+timing were recomputed and hold. Three faults, W1 to W3, were found, and the
+task's text carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A 4.05 um west input strip beside release 2.0's bank row leaves
+       4.95 um for the chain column, against the floorplan stage's 8 um
+       check and release 2.0's 9.0 um, so the stacked candidate as first
+       written stops in the floorplan stage.
+     - high
+     - The description must pass the width check with a chain column at
+       least release 2.0's. The strip comes out of the three bank channels
+       (14.0 to 12.6 um); candidate B's north row stands above the line
+       buffers and needs no gap.
+     - ``runs/place-ram64.rst``: both candidates' floorplan stage reports a
+       chain column of 9.148 um (release 2.0: 8.998 um); A's narrower
+       channels are 10 to 42% full at the tree stage and its global route
+       ends without overflow; B, the chosen one, keeps the chain column
+       free from south to north (``make PART=ningaui_sfe_ram64
+       check-floorplan``)
+   * - W2
+     - The locked bench makefile takes the grade's file list and a model
+       list without ``fakeram_256x64``, so the project's own bench runs
+       would pass on the derivative without simulating either half, and
+       stop at elaboration when given its files.
+     - medium
+     - The derivative's bench targets pass its file list, models, period and
+       build folder on make's command line, and a check shows both halves
+       of every bank in each built hierarchy.
+     - ``make ram64-test-lanes``, ``ram64-test-chain4``,
+       ``ram64-test-collisions`` and ``ram64-test-xprop`` elaborate each
+       build's file list and find ``u_ram_low`` and ``u_ram_high`` in all
+       six bank wrappers before their runs; ``make ram64-halves-test``
+       refuses the grade's builds on all six banks; all are steps of ``make
+       ram64-signoff``
+   * - W3
+     - Each ``fakeregfile_64x64`` has ``rclk`` and ``wclk``, so release 2.0
+       has 12 SRAM clock pins and the derivative 18; a tree plan or an
+       insertion check written for 15 would leave three line-buffer clocks
+       out.
+     - medium
+     - The plan states 18. The insertion check takes the SRAM clock pins
+       from the macro set's clock pins and fails on another count.
+     - ``make ram64-check-insertion``: 18 SRAM clock pins found on the clock network, 138 to 195 ps at SS;
+       ``check-insertion-macro-set-test`` fails the L's layout under the
+       derivative's set (12 pins against 18) and the derivative's under
+       the L's

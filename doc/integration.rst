@@ -11,7 +11,9 @@ there.
 
 The block comes as an 800 MHz part (releases 1.0 to 1.3) and a 900 MHz grade
 (release 2.0) with the same outline, pins and function; the section "The 900
-MHz grade" gives what changes for the top. Release 1.1 gates the SRAM clocks
+MHz grade" gives what changes for the top. Two derivatives of the grade have
+sections of their own: a rectangle without the notch (release 3.0) and the
+L built from 64-bit SRAMs (release 4.0). Release 1.1 gates the SRAM clocks
 and most registers' clocks for power, with the same outline, pins and
 function; the section "Release 1.1" gives what
 changed for the top, with its figures from signoff-06 (commit fa1d02a). The
@@ -1145,3 +1147,60 @@ What differs from the L for the top:
 * The boundary arcs, which come from another layout. The views are the
   derivative's own and are not compared with the L's or release 1.3's.
 * The pin capacitances, which are lower throughout.
+
+The 64-bit memory derivative
+----------------------------
+
+Release 4.0 is the grade built for a chip whose memory set has no
+single-port SRAM wider than 64 bits. Each 256x128 memory is two
+``fakeram_256x64`` halves on one clock gate, and the function, modes,
+registers, constraints, port budgets and layers are release 2.0's. It takes
+the L's place in that chip's column: the outline, notch, bounding box and
+every pin are release 2.0's, so the top places and connects it exactly as it
+does the L (sections Placement in the column, The notch, Pins). ``make
+PART=ningaui_sfe_ram64 views`` writes its hand-off folder,
+``build/ningaui_sfe_ram64/views``, with the same files as the L's;
+``views/release-4.0`` keeps release 4.0's LEF, Liberty at SS, TT and FF,
+clock insertion tables and the filled DEF's digest. The figures below come
+from the derivative's layout (run record-ram64, commit af50233), which the
+release run release-4.0 rebuilt byte for byte.
+
+Clock insertion at SS, for balancing the column (``views/release-4.0``):
+register mean 254.0 ps (189.8 ps at TT, 155.1 ps at FF), against release
+2.0's 254.8, 194.7 and 163.2 ps; the 18 SRAM clock pins 138 to 195 ps.
+
+What differs from release 2.0 for the top:
+
+* The abstract's obstructions. The signal wiring on M2 to M7 comes up to
+  0.96 um nearer the notch than release 2.0's (M6 at 1.126 um against
+  2.086 um from the smallest notch that the targets allow), and keeps at
+  least release 1.3's clearance on every layer, which the top's routing
+  around the notch already assumes.
+* Input pin capacitance. Each input but ``clk`` drives one buffer in the row
+  nearest its pin, the west inputs' in a 4.05 um strip along the west edge,
+  so every input but ``clk`` and ``scan_en`` loads the top with at most
+  0.87 fF at SS (``cfg_in_data[21]``), where release 2.0's reach 7.56 fF
+  (``seam_tready``); ``scan_en`` is 2.44 fF and ``clk`` 3.10 fF.
+* The boundary arcs. Every arc but one moves by more than 2 ps, since each
+  input now starts at its own buffer and each output leaves from another
+  placement: input setup constraints fall by up to 220 ps at SS and the
+  outputs' clock-to-output and transitions move by up to 180 ps. The table
+  below gives each arc's largest change at each corner. The clock tree
+  paths of ``clk`` move too: the shortest by at most 1.5 ps at every corner,
+  the longest by up to +44 ps at SS (+31 ps at TT, +16 ps at FF) at the
+  largest input slew of the tables, so the top re-times the column with
+  these views.
+* Power. One copy draws 41.75 mW at SS on the testbench's workload (35.36
+  mW of it in the SRAMs, by their Liberty and stated power), against release
+  2.0's 39.91 mW; the static drop is 0.52% on VDD and 0.49% on VSS.
+
+The table lists the arcs of ``build/ningaui_sfe_ram64/views`` that moved by
+more than 2 ps against ``views/release-2.0`` (``make PART=ningaui_sfe_ram64
+compare-liberty RELEASE_VIEWS=views/release-2.0
+RELEASE_CHECKS=build/ningaui_sfe_ram64/checks/release-2.0``, then
+``scripts/arc_moves.py`` on its reports with release 2.0 named). That
+comparison fails its own 10 ps bound on the longest clock tree paths, which
+is the L's bar against release 1.3 and not the derivative's, whose views are
+its own.
+
+.. include:: integration_arcs_ram64.rst

@@ -677,6 +677,106 @@ the registers and the port registers on the balanced tree. The ECO stage
 trims the tree to release 2.0's register mean and SRAM pin arrivals, the
 grade's own figures, as the L's is trimmed to release 1.3's.
 
+The 64-bit memory derivative
+----------------------------
+
+Release 4.0 is the grade for a chip whose memory set has no single-port SRAM
+wider than 64 bits. Each 256x128 memory is built from two
+``fakeram_256x64`` macros (16.72 by 42 um, with the pins per bit and timing
+arcs of the 256x128), and the part takes the L's place in that chip's
+column with release 2.0's outline and pins. The logical memories, the bank
+interleaving, the 640-bit read, every register and the function stay as
+they are, and the line buffers stay ``fakeregfile_64x64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - the L grade (release 2.0)
+     - the memory derivative (release 4.0)
+   * - part, build folder
+     - ``ningaui_sfe``, ``build/ningaui_sfe``
+     - ``ningaui_sfe_ram64``, ``build/ningaui_sfe_ram64``
+   * - design description, configuration
+     - ``design_900.json``, ``signoff/ningaui_sfe_900.toml``
+     - ``design_ram64.json``, ``signoff/ningaui_sfe_ram64.toml``
+   * - SRAMs
+     - six ``fakeram_256x128``, three ``fakeregfile_64x64``
+     - twelve ``fakeram_256x64``, three ``fakeregfile_64x64``, 9,129.1 um2
+       in both
+   * - SRAM clock pins
+     - 12
+     - 18
+   * - power for power and IR drop
+     - 4.0 mW per 256x128, 1.5 mW per 64x64
+     - 2.0 mW per 256x64, 1.5 mW per 64x64, 28.5 mW in both
+   * - input pin capacitance at SS
+     - up to 7.6 fF (``seam_tready``)
+     - at most 2 fF, ``clk`` and ``scan_en`` listed
+   * - sign-off steps
+     - ``make signoff``
+     - ``make ram64-signoff``
+
+Memories
+~~~~~~~~
+
+``sfe_sram_256x128`` keeps its ports and its behaviour. The derivative's
+body, ``rtl/ram64/sfe_sram_256x128.sv``, which only ``design_ram64.json``
+lists, holds ``u_ram_low`` for data bits 63 to 0 and ``u_ram_high`` for bits
+127 to 64 behind one clock gate, with address, chip enable and write enable
+shared, so both halves read and write together. No bank has a write mask.
+The grade's body is unchanged, so the L's and the rectangle's netlists do
+not move. Each part's description names its macro set: for each role (bank,
+line) the wrapper, its instances in the top, the kit master, its model, the
+macro instances inside the wrapper, their size and clock pins. Synthesis,
+the flow's stages, the views, the GDS merge, the pictures and every check
+that names a macro read it from there.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pins, notch keep-out and notch clearance bands are the L's. A
+4.05 um strip of rows along the west edge holds each west input's first
+buffer, and in the L that width is not free: release 2.0's bank row leaves
+9.0 um for the chain column below the notch, and the floorplan stage stops
+at less than 8 um. The strip's width comes out of the three bank channels,
+which narrow from 14.0 to 12.6 um, so the chain column is 9.148 um wide.
+
+Two arrangements were placed and globally routed (``runs/place-ram64.rst``).
+In the first (``stacked``), each bank's halves stand in the column of its
+256x128, the low half south. In the second (``rows``), which was chosen, the
+six high halves stand in a 42 um row along the north edge of the west leg
+from the strip on, above the line buffers, and the six low halves in a row
+along the south edge east of the line buffers, turned (R180 and MX) so that
+their read data pins face the lane array between the rows. Every macro pin
+lies within 42 um of the lanes, the 640-bit read reaches them from both
+sides, and the chain's column stays free from south to north. The pairs keep
+their order, (bank0, bank1), (bank2, bank3) and (bank4, backptr), with both
+pin edges of a pair facing its channel in each row.
+
+Clock
+~~~~~
+
+All 18 SRAM clock pins hang on the register tree ahead of the registers, as
+in release 2.0. A bank's two halves share the gate of their wrapper, which
+stands midway between their clock pins, so that the address and data
+registers see one clock arrival at both. The ECO stage trims the tree to
+release 2.0's register mean and SRAM table, each half taking its 256x128's
+arrival (``flow/sram_reference.py``), and, since it only adds delay, leaves a
+pin that arrives later as it is.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench runs on the derivative's RTL and netlists through
+sign-off. The bench makefile is locked and reads the grade's description, so
+the project's own bench runs are called on the derivative's sources and
+models with make's command-line settings, and each build is first checked to
+hold both halves of every bank. The derivative's wrapper is proved equal to
+the grade's with both macro models in, and its placed netlist equal to its
+own sources.
+
 Floorplan
 ---------
 
