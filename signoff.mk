@@ -456,7 +456,7 @@ release-reference: $(addprefix $(VIEWS)/,$(REFERENCE_VIEWS)) $(foreach corner,$(
 	    test "$$(tail -n +2 $(VIEWS)/$$view | sha256sum)" = "$$(gzip -dc $(RELEASE_OUT)/$$view.gz | sha256sum)"; \
 	    echo "$$(gzip -dc $(RELEASE_OUT)/$$view.gz | sha256sum | cut -c1-64)  $$view"; \
 	done
-	tclsh scripts/insertion_reference.tcl $(CHECKS) "$(RELEASE_TEXT)" $(RELEASE_OUT)
+	tclsh scripts/insertion_reference.tcl $(CHECKS) "$(RELEASE_TEXT)" $(RELEASE_OUT) $(OUTLINE)
 
 # views against those of release 1.3, which the repository keeps compressed; CURRENT_VIEWS names
 # another folder, such as the release's own

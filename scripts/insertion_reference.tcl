@@ -1,13 +1,14 @@
 #!/usr/bin/env tclsh
+source [file join [file dirname [info script]] .. flow outline.tcl]
 
-if {[llength $argv] != 3} {
-    puts stderr "usage: insertion_reference.tcl CHECKS_DIR RELEASE_TEXT OUT_DIR"
+if {[llength $argv] != 4} {
+    puts stderr "usage: insertion_reference.tcl CHECKS_DIR RELEASE_TEXT OUT_DIR OUTLINE.json"
     exit 2
 }
-lassign $argv checks release out
+lassign $argv checks release out description
 set corners {SS TT FF}
 set modes {func shift}
-set sram_pins 12
+set sram_pins [macro_clock_pin_count [read_outline $description]]
 
 proc fail {text} {
     puts "FAIL insertion_reference: $text"
