@@ -3,36 +3,19 @@
 # 2.0's outline and pins, whose place it takes; the clock insertion is its own, with no reference.
 
 RAM64 := $(DESIGN)_ram64
-RAM64_MAKE = $(MAKE) --no-print-directory PART=$(RAM64)
-
-# the first whole run records its figures (RAM64_SIGNOFF_FLAGS=--record); a release run holds the
-# release bars
-RAM64_SIGNOFF_FLAGS ?= --release
 
 RAM64_STEPS := ram64-gds ram64-signoff-run ram64-views ram64-check-vt ram64-check-utilization ram64-check-insertion \
     ram64-check-gating ram64-check-spares ram64-scan-shift ram64-check-input-capacitance ram64-check-chain-abutment \
     ram64-compare-abstract ram64-compare-abstract-2.0 ram64-equivalence ram64-wrapper-equivalence ram64-test-lanes \
     ram64-test-chain4 ram64-test-collisions ram64-test-xprop ram64-halves-test
 
-.PHONY: ram64-signoff ram64-signoff-run ram64-check-insertion ram64-check-insertion-test ram64-compare-abstract-2.0 \
-    ram64-compare-abstract-2.0-test
+$(eval $(call derivative_targets,ram64,$(RAM64),RAM64))
 
-ram64-signoff:
-	scripts/run_tests.sh $(RAM64_STEPS)
-
-ram64-signoff-run:
-	$(RAM64_MAKE) gds
-	signoff run signoff/$(RAM64).toml $(RAM64_SIGNOFF_FLAGS) -j 8
-
-ram64-check-insertion:
-	$(RAM64_MAKE) check-insertion INSERTION_REFERENCE= SRAM_REFERENCE=
+.PHONY: ram64-check-insertion-test ram64-compare-abstract-2.0 ram64-compare-abstract-2.0-test
 
 # release 2.0's outline and pins; the notch clearance is held to release 1.3's, which the L's bands keep
 ram64-compare-abstract-2.0:
 	COMPARE_CLEARANCE=0 $(RAM64_MAKE) compare-abstract RELEASE_VIEWS=views/release-2.0
-
-ram64-%:
-	$(RAM64_MAKE) $*
 
 # outline and pins alone must still refuse release 2.0's abstract with the clock pin moved one track
 RAM64_ABSTRACT_TEST := build/$(RAM64)/checks/release-2.0

@@ -599,6 +599,30 @@ power-split-macro-set-test:
 model-agreement:
 	$(MAKE) -f tb/bench.mk bench BENCH_PERIOD=$(GRADE_PERIOD) BENCH_THREADS=$(CHECK_THREADS) BENCH_OUT=$(CHECKS)/bench
 
+# A derivative's release command and sign-off run, with its steps in PREFIX_STEPS, and its insertion check
+# without the L's references; every other PREFIX-target is the target of the part's own make. Called as
+# derivative_targets,prefix,part,VARIABLE_PREFIX. The first whole run records its figures
+# (VARIABLE_PREFIX_SIGNOFF_FLAGS=--record); a release run holds the release bars.
+define derivative_targets
+$(3)_MAKE = $$(MAKE) --no-print-directory PART=$(2)
+$(3)_SIGNOFF_FLAGS ?= --release
+
+.PHONY: $(1)-signoff $(1)-signoff-run $(1)-check-insertion
+
+$(1)-signoff:
+	scripts/run_tests.sh $$($(3)_STEPS)
+
+$(1)-signoff-run:
+	$$($(3)_MAKE) gds
+	signoff run signoff/$(2).toml $$($(3)_SIGNOFF_FLAGS) -j 8
+
+$(1)-check-insertion:
+	$$($(3)_MAKE) check-insertion INSERTION_REFERENCE= SRAM_REFERENCE=
+
+$(1)-%:
+	$$($(3)_MAKE) $$*
+endef
+
 # the whole sign-off and the release command: layout to GDS, the sign-off command on both
 # configurations, the views and the project's own scripts; every step runs, and the target fails where
 # any of them fails
