@@ -116,13 +116,18 @@ def write_png(path, image):
         out.write(chunk(b'IEND', b''))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="a layout's macros and notch, and overflowed gcells")
+def picture_arguments(description):
+    """The command line of a picture of a layout: the part's description, the DEF, the PNG and reports."""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument('--outline', metavar='PART.json', help="the part's description (default: $OUTLINE)")
     parser.add_argument('def_path', metavar='DEF')
     parser.add_argument('png_path', metavar='PNG')
     parser.add_argument('reports', metavar='REPORT', nargs='*')
-    arguments = parser.parse_args()
+    return parser.parse_args()
+
+
+def main():
+    arguments = picture_arguments("a layout's macros and notch, and overflowed gcells")
     try:
         description = load_part(arguments.outline)
         die, macros = read_def(arguments.def_path)

@@ -1,10 +1,9 @@
-import argparse
 import re
 import sys
 
 import numpy
 
-from congestion_map import Unreadable, load_part, macro_size, read_report, write_png
+from congestion_map import Unreadable, load_part, macro_size, picture_arguments, read_report, write_png
 
 # one colour a unit, by the first part of the cell's name
 UNITS = {
@@ -42,12 +41,7 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="a placement's cells coloured by unit, and overflowed gcells")
-    parser.add_argument('--outline', metavar='PART.json', help="the part's description (default: $OUTLINE)")
-    parser.add_argument('def_path', metavar='DEF')
-    parser.add_argument('png_path', metavar='PNG')
-    parser.add_argument('reports', metavar='REPORT', nargs='*')
-    arguments = parser.parse_args()
+    arguments = picture_arguments("a placement's cells coloured by unit, and overflowed gcells")
     die, cells = read_def(arguments.def_path)
     try:
         description = load_part(arguments.outline)
