@@ -100,17 +100,22 @@ proc set_planned_latencies {} {
     }
 }
 
-# worst setup slack by unit, with the count of failing endpoints
-proc report_unit_slack {report} {
-    puts $report [format "%-14s %10s %10s" unit worst_ps failing]
+# Worst slack by unit (setup, or hold with delay min) at the unit's endpoint pins, with the count of
+# failing endpoints, each line after the prefix; returns the number of units reported. A later path
+# search frees the paths of an earlier one, so the worst path is found last.
+proc report_unit_slack {report {delay max} {pins {D *_in *_in\[*\]}} {prefix ""}} {
+    puts $report [format "%s%-14s %10s %10s" $prefix unit worst_ps failing]
+    set reported 0
     foreach unit {u_pixel_in u_cost u_pyramid u_bank_store u_lane_array u_backtrack u_chain u_frame_ctrl} {
-        set ends [get_pins -quiet [list "$unit.*/D" "$unit.*/*_in" "$unit.*/*_in\[*\]"]]
+        set ends [get_pins -quiet [lmap pin $pins {string cat $unit ".*/" $pin}]]
         if {[llength $ends] == 0} continue
-        set failing [llength [find_timing_paths -to $ends -path_delay max -group_path_count 100000 \
+        set failing [llength [find_timing_paths -to $ends -path_delay $delay -group_path_count 100000 \
             -endpoint_path_count 1 -slack_max 0]]
-        set path [lindex [find_timing_paths -to $ends -path_delay max] 0]
-        puts $report [format "%-14s %10.1f %10d" $unit [get_property $path slack] $failing]
+        set path [lindex [find_timing_paths -to $ends -path_delay $delay] 0]
+        puts $report [format "%s%-14s %10.1f %10d" $prefix $unit [get_property $path slack] $failing]
+        incr reported
     }
+    return $reported
 }
 
 proc check_constraints {} {
