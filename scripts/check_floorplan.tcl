@@ -129,16 +129,15 @@ set arrangement [expr {[dict exists $description macros arrangement] ? [dict get
 if {$arrangement eq "rows"} {
     set halves [dict get $description macro_set bank instances]
     set columns {}
-    foreach half $halves index [lrange {0 1} 0 [expr {[llength $halves] - 1}]] {
+    foreach half $halves {
+        set index [lsearch -exact $halves $half]
+        set south [expr {$index == 0 && [llength $halves] > 1}]
         set row {}
-        set orients [expr {$index == 0 && [llength $halves] > 1 ? {R180 MX} : {MY R0}}]
+        set orients [expr {$south ? {R180 MX} : {MY R0}}]
         foreach {west east} [dict get $description macro_set bank wrappers] {
             set pair {}
             foreach name [list $west $east] orient $orients {
-                set inst ""
-                foreach candidate [wrapper_macros $description bank $name] {
-                    if {[string match "*$half" [$candidate getName]]} { set inst $candidate }
-                }
+                set inst [lindex [wrapper_macros $description bank $name] $index]
                 if {$inst eq ""} continue
                 lappend pair $inst
                 lappend row $inst
@@ -149,7 +148,7 @@ if {$arrangement eq "rows"} {
                     fail "[$inst getName] is not in the west leg"
                 }
                 set box [$inst getBBox]
-                if {$index == 0 && [llength $halves] > 1} {
+                if {$south} {
                     if {[$box yMin] - [$core yMin] > 1000 || [$box yMin] < [$core yMin]} {
                         fail "[$inst getName] does not stand on the south edge"
                     }
