@@ -32,8 +32,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANES ?= 64
 PYTHON_EXE ?= python3
 PARAMETERS = LANES=$(LANES)
-# the functional clock's period in ps, which constraints/func.sdc reads: the 900 MHz grade's
-CLK_PERIOD_PS ?= 1111
+# the functional clock's period in ps, which constraints/func.sdc reads: the first clock's in the part's
+# design description (1111 ps for the 900 MHz grade and its derivatives, 1000 ps for the 1 GHz grade)
+CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("$(PART_DESIGN)"))["clocks"][0]["period_ns"]))')
 export CLK_PERIOD_PS
 ifndef RTL_FILES
 RTL_FILES := $(shell test -f $(PART_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(PART_DESIGN)"))["files"]))')
@@ -56,7 +57,8 @@ UNITS := sfe_pixel_in sfe_cost sfe_pyramid sfe_bank_store sfe_lane_array sfe_bac
 GATED_UNITS := u_bank_store u_pyramid u_backtrack u_chain u_lane_array
 CLOCK_GATE := ICGx2_ASAP7_75t_R
 GATE_MIN_BITS := 8
-VT := LVT RVT SLVT
+# the threshold-voltage flavours that synthesis maps to and the flow's repair may take: the part's
+VT := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(OUTLINE)"))["vt"]))')
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach vt,$(VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
     INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -340,3 +342,4 @@ include tests/faults/faults.mk
 include tests/faults/fold_equivalence.mk
 include tests/survivors/survivors.mk
 include tests/ram64/ram64.mk
+include g1000.mk

@@ -166,29 +166,33 @@ release-rebuild-test:
 	@grep '^FAIL release-outcome: no step summary' $(RELEASE_TEST)/outcome_cut.log
 	@echo "PASS release-rebuild-test: a wrong digest, other failed steps and a log without a summary are refused"
 
-# The L and the rectangle built from the present sources must give their releases' filled DEFs (2.0 and
-# 3.0) byte for byte, by the releases' digest check against the digest that each release's views keep.
+# The L, the rectangle and the memory derivative built from the present sources must give their
+# releases' filled DEFs (2.0, 3.0 and 4.0) byte for byte, by the releases' digest check against the
+# digest that each release's views keep.
 DIGEST_PART_l := $(DESIGN)
 DIGEST_PART_rect := $(DESIGN)_rect
+DIGEST_PART_ram64 := $(DESIGN)_ram64
 DIGEST_FILE_l := views/release-2.0/fill.def.sha256
 DIGEST_FILE_rect := views/release-3.0/fill.def.sha256
+DIGEST_FILE_ram64 := views/release-4.0/fill.def.sha256
 digest_def = build/$(DIGEST_PART_$(1))/fill.def
 define digest_expected
 expected=$$(awk '$$2 == "fill.def" {print $$1}' $(DIGEST_FILE_$(1))); \
 [ $${#expected} -eq 64 ] || { echo "FAIL $(1)-digest: no digest of fill.def in $(DIGEST_FILE_$(1))"; exit 1; }
 endef
 
-.PHONY: l-digest l-digest-test rect-digest rect-digest-test
+.PHONY: l-digest l-digest-test rect-digest rect-digest-test ram64-digest ram64-digest-test
 
 l-digest l-digest-test: override RELEASE := 2.0
 rect-digest rect-digest-test: override RELEASE := 3.0
+ram64-digest ram64-digest-test: override RELEASE := 4.0
 
-l-digest rect-digest: %-digest:
+l-digest rect-digest ram64-digest: %-digest:
 	$(MAKE) --no-print-directory PART=$(DIGEST_PART_$*) THREADS=$(THREADS) build/$(DIGEST_PART_$*)/fill.odb
 	@$(call digest_expected,$*); $(call release_digest_check,$(call digest_def,$*),$$expected)
 
 # one component moved by one database unit
-l-digest-test rect-digest-test: %-digest-test:
+l-digest-test rect-digest-test ram64-digest-test: %-digest-test:
 	@test -f $(call digest_def,$*) || { echo "FAIL $*-digest-test: no filled DEF at $(call digest_def,$*); run make $*-digest first"; exit 1; }
 	@mkdir -p $(RELEASE_TEST)
 	@awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 11, RLENGTH - 12); \

@@ -80,7 +80,7 @@ proc read_outline {path} {
     if {[outline_skip $text $index] != [string length $text]} {
         outline_error "text after the description" $index
     }
-    foreach key {part design macro_set width height margin row_height site_width sizing notch pins notch_bands input_strip} {
+    foreach key {part design vt macro_set width height margin row_height site_width sizing notch pins notch_bands input_strip} {
         if {![dict exists $outline $key]} {
             error "outline description $path has no '$key'"
         }

@@ -7,7 +7,7 @@ import json
 def load(path):
     with open(path) as file:
         part = json.load(file)
-    for key in ("part", "design", "macro_set"):
+    for key in ("part", "design", "vt", "macro_set"):
         if key not in part:
             raise SystemExit(f"{path}: the part's description has no '{key}'")
     for role, entry in part["macro_set"].items():

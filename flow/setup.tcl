@@ -54,6 +54,13 @@ proc load_constraints {} {
     # the flow times shift paths too, so scan_en stays free here and gets its buffer tree
     unset_case_analysis [get_ports scan_en]
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_*}
+    # the repair takes only the part's threshold-voltage flavours
+    global kit_description
+    foreach {flavour suffix} {LVT L RVT R SLVT SL} {
+        if {$flavour ni [dict get $kit_description vt]} {
+            set_dont_use *_ASAP7_75t_$suffix
+        }
+    }
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
