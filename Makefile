@@ -343,3 +343,4 @@ include tests/faults/fold_equivalence.mk
 include tests/survivors/survivors.mk
 include tests/ram64/ram64.mk
 include g1000.mk
+include timing.mk
