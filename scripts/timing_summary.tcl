@@ -22,16 +22,17 @@ set delay [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
 set prefix "timing_summary $corner $check: "
 
-# cells passed from the startpoint on, the launching register included
+# cells passed from the startpoint on, the launching register included; a full adder whose carry output
+# drives its own sum is one cell
 proc stage_count {path} {
-    set stages 0
+    set cells {}
     foreach point [lrange [get_property $path points] 1 end] {
         set pin [get_property $point pin]
         if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-            incr stages
+            lappend cells [regsub {/[^/]+$} [get_full_name $pin] ""]
         }
     }
-    return $stages
+    return [llength [lsort -unique $cells]]
 }
 
 # by unit
