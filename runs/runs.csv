@@ -48,3 +48,4 @@ ram64-timing-b,77a5986,signoff --only timing and layout on B,44.5,0.0,8.2,0,,
 record-ram64-a,7dba235,sign-off of A on the derivative's configuration (whole with --record; figures not kept),45.3,0.0,8.7,0,0,7686
 record-ram64,af50233,sign-off of B on the derivative's configuration (whole with --record),44.5,0.0,8.2,0,0,7878
 release-4.0,d2bce8b,make l-digest + rect-digest + ram64-signoff with --release on the memory derivative (clean checkout),44.5,0.0,8.2,0,0,7878
+retime-1000,1d54cd6,signoff --only timing on release 2.0's layout at 1.000 ns (the 1 GHz grade's limits),-56.9,-15644.5,9.2,,,
