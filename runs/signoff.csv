@@ -12,6 +12,19 @@ ningaui_sfe,setup_slack_ns,0.193132
 ningaui_sfe,synth_cells,45631
 ningaui_sfe,timed_endpoints,46790
 ningaui_sfe,wire_length_um,412832
+ningaui_sfe_1000,bench_seam_cycles,2830
+ningaui_sfe_1000,cell_area_um2,7830.2
+ningaui_sfe_1000,core_area_um2,34835.7
+ningaui_sfe_1000,die_area_um2,35669.6
+ningaui_sfe_1000,excepted_endpoints,0
+ningaui_sfe_1000,exceptions,1
+ningaui_sfe_1000,hold_slack_ns,0.009445
+ningaui_sfe_1000,period_ns,1
+ningaui_sfe_1000,power_mw,41.2347
+ningaui_sfe_1000,setup_slack_ns,0.042638
+ningaui_sfe_1000,synth_cells,47164
+ningaui_sfe_1000,timed_endpoints,46790
+ningaui_sfe_1000,wire_length_um,420920
 ningaui_sfe_900,bench_seam_cycles,2830
 ningaui_sfe_900,cell_area_um2,7649.89
 ningaui_sfe_900,core_area_um2,34835.7
