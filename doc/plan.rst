@@ -415,8 +415,8 @@ Constraints
 ~~~~~~~~~~~
 
 ``constraints/func.sdc`` takes the period from ``CLK_PERIOD_PS``, which the
-Makefile sets to 1111 for the flow and each configuration sets for its own
-mode ``func`` (1111 and 1250). The file stops when the variable is missing.
+Makefile takes for the flow from the part's design description and each
+configuration sets for its own mode ``func`` (1000, 1111 and 1250). The file stops when the variable is missing.
 Everything else in it is unchanged, because the wires and flip-flops outside
 the block do not get faster: the port budgets stay in ps, counted from the
 mean clock arrival at the registers. The time left inside the block for a
@@ -424,28 +424,33 @@ port path is the period less the setup uncertainty and the budget:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 24 19 19 19 19
 
    * - interface
      - budget
      - left at 1.25 ns
      - left at 1.111 ns
+     - left at 1.000 ns
    * - ``pix_``
      - 500 ps
      - 710 ps
      - 571 ps
+     - 460 ps
    * - ``cfg_in_``, ``cfg_out_``, resets, ``scan_``
      - 440 ps
      - 770 ps
      - 631 ps
+     - 520 ps
    * - ``seam_``
      - 625 ps
      - 585 ps
      - 446 ps
+     - 335 ps
    * - ``req_``
      - 680 ps
      - 530 ps
      - 391 ps
+     - 280 ps
 
 An output has that time for clock-to-output, the port buffer and the wire to
 the pin, and an input for the wire, the port buffer and the skid register's
@@ -776,6 +781,95 @@ models with make's command-line settings, and each build is first checked to
 hold both halves of every bank. The derivative's wrapper is proved equal to
 the grade's with both macro models in, and its placed netlist equal to its
 own sources.
+
+
+The 1 GHz grade
+---------------
+
+Release 5.0 is the grade closed at a 1.000 ns period, for a chip that runs
+the pixel clock at 1 GHz. It keeps release 2.0's function, registers at the
+pins, SRAMs, L outline and pins, port budgets, layers and power budget, and
+only the functional clock is faster. It is a part of its own, so that the
+L, the rectangle and the memory derivative stay buildable on main at their
+releases' filled DEF digests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - the L grade (release 2.0)
+     - the 1 GHz grade (release 5.0)
+   * - part, build folder
+     - ``ningaui_sfe``, ``build/ningaui_sfe``
+     - ``ningaui_sfe_1000``, ``build/ningaui_sfe_1000``
+   * - design description, configuration
+     - ``design_900.json``, ``signoff/ningaui_sfe_900.toml``
+     - ``design_1000.json``, ``signoff/ningaui_sfe_1000.toml``
+   * - ``clk`` in ``func``, in ``shift``
+     - 1.111 ns, 10 ns
+     - 1.000 ns, 10 ns
+   * - port budgets left inside the block
+     - ``pix_`` 571, ``cfg_`` 631, ``seam_`` 446, ``req_`` 391 ps
+     - ``pix_`` 460, ``cfg_`` 520, ``seam_`` 335, ``req_`` 280 ps
+   * - input pin capacitance at SS
+     - up to 7.6 fF (``seam_tready``)
+     - at most 2 fF, ``clk`` and ``scan_en`` listed
+   * - power at SS on the workload
+     - 39.91 mW
+     - at most 44.0 mW
+   * - sign-off steps
+     - ``make signoff``
+     - ``make g1000-signoff``
+
+Settings by part
+~~~~~~~~~~~~~~~~
+
+Synthesis and the flow take the period from the first clock of the part's
+design description and the threshold-voltage flavours from the ``vt`` list
+of its part description, so no setting of the grade enters another part's
+synthesis stamp or build folder. The grade names its own design
+description, so it is synthesized in its own build folder; the rectangle
+shares the L's synthesis because both name ``design_900.json``. All four
+parts list LVT, RVT and SLVT, and the flow's repair is barred from any
+flavour that a part leaves out.
+
+The grade is synthesized at 1.000 ns. Release 2.0's netlist, synthesized at
+1.111 ns, reads -56.9 ps of setup at SS when its routed layout is timed
+unchanged at 1.000 ns (``runs/retime-1000.rst``). Synthesized at the
+grade's period, the lane's comparisons and adder come out as shallower
+logic with more SLVT on the loop, and the grade's placement clears every
+unit's gate below without a change of RTL (``runs/place-1000.rst``). The
+add-compare-select form of the row update, which would need 128 to 256 more
+16-bit adders, is therefore not used.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pins, notch keep-out, clearance bands and bank columns are
+release 2.0's, with the pins read from its abstract. A 4.05 um strip of
+rows along the west edge holds each west input's first buffer, as in the
+memory derivative, and its width comes out of the three bank channels
+(14.0 to 12.6 um), so the chain column is 9.148 um wide.
+
+Detailed routing starts only when each unit's placed setup slack at SS,
+with the planned clock leads in, is at least that unit's largest loss from
+placement to sign-off recorded so far: 48 ps for the lane array (the
+rectangle's loop), 57 ps for the pixel ingress (release 4.0), 28 ps for the
+backtrack and 22 ps for the pyramid. A layout routed below that gate is
+recorded as a probe. No register stage goes on a ready or valid input, and
+none between the pixel ingress and the cost unit, because the configuration
+copy is counted three cycles after a frame's first beat.
+
+Clock
+~~~~~
+
+Insertion stays at or below 350 ps at SS at every register, gated branch
+and the 12 SRAM clock pins, and the port registers stay on the balanced
+tree beside their pins, since port budgets count from the mean arrival.
+The ECO stage trims the tree to release 2.0's register mean and SRAM
+table, as for the memory derivative. Hold is repaired in both modes to at
+least +6 ps at FF in ``func``.
 
 Floorplan
 ---------
