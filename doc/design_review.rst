@@ -939,3 +939,94 @@ task's text carries their fixes.
        ``check-insertion-macro-set-test`` fails the L's layout under the
        derivative's set (12 pins against 18) and the derivative's under
        the L's
+
+Release 5.0: the 1 GHz grade
+----------------------------
+
+The task that defines release 5.0, the grade closed at 1.000 ns with release
+2.0's function, memories, outline, pins, port budgets and power budget, was
+read against the requirements, the plan's section for the grade, the
+released project's run records, make files and the RTL of the loop and the
+backtrack, and the kit's Liberty. Three faults (X1 to X3) and three lesser
+points (X4 to X6) were found, and the task's text carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The release targets compare only the L and the rectangle with their
+       digests, so the memory derivative could move away from release
+       4.0's filled DEF unnoticed. The Makefile's period (1111 ps) and Vt
+       list are defaults that enter every part's synthesis stamp, so a
+       grade that changes them resynthesizes the released parts, and one
+       that keeps them is synthesized and repaired at 1.111 ns.
+     - high
+     - The grade has its own design description at 1.000 ns. Synthesis and
+       the flow take the period from the part's design description and the
+       Vt flavours from its part description, and ``make ram64-digest``
+       with a fault run compares the memory derivative.
+     - ``make l-digest``, ``rect-digest`` and ``ram64-digest`` and their
+       fault runs passed before the first flow change and again after the
+       settings moved to the part descriptions (the L rebuilt to
+       0a1769af...); the grade's synthesis stamp holds 1000 and its own
+       build folder; the release run repeats the three digests
+   * - X2
+     - The +36 ps placement gate came from the 900 MHz layouts, while the
+       rectangle's loop later lost 47.9 ps from placement to sign-off and
+       release 4.0's pixel ingress 57.3 ps, so a layout that passes the
+       block-level gate can sign off below zero.
+     - high
+     - Each unit is gated on its own placed slack, at least its largest
+       recorded loss (lane array 48, pixel ingress 57, backtrack 28,
+       pyramid 22 ps); a layout routed below the gate is a probe.
+     - ``runs/place-1000.rst`` and ``runs/route-1000.rst``: placed,
+       global-route, routed, post-ECO and sign-off slack by unit with the
+       gate's verdict; the one layout passed every gate and lost at most
+       17.0 ps in the lane array, while the backtrack lost 45.8 ps, more
+       than its gate of 28 ps, and still signed off at +43.6 ps
+   * - X3
+     - ``req_tready`` (280 ps left in the block) and ``pix_tvalid`` (460 ps)
+       fail at 1.000 ns in release 2.0's layout, and a register stage or
+       multicycle path may not go on a ready or valid input.
+     - high
+     - Both cones are closed by placement beside their west pins, Vt and
+       drive, with no stage added.
+     - ``runs/retime-1000.rst`` lists every port prefix (``req_tready``
+       -19.0 ps, ``pix_tvalid`` +3.4 ps); on the grade's routed layout
+       ``req_tready`` has +55.2 ps and ``pix_tvalid`` +98.2 ps at sign-off
+       (``runs/route-1000.rst``)
+   * - X4
+     - The plan named only the memory derivative's floorplan B worst path,
+       while the grade's banks stand as in its candidate A, whose ten worst
+       endpoints were the backtrack's final minimum.
+     - low
+     - The plan names the final minimum (``first_value``) with its fixes.
+     - ``runs/retime-1000.rst`` (the final minimum misses by up to 48.2
+       ps in release 2.0's layout) and ``runs/route-1000.rst`` (its second
+       stage, +43.6 ps, is the grade's second worst endpoint)
+   * - X5
+     - The add-compare-select sketch added the wrong row cost whenever the
+       corridor moves, because lane i takes lane i+d's window.
+     - low
+     - It needs a realigned row cost or five candidate sums, 128 to 256
+       more 16-bit adders, so it is the last resort and is costed at
+       placement before it is chosen.
+     - ``runs/place-1000.rst``: not needed, since the grade's placement
+       clears the lane array's gate without it
+   * - X6
+     - The plan's gate delays were not the kit's SS tables, and the loop's
+       critical cells are already mostly SLVT.
+     - low
+     - The plan takes the SS tables (AND2x2 28.3, 21.6 and 17.8 ps in RVT,
+       LVT and SLVT) and puts LVT before SLVT, with SLVT at most 32%.
+     - ``runs/place-1000.rst``: synthesis at 1.000 ns and the repair pick
+       each flavour by slack, so LVT was not tried as a step of its own;
+       the routed grade is 23.5% LVT and 10.7% SLVT (``make
+       g1000-check-vt``), and its leakage is 1.85 mW against release 2.0's
+       1.69 mW (``runs/route-1000.rst``)
