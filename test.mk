@@ -1,5 +1,5 @@
 # the README's test command: the function checks, the project's own tests, the survivor tests and
-# proofs, and the flow through placement with its checks for both parts; each
+# proofs, and the flow through placement with its checks for every part, and the memory derivative rebuilt to its release's filled DEF; each
 # step is a make target, and a failed step does not stop the rest
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -7,7 +7,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # read what another writes, share a lane. Every thread setting of a lane's steps gets the lane's count,
 # and the counts add up to at most the machine's 15 cores.
 TEST_CORES := 15
-TEST_LANES := proofs benches survivors function layout
+TEST_LANES := proofs benches survivors function layout grade
 
 # each proof runs its base case and its induction at once
 TEST_LANE_proofs := survivors-proofs survivors-proof-faults
@@ -23,15 +23,20 @@ TEST_THREADS_survivors := 2
 
 # the function checks take the cores that the other lanes leave
 TEST_LANE_function := test-function
-TEST_THREADS_function := 6
+TEST_THREADS_function := 4
 
 # the rectangle is laid out from the L's synthesized netlist, so its steps follow the L's; the memory
 # derivative is synthesized from its own sources
 TEST_LANE_layout := place check-floorplan check-floorplan-test equivalence early rect-place rect-check-floorplan \
     rect-check-floorplan-test rect-equivalence rect-early compare-abstract-test compare-liberty-test \
     compare-liberty-strict-test check-floorplan-macro-set-test ram64-place ram64-check-floorplan \
-    ram64-check-floorplan-test ram64-check-floorplan-macro-set-test ram64-equivalence ram64-equivalence-test ram64-early
+    ram64-check-floorplan-test ram64-check-floorplan-macro-set-test ram64-equivalence ram64-equivalence-test ram64-early \
+    ram64-digest ram64-digest-test
 TEST_THREADS_layout := 3
+
+# the 1 GHz grade is synthesized from its own description into its own build folder
+TEST_LANE_grade := g1000-place g1000-check-floorplan g1000-check-floorplan-test g1000-equivalence g1000-early
+TEST_THREADS_grade := 2
 
 TEST_THREAD_SETTINGS := THREADS BENCH_THREADS SURVIVORS_THREADS FOURSTATE_THREADS
 TEST_THREADS := $(shell echo $$(( $(foreach lane,$(TEST_LANES),$(TEST_THREADS_$(lane)) +) 0 )))
