@@ -330,6 +330,25 @@ congestion-map-test: $(BUILD)/route.odb
 	    > $(CONGESTION_TEST)/other.log
 	grep '^FAIL congestion_map: macro .* is not in the macro set of ' $(CONGESTION_TEST)/other.log
 
+# A placement's cells coloured by unit, with the overflowed gcell edges of any global-route reports, as
+# drawn for the run records (runs/place-*.png). The macros are those of the part's macro set.
+UNIT_MAP_DEF ?= $(BUILD)/placed.def
+UNIT_MAP_PNG ?= $(BUILD)/units.png
+UNIT_MAP_REPORTS ?=
+UNIT_MAP_TEST := $(BUILD)/unit_map_test
+
+.PHONY: unit-map unit-map-test
+
+unit-map: $(UNIT_MAP_DEF)
+	python3 flow/unit_map.py --outline $(OUTLINE) $(UNIT_MAP_DEF) $(UNIT_MAP_PNG) $(UNIT_MAP_REPORTS)
+
+# the placement under another part's macro set, whose macros it does not hold
+unit-map-test: $(UNIT_MAP_DEF)
+	@mkdir -p $(UNIT_MAP_TEST)
+	! python3 flow/unit_map.py --outline $(MACRO_SET_OTHER) $(UNIT_MAP_DEF) $(UNIT_MAP_TEST)/other.png \
+	    > $(UNIT_MAP_TEST)/other.log
+	grep '^FAIL unit_map: expected one .* found 0' $(UNIT_MAP_TEST)/other.log
+
 FORCE:
 
 include test.mk

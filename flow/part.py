@@ -2,6 +2,7 @@
 kit master, its model, the wrapper instances and the macro instances inside them."""
 
 import json
+import re
 
 
 def load(path):
@@ -40,3 +41,27 @@ def clock_pin_count(part):
     """Wrappers times macros times clock pins over the set."""
     return sum(len(entry["wrappers"]) * len(entry["instances"]) * len(entry["clock_pins"])
                for entry in part["macro_set"].values())
+
+
+def layout_macros(part, cells):
+    """The macros of a layout, from its (instance, master) pairs: each macro that the set names must be
+    there once as its master, at its wrapper and instance however the hierarchy is spelled, and no
+    other cell may be of a set master. Returns the macros and the problems found."""
+    named = {}
+    for role, entry in part["macro_set"].items():
+        for wrapper, inst in macro_instances(part, role):
+            named[(wrapper, inst)] = entry["master"]
+    found = {key: 0 for key in named}
+    macros = []
+    problems = []
+    for name, master in cells:
+        key = tuple(re.split(r"[./]", name)[-2:])
+        if named.get(key) == master:
+            found[key] += 1
+            macros.append((name, master))
+        elif master in named.values():
+            problems.append(f"macro {name} ({master}) is not in the part's macro set")
+    for (wrapper, inst), count in found.items():
+        if count != 1:
+            problems.append(f"expected one {named[(wrapper, inst)]} as {wrapper}.{inst}, found {count}")
+    return macros, problems

@@ -3,6 +3,7 @@ import sys
 
 import numpy
 
+import part
 from congestion_map import Unreadable, load_part, macro_size, picture_arguments, read_report, write_png
 
 # one colour a unit, by the first part of the cell's name
@@ -45,11 +46,14 @@ def main():
     die, cells = read_def(arguments.def_path)
     try:
         description = load_part(arguments.outline)
-        sizes = {master: macro_size(description, master) for _name, master, _x, _y, _orient in cells
-                 if master.startswith(('fakeram_', 'fakeregfile_'))}
+        _macros, problems = part.layout_macros(description, [(name, master) for name, master, _x, _y, _orient in cells])
+        sizes = {master: macro_size(description, master) for master in part.masters(description)}
         boxes = [box for report in arguments.reports for box in read_report(report)]
     except Unreadable as error:
-        print('FAIL unit_map: %s' % error)
+        problems = [str(error)]
+    if problems:
+        for problem in problems:
+            print('FAIL unit_map: %s' % problem)
         return 1
     png_path = arguments.png_path
     pixel = 0.25
