@@ -76,16 +76,19 @@ collisions-test:
 test-xprop:
 	$(MAKE) -f tools/fourstate.mk xprop xprop-random
 
-# SRAM clock gates: every clock pin against its port's enable at every edge, over the bench runs that
-# use the SRAMs; the locked bench is reused whole under a probe top
+# SRAM clock gates: every clock pin of the part's macro set against its port's enable at every edge, over
+# the bench runs that use the SRAMs; the locked bench is reused whole under a probe top that
+# tests/gates/gates_tb.py writes from the part's macro set and RTL. The L's runs go in build/tb/gates,
+# another part's in its own build folder (make ram64-test-gates), at its design description's period.
 
-GATES_OUT := build/tb/gates
+GATES_OUT := $(if $(filter $(DESIGN),$(PART)),build/tb/gates,$(BUILD)/tb/gates)
 BENCH_THREADS ?= 4
 GATES_RUNS := workload resets ingest_resets restart
-GATES_PERIOD := $(GRADE_PERIOD)
-GATES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
+GATES_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(PART_DESIGN)"))["clocks"][0]["period_ns"])')
+GATES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_DESIGN)"))["bench"]["files"]))')
+GATES_TB := $(GATES_OUT)/sfe_gates_tb.sv
 GATES_SOURCES := $(MACRO_MODELS) tb/sfe_icg_model.sv $(RTL_FILES) \
-    $(GATES_BENCH) tests/gates/sfe_gate_probe.sv tests/gates/sfe_gates_tb.sv
+    $(GATES_BENCH) tests/gates/sfe_gate_probe.sv $(GATES_TB)
 GATES_FLAGS := --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -Wno-INITIALDLY -Wno-ZERODLY --top-module sfe_gates_tb
 # the simulator stops at the first $error unless it is given a limit
@@ -94,6 +97,11 @@ GATES_LIMIT := +verilator+error+limit+1000
 # one clock pin of every macro of a role in the part's macro set, as wrapper.instance.pin
 macro_pins = $(shell python3 -c 'import sys; sys.path.insert(0, "flow"); import part; \
     print(" ".join(f"{wrapper}.{instance}.$(2)" for wrapper, instance in part.macro_instances(part.load("$(OUTLINE)"), "$(1)")))')
+
+# the probe top: one probe on each clock pin of the macro set, at the wrapper paths of the part's RTL
+$(GATES_TB): tests/gates/gates_tb.py flow/part.py $(OUTLINE) $(PART_DESIGN) $(RTL_FILES)
+	@mkdir -p $(@D)
+	python3 tests/gates/gates_tb.py --outline $(OUTLINE) $@
 
 # faults: the bank gate opened by writes alone, and the line buffers' read gate on the write enable
 GATES_FAULTS := write_only read_on_write
@@ -104,12 +112,12 @@ GATES_FILE_read_on_write := $(filter %/sfe_sram_64x64_2p.sv,$(RTL_FILES))
 GATES_EDIT_read_on_write := /u_read_clock_gate/,/);/ s/\.enable(rd_en)/.enable(wr_en)/
 GATES_PINS_read_on_write := $(call macro_pins,line,rclk)
 
-$(GATES_OUT)/probe/sim: $(GATES_SOURCES) design.json
+$(GATES_OUT)/probe/sim: $(GATES_SOURCES) $(PART_DESIGN)
 	mkdir -p $(@D)
 	verilator $(GATES_FLAGS) -Mdir $(@D) $(GATES_SOURCES) -o sim > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; false)
 
 # each fault is a patched copy of one wrapper in place of the original, and must differ from it
-$(GATES_FAULTS:%=$(GATES_OUT)/%/sim): $(GATES_OUT)/%/sim: $(GATES_SOURCES) design.json
+$(GATES_FAULTS:%=$(GATES_OUT)/%/sim): $(GATES_OUT)/%/sim: $(GATES_SOURCES) $(PART_DESIGN)
 	mkdir -p $(@D)
 	sed -e '$(GATES_EDIT_$*)' $(GATES_FILE_$*) > $(@D)/$(notdir $(GATES_FILE_$*))
 	! cmp -s $(GATES_FILE_$*) $(@D)/$(notdir $(GATES_FILE_$*))
@@ -126,7 +134,7 @@ test-gates: $(GATES_OUT)/probe/sim
 	        echo "FAIL gates $$run (see $$log)"; grep -m 10 '%Error' $$log; failed=1; \
 	    fi; \
 	done; \
-	tclsh tests/gates/gate_totals.tcl $$logs || failed=1; exit $$failed
+	tclsh tests/gates/gate_totals.tcl $(OUTLINE) $$logs || failed=1; exit $$failed
 
 # a fault must fail the workload, with mismatches on exactly the pins that it touches
 define gates_fault
@@ -141,14 +149,27 @@ fi;
 endef
 
 # Banks that a run leaves idle must fail too. Since the fold the chain run streams frames as well, so
-# the idle case is the write-only fault's log with the banks' access counts set to zero.
+# the idle case is the write-only fault's log with the access counts of the bank role's macros set to
+# zero, each of which must be caught. The same log's counts must be refused under another part's macro
+# set.
+GATES_NOTHING :=
+GATES_IDLE_PINS := $(call macro_pins,bank,clk)
+GATES_IDLE_PATTERN := $(subst $(GATES_NOTHING) $(GATES_NOTHING),|,$(subst .,\.,$(GATES_IDLE_PINS)))
+
 gates-test: $(GATES_FAULTS:%=$(GATES_OUT)/%/sim) $(GATES_OUT)/probe/sim
 	@failed=0; $(foreach fault,$(GATES_FAULTS),$(call gates_fault,$(fault))) \
 	log=$(GATES_OUT)/idle.log; \
-	sed -E 's/^(gate u_bank[0-9]\.u_ram\.clk: )[0-9]+ accessed,/\10 accessed,/' $(GATES_OUT)/write_only.log > $$log; \
-	if ! tclsh tests/gates/gate_totals.tcl $$log > $(GATES_OUT)/idle.totals 2>&1 \
-	    && grep -q 'has no cycle counted as accessed' $(GATES_OUT)/idle.totals; then \
-	    echo "PASS gates-test idle SRAMs fail: $$(grep -c '^FAIL' $(GATES_OUT)/idle.totals) counts of zero"; \
+	sed -E 's/^(gate ($(GATES_IDLE_PATTERN)): )[0-9]+ accessed,/\10 accessed,/' $(GATES_OUT)/write_only.log > $$log; \
+	if [ "$$(grep -c -E '^gate [^ ]+: 0 accessed,' $$log)" -eq $(words $(GATES_IDLE_PINS)) ] \
+	    && ! tclsh tests/gates/gate_totals.tcl $(OUTLINE) $$log > $(GATES_OUT)/idle.totals 2>&1 \
+	    && [ "$$(grep -c 'has no cycle counted as accessed' $(GATES_OUT)/idle.totals)" -eq $(words $(GATES_IDLE_PINS)) ]; then \
+	    echo "PASS gates-test idle SRAMs fail: $$(grep -c 'has no cycle counted as accessed' $(GATES_OUT)/idle.totals) counts of zero"; \
 	else \
 	    echo "FAIL gates-test idle SRAMs were not caught (see $(GATES_OUT)/idle.totals)"; failed=1; \
+	fi; \
+	if ! tclsh tests/gates/gate_totals.tcl $(MACRO_SET_OTHER) $(GATES_OUT)/write_only.log > $(GATES_OUT)/other.totals 2>&1 \
+	    && grep -q '^FAIL gate_totals: .*: unexpected line for ' $(GATES_OUT)/other.totals; then \
+	    echo "PASS gates-test counts under $(MACRO_SET_OTHER) fail: $$(grep -m 1 'has counts for' $(GATES_OUT)/other.totals)"; \
+	else \
+	    echo "FAIL gates-test counts under $(MACRO_SET_OTHER) were not refused (see $(GATES_OUT)/other.totals)"; failed=1; \
 	fi; exit $$failed

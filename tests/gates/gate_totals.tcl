@@ -1,13 +1,23 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] == 0} {
-    puts stderr "usage: gate_totals.tcl LOG..."
+if {[llength $argv] < 2} {
+    puts stderr "usage: gate_totals.tcl PART.json LOG..."
     exit 2
 }
 
-set pins {
-    u_bank0.u_ram.clk u_bank1.u_ram.clk u_bank2.u_ram.clk u_bank3.u_ram.clk u_bank4.u_ram.clk u_backptr.u_ram.clk
-    u_line0.u_ram.rclk u_line0.u_ram.wclk u_line1.u_ram.rclk u_line1.u_ram.wclk u_line2.u_ram.rclk u_line2.u_ram.wclk
+# every clock pin of every macro of the part's macro set, as wrapper.instance.pin
+source [file join [file dirname [info script]] .. .. flow outline.tcl]
+set description [read_outline [lindex $argv 0]]
+set argv [lrange $argv 1 end]
+set pins {}
+dict for {role entry} [dict get $description macro_set] {
+    foreach wrapper [dict get $entry wrappers] {
+        foreach inst [dict get $entry instances] {
+            foreach pin [dict get $entry clock_pins] {
+                lappend pins $wrapper.$inst.$pin
+            }
+        }
+    }
 }
 set fields {accessed idle after_idle reset reset_accessed mismatches}
 set failures 0
@@ -45,10 +55,11 @@ foreach path $argv {
 }
 
 # a pin that was never idle, never accessed or never woken from idle shows nothing
-puts [format "%-20s %9s %9s %11s %7s %15s %10s" pin accessed idle after_idle reset reset_accessed mismatches]
+set width [tcl::mathfunc::max 20 {*}[lmap pin $pins {string length $pin}]]
+puts [format "%-*s %9s %9s %11s %7s %15s %10s" $width pin accessed idle after_idle reset reset_accessed mismatches]
 foreach pin $pins {
     set counts [dict get $totals $pin]
-    puts [format "%-20s %9d %9d %11d %7d %15d %10d" $pin {*}[dict values $counts]]
+    puts [format "%-*s %9d %9d %11d %7d %15d %10d" $width $pin {*}[dict values $counts]]
     foreach field {accessed idle after_idle reset} {
         if {[dict get $counts $field] == 0} {
             puts "FAIL gate_totals: $pin has no cycle counted as $field"

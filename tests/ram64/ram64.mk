@@ -2,7 +2,7 @@
 # each build holds both halves of every bank, and the proof that its bank wrapper equals the grade's
 
 RAM64_TARGETS := ram64-test-lanes ram64-test-chain4 ram64-test-collisions ram64-test-xprop ram64-halves-test \
-    ram64-wrapper-equivalence ram64-wrapper-equivalence-test
+    ram64-wrapper-equivalence ram64-wrapper-equivalence-test ram64-test-gates ram64-gates-test
 
 .PHONY: $(RAM64_TARGETS)
 
@@ -52,6 +52,15 @@ ram64-test-xprop:
 	$(call check_halves,xprop,$(RAM64_XPROP_OUT)/files.f)
 	$(MAKE) --no-print-directory -f tools/fourstate.mk FOURSTATE_OUT=$(RAM64_XPROP_OUT) FOURSTATE_DESIGN=$(PART_DESIGN) \
 	    FOURSTATE_MODELS="$(MACRO_MODELS)" xprop xprop-random
+
+# The clock-gate probe bench (make test-gates and gates-test in test.mk) on the derivative's RTL and
+# models, with a probe on each of the 18 clock pins of its macro set; the probe build is checked first.
+ram64-test-gates: $(GATES_OUT)/probe/sim
+	$(call check_halves,gates,$(GATES_OUT)/probe)
+	$(MAKE) --no-print-directory test-gates
+
+ram64-gates-test:
+	$(MAKE) --no-print-directory gates-test
 
 # The check must refuse the grade's own builds, which hold one fakeram_256x128 in each bank: the lanes
 # bench of make test-lanes and the file list of the four-state runs.
