@@ -250,19 +250,28 @@ check-insertion: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	    grep -v -E '^\[(INFO|WARNING)|^read ' $(CHECKS)/insertion.$$corner.$$mode.log; \
 	done; done; exit $$failed
 
-# a layout without a tree, an unreachable clock slew limit, and a reference mean 11 ps away
+# A layout without a tree, which must fail on its insertion delay alone, an unreachable clock slew limit,
+# and a reference mean 11 ps away.
 check-insertion-test: $(TREELESS_DEF) $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(CHECKS)
 	! OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(TREELESS_DEF) CHECK_SPEF= \
-	    $(CHECK_RUN) scripts/check_insertion.tcl
+	    $(CHECK_RUN) scripts/check_insertion.tcl > $(CHECKS)/insertion_treeless.log 2>&1
+	grep '(ps, 0 buffers in the tree)$$' $(CHECKS)/insertion_treeless.log
+	grep '^FAIL check_insertion: insertion delay [0-9.]* ps at .* is above 350 ps$$' $(CHECKS)/insertion_treeless.log
+	test $$(grep -c '^FAIL' $(CHECKS)/insertion_treeless.log) -eq 1
 	{ cat constraints/func.sdc; echo 'set_max_transition 1 -clock_path [get_clocks clk]'; } > $(CHECKS)/func_slew.sdc
-	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECKS)/func_slew.sdc $(INSERTION_RUN)
+	! CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=$(CHECKS)/func_slew.sdc $(INSERTION_RUN) > $(CHECKS)/insertion_slew.log 2>&1
+	grep -m 3 '^FAIL check_insertion: clock slew [0-9.]* ps at .* is above 1 ps$$' $(CHECKS)/insertion_slew.log
 	CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc $(INSERTION_RUN) > $(CHECKS)/insertion_mean.log 2>&1
 	awk '/^  register mean [0-9.]+ ps$$/ {printf "SS func %.1f\n", $$3 + 11}' $(CHECKS)/insertion_mean.log \
 	    > $(CHECKS)/insertion_far.tsv
 	test -s $(CHECKS)/insertion_far.tsv
 	! OUTLINE=$(OUTLINE) CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/func.sdc CHECK_DEF=$(HANDOFF_DEF) \
-	    CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(CHECKS)/insertion_far.tsv $(CHECK_RUN) scripts/check_insertion.tcl
+	    CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_REFERENCE=$(CHECKS)/insertion_far.tsv $(CHECK_RUN) scripts/check_insertion.tcl \
+	    > $(CHECKS)/insertion_far.log 2>&1
+	grep "^FAIL check_insertion: the register mean moved -11.0 ps from the reference's [0-9.]* ps, more than 10 ps$$" \
+	    $(CHECKS)/insertion_far.log
+	test $$(grep -c '^FAIL' $(CHECKS)/insertion_far.log) -eq 1
 
 # The layout under another part's macro set, which has another count of SRAM clock pins (12 in the L and
 # the rectangle, 18 in the memory derivative).
@@ -370,12 +379,17 @@ SCAN_RUN = $(call scan_shift_on)
 scan-shift: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 	SCAN_NETLIST=$< SCAN_WORK=$(CHECKS)/scan $(SCAN_RUN)
 
-# one flop's scan enable tied off, then the lane clock gate's test pin, which the simulation must
-# catch as well as the trace, and a flop that is on no chain and not a spare
+# One flop's scan enable tied off, which the trace passes and the simulation must catch on that flop's
+# chain alone, then the lane clock gate's test pin, which the simulation must catch as well as the
+# trace, and a flop that is on no chain and not a spare.
 scan-shift-test: $(SHIFT_NETLIST) $(CHAIN_REPORT)
 	@mkdir -p $(CHECKS)
 	sed "0,/\.SE(/ s/\.SE([^)]*)/.SE(1'b0)/" $< > $(CHECKS)/scan_damaged.v
-	! SCAN_NETLIST=$(CHECKS)/scan_damaged.v SCAN_WORK=$(CHECKS)/scan_test $(SCAN_RUN)
+	! cmp -s $< $(CHECKS)/scan_damaged.v
+	! SCAN_NETLIST=$(CHECKS)/scan_damaged.v SCAN_WORK=$(CHECKS)/scan_test $(SCAN_RUN) > $(CHECKS)/scan_test.log 2>&1
+	grep '^FAIL chain [0-9]*: [0-9]* flops, [0-9]* of [0-9]* bits wrong from cycle [0-9]*$$' $(CHECKS)/scan_test.log
+	grep '^SCAN FAIL: 1 chains$$' $(CHECKS)/scan_test.log
+	test "$$(grep '^FAIL' $(CHECKS)/scan_test.log | grep -c -v -E '^FAIL (chain [0-9]+: |scan_shift: see .*/sim.log$$)')" -eq 0
 	sed "/u_lane_clock_gate\.u_icg /,/;/ s/\.SE([^)]*)/.SE(1'b0)/" $< > $(CHECKS)/scan_gate_damaged.v
 	! cmp -s $< $(CHECKS)/scan_gate_damaged.v
 	! SCAN_NETLIST=$(CHECKS)/scan_gate_damaged.v SCAN_WORK=$(CHECKS)/scan_gate_test $(SCAN_RUN) \
@@ -424,7 +438,7 @@ compare-views: $(AGREEMENT_LOGS)
 $(VIEW_REPORTS): $(VIEWS)/$(DESIGN)_%_agreement.log: $(CHECKS)/compare/model.%.log
 	cp $< $@
 
-# the fast model against slow timing
+# The fast model against slow timing, which must fail on arcs that differ and on nothing else.
 compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).lef
 	rm -rf $(CHECKS)/compare_test && mkdir -p $(CHECKS)/compare_test
 	cp $(CHECKS)/compare/flat.SS.arcs $(CHECKS)/compare/context.v $(CHECKS)/compare_test/
@@ -432,6 +446,9 @@ compare-views-test: $(CHECKS)/compare/flat.SS.arcs $(VIEWS)/$(DESIGN)_FF.lib $(V
 	    > $(CHECKS)/compare_test/model.SS.log 2>&1
 	tail -3 $(CHECKS)/compare_test/model.SS.log
 	! $(call compare_passed,$(CHECKS)/compare_test/model.SS.log)
+	grep '^FAIL compare_views: SS, [0-9]* arcs differ by more than [0-9.]* ps or are missing (see .*)$$' \
+	    $(CHECKS)/compare_test/model.SS.log
+	test $$(grep -c '^FAIL' $(CHECKS)/compare_test/model.SS.log) -eq 1
 
 # the routed block under another part's macro set
 compare-views-macro-set-test: $(HANDOFF_DB) $(VIEWS)/$(DESIGN).spef $(CHECKS)/func_views.sdc
