@@ -596,8 +596,9 @@ hold-correlation: $(HANDOFF_DEF) $(BUILD)/eco.odb
 	    || (tail -5 $(CHECKS)/hold_correlation_edge.log; false)
 	grep '^hold_correlation' $(CHECKS)/hold_correlation_edge.log
 
-# Power by SRAM, register group and clock tree, from a sign-off run's folder (POWER_RUN) with the part's
-# limits; the SRAMs are the macros of the part's description.
+# Power by SRAM, register group and clock tree, from a sign-off run's folder (POWER_RUN, the part's own
+# run under its sign-off configuration's name) with the part's limits; the SRAMs are the macros of the
+# part's description.
 POWER_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 POWER_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
 
@@ -641,11 +642,11 @@ $(1)-%:
 endef
 
 # the whole sign-off and the release command: layout to GDS, the sign-off command on both
-# configurations, the views and the project's own scripts; every step runs, and the target fails where
-# any of them fails
-SIGNOFF_STEPS := gds signoff-run signoff-run-800 views check-vt check-utilization check-insertion check-gating \
-    check-spares scan-shift compare-views compare-abstract compare-liberty grade-equivalence model-agreement test-xprop \
-    $(INPUT_CAPACITANCE_STEP)
+# configurations, the power split of the part's run, the views and the project's own scripts; every step
+# runs, and the target fails where any of them fails
+SIGNOFF_STEPS := gds signoff-run signoff-run-800 power-split power-split-macro-set-test views check-vt \
+    check-utilization check-insertion check-gating check-spares scan-shift compare-views compare-abstract \
+    compare-liberty grade-equivalence model-agreement test-xprop $(INPUT_CAPACITANCE_STEP)
 
 .PHONY: signoff signoff-run signoff-run-800
 
