@@ -35,14 +35,12 @@ set block [ord::get_db_block]
 
 # SRAM clock pins that the part's macro set names
 set description [read_outline $::env(OUTLINE)]
+set clock_pins_of [macro_clock_pins $description]
 set described_pins {}
-set clock_pins_of [dict create]
 foreach macro [described_macros $description] {
     lassign $macro role wrapper inst master
-    set pins [dict get $description macro_set $role clock_pins]
-    dict set clock_pins_of $master $pins
     foreach found [find_macros $master "${wrapper}\[./\]$inst"] {
-        foreach pin $pins {
+        foreach pin [dict get $clock_pins_of $master] {
             dict set described_pins "[$found getName]/$pin" 1
         }
     }

@@ -13,6 +13,15 @@ proc described_macros {outline} {
     return $found
 }
 
+# each master of the set with its clock pins
+proc macro_clock_pins {outline} {
+    set pins [dict create]
+    dict for {role entry} [dict get $outline macro_set] {
+        dict set pins [dict get $entry master] [dict get $entry clock_pins]
+    }
+    return $pins
+}
+
 # the macros of one wrapper instance in the description's order, found once each, or an empty list
 proc wrapper_macros {outline role wrapper} {
     set master [dict get $outline macro_set $role master]

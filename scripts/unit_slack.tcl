@@ -1,6 +1,7 @@
 # Slack by unit on a sign-off run's layout and parasitics, one corner and the mode func loaded: setup
 # at SS, or hold at FF with the worst output hold and the worst hold at the SRAM inputs.
 source flow/views_setup.tcl
+source scripts/macro_set.tcl
 
 set run $::env(UNIT_RUN)
 set corner $::env(UNIT_CORNER)
@@ -25,10 +26,7 @@ if {$corner ne "SS"} {
     set path [lindex [find_timing_paths -to [all_outputs] -path_delay min] 0]
     puts [format "unit_slack %s: output hold %.1f ps at %s" $corner [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
-    set clock_pins [dict create]
-    dict for {role entry} [dict get $description macro_set] {
-        dict set clock_pins [dict get $entry master] [dict get $entry clock_pins]
-    }
+    set clock_pins [macro_clock_pins $description]
     set macro_inputs {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
