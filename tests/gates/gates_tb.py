@@ -1,13 +1,4 @@
-"""Writes the clock-gate probe bench (module sfe_gates_tb) for a part: one probe on every clock pin of
-every macro of the part's macro set (outline/PART.json), at the wrapper instances and macro instances
-that the set names. The locked bench (ningaui_sfe_tb) is reused whole under the probe top.
-
-The path of each wrapper instance below the design's top is read from the part's RTL (its design
-description's files): the instances of the role's wrapper module, found by walking the modules down
-from the top, must be the set's wrapper instances, each once.
-
-usage: gates_tb.py --outline PART.json OUT.sv
-"""
+"""The clock-gate probe bench of a part, with one probe on every clock pin of its macro set."""
 
 import argparse
 import json
