@@ -1,6 +1,6 @@
 # the README's test command: the function checks, the project's own tests, the survivor tests and
-# proofs, and the flow through placement with its checks for every part, and the memory derivative rebuilt to its release's filled DEF; each
-# step is a make target, and a failed step does not stop the rest
+# proofs, the flow through placement with its checks for every part, and the memory derivative rebuilt
+# to its release's filled DEF; each step is a make target, and a failed step does not stop the rest
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The lanes run side by side and the steps of a lane in order. Steps that write into one folder, or
