@@ -1204,3 +1204,45 @@ is the L's bar against release 1.3 and not the derivative's, whose views are
 its own.
 
 .. include:: integration_arcs_ram64.rst
+
+The 1 GHz grade
+---------------
+
+Release 5.0 is release 2.0's design closed at 1.000 ns, for a chip whose
+pixel clock runs at 1 GHz. Its function, modes, registers, constraints, port
+budgets in ps, layers and SRAMs are release 2.0's, and so are the outline,
+notch, bounding box and every pin, so the top places and connects it exactly
+as it does the L (sections Placement in the column, The notch, Pins). ``make
+PART=ningaui_sfe_1000 views`` writes its hand-off folder,
+``build/ningaui_sfe_1000/views``, with the same files as the L's;
+``views/release-5.0`` keeps release 5.0's LEF, Liberty at SS, TT and FF,
+clock insertion tables and the filled DEF's digest. The figures below come
+from the grade's layout (run record-1000), which the release run
+release-5.0 rebuilt byte for byte.
+
+Clock insertion at SS, for balancing the column (``views/release-5.0``):
+register mean 257.7 ps (192.9 ps at TT, 158.2 ps at FF), against release
+2.0's 254.8, 194.7 and 163.2 ps; the 12 SRAM clock pins 144.5 to 193.5 ps,
+each within 7 ps of release 2.0's.
+
+What differs from release 2.0 for the top:
+
+* The period. Every path inside the block is signed off at 1.000 ns, and
+  the port budgets keep their ps, so the top's own share of each port path
+  is unchanged while the block's share falls by 111 ps (section The 900 MHz
+  grade gives the budgets).
+* Input pin capacitance. Each input but ``clk`` drives one buffer in the
+  row nearest its pin, the west inputs' in a 4.05 um strip along the west
+  edge, so every input but ``clk`` and ``scan_en`` loads the top with at
+  most 0.80 fF at SS (``pix_tdata[112]``), where release 2.0's reach 7.56 fF
+  (``seam_tready``); ``scan_en`` is 0.72 fF and ``clk`` 3.12 fF.
+* The boundary arcs, which the table below lists by their largest change
+  at each corner, so the top re-times the column at 1 GHz with these
+  views.
+* Power. One copy draws 41.23 mW at SS on the testbench's workload at
+  1.000 ns (1.85 mW of it leakage), against release 2.0's 39.91 mW at
+  1.111 ns; the static drop is 0.88% on VDD and 0.80% on VSS.
+
+ARCS_PARAGRAPH
+
+.. include:: integration_arcs_1000.rst
