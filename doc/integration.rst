@@ -1243,6 +1243,19 @@ What differs from release 2.0 for the top:
   1.000 ns (1.85 mW of it leakage), against release 2.0's 39.91 mW at
   1.111 ns; the static drop is 0.88% on VDD and 0.80% on VSS.
 
-ARCS_PARAGRAPH
+The table lists the arcs of ``build/ningaui_sfe_1000/views`` that moved by
+more than 2 ps against ``views/release-2.0`` (``make PART=ningaui_sfe_1000
+compare-liberty RELEASE_VIEWS=views/release-2.0
+RELEASE_CHECKS=build/ningaui_sfe_1000/checks/release-2.0`` in the release
+run's clone, then ``scripts/arc_moves.py`` on its reports with release 2.0
+named). All 568 arcs move. At SS, input setup constraints change by -221 to
++56 ps and input hold constraints by -46 to +189 ps, since each input now
+starts at its own buffer in the row by its pin, and the outputs'
+clock-to-output moves by -148 to +125 ps. ``clk``'s minimum period falls by
+98.8 ps. The clock tree paths move too: the shortest by +4.7 to +9.8 ps at
+every corner and the longest by up to +54 ps at SS (+39 ps at TT, +22 ps at
+FF) at the largest input slew of the tables. That comparison fails its own
+10 ps bound on the longest clock tree paths, which is the L's bar against
+release 1.3 and not the grade's, whose views are its own.
 
 .. include:: integration_arcs_1000.rst
