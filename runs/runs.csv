@@ -49,3 +49,7 @@ record-ram64-a,7dba235,sign-off of A on the derivative's configuration (whole wi
 record-ram64,af50233,sign-off of B on the derivative's configuration (whole with --record),44.5,0.0,8.2,0,0,7878
 release-4.0,d2bce8b,make l-digest + rect-digest + ram64-signoff with --release on the memory derivative (clean checkout),44.5,0.0,8.2,0,0,7878
 retime-1000,1d54cd6,signoff --only timing on release 2.0's layout at 1.000 ns (the 1 GHz grade's limits),-56.9,-15644.5,9.2,,,
+place-1000,1d54cd6,placement of P0 on the 1 GHz grade (synthesized at 1.000 ns),45.5,0.0,9.2,0,,
+route-1000,1d54cd6,flow route and ECO of P0 (the flow's timer),28.2,0.0,9.6,0,0,
+record-1000,49e4bee,sign-off of P0 on the grade's configuration (whole with --record),42.6,0.0,9.4,0,0,7830
+release-5.0,8fbbe97,make l-digest + rect-digest + ram64-digest + g1000-signoff with --release on the 1 GHz grade (clean checkout),42.6,0.0,9.4,0,0,7830
