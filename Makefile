@@ -45,6 +45,8 @@ include tools/tools.mk
 # the 900 MHz grade's sign-off configuration and design description; signoff/$(DESIGN).toml holds the
 # same layout to the 800 MHz part's limits, and another part has a configuration of its own name
 SIGNOFF_CONFIG := $(if $(filter $(DESIGN),$(PART)),signoff/$(DESIGN)_900.toml,signoff/$(PART).toml)
+# the part's whole sign-off run, which the reports of its figures read
+PART_RUN = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 .PHONY: all FORCE
 

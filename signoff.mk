@@ -599,7 +599,7 @@ hold-correlation: $(HANDOFF_DEF) $(BUILD)/eco.odb
 # Power by SRAM, register group and clock tree, from a sign-off run's folder (POWER_RUN, the part's own
 # run under its sign-off configuration's name) with the part's limits; the SRAMs are the macros of the
 # part's description.
-POWER_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_RUN ?= $(PART_RUN)
 POWER_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
 
 power-split:
@@ -663,7 +663,7 @@ signoff-run-800: $(BUILD)/$(DESIGN).gds
 
 # slack by unit of a sign-off run, setup at SS and hold at FF with output and SRAM input hold, for the
 # run records; the fault run points it at a run folder without parasitics
-UNIT_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+UNIT_RUN ?= $(PART_RUN)
 UNIT_SCRIPT = CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(CHECK_RUN) scripts/unit_slack.tcl
 
 .PHONY: unit-slack unit-slack-test

@@ -1,6 +1,6 @@
 # slack by unit and the worst path of each port prefix on a sign-off run, setup at SS and hold at FF, for
 # the run records
-TIMING_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+TIMING_RUN ?= $(PART_RUN)
 TIMING_SCRIPT = CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(CHECK_RUN) scripts/timing_summary.tcl
 
 .PHONY: timing-summary timing-summary-test

@@ -1,21 +1,12 @@
 source flow/views_setup.tcl
+source scripts/signoff_run.tcl
 
 set run $::env(TIMING_RUN)
 set corner $::env(TIMING_CORNER)
 if {$corner ni {SS FF}} {
     error "timing_summary: corner $corner is neither SS nor FF"
 }
-read_kit_lef
-read_corner_liberty $corner
-read_def $run/layout/final.def
-set spef $run/parasitics/$corner.spef
-if {![file exists $spef]} {
-    error "timing_summary: no $spef"
-}
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+load_signoff_run $run $corner timing_summary
 
 # setup at the slow corner, hold at the fast one
 set delay [expr {$corner eq "SS" ? "max" : "min"}]

@@ -2,20 +2,11 @@
 # at SS, or hold at FF with the worst output hold and the worst hold at the SRAM inputs.
 source flow/views_setup.tcl
 source scripts/macro_set.tcl
+source scripts/signoff_run.tcl
 
 set run $::env(UNIT_RUN)
 set corner $::env(UNIT_CORNER)
-read_kit_lef
-read_corner_liberty $corner
-read_def $run/layout/final.def
-set spef $run/parasitics/$corner.spef
-if {![file exists $spef]} {
-    error "unit_slack: no $spef"
-}
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+load_signoff_run $run $corner unit_slack
 
 set delay [expr {$corner eq "SS" ? "max" : "min"}]
 if {[report_unit_slack stdout $delay {D SI SE *_in *_in\[*\]} "unit_slack $corner $delay: "] != 8} {
