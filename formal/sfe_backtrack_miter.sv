@@ -105,6 +105,7 @@ module sfe_backtrack_miter (
   ) original (
     .clk(clk),
     .rst(rst),
+    .handshake_rst(rst),
     .level_go(level_go),
     .level(level),
     .previous_valid(previous_valid),
@@ -144,6 +145,7 @@ module sfe_backtrack_miter (
   ) mutant (
     .clk(clk),
     .rst(rst),
+    .handshake_rst(rst),
     .level_go(level_go),
     .level(level),
     .previous_valid(previous_valid),

@@ -36,6 +36,7 @@ module sfe_ingress_miter (
   ) pixel_in (
     .clk(clk),
     .rst(rst),
+    .handshake_rst(rst),
     .pix_tdata(pix_tdata),
     .pix_tvalid(pix_tvalid),
     .pix_tready(pix_tready),

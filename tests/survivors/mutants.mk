@@ -13,7 +13,7 @@ MUTANT_EDIT_line0_write_gate := 26s/\.enable(wr_en)/.enable(1'b1)/
 MUTANT_FILE_lines_flush_early := rtl/sfe_frame_ctrl.sv
 MUTANT_EDIT_lines_flush_early := 130s/phase == FLUSH \&\& store_done/phase == FLUSH \&\& 1'b1/
 MUTANT_FILE_line1_read_always := rtl/ningaui_sfe.sv
-MUTANT_EDIT_line1_read_always := 270s/= \(.*\);/= (\1) | 3'b010;/
+MUTANT_EDIT_line1_read_always := 278s/= \(.*\);/= (\1) | 3'b010;/
 MUTANT_FILE_pad_cost := rtl/sfe_cost.sv
 MUTANT_EDIT_pad_cost := 60s/8'd255/8'd223/
 MUTANT_FILE_v2_out_step2 := rtl/sfe_pyramid.sv
@@ -27,13 +27,13 @@ MUTANT_EDIT_frames_bit4 := 162s/stat_frames + 16'd1/(stat_frames \& ~16'h0010) +
 MUTANT_FILE_queue_valid_once := rtl/sfe_bank_store.sv
 MUTANT_EDIT_queue_valid_once := 103s/(queue_valid \& ~queue_go)/(1'b0 \& ~queue_go)/
 MUTANT_FILE_lane_gate_enable := rtl/ningaui_sfe.sv
-MUTANT_EDIT_lane_gate_enable := 264s/\.enable(lane_clock_enable)/.enable(1'b1)/
+MUTANT_EDIT_lane_gate_enable := 272s/\.enable(lane_clock_enable)/.enable(1'b1)/
 MUTANT_FILE_line0_write_unvalid := rtl/sfe_pyramid.sv
 MUTANT_EDIT_line0_write_unvalid := 136s/= h1_valid \&/= 1'b1 \&/
 MUTANT_FILE_frame_last_corridor := rtl/sfe_pixel_in.sv
-MUTANT_EDIT_frame_last_corridor := 199s/phase != PHASE_CORRIDOR \&\&/1'b1 \&\&/
+MUTANT_EDIT_frame_last_corridor := 200s/phase != PHASE_CORRIDOR \&\&/1'b1 \&\&/
 MUTANT_FILE_trace_init_space := rtl/sfe_backtrack.sv
-MUTANT_EDIT_trace_init_space := 230s/(~fine_level | seam_space)/(1'b0 | seam_space)/
+MUTANT_EDIT_trace_init_space := 231s/(~fine_level | seam_space)/(1'b0 | seam_space)/
 
 # seed 22
 MUTANT_FILE_lane_gate_reset := rtl/sfe_frame_ctrl.sv
@@ -41,11 +41,11 @@ MUTANT_EDIT_lane_gate_reset := 177s/lane_active | rst/lane_active | 1'b1/
 MUTANT_FILE_lane1_offset_bit2 := rtl/sfe_lane.sv
 MUTANT_EDIT_lane1_offset_bit2 := 39s/signed'(offset)/signed'(offset | ((INDEX == 1) ? 8'd4 : 8'd0))/
 MUTANT_FILE_line2_read_always := rtl/ningaui_sfe.sv
-MUTANT_EDIT_line2_read_always := 270s/= \(.*\);/= (\1) | 3'b100;/
+MUTANT_EDIT_line2_read_always := 278s/= \(.*\);/= (\1) | 3'b100;/
 MUTANT_FILE_lines_reset_lost := rtl/sfe_frame_ctrl.sv
 MUTANT_EDIT_lines_reset_lost := 128s/if (rst)/if (1'b0)/
 MUTANT_FILE_frame_last_row := rtl/sfe_pixel_in.sv
-MUTANT_EDIT_frame_last_row := 199s/phase != PHASE_CORRIDOR \&\& row_end \&\&/1'b1 \&\&/
+MUTANT_EDIT_frame_last_row := 200s/phase != PHASE_CORRIDOR \&\& row_end \&\&/1'b1 \&\&/
 MUTANT_FILE_h2_row_free := rtl/sfe_pyramid.sv
 MUTANT_EDIT_h2_row_free := 288s/.*/    end h2_row <= window1_row; if (fire1) begin/
 MUTANT_FILE_queue_address_bit1 := rtl/sfe_bank_store.sv
@@ -61,15 +61,15 @@ MUTANT_EDIT_h2_row_inverted := 288s/.*/    end if (!fire1) begin h2_row <= windo
 
 # seed 28
 MUTANT_FILE_frame_last_held := rtl/sfe_pixel_in.sv
-MUTANT_EDIT_frame_last_held := 199s/.*/    end if (1'b0) begin pb_frame_last <= phase != PHASE_CORRIDOR \&\& row_end \&\& row_count[7:0] == 8'd255; end if (emit) begin/
+MUTANT_EDIT_frame_last_held := 200s/.*/    end if (1'b0) begin pb_frame_last <= phase != PHASE_CORRIDOR \&\& row_end \&\& row_count[7:0] == 8'd255; end if (emit) begin/
 MUTANT_FILE_first_value11_bit4 := rtl/sfe_backtrack.sv
-MUTANT_EDIT_first_value11_bit4 := 205s/lowest4({first_value\[4\*g+3\],/lowest4({first_value[4*g+3] | ((g == 2) ? 16'h0010 : 16'h0000),/
+MUTANT_EDIT_first_value11_bit4 := 206s/lowest4({first_value\[4\*g+3\],/lowest4({first_value[4*g+3] | ((g == 2) ? 16'h0010 : 16'h0000),/
 MUTANT_FILE_lane_gate_test := rtl/ningaui_sfe.sv
-MUTANT_EDIT_lane_gate_test := 265s/\.test_enable(scan_en)/.test_enable(~scan_en)/
+MUTANT_EDIT_lane_gate_test := 273s/\.test_enable(scan_en)/.test_enable(~scan_en)/
 MUTANT_FILE_lane60_penalty_bit9 := rtl/sfe_lane.sv
 MUTANT_EDIT_lane60_penalty_bit9 := 41s/11'(weight) \* 11'(distance_abs)/((11'(weight) * 11'(distance_abs)) \& ((INDEX == 60) ? ~11'h200 : 11'h7ff))/
 MUTANT_FILE_first_value3_bit7 := rtl/sfe_backtrack.sv
-MUTANT_EDIT_first_value3_bit7 := 205s/lowest4({first_value\[4\*g+3\],/lowest4({first_value[4*g+3] | ((g == 0) ? 16'h0080 : 16'h0000),/
+MUTANT_EDIT_first_value3_bit7 := 206s/lowest4({first_value\[4\*g+3\],/lowest4({first_value[4*g+3] | ((g == 0) ? 16'h0080 : 16'h0000),/
 MUTANT_FILE_lane48_distance_bit2 := rtl/sfe_lane.sv
 MUTANT_EDIT_lane48_distance_bit2 := 40s/= \(.*\);/= (\1) | ((INDEX == 48) ? 7'd4 : 7'd0);/
 MUTANT_FILE_v2_out_inverted := rtl/sfe_pyramid.sv

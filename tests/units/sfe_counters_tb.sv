@@ -57,6 +57,7 @@ module sfe_counters_tb;
   ) u_pixel_in (
     .clk(clk),
     .rst(pixel_rst),
+    .handshake_rst(pixel_rst),
     .pix_tdata(pix_tdata),
     .pix_tvalid(pix_tvalid),
     .pix_tready(pix_tready),

@@ -91,6 +91,7 @@ module sfe_frame_last_miter (
   ) original_pixel_in (
     .clk(clk),
     .rst(rst),
+    .handshake_rst(rst),
     .pix_tdata(pix_tdata),
     .pix_tvalid(pix_tvalid),
     .pix_tready(original_pix_tready),
@@ -169,6 +170,7 @@ module sfe_frame_last_miter (
   ) mutant_pixel_in (
     .clk(clk),
     .rst(rst),
+    .handshake_rst(rst),
     .pix_tdata(pix_tdata),
     .pix_tvalid(pix_tvalid),
     .pix_tready(mutant_pix_tready),
