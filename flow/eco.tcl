@@ -60,10 +60,9 @@ if {[llength $added]} {
 }
 report_state $report trimmed
 
-# the repair works on extracted wires and routes its changes in place; hold is padded to the
-# margin that covers the difference between this timer and sign-off at the fast corner, and the
-# block's share of flat timing at the chip
-set hold_margin 5
+# the repair works on extracted wires and routes its changes in place. Hold is padded to sign-off's
+# 6 ps at FF plus the 3.12 ps by which this timer can read hold better than sign-off there.
+set hold_margin 10
 set route_args [list -output_drc $out/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
 source $::env(ECO_REPAIR)
 global_connect
