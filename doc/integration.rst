@@ -926,8 +926,10 @@ later metal-only changes. What changes for the top:
   0xFF after a chain reset, the other bits 0. Software that never writes it
   gets release 1.1's seams bit for bit. A write reaches a frame if the
   register changes on or before the edge of the frame's first beat transfer
-  on ``pix_*``, that is if the write's last payload word crosses ``cfg_in_*``
-  one edge before that transfer or earlier.
+  on ``pix_*``. While the chain holds no earlier word, the write's own
+  forwarded words included, that is the case if the write's last payload word
+  crosses ``cfg_in_*`` one edge before that transfer or earlier. Otherwise the
+  register changes later.
 * The views. The abstract is release 1.1's (``SIZE``, notch, pins; ``make
   compare-abstract`` passes against release 1.0's rules). Against release
   1.1's Liberty views, every arc stays within 2 ps but the setup and hold

@@ -387,7 +387,8 @@ Register map
      - read, write
      - 3:0 ``weight``, the temporal penalty weight (reset 0). 8
        ``history_clear``, a command: writing 1 sets it pending, writing 0
-       leaves it as it is, and it reads as 1 while pending. Other bits read 0.
+       leaves it as it is and does not stop a consumption in the same cycle,
+       and it reads as 1 while pending. Other bits read 0.
    * - 0x01
      - ``STATUS``
      - read
@@ -414,6 +415,14 @@ Register map
      - none
      - read
      - read as 0. A write is ignored and sets ``ignored_write``.
+
+A read returns each register as it stands after the edge on which its payload
+word is transferred on ``cfg_in_*`` (while the chain holds no earlier word).
+``STATUS`` counts a beat or a row on the edge after the ingress handles the
+beat that shows it (a dropped beat, the last beat of a short row, the 32nd or
+``LANES / 8``-th beat of a long row), which is the edge after its transfer
+unless the beat waits behind the completion of a short row. ``FRAMES`` counts
+a frame on the second edge after the transfer of its last seam word.
 
 ``weight``, ``history_clear``, ``cost`` and ``ignored_write`` are reset by the
 chain reset only, and the engine reset leaves them as they are.
@@ -448,7 +457,8 @@ one edge after the transfer of the frame's first beat on ``pix_*``, so every
 beat of the frame, its corridor returns included, is costed with one value.
 Counting that transfer as edge E0, ``MASK_COST`` changes on the edge after
 the transfer of a write's last payload word on ``cfg_in_*`` (while the chain
-holds no earlier word), and the write applies to the frame if the register
+holds no earlier word, the write's own forwarded words included; otherwise the
+register changes later), and the write applies to the frame if the register
 changes on E0 or before, that is, if the last payload word is transferred on
 E0 - 1 or before. A register change on E0 + 1 applies from the next frame.
 ``weight`` is copied two edges later, on E3, so a write can reach a frame's
@@ -485,8 +495,8 @@ Requests that meet
        the block copies it
      - the copy takes the value from before the write; the new value applies
        from the next frame
-   * - a chain write of ``history_clear`` in the cycle in which a pending
-       clear is consumed
+   * - a chain write of 1 to ``history_clear`` in the cycle in which a
+       pending clear is consumed
      - the write wins: the clear stays pending and is consumed at the next
        frame's first beat, so both frames start without a penalty
    * - a flagged chain word in mid-packet

@@ -52,8 +52,8 @@ Cost and pyramid
 
 The cost of a level-0 pixel is ``C0 = min(255, |Ya - Yb|)``, or the frame's
 copy of ``MASK_COST.cost`` where its mask bit is set (0xFF after a chain
-reset). A pixel of a row that the block completes (see the interface document)
-has cost 255.
+reset). A pixel that the block adds to complete a short row (see the interface
+document) has cost 255.
 
 Level 1 (128 by 128) is made from level 0, and level 2 (64 by 64) from level
 1, by the same two passes. Both use the kernel 1-4-6-4-1 and round as
@@ -192,10 +192,12 @@ transfer while the logic behind it is in reset.
      - Clears the ingress, cost, pyramid, bank write queue, lane array,
        backtrack and sequencer, the status counters and the previous
        level-2 seam's validity, and abandons the frame in progress. The
-       chain keeps forwarding, and the register file keeps its values. After
-       the reset the block sends a frame request with the restart flag and
-       drops every pixel beat until a beat with ``pix_tuser`` 3. SRAM
-       contents are not cleared and are never read before they are written.
+       chain keeps forwarding, and the register file keeps its values. A
+       frame whose first beat was transferred before the reset may still
+       consume a pending ``history_clear``. After the reset the block sends a
+       frame request with the restart flag and drops every pixel beat until a
+       beat with ``pix_tuser`` 3. SRAM contents are not cleared and are never
+       read before they are written.
    * - ``cfg_rst_n`` alone
      - Clears the chain unit and the register file (``weight`` 0, no pending
        ``history_clear``, ``cost`` 0xFF, ``ignored_write`` 0). A packet in
