@@ -12,6 +12,14 @@ endif
 FOLD_NETLIST ?= build/releases/1.3/build/ignored_write/views/$(DESIGN).v
 FOLD_OUT = $(realpath build)/fold_equivalence
 
+# the sources as the fold left them
+FOLD_COMMIT := f2025a3
+FOLDED_RTL = $(FOLD_OUT)/folded/src
+
+$(FOLDED_RTL)/rtl: FORCE
+	rm -rf $(FOLDED_RTL) && mkdir -p $(FOLDED_RTL)
+	git archive $(FOLD_COMMIT) rtl | tar -x -C $(FOLDED_RTL)
+
 # faults: an AND2 of the chain unit made an OR2, and the NAND that reads ERRORS given the flag's
 # complement in place of the flag
 FOLD_FAULTS := and_to_or nand_input
@@ -44,13 +52,13 @@ test "$$(diff $(1)/in/netlist.v $(1)/in/faulty.v | grep -c '^>')" -eq 1
 mv $(1)/in/faulty.v $(1)/in/netlist.v
 endef
 
-fold-equivalence:
-	$(call fold_inputs,$(FOLD_OUT)/pass)
+fold-equivalence: $(FOLDED_RTL)/rtl
+	$(call fold_inputs,$(FOLD_OUT)/pass,,$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
 	$(call fold_prove,$(FOLD_OUT)/pass)
 
 # each fault changes exactly one line of the netlist, and the checker must prove a difference
 define fold_fault
-$(call fold_inputs,$(FOLD_OUT)/$(1))
+$(call fold_inputs,$(FOLD_OUT)/$(1),,$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
 sed -e '$(FOLD_EDIT_$(1))' $(FOLD_OUT)/$(1)/in/netlist.v > $(FOLD_OUT)/$(1)/in/faulty.v
 $(call fold_swap,$(FOLD_OUT)/$(1))
 status=0; ( cd $(FOLD_OUT)/$(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
@@ -60,7 +68,7 @@ else echo "FAIL fold-equivalence-test $(1): exit $$status, $$summary"; fi | tee 
 
 endef
 
-fold-equivalence-test:
+fold-equivalence-test: $(FOLDED_RTL)/rtl
 	@test -n "$(realpath build)" && rm -f $(FOLD_OUT)/faults.log
 	$(foreach fault,$(FOLD_FAULTS),$(call fold_fault,$(fault)))
 	@passed=$$(grep -c '^PASS ' $(FOLD_OUT)/faults.log || true); \
@@ -68,26 +76,28 @@ fold-equivalence-test:
 	[ $$passed -eq $(words $(FOLD_FAULTS)) ]
 
 # The grade's placed netlist against the folded sources as the fold left them (commit f2025a3), before
-# any timing edit: every unit whose registers are unchanged must prove equal. The fault run turns the
-# buffer in front of cfg_out_data[3] into an inverter. A changed AND2 in the lane array and one in the
-# chain unit were tried first; the checker found no answer for either within its search (1,237 s and
-# more than 540 s), since neither difference reached a port from reset in the frames it tried.
-FOLD_COMMIT := f2025a3
+# any timing edit, with only the reset window's mend (commit df54174) applied: every unit whose
+# registers are unchanged must prove equal. The fault run turns the buffer in front of
+# cfg_out_data[3] into an inverter. A changed AND2 in the lane array and one in the chain unit were
+# tried first; the checker found no answer for either within its search (1,237 s and more than
+# 540 s), since neither difference reached a port from reset in the frames it tried.
+RESET_MEND_COMMIT := df54174
 GRADE_NETLIST ?= $(BUILD)/placed.v
-FOLDED_RTL = $(FOLD_OUT)/folded/src
+MENDED_RTL = $(FOLD_OUT)/mended/src
 
 .PHONY: grade-equivalence grade-equivalence-test
 
-$(FOLDED_RTL)/rtl: FORCE
-	rm -rf $(FOLDED_RTL) && mkdir -p $(FOLDED_RTL)
-	git archive $(FOLD_COMMIT) rtl | tar -x -C $(FOLDED_RTL)
+$(MENDED_RTL)/rtl: $(FOLDED_RTL)/rtl
+	rm -rf $(MENDED_RTL) && mkdir -p $(dir $(MENDED_RTL))
+	cp -r $(FOLDED_RTL) $(MENDED_RTL)
+	git diff $(RESET_MEND_COMMIT)~1 $(RESET_MEND_COMMIT) -- rtl | patch -p1 -s -d $(MENDED_RTL)
 
-grade-equivalence: $(GRADE_NETLIST) $(FOLDED_RTL)/rtl
-	$(call fold_inputs,$(FOLD_OUT)/grade,$(GRADE_NETLIST),$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
+grade-equivalence: $(GRADE_NETLIST) $(MENDED_RTL)/rtl
+	$(call fold_inputs,$(FOLD_OUT)/grade,$(GRADE_NETLIST),$(addprefix $(MENDED_RTL)/,$(RTL_FILES)))
 	$(call fold_prove,$(FOLD_OUT)/grade)
 
-grade-equivalence-test: $(GRADE_NETLIST) $(FOLDED_RTL)/rtl
-	$(call fold_inputs,$(FOLD_OUT)/grade_fault,$(GRADE_NETLIST),$(addprefix $(FOLDED_RTL)/,$(RTL_FILES)))
+grade-equivalence-test: $(GRADE_NETLIST) $(MENDED_RTL)/rtl
+	$(call fold_inputs,$(FOLD_OUT)/grade_fault,$(GRADE_NETLIST),$(addprefix $(MENDED_RTL)/,$(RTL_FILES)))
 	awk '{ if (index($$0, ".Y(cfg_out_data[3]));") && previous ~ /^ BUFx/) sub(/^ BUFx[^_]*_/, " INVx2_", previous); \
 	    if (NR > 1) print previous; previous = $$0 } END { print previous }' \
 	    $(FOLD_OUT)/grade_fault/in/netlist.v > $(FOLD_OUT)/grade_fault/in/faulty.v
