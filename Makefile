@@ -363,5 +363,6 @@ include tests/faults/faults.mk
 include tests/faults/fold_equivalence.mk
 include tests/survivors/survivors.mk
 include tests/ram64/ram64.mk
+include tests/resets/resets.mk
 include g1000.mk
 include timing.mk

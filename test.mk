@@ -14,7 +14,8 @@ TEST_LANE_proofs := survivors-proofs survivors-proof-faults
 TEST_THREADS_proofs := 2
 
 # a bench build spends most of its time in one thread before the compiler runs
-TEST_LANE_benches := test-lanes test-chain4 test-units units-test test-collisions collisions-test test-gates gates-test
+TEST_LANE_benches := test-lanes test-chain4 test-units units-test test-collisions collisions-test test-gates gates-test \
+    test-resets resets-test
 TEST_THREADS_benches := 2
 
 TEST_LANE_survivors := test-model test-xprop survivors-runs survivors-probe survivors-fault-runs survivors-probe-fault \
