@@ -165,13 +165,56 @@ proc shared_boundary_gates {} {
     return $shared
 }
 
-# a sum of products as NAND gates of each product and a NAND of those, a product of sums with NOR
+# the net that a net copies through buffers and inverters, with the number of inverters on the way
+proc signal_source {net} {
+    set inversions 0
+    while {1} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} {
+            return [list [$net getName] [expr {$inversions % 2}]]
+        }
+        set input [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        if {$input eq "NULL"} {
+            return [list [$net getName] [expr {$inversions % 2}]]
+        }
+        if {$kind eq "INV"} {
+            incr inversions
+        }
+        set net $input
+    }
+}
+
+# one net of each signal in a term; a term that takes a signal and its complement has no rule
+proc distinct_signals {name group} {
+    set kept {}
+    set sources {}
+    foreach net $group {
+        lassign [signal_source $net] root inverted
+        if {[dict exists $sources $root]} {
+            if {[dict get $sources $root] != $inverted} {
+                error "boundary gate $name takes a signal and its complement in one term"
+            }
+            continue
+        }
+        dict set sources $root $inverted
+        lappend kept $net
+    }
+    return $kept
+}
+
+# a sum of products as NAND gates of each product and a NAND of those, a product of sums with NOR;
+# a term that takes one signal on two inputs keeps it on one, since the copies carry the same value
 proc build_two_level {name vt family groups output} {
     set block [ord::get_db_block]
     set gate [expr {$family eq "sum" ? "NAND" : "NOR"}]
     set terms {}
     set index 0
-    foreach group $groups {
+    foreach group [lmap group $groups {distinct_signals $name $group}] {
         set term [odb::dbNet_create $block ${name}_term${index}_y]
         if {[llength $group] == 1} {
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_$vt] ${name}_term$index]
