@@ -19,9 +19,10 @@ retime-1000:
 
 # the grade's sign-off steps: its abstract is compared with release 1.3's (the L's notch clearance) and
 # with release 2.0's outline and pins, and its clock insertion has no reference
-G1000_STEPS := g1000-gds g1000-signoff-run g1000-views g1000-check-vt g1000-check-utilization g1000-check-insertion \
-    g1000-check-gating g1000-check-spares g1000-scan-shift g1000-check-input-capacitance g1000-check-chain-abutment \
-    g1000-compare-abstract g1000-compare-abstract-2.0 g1000-equivalence g1000-equivalence-test g1000-power-split \
+G1000_STEPS := g1000-gds g1000-signoff-run g1000-check-hold-margin g1000-check-hold-margin-test g1000-views \
+    g1000-check-vt g1000-check-utilization g1000-check-insertion g1000-check-gating g1000-check-spares \
+    g1000-scan-shift g1000-check-input-capacitance g1000-check-chain-abutment g1000-compare-abstract \
+    g1000-compare-abstract-2.0 g1000-equivalence g1000-equivalence-test g1000-power-split \
     g1000-power-split-macro-set-test g1000-test-gates g1000-gates-test
 
 $(eval $(call derivative_targets,g1000,$(G1000),G1000))

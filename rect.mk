@@ -4,9 +4,9 @@
 
 RECT := $(DESIGN)_rect
 
-RECT_STEPS := rect-gds rect-signoff-run rect-power-split rect-power-split-macro-set-test rect-views \
-    rect-check-vt rect-check-utilization rect-check-insertion rect-check-gating rect-check-spares \
-    rect-scan-shift rect-check-input-capacitance rect-check-chain-abutment rect-grade-equivalence \
-    model-agreement test-xprop
+RECT_STEPS := rect-gds rect-signoff-run rect-check-hold-margin rect-check-hold-margin-test rect-power-split \
+    rect-power-split-macro-set-test rect-views rect-check-vt rect-check-utilization rect-check-insertion \
+    rect-check-gating rect-check-spares rect-scan-shift rect-check-input-capacitance \
+    rect-check-chain-abutment rect-grade-equivalence model-agreement test-xprop
 
 $(eval $(call derivative_targets,rect,$(RECT),RECT))

@@ -345,7 +345,7 @@ SPARES_DEF ?= $(HANDOFF_DEF)
 SPARES_CHECKS = $(dir $(SPARES_DEF))checks/spares
 SPARES_RUN = $(CHECK_RUN) scripts/check_spares.tcl
 
-.PHONY: check-spares check-spares-test
+.PHONY: check-spares check-spares-test check-hold-margin check-hold-margin-test
 
 check-spares: $(SPARES_DEF)
 	CHECK_DEF=$< $(SPARES_RUN)
@@ -613,6 +613,27 @@ power-split-macro-set-test:
 	! python3 scripts/power_split.py $(POWER_RUN) $(POWER_LIMITS) $(MACRO_SET_OTHER) > $(CHECKS)/power_macro_set.log 2>&1
 	grep '^power_split: [0-9]* macros are not in the macro set of $(MACRO_SET_OTHER)' $(CHECKS)/power_macro_set.log
 
+# Hold at FF in both modes of the part's own sign-off run, against the margin that the block keeps for
+# flat timing at the chip (plan, Repair and ECO). The fault run gives a copy of the run's report the
+# hold of +1.9 ps in func that an ECO ended at +5 ps in its own timer could sign off with.
+HOLD_MARGIN_PS := 6
+HOLD_MARGIN_RUN ?= $(PART_RUN)
+HOLD_MARGIN_FAULT = $(CHECKS)/hold_margin_fault
+
+check-hold-margin:
+	python3 scripts/check_hold_margin.py $(HOLD_MARGIN_RUN) --margin-ps $(HOLD_MARGIN_PS) --modes func shift
+
+check-hold-margin-test:
+	rm -rf $(HOLD_MARGIN_FAULT) && mkdir -p $(HOLD_MARGIN_FAULT)
+	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+	    items = [item for item in report["checks"]["slack"]["items"] if item["name"] == "hold/func/FF"]; \
+	    assert len(items) == 1, "no item hold/func/FF"; \
+	    items[0]["text"] = re.sub(r"^-?[0-9.e-]+ ns", "0.0019 ns", items[0]["text"]); \
+	    json.dump(report, open(sys.argv[2], "w"))' $(HOLD_MARGIN_RUN)/report.json $(HOLD_MARGIN_FAULT)/report.json
+	! python3 scripts/check_hold_margin.py $(HOLD_MARGIN_FAULT) --margin-ps $(HOLD_MARGIN_PS) --modes func shift \
+	    > $(HOLD_MARGIN_FAULT)/check.log
+	grep '^FAIL check-hold-margin: hold/func/FF +1.9 ps below +6.0 ps' $(HOLD_MARGIN_FAULT)/check.log
+
 # testbench seams against the reference model
 model-agreement:
 	$(MAKE) -f tb/bench.mk bench BENCH_PERIOD=$(GRADE_PERIOD) BENCH_THREADS=$(CHECK_THREADS) BENCH_OUT=$(CHECKS)/bench
@@ -644,9 +665,10 @@ endef
 # the whole sign-off and the release command: layout to GDS, the sign-off command on both
 # configurations, the power split of the part's run, the views and the project's own scripts; every step
 # runs, and the target fails where any of them fails
-SIGNOFF_STEPS := gds signoff-run signoff-run-800 power-split power-split-macro-set-test views check-vt \
-    check-utilization check-insertion check-gating check-spares scan-shift compare-views compare-abstract \
-    compare-liberty grade-equivalence model-agreement test-xprop $(INPUT_CAPACITANCE_STEP)
+SIGNOFF_STEPS := gds signoff-run signoff-run-800 check-hold-margin check-hold-margin-test power-split \
+    power-split-macro-set-test views check-vt check-utilization check-insertion check-gating check-spares \
+    scan-shift compare-views compare-abstract compare-liberty grade-equivalence model-agreement test-xprop \
+    $(INPUT_CAPACITANCE_STEP)
 
 .PHONY: signoff signoff-run signoff-run-800
 

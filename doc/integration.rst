@@ -590,13 +590,9 @@ to the scan input of ``u_lane_array.g_lane[15].u_lane.bp[1]``. Its worst setup
 slack is +55.8 ps at SS in mode ``func`` (signoff-05). Both are taken with the
 specification's uncertainties of 10 ps for hold and 40 ps for setup.
 
-The ECO stage repairs hold on extracted wires to a margin of 5 ps, which is
-the hold margin that the block keeps for flat timing at the chip. The plan
-derives it in its section Repair and ECO, as up to 3 ps by which the flow's
-timer reads hold better than sign-off at FF, plus 2 ps for the slower clock
-edge that the top's tree can present at ``clk``. On commit 6993671 the routed
-block met that margin without a repair (hold 10.2 ps in the ECO stage's own
-timing, before and after).
+Hold at FF is at least +6 ps at sign-off in both modes in every part, the
+margin that the block keeps for flat timing at the chip (plan, Repair and
+ECO). Each part's figure is in its section below.
 
 Supplies
 --------

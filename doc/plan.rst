@@ -176,8 +176,10 @@ Resets
 ------
 
 Each reset port is sampled by a register at the port, and that register
-clears every register behind it synchronously at the next edge. A reset must
-stay low for at least 2 cycles. From the second edge at which a reset is
+clears every register behind it synchronously at the next edge. The registers
+that drive the ready and valid outputs of the interfaces behind it also take
+the port itself, so they clear on the edge that first samples it low, one edge
+ahead of the rest. A reset must stay low for at least 2 cycles. From the second edge at which a reset is
 sampled low until the second edge after it is sampled high, the ready and
 valid outputs of the interfaces behind it are low, so no port accepts a
 transfer while the logic behind it is in reset.
@@ -870,8 +872,8 @@ Insertion stays at or below 350 ps at SS at every register, gated branch
 and the 12 SRAM clock pins, and the port registers stay on the balanced
 tree beside their pins, since port budgets count from the mean arrival.
 The ECO stage trims the tree to release 2.0's register mean and SRAM
-table, as for the memory derivative. Hold is repaired in both modes to at
-least +6 ps at FF in ``func``.
+table, as for the memory derivative. Hold at FF keeps the block's margin
+(Repair and ECO).
 
 Floorplan
 ---------
@@ -1165,9 +1167,13 @@ port budgets take their reference register from the clock arrivals at the
 time they are read; read before extraction, an input hold path read 24.1 ps
 in the flow and 9.4 ps at sign-off.
 
-The hold margin that the ECO stage repairs to covers two parts, measured on
-two layouts with ``scripts/hold_correlation.tcl`` (``make hold-correlation``)
-against the fast-corner parasitics of a sign-off run of each:
+The block keeps a hold margin of 6 ps at FF at sign-off, in both modes, for
+flat timing at the chip. The top times the block's netlist with its own
+parasitics and its own clock edge at ``clk``. Its timer can read hold inside the
+block differently from sign-off by as much as the flow's timer does, and the
+slower edge adds its share. Both were measured on two layouts with
+``scripts/hold_correlation.tcl`` (``make hold-correlation``) against the
+fast-corner parasitics of a sign-off run of each:
 
 .. list-table::
    :header-rows: 1
@@ -1177,22 +1183,21 @@ against the fast-corner parasitics of a sign-off run of each:
      - commit 598f3d1
      - commit 6993671 (signoff-05)
    * - the flow's timer against sign-off at FF, on endpoints within 20 ps
-     - 2.65 ps
-     - 3.12 ps
-   * - flat timing at the chip: the clock pin driven by an ``HB1xp67``
-       (a 42 to 44 ps edge) in place of the constraints' ``BUFx2`` (17 ps)
-     - 2.18 ps more
-     - 0.75 ps more
-   * - both together
-     - 4.83 ps
-     - 3.87 ps
+     - 2.65 ps better
+     - 3.12 ps better
+   * - the clock pin driven by an ``HB1xp67`` (a 42 to 44 ps edge) in place of
+       the constraints' ``BUFx2`` (17 ps)
+     - 2.18 ps worse
+     - 0.75 ps worse
 
-The margin is the larger sum, 4.83 ps, rounded up to 5 ps. Clock
+The larger figures add up to 5.30 ps, which is rounded up to 6 ps. Clock
 reconvergence pessimism removal takes the top's clock path out of every path
-inside the block, so flat timing at the chip moves the block's hold only
-through the edge rate at its clock pin. At 5 ps the routed block needs no
-hold repair after routing, where the 12 ps used before took 1,337 buffers at
-signoff-04.
+inside the block, so the top's tree moves the block's hold only through the
+edge rate at its clock pin. ``make check-hold-margin`` holds each part's
+sign-off run to the 6 ps. The ECO stage repairs hold on extracted wires in its
+own timer to 10 ps, the 6 ps and the 3.12 ps by which that timer can read
+better than sign-off, rounded up. The clock tree and routing stages repair
+hold to 10 ps on their own estimates.
 
 Spare cells
 ~~~~~~~~~~~
