@@ -10,7 +10,7 @@ RAM64_STEPS := ram64-gds ram64-signoff-run ram64-check-hold-margin ram64-check-h
     ram64-check-input-capacitance ram64-check-chain-abutment ram64-compare-abstract \
     ram64-compare-abstract-2.0 ram64-equivalence ram64-wrapper-equivalence ram64-test-lanes \
     ram64-test-chain4 ram64-test-collisions ram64-test-xprop ram64-halves-test ram64-test-gates \
-    ram64-gates-test
+    ram64-gates-test ram64-test-resets
 
 $(eval $(call derivative_targets,ram64,$(RAM64),RAM64))
 

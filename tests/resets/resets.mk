@@ -1,6 +1,6 @@
 # the reset window of both reset ports, at LANES lanes and the part's period
 
-RESETS_OUT ?= build/resets
+RESETS_OUT ?= $(BUILD)/resets
 RESETS_CASES := chain pixel
 RESETS_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(PART_DESIGN)"))["clocks"][0]["period_ns"])')
 RESETS_FLAGS = --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
