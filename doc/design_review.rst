@@ -1030,3 +1030,46 @@ points (X4 to X6) were found, and the task's text carries their fixes.
        the routed grade is 23.5% LVT and 10.7% SLVT (``make
        g1000-check-vt``), and its leakage is 1.85 mW against release 2.0's
        1.69 mW (``runs/route-1000.rst``)
+
+Releases 2.1 to 5.1: the reset window and the hold margin
+---------------------------------------------------------
+
+Two faults were found in the released parts after release 5.0, one by a
+directed case worked through the RTL and one by reading which step holds the
+documents' hold figure. Both change what every part is built from, so each
+part was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - ``cfg_rst_n`` low at edges A and A+1, and a one-word read of
+       ``MASK_COST`` offered from A+1: ``cfg_in_ready`` is 1 at A+1, the
+       header is taken there and cleared, the payload word is taken at B+2
+       as a word outside any packet, and no response leaves. ``rst_n`` alike
+       with one beat offered from A+1: ``pix_tready`` is 1 at A+1, the beat
+       is lost and ``STATUS`` reads 0 instead of 1. The five handshake
+       output registers cleared only on the edge after the registered reset.
+     - high
+     - The registers of ``pix_tready``, ``cfg_in_ready``, ``cfg_out_valid``,
+       ``req_tvalid`` and ``seam_tvalid`` (with their data) also take the
+       reset port, so they are low from A+1; the release side is unchanged.
+     - ``make test-resets`` (both cases at 64 lanes, in CI; 48, 56 and the
+       memory derivative's sources passed once) and its fault run ``make
+       resets-test`` on the old registers
+   * - W2
+     - A rebuild whose ECO stage ends at +5.0 ps of hold in its own timer
+       can sign off near +1.9 ps at FF, since that timer reads up to 3.12
+       ps better, and no step held the +6 ps that the documents claimed.
+     - medium
+     - One margin, 6 ps at FF in both modes, derived in the plan (Repair and
+       ECO); the ECO stage repairs to 10 ps in its own timer, and ``make
+       check-hold-margin`` fails each part's release command below 6 ps.
+     - ``make check-hold-margin`` and its fault run in the release commands
+       of all four parts
