@@ -138,6 +138,7 @@ module sfe_xprop_tb;
     put_word(32'h0000_0005, 0);
     put_word(32'h0500_0000, 1);
     put_word(32'h0000_0000, 0);
+    repeat (10) @(posedge clk);
     pulse(1, 1, 2);
 
     // the engine idles through a stray beat
