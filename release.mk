@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 
 RELEASES_DIR := build/releases
-RELEASE_NAMES := 1.0 1.1 1.2 1.3 2.0
+RELEASE_NAMES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0 5.0
 
 # each release's commit, its release target, the filled DEF that the target builds with its digest,
 # and the target's steps that failed in the release run (its open items)
@@ -42,6 +42,25 @@ RELEASE_2.0_TARGET := signoff
 RELEASE_2.0_DEF := build/ningaui_sfe/fill.def
 RELEASE_2.0_DIGEST := 0a1769afd8a7339a88da8a9fe73f0a7fccdc87e0bbe7c9ce93a318eaee959385
 RELEASE_2.0_OPEN :=
+
+# the derivatives and the 1 GHz grade, each with its own release command
+RELEASE_3.0_COMMIT := 965e6ca799a8b3daba34185a90b2175433edd945
+RELEASE_3.0_TARGET := rect-signoff
+RELEASE_3.0_DEF := build/ningaui_sfe_rect/fill.def
+RELEASE_3.0_DIGEST := e224b669054492c9c327afe4d0ade287d7c72e124524ff068a8fda0d351281ff
+RELEASE_3.0_OPEN :=
+
+RELEASE_4.0_COMMIT := d2bce8b3d97f2e55d8c8b49bb0d85bd5ee05fb6c
+RELEASE_4.0_TARGET := ram64-signoff
+RELEASE_4.0_DEF := build/ningaui_sfe_ram64/fill.def
+RELEASE_4.0_DIGEST := 805d6dcd8b7bbdaacba3aec7c0c2d66d6e930c6f3776a8d4d52219879d797740
+RELEASE_4.0_OPEN :=
+
+RELEASE_5.0_COMMIT := 8fbbe9719d5b2b34305614ae232218011a6dad45
+RELEASE_5.0_TARGET := g1000-signoff
+RELEASE_5.0_DEF := build/ningaui_sfe_1000/fill.def
+RELEASE_5.0_DIGEST := b36760321a181c0c13dadd5a8381876212bd47bb002b7ebf23a681b71614fc13
+RELEASE_5.0_OPEN :=
 
 # The first steps of releases 1.2 and 1.3 check the previous release's filled DEF against its digest,
 # but no rule of theirs names that DEF, which the fill stage writes beside fill.odb. The release runs
@@ -166,33 +185,36 @@ release-rebuild-test:
 	@grep '^FAIL release-outcome: no step summary' $(RELEASE_TEST)/outcome_cut.log
 	@echo "PASS release-rebuild-test: a wrong digest, other failed steps and a log without a summary are refused"
 
-# The L, the rectangle and the memory derivative built from the present sources must give their
-# releases' filled DEFs (2.0, 3.0 and 4.0) byte for byte, by the releases' digest check against the
-# digest that each release's views keep.
+# The four parts built from the present sources must give their releases' filled DEFs (2.1, 3.1, 4.1
+# and 5.1) byte for byte, by the releases' digest check against the digest that each release's views
+# keep.
 DIGEST_PART_l := $(DESIGN)
 DIGEST_PART_rect := $(DESIGN)_rect
 DIGEST_PART_ram64 := $(DESIGN)_ram64
-DIGEST_FILE_l := views/release-2.0/fill.def.sha256
-DIGEST_FILE_rect := views/release-3.0/fill.def.sha256
-DIGEST_FILE_ram64 := views/release-4.0/fill.def.sha256
+DIGEST_PART_g1000 := $(DESIGN)_1000
+DIGEST_FILE_l := views/release-2.1/fill.def.sha256
+DIGEST_FILE_rect := views/release-3.1/fill.def.sha256
+DIGEST_FILE_ram64 := views/release-4.1/fill.def.sha256
+DIGEST_FILE_g1000 := views/release-5.1/fill.def.sha256
 digest_def = build/$(DIGEST_PART_$(1))/fill.def
 define digest_expected
 expected=$$(awk '$$2 == "fill.def" {print $$1}' $(DIGEST_FILE_$(1))); \
 [ $${#expected} -eq 64 ] || { echo "FAIL $(1)-digest: no digest of fill.def in $(DIGEST_FILE_$(1))"; exit 1; }
 endef
 
-.PHONY: l-digest l-digest-test rect-digest rect-digest-test ram64-digest ram64-digest-test
+.PHONY: l-digest l-digest-test rect-digest rect-digest-test ram64-digest ram64-digest-test g1000-digest g1000-digest-test
 
-l-digest l-digest-test: override RELEASE := 2.0
-rect-digest rect-digest-test: override RELEASE := 3.0
-ram64-digest ram64-digest-test: override RELEASE := 4.0
+l-digest l-digest-test: override RELEASE := 2.1
+rect-digest rect-digest-test: override RELEASE := 3.1
+ram64-digest ram64-digest-test: override RELEASE := 4.1
+g1000-digest g1000-digest-test: override RELEASE := 5.1
 
-l-digest rect-digest ram64-digest: %-digest:
+l-digest rect-digest ram64-digest g1000-digest: %-digest:
 	$(MAKE) --no-print-directory PART=$(DIGEST_PART_$*) THREADS=$(THREADS) build/$(DIGEST_PART_$*)/fill.odb
 	@$(call digest_expected,$*); $(call release_digest_check,$(call digest_def,$*),$$expected)
 
 # one component moved by one database unit
-l-digest-test rect-digest-test ram64-digest-test: %-digest-test:
+l-digest-test rect-digest-test ram64-digest-test g1000-digest-test: %-digest-test:
 	@test -f $(call digest_def,$*) || { echo "FAIL $*-digest-test: no filled DEF at $(call digest_def,$*); run make $*-digest first"; exit 1; }
 	@mkdir -p $(RELEASE_TEST)
 	@awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 11, RLENGTH - 12); \
