@@ -53,3 +53,18 @@ place-1000,1d54cd6,placement of P0 on the 1 GHz grade (synthesized at 1.000 ns),
 route-1000,1d54cd6,flow route and ECO of P0 (the flow's timer),28.2,0.0,9.6,0,0,
 record-1000,49e4bee,sign-off of P0 on the grade's configuration (whole with --record),42.6,0.0,9.4,0,0,7830
 release-5.0,8fbbe97,make l-digest + rect-digest + ram64-digest + g1000-signoff with --release on the 1 GHz grade (clean checkout),42.6,0.0,9.4,0,0,7830
+place-3.1-first,afad499,placement of the rectangle from the mended sources (stopped: a rebuilt boundary gate took one signal twice),,,,,,
+record-2.1-first,afad499,sign-off of the L's first new layout (--only with --record; set aside after the boundary-gate mend),38.3,0.0,12.3,0,0,7706
+route-2.1,a116f6d,flow route and ECO of the L from the mended sources (the flow's timer),31.9,0.0,12.4,0,0,
+route-3.1,a116f6d,flow route and ECO of the rectangle from the mended sources (the flow's timer),17.8,0.0,12.9,0,0,
+route-4.1,a116f6d,flow route and ECO of the memory derivative from the mended sources (the flow's timer),50.9,0.0,12.5,0,0,
+route-5.1,a116f6d,flow route and ECO of the 1 GHz grade from the mended sources (the flow's timer),25.5,0.0,12.5,0,0,
+record-2.1,a116f6d,sign-off of the L on the grade's configuration (--only with --record),43.1,0.0,12.2,0,0,7693
+record-2.1-800,a116f6d,sign-off of the L on the 800 MHz configuration (--only with --record),182.1,0.0,12.2,0,0,7693
+record-3.1,a116f6d,sign-off of the rectangle (--only with --record),28.5,0.0,12.6,0,0,7742
+record-4.1,a116f6d,sign-off of the memory derivative (--only with --record),63.5,0.0,12.2,0,0,7843
+record-5.1,a116f6d,sign-off of the 1 GHz grade (--only with --record),34.5,0.0,12.0,0,0,7916
+release-2.1,bc276c4,make signoff with --release on both configurations (clean checkout),43.1,0.0,12.2,0,0,7693
+release-3.1,bc276c4,make rect-signoff with --release (clean checkout),28.5,0.0,12.6,0,0,7742
+release-4.1,bc276c4,make ram64-signoff with --release (clean checkout; ram64-views failed: the SS view misses 5 ps on pix_tvalid),63.5,0.0,12.2,0,0,7843
+release-5.1,bc276c4,make g1000-signoff with --release (clean checkout),34.5,0.0,12.0,0,0,7916
