@@ -1257,3 +1257,80 @@ FF) at the largest input slew of the tables. That comparison fails its own
 release 1.3 and not the grade's, whose views are its own.
 
 .. include:: integration_arcs_1000.rst
+
+Releases 2.1 to 5.1
+-------------------
+
+Releases 2.1, 3.1, 4.1 and 5.1 take the place of releases 2.0, 3.0, 4.0 and
+5.0. Outlines, notch, pins, constraints, port budgets, registers and the
+chain are unchanged, so the top places and connects each part as before.
+The sections above give the earlier releases' figures, and this section the
+new ones. Three things differ for the top:
+
+* Resets. The ready and valid outputs of the interfaces behind a reset are
+  low from the second edge that samples the port low (plan, Resets), one
+  edge earlier than before, so a word offered from that edge waits until the
+  second edge after the reset ends instead of being taken and lost. Each
+  reset port now also reaches the registers of those outputs through one
+  gate, within its input budget of 440 ps.
+* Timing views. Each part was laid out again, so its LEF obstructions,
+  Liberty arcs, pin capacitances and insertion tables are new
+  (``views/release-2.1``, ``-3.1``, ``-4.1`` and ``-5.1``) and the top
+  re-times the column with them. Against the part's previous release,
+  almost every boundary arc moves by more than 2 ps (table below, from
+  ``make compare-liberty`` with ``RELEASE_VIEWS`` set to the previous
+  release's views in the release run's clone).
+* Hold. Every part keeps at least +6 ps of hold at FF in both modes at
+  sign-off (section Clock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - item
+     - L (2.1)
+     - rectangle (3.1)
+     - memory derivative (4.1)
+     - 1 GHz grade (5.1)
+   * - register mean insertion at SS, TT, FF (ps)
+     - 259.4, 196.0, 162.6 (2.0: 254.8, 194.7, 163.2)
+     - 258.5, 196.9, 164.0 (3.0: 258.4, 197.3, 164.6)
+     - 256.7, 194.4, 161.1 (4.0: 254.0, 189.8, 155.1)
+     - 257.6, 195.4, 162.3 (5.0: 257.7, 192.9, 158.2)
+   * - SRAM clock pins at SS (ps)
+     - 171.4 to 198.9
+     - 164.4 to 192.6
+     - 161.2 to 195.8
+     - 167.4 to 198.0
+   * - arcs moved by more than 2 ps at SS, TT, FF (of 568)
+     - 567, 553, 567
+     - 568, 568, 567
+     - 567, 566, 567
+     - 567, 567, 567
+   * - largest input capacitance at SS, ``clk`` and ``scan_en`` aside
+     - 9.61 fF (``seam_tready``), 124 inputs above 2 fF
+     - 0.90 fF (``cfg_in_data[27]``)
+     - 0.87 fF (``cfg_in_data[17]``)
+     - 0.82 fF (``cfg_in_data[19]``)
+   * - power at SS on the workload
+     - 39.92 mW
+     - 39.97 mW
+     - 41.61 mW
+     - 41.33 mW, 1.87 mW of it leakage
+   * - hold at FF, both modes
+     - +12.2 ps
+     - +12.6 ps
+     - +12.2 ps
+     - +12.0 ps
+
+The L's clock tree paths move within 10 ps of release 2.0's at every
+corner. The rectangle's longest clock tree path moves by up to +16.3 ps at
+SS and +10.6 ps at TT against release 3.0's (within 10 ps at FF), so the
+top balances the rectangle's column with its new insertion tables. The
+memory derivative's longest clock tree path moves by up to -12.6 ps at SS
+against release 4.0's (within 10 ps at TT and FF), and its SS view gives
+``pix_tvalid``'s setup arcs up to 6.44 ps more than its routed macro, beyond
+the 5 ps agreement (``views/release-4.1``); the top's setup on that input is
+pessimistic by as much.
+The grade's longest clock tree path moves by up to -20.8 ps at SS and
+-11.6 ps at TT against release 5.0's (within 10 ps at FF).

@@ -1403,7 +1403,7 @@ its wiring, and its new sinks join the nearest old sink on a branch net of
 its own. ``flow/eco_splice.py`` puts the routed wiring back into the DEF, and
 ``flow/eco_route_check.tcl`` checks the whole route. Between the first and
 second route, ``flow/eco_mask_cost_repair.tcl`` resizes or buffers only the
-new cells and the nets whose pins changed, to the 5 ps hold margin. Nets that
+new cells and the nets whose pins changed, to 5 ps of hold in its own timer. Nets that
 a check leaves open or in violation are routed again with room around them,
 up to four more rounds. ``flow/eco_finish.tcl`` checks the spliced route,
 times it on extracted wires and counts the cells added, removed, resized and
