@@ -1,10 +1,11 @@
-# Where two inputs of a gate on a port's path carry one signal, on one net or through buffers and
-# inverters, both switch at once, which the gate's Liberty arcs, and so the block's timing views,
-# cannot show. Synthesis makes such gates because a larger AND-OR cell with two inputs joined is
-# smaller here than the cell that fits, and builds every enable as an AND-OR of the enable and its
-# complement, since the kit has no multiplexer. Gates with one net on two inputs are rebuilt from
-# cells whose inputs are all distinct; gates with a signal and its copy or complement become two
-# levels of NAND or NOR, so that each gate takes the signal once.
+# Where two inputs of a gate on a port's path carry one signal, on one net, through buffers and
+# inverters, or from a copy of a gate that the repair made on the same inputs, both switch at once,
+# which the gate's Liberty arcs, and so the block's timing views, cannot show. Synthesis makes such
+# gates because a larger AND-OR cell with two inputs joined is smaller here than the cell that fits,
+# and builds every enable as an AND-OR of the enable and its complement, since the kit has no
+# multiplexer. Gates with one net on two inputs are rebuilt from cells whose inputs are all distinct;
+# gates with a signal and its copy or complement become two levels of NAND or NOR, so that each gate
+# takes the signal once.
 
 set gate_shapes {
     AO21x1 {sum {{A1 A2} B}} AO22x1 {sum {{A1 A2} {B1 B2}}} AO31x2 {sum {{A1 A2 A3} B}}
@@ -90,24 +91,11 @@ proc sequential {inst} {
     expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}
 }
 
-# the net that a net copies through buffers and inverters
+# the signal that a net copies through buffers and inverters: the name of the net that they start
+# from or, where a gate drives that net, the gate's function of its inputs' signals, so that a copy of a
+# gate that the repair made on the same inputs carries the same signal as the gate
 proc signal_root {net} {
-    while {1} {
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq {} || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-            return [$net getName]
-        }
-        set input [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-        if {$input eq "NULL"} {
-            return [$net getName]
-        }
-        set net $input
-    }
+    lindex [signal_source $net] 0
 }
 
 # gates on the paths from each input port to the first registers and from the last registers to
@@ -166,7 +154,7 @@ proc shared_boundary_gates {} {
 }
 
 # the net that a net copies through buffers and inverters, with the number of inverters on the way
-proc signal_source {net} {
+proc buffered_source {net} {
     set inversions 0
     while {1} {
         set driver {}
@@ -176,17 +164,63 @@ proc signal_source {net} {
             }
         }
         if {$driver eq {} || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} {
-            return [list [$net getName] [expr {$inversions % 2}]]
+            return [list $net [expr {$inversions % 2}]]
         }
         set input [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
         if {$input eq "NULL"} {
-            return [list [$net getName] [expr {$inversions % 2}]]
+            return [list $net [expr {$inversions % 2}]]
         }
         if {$kind eq "INV"} {
             incr inversions
         }
         set net $input
     }
+}
+
+# a gate's function of its inputs' source nets, in a form that two gates of one function on the same
+# inputs share: the cell's name without drive and threshold, with the inputs in the order of the
+# cell's pins, sorted within each group of pins that the function lets change places
+proc gate_function {inst} {
+    global gate_shapes
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Z]+[0-9]*)(x[0-9p]+)?[a-z]*_ASAP7_75t_\w+$} $master -> base]} {
+        return {}
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [buffered_source [$iterm getNet]] source inverted
+        dict set inputs [[$iterm getMTerm] getName] "[expr {$inverted ? "!" : ""}][$source getName]"
+    }
+    set cell [lindex [lmap {name shape} $gate_shapes {expr {[string match ${base}x* $name] ? $name : [continue]}}] 0]
+    if {$cell ne {}} {
+        set groups [lmap pins [lindex [dict get $gate_shapes $cell] 1] {lsort [lmap pin $pins {dict get $inputs $pin}]}]
+        return "$base\([join [lsort $groups] {, }]\)"
+    }
+    if {[regexp {^(NAND|NOR|XOR|XNOR)[0-9]$} $base]} {
+        return "$base\([join [lsort [dict values $inputs]] {, }]\)"
+    }
+    return "$base\([join [lmap pin [lsort [dict keys $inputs]] {dict get $inputs $pin}] {, }]\)"
+}
+
+# the signal that a net carries, with the number of inverters on the way: the source net's name, or the
+# function of the gate that drives it
+proc signal_source {net} {
+    lassign [buffered_source $net] source inverted
+    set driver {}
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne {} && ![sequential $driver] && [llength [lmap iterm [$driver getITerms] \
+            {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]] == 1} {
+        set function [gate_function $driver]
+        if {$function ne {}} {
+            return [list $function $inverted]
+        }
+    }
+    return [list [$source getName] $inverted]
 }
 
 # one net of each signal in a term; a term that takes a signal and its complement has no rule
