@@ -285,6 +285,22 @@ endif
 	    > $(BUILD)/other_outline.log 2>&1
 	grep '^FAIL outline of .*: die ' $(BUILD)/other_outline.log
 
+# Gates on the ports' paths that take one signal twice, in the placed DEF or the one named; the fault
+# run copies a gate on an input's path and moves an input of a gate that it drives onto the copy, and
+# must see the driven gate refused.
+BOUNDARY_DEF ?= $(BUILD)/placed.def
+BOUNDARY_CHECK = CHECK_DEF=$(BOUNDARY_DEF) $(CHECK_RUN) scripts/check_boundary_gates.tcl
+
+.PHONY: check-boundary-gates check-boundary-gates-test
+
+check-boundary-gates: $(BOUNDARY_DEF)
+	$(BOUNDARY_CHECK)
+
+check-boundary-gates-test: $(BOUNDARY_DEF)
+	! BOUNDARY_FAULT=copy $(BOUNDARY_CHECK) > $(BUILD)/boundary_fault.log 2>&1
+	gate="$$(sed -n 's/^fault: .*; \([^ ]*\)\/[^ ]* moved onto the copy$$/\1/p' $(BUILD)/boundary_fault.log)"; \
+	    test -n "$$gate" && grep -F "  gate $$gate " $(BUILD)/boundary_fault.log
+
 # the placement under another part's macro set, whose banks it does not hold
 check-floorplan-macro-set-test: $(CHECK_PLACED_DEF) $(CHECK_SCAN_DEF)
 	! $(call check_floorplan_on,$(CHECK_PLACED_DEF),$(MACRO_SET_OTHER)) \
