@@ -922,10 +922,11 @@ later metal-only changes. What changes for the top:
   0xFF after a chain reset, the other bits 0. Software that never writes it
   gets release 1.1's seams bit for bit. A write reaches a frame if the
   register changes on or before the edge of the frame's first beat transfer
-  on ``pix_*``. While the chain holds no earlier word, the write's own
-  forwarded words included, that is the case if the write's last payload word
-  crosses ``cfg_in_*`` one edge before that transfer or earlier. Otherwise the
-  register changes later.
+  on ``pix_*``. Unless a forwarded word ahead of the write's last payload
+  word, one of the write's own included, is queued in the chain when that word
+  crosses ``cfg_in_*`` (interface document, Register map), that is the case if
+  the write's last payload word crosses ``cfg_in_*`` one edge before that
+  transfer or earlier. A queued word can make the change later.
 * The views. The abstract is release 1.1's (``SIZE``, notch, pins; ``make
   compare-abstract`` passes against release 1.0's rules). Against release
   1.1's Liberty views, every arc stays within 2 ps but the setup and hold

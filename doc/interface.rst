@@ -417,7 +417,9 @@ Register map
      - read as 0. A write is ignored and sets ``ignored_write``.
 
 A read returns each register as it stands after the edge on which its payload
-word is transferred on ``cfg_in_*`` (while the chain holds no earlier word).
+word is transferred on ``cfg_in_*``, unless a forwarded word ahead of it is
+queued in the chain then, that is, has not left on ``cfg_out_*`` by the third
+edge after its own transfer. A queued word can make the read later.
 ``STATUS`` counts a beat or a row on the edge after the ingress handles the
 beat that shows it (a dropped beat, the last beat of a short row, the 32nd or
 ``LANES / 8``-th beat of a long row), which is the edge after its transfer
@@ -456,13 +458,13 @@ The cost unit reads ``cost`` through a copy of its own, taken for each frame
 one edge after the transfer of the frame's first beat on ``pix_*``, so every
 beat of the frame, its corridor returns included, is costed with one value.
 Counting that transfer as edge E0, ``MASK_COST`` changes on the edge after
-the transfer of a write's last payload word on ``cfg_in_*`` (while the chain
-holds no earlier word, the write's own forwarded words included; otherwise the
-register changes later), and the write applies to the frame if the register
-changes on E0 or before, that is, if the last payload word is transferred on
-E0 - 1 or before. A register change on E0 + 1 applies from the next frame.
-``weight`` is copied two edges later, on E3, so a write can reach a frame's
-``weight`` and miss its ``cost``.
+the transfer of a write's last payload word on ``cfg_in_*`` (unless a
+forwarded word ahead of it, one of the write's own included, is queued in the
+chain then; a queued word can make the change later), and the write applies to
+the frame if the register changes on E0 or before, that is, if the last payload
+word is transferred on E0 - 1 or before. A register change on E0 + 1 applies
+from the next frame. ``weight`` is copied two edges later, on E3, so a write
+can reach a frame's ``weight`` and miss its ``cost``.
 
 Requests that meet
 ------------------
