@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 
 RELEASES_DIR := build/releases
-RELEASE_NAMES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0 5.0
+RELEASE_NAMES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0 5.0 4.1 5.1
 
 # each release's commit, its release target, the filled DEF that the target builds with its digest,
 # and the target's steps that failed in the release run (its open items)
@@ -61,6 +61,19 @@ RELEASE_5.0_TARGET := g1000-signoff
 RELEASE_5.0_DEF := build/ningaui_sfe_1000/fill.def
 RELEASE_5.0_DIGEST := b36760321a181c0c13dadd5a8381876212bd47bb002b7ebf23a681b71614fc13
 RELEASE_5.0_OPEN :=
+
+# releases 4.1 and 5.1, from the commit of releases 2.1 to 5.1; 4.1's views missed the SS agreement
+RELEASE_4.1_COMMIT := bc276c46847d133866caab72932b44dd9ffeb59e
+RELEASE_4.1_TARGET := ram64-signoff
+RELEASE_4.1_DEF := build/ningaui_sfe_ram64/fill.def
+RELEASE_4.1_DIGEST := 2b9470989845d1636c409aea2244f0f75beef0140d09747993523286a170fc93
+RELEASE_4.1_OPEN := ram64-views
+
+RELEASE_5.1_COMMIT := bc276c46847d133866caab72932b44dd9ffeb59e
+RELEASE_5.1_TARGET := g1000-signoff
+RELEASE_5.1_DEF := build/ningaui_sfe_1000/fill.def
+RELEASE_5.1_DIGEST := f50bfb5816f73749d5dabb4796ec8f7249a8620193d6ccb0970d507638100ff7
+RELEASE_5.1_OPEN :=
 
 # The first steps of releases 1.2 and 1.3 check the previous release's filled DEF against its digest,
 # but no rule of theirs names that DEF, which the fill stage writes beside fill.odb. The release runs
