@@ -13,18 +13,18 @@ ningaui_sfe,synth_cells,45709
 ningaui_sfe,timed_endpoints,46790
 ningaui_sfe,wire_length_um,424280
 ningaui_sfe_1000,bench_seam_cycles,2830
-ningaui_sfe_1000,cell_area_um2,7916.42
+ningaui_sfe_1000,cell_area_um2,7913.09
 ningaui_sfe_1000,core_area_um2,34835.7
 ningaui_sfe_1000,die_area_um2,35669.6
 ningaui_sfe_1000,excepted_endpoints,0
 ningaui_sfe_1000,exceptions,1
-ningaui_sfe_1000,hold_slack_ns,0.012009
+ningaui_sfe_1000,hold_slack_ns,0.011928
 ningaui_sfe_1000,period_ns,1
-ningaui_sfe_1000,power_mw,41.3252
-ningaui_sfe_1000,setup_slack_ns,0.034493
+ningaui_sfe_1000,power_mw,41.3067
+ningaui_sfe_1000,setup_slack_ns,0.032418
 ningaui_sfe_1000,synth_cells,47738
 ningaui_sfe_1000,timed_endpoints,46790
-ningaui_sfe_1000,wire_length_um,417773
+ningaui_sfe_1000,wire_length_um,421180
 ningaui_sfe_900,bench_seam_cycles,2830
 ningaui_sfe_900,cell_area_um2,7693.12
 ningaui_sfe_900,core_area_um2,34835.7
@@ -39,18 +39,18 @@ ningaui_sfe_900,synth_cells,45709
 ningaui_sfe_900,timed_endpoints,46790
 ningaui_sfe_900,wire_length_um,424280
 ningaui_sfe_ram64,bench_seam_cycles,2830
-ningaui_sfe_ram64,cell_area_um2,7842.9
+ningaui_sfe_ram64,cell_area_um2,7796.04
 ningaui_sfe_ram64,core_area_um2,34835.7
 ningaui_sfe_ram64,die_area_um2,35669.6
 ningaui_sfe_ram64,excepted_endpoints,0
 ningaui_sfe_ram64,exceptions,1
-ningaui_sfe_ram64,hold_slack_ns,0.012248
+ningaui_sfe_ram64,hold_slack_ns,0.01238
 ningaui_sfe_ram64,period_ns,1.111
-ningaui_sfe_ram64,power_mw,41.6067
-ningaui_sfe_ram64,setup_slack_ns,0.063543
+ningaui_sfe_ram64,power_mw,41.4693
+ningaui_sfe_ram64,setup_slack_ns,0.035196
 ningaui_sfe_ram64,synth_cells,45650
 ningaui_sfe_ram64,timed_endpoints,46910
-ningaui_sfe_ram64,wire_length_um,428413
+ningaui_sfe_ram64,wire_length_um,428319
 ningaui_sfe_rect,bench_seam_cycles,2830
 ningaui_sfe_rect,cell_area_um2,7742.33
 ningaui_sfe_rect,core_area_um2,30041.1
