@@ -289,7 +289,8 @@ endif
 # run copies a gate on an input's path and moves an input of a gate that it drives onto the copy, and
 # must see the driven gate refused.
 BOUNDARY_DEF ?= $(BUILD)/placed.def
-BOUNDARY_CHECK = CHECK_DEF=$(BOUNDARY_DEF) $(CHECK_RUN) scripts/check_boundary_gates.tcl
+BOUNDARY_CHECK = CHECK_DEF=$(BOUNDARY_DEF) $(CHECK_ENV) FLOW_THREADS=$(THREADS) openroad -threads $(THREADS) -no_splash -exit \
+    scripts/check_boundary_gates.tcl
 
 .PHONY: check-boundary-gates check-boundary-gates-test
 
