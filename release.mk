@@ -198,8 +198,8 @@ release-rebuild-test:
 	@grep '^FAIL release-outcome: no step summary' $(RELEASE_TEST)/outcome_cut.log
 	@echo "PASS release-rebuild-test: a wrong digest, other failed steps and a log without a summary are refused"
 
-# The four parts built from the present sources must give their releases' filled DEFs (2.1, 3.1, 4.1
-# and 5.1) byte for byte, by the releases' digest check against the digest that each release's views
+# The four parts built from the present sources must give their releases' filled DEFs (2.1, 3.1, 4.2
+# and 5.2) byte for byte, by the releases' digest check against the digest that each release's views
 # keep.
 DIGEST_PART_l := $(DESIGN)
 DIGEST_PART_rect := $(DESIGN)_rect
@@ -207,8 +207,8 @@ DIGEST_PART_ram64 := $(DESIGN)_ram64
 DIGEST_PART_g1000 := $(DESIGN)_1000
 DIGEST_FILE_l := views/release-2.1/fill.def.sha256
 DIGEST_FILE_rect := views/release-3.1/fill.def.sha256
-DIGEST_FILE_ram64 := views/release-4.1/fill.def.sha256
-DIGEST_FILE_g1000 := views/release-5.1/fill.def.sha256
+DIGEST_FILE_ram64 := views/release-4.2/fill.def.sha256
+DIGEST_FILE_g1000 := views/release-5.2/fill.def.sha256
 digest_def = build/$(DIGEST_PART_$(1))/fill.def
 define digest_expected
 expected=$$(awk '$$2 == "fill.def" {print $$1}' $(DIGEST_FILE_$(1))); \
@@ -219,8 +219,8 @@ endef
 
 l-digest l-digest-test: override RELEASE := 2.1
 rect-digest rect-digest-test: override RELEASE := 3.1
-ram64-digest ram64-digest-test: override RELEASE := 4.1
-g1000-digest g1000-digest-test: override RELEASE := 5.1
+ram64-digest ram64-digest-test: override RELEASE := 4.2
+g1000-digest g1000-digest-test: override RELEASE := 5.2
 
 l-digest rect-digest ram64-digest g1000-digest: %-digest:
 	$(MAKE) --no-print-directory PART=$(DIGEST_PART_$*) THREADS=$(THREADS) build/$(DIGEST_PART_$*)/fill.odb
