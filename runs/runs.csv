@@ -68,3 +68,7 @@ release-2.1,bc276c4,make signoff with --release on both configurations (clean ch
 release-3.1,bc276c4,make rect-signoff with --release (clean checkout),28.5,0.0,12.6,0,0,7742
 release-4.1,bc276c4,make ram64-signoff with --release (clean checkout; ram64-views failed: the SS view misses 5 ps on pix_tvalid),63.5,0.0,12.2,0,0,7843
 release-5.1,bc276c4,make g1000-signoff with --release (clean checkout),34.5,0.0,12.0,0,0,7916
+record-4.2,fcb090e,sign-off of the memory derivative (--only with --record),35.2,0.0,12.4,0,0,7796
+record-5.2,fcb090e,sign-off of the 1 GHz grade (--only with --record),32.4,0.0,11.9,0,0,7913
+release-4.2,357ef61,make ram64-signoff with --release (clean checkout),35.2,0.0,12.4,0,0,7796
+release-5.2,357ef61,make g1000-signoff with --release (clean checkout),32.4,0.0,11.9,0,0,7913
