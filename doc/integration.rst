@@ -1331,7 +1331,59 @@ top balances the rectangle's column with its new insertion tables. The
 memory derivative's longest clock tree path moves by up to -12.6 ps at SS
 against release 4.0's (within 10 ps at TT and FF), and its SS view gives
 ``pix_tvalid``'s setup arcs up to 6.44 ps more than its routed macro, beyond
-the 5 ps agreement (``views/release-4.1``); the top's setup on that input is
-pessimistic by as much.
+the 5 ps agreement (``views/release-4.1``). Release 4.2 takes its place
+(section Releases 4.2 and 5.2).
 The grade's longest clock tree path moves by up to -20.8 ps at SS and
 -11.6 ps at TT against release 5.0's (within 10 ps at FF).
+
+Releases 4.2 and 5.2
+--------------------
+
+Releases 4.2 and 5.2 take the place of releases 4.1 and 5.1 for the memory
+derivative and the 1 GHz grade; the L (2.1) and the rectangle (3.1) stay.
+Sources, outlines, notch, pins, constraints, port budgets, registers, chain
+and reset window are those of releases 4.1 and 5.1, so the top places and
+connects each part as before. What differs for the top:
+
+* Timing views. No gate on a port's path takes one signal on two inputs
+  now, a copy of a gate that the repair made on the same inputs counted
+  (``flow/boundary_gates.tcl``). Release 4.1 had two such gates on
+  ``pix_tvalid``'s path, and its SS view gave that input's setup arcs up to
+  6.44 ps more than the routed macro; release 5.1 had fifteen on the pixel
+  input's enable. Both parts were laid out again, so their LEF obstructions,
+  Liberty arcs, pin capacitances and insertion tables are new
+  (``views/release-4.2`` and ``-5.2``), and every boundary arc of their
+  views agrees with the routed macro within 0.82 ps and 0.74 ps at
+  every corner (``make ram64-views``, ``make g1000-views``). Against
+  releases 4.1 and 5.1 most boundary arcs move by more than 2 ps (table
+  below, ``make compare-liberty`` with ``RELEASE_VIEWS`` set to the previous
+  release's views), and the clock tree paths move by at most 1.44 ps.
+* Hold. Both parts keep at least +6 ps of hold at FF in both modes at
+  sign-off (section Clock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - memory derivative (4.2)
+     - 1 GHz grade (5.2)
+   * - register mean insertion at SS, TT, FF (ps)
+     - 257.6, 195.2, 161.7 (4.1: 256.7, 194.4, 161.1)
+     - 257.2, 195.1, 162.0 (5.1: 257.6, 195.4, 162.3)
+   * - SRAM clock pins at SS (ps)
+     - 160.1 to 196.2
+     - 166.2 to 192.1
+   * - arcs moved by more than 2 ps at SS, TT, FF (of 568)
+     - 496, 475, 459
+     - 440, 410, 372
+   * - largest input capacitance at SS, ``clk`` and ``scan_en`` aside
+     - 0.88 fF (``cfg_in_data[24]``)
+     - 0.81 fF (``cfg_in_data[19]``)
+   * - power at SS on the workload
+     - 41.47 mW
+     - 41.31 mW
+   * - setup at SS, hold at FF, both modes
+     - +35.2 ps, +12.4 ps
+     - +32.4 ps, +11.9 ps
+
