@@ -1073,3 +1073,38 @@ part was laid out again.
        check-hold-margin`` fails each part's release command below 6 ps.
      - ``make check-hold-margin`` and its fault run in the release commands
        of all four parts
+
+Releases 4.2 and 5.2: gate copies on the ports' paths
+------------------------------------------------------
+
+One fault was found by reading why release 4.1's SS view missed its
+agreement bar: the layout's rule against gates that take one signal twice
+did not see a copy of a gate. It changes the layouts of the memory
+derivative and the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W3
+     - Placement's repair copies the AND2 of the skid buffer's enable onto
+       the same two inputs, and an ``AO33x2`` on ``pix_tvalid``'s path
+       takes the enable from the gate on A1 and from the copy on B1. The
+       view's timer times A1 and B1 as switching together and sign-off's
+       timer one at a time, so release 4.1's SS view gives ``pix_tvalid``'s
+       setup arcs 6.44 and 5.04 ps more than the routed macro, over the 5 ps
+       bar. Release 5.1 had fifteen ``AO22x1`` gates with a copy of the
+       enable and its complement.
+     - medium
+     - The boundary-gate rule counts a net's signal as the function of the
+       gate that drives it over its inputs' source nets, so a copy carries
+       its gate's signal, and placement, the tree and routing rebuild such
+       gates; both parts were laid out again (releases 4.2 and 5.2).
+     - ``make check-boundary-gates`` on each part's placement in CI, its
+       fault run ``make check-boundary-gates-test``, and ``make ram64-views``
+       and ``make g1000-views`` in the release commands
