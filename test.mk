@@ -28,11 +28,11 @@ TEST_THREADS_function := 4
 
 # the rectangle is laid out from the L's synthesized netlist, so its steps follow the L's; the memory
 # derivative is synthesized from its own sources
-TEST_LANE_layout := place check-floorplan check-floorplan-test check-boundary-gates check-boundary-gates-test equivalence early rect-place rect-check-floorplan \
-    rect-check-floorplan-test rect-equivalence rect-early compare-abstract-test compare-liberty-test \
-    compare-liberty-strict-test check-floorplan-macro-set-test ram64-place ram64-check-floorplan \
-    ram64-check-floorplan-test ram64-check-floorplan-macro-set-test ram64-check-boundary-gates ram64-equivalence ram64-equivalence-test ram64-early \
-    ram64-digest ram64-digest-test
+TEST_LANE_layout := place check-floorplan check-floorplan-test check-boundary-gates check-boundary-gates-test \
+    equivalence early rect-place rect-check-floorplan rect-check-floorplan-test rect-equivalence rect-early \
+    compare-abstract-test compare-liberty-test compare-liberty-strict-test check-floorplan-macro-set-test \
+    ram64-place ram64-check-floorplan ram64-check-floorplan-test ram64-check-floorplan-macro-set-test \
+    ram64-check-boundary-gates ram64-equivalence ram64-equivalence-test ram64-early ram64-digest ram64-digest-test
 TEST_THREADS_layout := 3
 
 # the 1 GHz grade is synthesized from its own description into its own build folder
